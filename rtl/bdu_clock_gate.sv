@@ -1,0 +1,16 @@
+// Clock gate of a register bank, open while enabled or under test.
+module bdu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
