@@ -123,8 +123,10 @@ values a cycle. With the chips ``cI`` and ``cQ`` of burst sample ``q + n`` (prea
 - ``im += yQ cI - yI cQ``
 
 The magnitude is ``|re| + |im|``, saturated to 16 bits. Because both sums are kept, the magnitude
-does not depend on the carrier phase (design review R2). The lanes' sums may use carry-save adders
-as in the add-multiply-add chaining of the reference document on arithmetic calculation circuits.
+does not depend on the carrier phase (design review R2). The lanes' sums may keep carry-save form
+between cycles, as the add-multiply-add chaining of the flexible adder-multiplier-adder cell does in
+Batsilas and Dasygenis, *Efficient Implementation of Arithmetic Calculation Circuits* (MOCAST 2015),
+section II.
 
 Each pass finishes one test in every lane every 128 cycles, so ``test_cycles`` is 128. A full
 search of one second of new samples (``groups`` at its largest, all 40 bins) takes
