@@ -42,8 +42,9 @@ Each reset acts on its own domain alone.
   sample count 0.
 - While ``ring_rst_n`` is low, ``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are ignored, the
   chain holds zeros and ``cfg_out`` is zero. The ``clk`` domain keeps its configuration and goes on
-  searching. An update or capture whose handshake is in progress when the ring is reset is abandoned
-  and has no effect in the ``clk`` domain.
+  searching. An update that the ``clk`` domain has already taken (three ``clk`` edges after its
+  request) stays in force, and one that it has not yet taken has no effect. The ``clk`` domain never
+  takes a mixture of old and new fields. A capture is abandoned unless the chain has already loaded.
 - An update or capture that is pending in the ring when a ``clk`` reset ends is carried out after
   the reset, on the chain as it then stands.
 

@@ -55,6 +55,11 @@ module bdu
   // Chains are stitched in the layout
   assign scan_out = '0;
 
+  // Clock gates open for scan
+  logic test_en;
+
+  assign test_en = scan_en | test_mode;
+
   // CONFIGURATION AND STATUS
   config_t cfg;
   status_t status;
@@ -97,7 +102,8 @@ module bdu
     .look_stamp  (look_stamp),
     .epoch_seen  (epoch_seen),
     .epoch_lost  (epoch_lost),
-    .epochs      (epochs)
+    .epochs      (epochs),
+    .test_en     (test_en)
   );
 
   // SAMPLE BUFFER
@@ -169,7 +175,8 @@ module bdu
     .tst_bit       (tst_bit),
     .tst_fail      (tst_fail),
     .tst_clear     (tst_clear),
-    .tst_idle      (tst_idle)
+    .tst_idle      (tst_idle),
+    .test_en       (test_en)
   );
 
   // ACQUISITION
@@ -218,7 +225,8 @@ module bdu
     .supp_bin      (supp_bin),
     .passes        (passes),
     .skipped       (skipped),
-    .paused        (paused)
+    .paused        (paused),
+    .test_en       (test_en)
   );
 
   // TRACKER
@@ -255,7 +263,8 @@ module bdu
     .rec_index        (rec_index),
     .rec_phase        (rec_phase),
     .rec_amp          (rec_amp),
-    .rec_delta        (rec_delta)
+    .rec_delta        (rec_delta),
+    .test_en          (test_en)
   );
 
   // BCH DECODER
@@ -277,7 +286,8 @@ module bdu
     .dec_errors (dec_errors),
     .dec_word   (dec_word),
     .cw_index   (cw_index),
-    .cw_bit     (cw_bit)
+    .cw_bit     (cw_bit),
+    .test_en    (test_en)
   );
 
   // CANCELLER
@@ -368,7 +378,8 @@ module bdu
     .failed           (failed),
     .burst_max        (burst_max),
     .live             (live),
-    .busy             (busy)
+    .busy             (busy),
+    .test_en          (test_en)
   );
 
   // REPORT
@@ -382,7 +393,8 @@ module bdu
     .dec_word   (dec_word),
     .rpt_valid  (rpt_valid),
     .rpt_ready  (rpt_ready),
-    .rpt_data   (rpt_data)
+    .rpt_data   (rpt_data),
+    .test_en    (test_en)
   );
 
   // STATUS
@@ -410,7 +422,8 @@ module bdu
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .cfg         (cfg),
-    .status      (status)
+    .status      (status),
+    .test_en      (test_en)
   );
 
   // SRAM SELF-TEST
