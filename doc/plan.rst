@@ -37,6 +37,49 @@ is the product of the minimal polynomials of alpha, alpha^3, alpha^5, alpha^7, a
 alpha^11 (degree 48). The code is systematic. Bits ``c[0]`` to ``c[201]`` are the message, ``c[202]``
 to ``c[249]`` the parity, and ``c[i]`` is the coefficient of x^(249 - i).
 
+Capture
+-------
+
+A beat is accepted in every cycle with ``smp_valid`` high and ``clear`` low. A counter of accepted
+beats gives the sample count, and its low bit tells the first beat of a word from the second. The
+first beat is held in a 32-bit register, and the second completes the word (first beat in bits 31:0).
+
+The words wait in a queue of two registers. The head is the output register itself, so
+``cap_data``, ``cap_addr`` and ``cap_valid`` come straight from flops. A word that completes while the
+head waits goes to the spare register. ``cap_addr`` is a 15-bit counter that starts at 0 after reset
+or clear, steps when the buffer takes a word and wraps after 24,575. ``committed`` steps by eight in
+the same cycle. With beats at least four cycles apart a word completes at most every eight cycles,
+so the queue overflows only if the buffer leaves a word waiting for more than about 16 cycles.
+
+Epoch FIFO
+~~~~~~~~~~
+
+Epoch ``n`` is written to slot ``n mod 8`` with the sample count before its cycle as its stamp, so
+the sequence number of a slot follows from the 16-bit epoch count and is not stored. ``epochs`` is
+the low byte of that count. A valid bit per slot and a head pointer mark the kept epochs.
+
+- Every cycle we test the epoch after the oldest. Once ``committed - stamp``, taken as a signed
+  32-bit difference, is at least 196,608, the oldest is dropped. The test is registered, so the drop
+  lands one cycle later, and the next test waits one cycle for it. A lookup cannot see the delay,
+  because a dropped epoch is never the last one at or before a burst that is still in the buffer.
+- An epoch that finds all eight slots full overwrites the oldest. If the oldest was not due to go
+  (neither by the registered test nor by the test of the same cycle), ``epoch_lost`` is set and stays
+  set until reset or clear.
+- The signed difference gives the rule "no drop while the committed count is below 196,608" by
+  itself. It holds for any count that the table can meet, because the test runs every cycle from the
+  moment an epoch becomes the second oldest.
+
+Lookup
+~~~~~~
+
+``look_ready`` is a register, low in reset and during a scan. A lookup taken in cycle ``a`` visits
+the eight slots from the oldest on in cycles ``a+1`` to ``a+8``. A slot hits when it is valid and
+``look_sample - stamp`` is not negative (signed), and the last hit sets ``look_found``, ``look_seq``
+and ``look_stamp``. ``look_done`` is high in cycle ``a+9``, and the results hold until the next
+lookup. An epoch that arrives during the scan has a stamp after every buffered sample, so it never
+hits. If a ninth epoch overwrites the hit epoch while the scan runs, the dropped epoch can still be
+returned.
+
 Sample buffer
 -------------
 
@@ -857,11 +900,98 @@ reporting and cancellation, one burst at a time, as the interface note states. A
 which its last write-back lands. Tracking takes 19,200 cycles, decoding under 1,000 and cancelling
 9,602, which leaves about 20,000 cycles of the 50,000 for hand-over.
 
-Each entry holds its start (32 bits), bin, state (free, in progress, decoded, failed, retry) and
-the flag of a burst that has already had a failed report. A decoded, failed or in-progress entry
-suppresses peaks within two samples and one bin. The acquisition keeps a copy of the suppressing
-entries, which the sequencer updates whenever an entry changes, so that the test for suppression
-is local to the lanes.
+
+Each entry holds its start, bin and one of five states (free, in progress, decoded, failed, retry).
+In progress, decoded and failed suppress peaks. The flag of a retried burst is kept once, for the
+burst in progress, since only that burst needs it. An entry stays in progress until its burst has
+been reported and its cancellation has ended, and then becomes decoded or failed.
+
+Entry scan
+~~~~~~~~~~
+
+A pointer visits one entry a cycle in three stages. The read stage registers the entry's start and
+bin, the compare stage registers its age (``committed - start``, unsigned), its distance from the
+current burst's start (signed) and its bin distance, and the act stage applies the results to the
+entry's current state. The sequencer registers ``committed`` once on entry, so ages lag it by three
+cycles.
+
+- Expiry frees a decoded, failed or retry entry whose age is at least 196,608, within about twelve
+  cycles of the committed count reaching it. An entry in progress is never freed.
+- The acquisition's copy is fed from the read stage. An entry whose suppression changes (taken,
+  expired while decoded or failed, marked for retry) is flagged, and the flag is sent with the
+  entry's state, start and bin when the pointer next reads it. So there is at most one update a
+  cycle, several changes in one cycle wait for their turn, and a change reaches ``supp_*`` within
+  nine cycles (about twenty after an expiry).
+
+States and hand-overs
+~~~~~~~~~~~~~~~~~~~~~
+
+Cycle ``t0`` is the cycle in which ``peak_valid`` and ``peak_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles
+     - Action
+   * - IDLE
+     - until a peak
+     - ``peak_ready`` is a register, high from the second cycle in IDLE. The peak's start and bin
+       are latched, and the burst timer starts at 1 in ``t0 + 1``.
+   * - SELECT
+     - ``t0+1`` to ``t0+9``
+     - The compare results of all eight entries against the new peak are collected (within two
+       samples and one bin).
+   * - TAKE
+     - ``t0+10``
+     - The lowest retry entry that matches is taken, else the lowest free entry. The entry goes in
+       progress, and ``trk_start_valid`` and ``look_valid`` rise in ``t0+11`` and each falls after its
+       ready. With no entry, ``table_full`` counts (saturating), ``resume_again`` is 0 and the state
+       goes to RESUME.
+   * - TRACK
+     - until ``trk_done``
+     - The lookup runs alongside and its result is latched on ``look_done``. The decoder's
+       ``dec_valid`` must come after ``trk_done``, since it is ignored before.
+   * - DECODE
+     - until ``dec_valid`` (cycle ``d``)
+     - ``dec_ok`` and ``dec_errors`` are latched. A decoded burst is cancelled when ``cancel_en`` is
+       set and ``committed - start <= 180,224`` (committed two cycles old), and ``cxl_start_valid``
+       rises in ``d+1``. A decoded burst that is too old counts in ``cancel_skipped`` only when
+       ``cancel_en`` is set. A retried burst that fails again is not reported.
+   * - FINISH
+     - from ``d+1``
+     - ``rep_valid`` rises in ``d+2`` at the earliest, once the lookup has ended, and holds with a
+       constant header until ``rep_ready``. ``decoded`` or ``failed`` counts the hand-over
+       (saturating). On ``cxl_end`` the timer value, which is the number of cycles since ``t0``,
+       updates ``burst_max``. The state moves on in the cycle after both the report and the
+       cancellation are done.
+   * - MARK
+     - eight cycles, cancelled bursts only
+     - Every failed entry whose start lies within 76,800 samples of the cancelled start (inclusive,
+       signed difference) becomes retry.
+   * - CLOSE
+     - one cycle
+     - The entry becomes decoded or failed, ``busy`` falls and ``resume_again`` is set to 1.
+   * - RESUME
+     - until every flagged entry has been sent
+     - ``resume_valid`` pulses one cycle after the flags are clear, so the last ``supp_valid`` comes
+       at least one cycle before it. The state returns to IDLE.
+
+``busy`` is high from ``t0+11`` to the CLOSE cycle. ``live`` is decoded from the entry states.
+The report header is driven from registers that are stable from ``d+1``, with the offset taken as
+``start - stamp``, and the stamp and sequence number forced to 0 when no epoch was found.
+
+Without stalls, a dropped peak resumes in ``t0+12`` and an uncancelled burst about four cycles
+after its report is taken. A cancelled burst resumes between 12 and about 20 cycles after the
+later of its report hand-over and ``cxl_end``.
+
+Reset and clear
+~~~~~~~~~~~~~~~
+
+Every control register has an asynchronous reset and also returns to its reset value on ``clear``.
+The clock-gated banks (stamps, queue words, entry starts, latched peak and lookup) are reset
+asynchronously only. Their contents are read only behind valid bits or after being written.
+``peak_ready`` and ``look_ready`` are low during reset and in the first cycle after reset or clear.
 
 Report unit
 -----------
