@@ -32,18 +32,19 @@ module bdu_capture_queue
   endfunction
 
   // ENTRIES
+  // Two slots, each written through slot 0 when its bank comes round, so a word never waits
+  // behind one whose bank passed a cycle earlier
   logic [63:0] entry_data [2];
   logic [10:0] entry_row [2];
   logic [3:0]  entry_bank [2];
+  logic [1:0]  entry_valid;
   logic [1:0]  entry_split;
-  logic        head;
-  logic [1:0]  count;
+  logic [1:0]  entry_issued;
   logic        tail;
   logic        push;
-  logic        pop;
 
-  assign tail = head ^ count[0];
-  assign cap_ready = count != 2'd2 && !clear;
+  assign tail = entry_valid[0];
+  assign cap_ready = !(&entry_valid) && !clear;
   assign push = cap_valid & cap_ready;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
@@ -97,27 +98,25 @@ module bdu_capture_queue
     end
   end
 
-  // HEAD WORD
-  logic [15:0] slot_turn;
-  logic        head_ready;
-  logic        head_north;
-  logic        head_issued;
+  // SLOT MATCH
+  logic [1:0]  waiting;
+  logic [1:0]  north;
+  logic [1:0]  south_match;
   logic        south_issue;
-  logic        transfer_start;
+  logic        south_index;
 
-  always_comb begin
-    slot_turn = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      slot_turn[b] = turn[b];
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_match
+    assign waiting[i] = entry_valid[i] && entry_split[i] && !entry_issued[i] && !clear;
+    assign north[i] = in_strip_n(entry_bank[i]);
+    assign south_match[i] = waiting[i] && !north[i] && turn[entry_bank[i]];
   end
 
-  assign head_ready = count != 2'd0 && entry_split[head] && !head_issued && !clear;
-  assign head_north = in_strip_n(entry_bank[head]);
-  assign south_issue = head_ready & !head_north & slot_turn[entry_bank[head]];
+  // Slot 0 owns one bank a cycle, so at most one slot matches
+  assign south_issue = |south_match;
+  assign south_index = south_match[1];
 
   // CHANNEL A WRITE
-  // Two stages match the link's delay, and the entry is released when its data has gone to the pins
+  // Two stages match the link's delay, and the slot is released when its data has gone to the pins
   logic        issued_valid [2];
   logic [10:0] issued_row [2];
   logic        issued_index [2];
@@ -133,8 +132,8 @@ module bdu_capture_queue
   end
 
   always_ff @(posedge clk) begin
-    issued_row[0] <= entry_row[head];
-    issued_index[0] <= head;
+    issued_row[0] <= entry_row[south_index];
+    issued_index[0] <= south_index;
     issued_row[1] <= issued_row[0];
     issued_index[1] <= issued_index[0];
   end
@@ -146,29 +145,39 @@ module bdu_capture_queue
   // STRIP N TRANSFER
   // Beat 0 carries the row, beats 1 to 4 the data from the low end
   logic       sending;
+  logic       send_index;
   logic [2:0] beat;
   logic       north_held;
   logic [3:0] north_bank;
   logic       sent;
+  logic [1:0] north_ready;
+  logic       transfer_start;
+  logic       send_next;
 
-  assign transfer_start = head_ready & head_north & !north_held & !sending;
+  for (genvar i = 0; i < 2; i++) begin : g_north
+    assign north_ready[i] = waiting[i] && north[i];
+  end
+
+  assign transfer_start = |north_ready && !north_held && !sending;
+  assign send_next = north_ready[1] && !north_ready[0];
   assign beat_valid = sending;
   assign sent = sending && beat == 3'd4;
-  assign north_issue = north_held & !clear & slot_turn[north_bank];
+  assign north_issue = north_held & !clear & turn[north_bank];
 
   always_comb begin
     case (beat)
-      3'd0: beat_data = {5'd0, entry_row[head]};
-      3'd1: beat_data = entry_data[head][15:0];
-      3'd2: beat_data = entry_data[head][31:16];
-      3'd3: beat_data = entry_data[head][47:32];
-      default: beat_data = entry_data[head][63:48];
+      3'd0: beat_data = {5'd0, entry_row[send_index]};
+      3'd1: beat_data = entry_data[send_index][15:0];
+      3'd2: beat_data = entry_data[send_index][31:16];
+      3'd3: beat_data = entry_data[send_index][47:32];
+      default: beat_data = entry_data[send_index][63:48];
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
+      send_index <= 1'b0;
       beat <= '0;
       north_held <= 1'b0;
       north_bank <= '0;
@@ -176,6 +185,7 @@ module bdu_capture_queue
       // A transfer runs to its end through a clear, so that strip N keeps count of the beats
       if (transfer_start) begin
         sending <= 1'b1;
+        send_index <= send_next;
         beat <= '0;
       end else if (sent) begin
         sending <= 1'b0;
@@ -187,44 +197,45 @@ module bdu_capture_queue
         north_held <= 1'b0;
       end else if (sent) begin
         north_held <= 1'b1;
-        north_bank <= entry_bank[head];
+        north_bank <= entry_bank[send_index];
       end else if (north_issue) begin
         north_held <= 1'b0;
       end
     end
   end
 
-  // QUEUE STATE
-  assign pop = (issued_valid[1] | sent) & !clear;
+  // SLOT STATE
+  logic [1:0] release_slot;
+
+  for (genvar i = 0; i < 2; i++) begin : g_release
+    assign release_slot[i] = (issued_valid[1] && issued_index[1] == 1'(i)) || (sent && send_index == 1'(i));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= 1'b0;
-      count <= '0;
-      head_issued <= 1'b0;
+      entry_valid <= '0;
       entry_split <= '0;
+      entry_issued <= '0;
     end else if (clear) begin
-      head <= 1'b0;
-      count <= '0;
-      head_issued <= 1'b0;
+      entry_valid <= '0;
       entry_split <= '0;
+      entry_issued <= '0;
     end else begin
-      if (pop) begin
-        head <= !head;
-      end
-      count <= count + 2'(push) - 2'(pop);
-
-      if (pop) begin
-        head_issued <= 1'b0;
-      end else if (south_issue || transfer_start) begin
-        head_issued <= 1'b1;
-      end
-
       for (int i = 0; i < 2; i++) begin
         if (push && tail == 1'(i)) begin
+          entry_valid[i] <= 1'b1;
           entry_split[i] <= 1'b0;
-        end else if (stage_valid && stage_index == 1'(i)) begin
-          entry_split[i] <= 1'b1;
+          entry_issued[i] <= 1'b0;
+        end else begin
+          if (release_slot[i]) begin
+            entry_valid[i] <= 1'b0;
+          end
+          if (stage_valid && stage_index == 1'(i)) begin
+            entry_split[i] <= 1'b1;
+          end
+          if ((south_issue && south_index == 1'(i)) || (transfer_start && send_next == 1'(i))) begin
+            entry_issued[i] <= 1'b1;
+          end
         end
       end
     end
