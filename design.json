@@ -68,7 +68,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=table +seed=3",
+      "+test=overrun",
+      "+test=wrap +seed=5",
+      "+test=epochs",
+      "+test=resets +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,305 @@
+Verification of the BDU
+=======================
+
+The block is verified at its ports by one self-checking testbench, ``tb/bdu_tb.sv`` (top
+``bdu_tb``), which replays generated cases and compares every report and every status byte with a
+reference model. The model and the case generator are in ``model/``, the cases in ``tests/cases/``.
+Both were written from the interface note and the plan, not from the RTL.
+
+Reference model
+---------------
+
+``model/bdu_model.py`` models the block at the level of its ports and registers.
+
+- Signal: the chip generators, burst synthesis with amplitude, carrier phase, frequency offset and
+  optional drift, rounding and saturation to 4 bits, and packing into beats.
+- BCH(250,202): the systematic encoder and a bounded-distance decoder (syndromes,
+  Berlekamp-Massey, Chien search over the 250 positions, failure when the root count differs from
+  the locator degree).
+- Search: the derotator table, the lane sums and ``|re| + |im|`` for every start and bin of a
+  window, bit-exact, with the window sequence, the skip rule, suppression by live entries and the
+  tie order of the scanner.
+- Tracker and canceller: the loops, replicas, timing moves, segment records and subtrahend levels
+  of the plan, in integers. The model uses them to predict the decisions of a burst and the
+  buffer after its cancellation.
+- Sequencer: the burst table with its states, retry and take-over, expiry, the cancellation
+  rule, ``cancel_en``, and the report and status counters.
+- Capture: sample counts, the committed count, epoch stamps and sequence numbers, the epoch FIFO
+  with its drop rule and ``epoch_lost``.
+- Timing: the latencies that the specification leaves open (capture, ring crossing, window
+  overhead, tracking, decoding, hand-over, cancellation, resumption) are parameters. The
+  generator runs every case at a fast and a slow setting of all of them and at four mixtures, and
+  keeps a case only if every report and every checked status byte is the same in all six.
+
+Cases
+-----
+
+``model/gen_cases.py`` builds each case, runs the model and writes ``tests/cases/NAME/``.
+A case is rejected, and the next seed or threshold is tried, when any of these holds:
+
+- a selection is not the exact start and bin of a burst that the case placed;
+- a peak ties with the next magnitude, or a magnitude off every burst reaches the threshold, in
+  a window searched before any cancellation (there the model is exact);
+- after a cancellation, a peak lies within 3% of the next magnitude or of the threshold, or an
+  off-burst magnitude exceeds 97% of the threshold, also with the subtrahend amplitudes 5% low;
+- a decision of a burst differs from the bit that was sent, or its weakest bit is below 0.15 of
+  the preamble level;
+- an epoch lookup could give another answer between selection and the end of tracking.
+
+We regenerate the cases with ``python3 model/gen_cases.py --write``. ``--lanes N`` builds them for
+another ``LANES``, which changes the windows, the pass counts and the skip counts, so the cases
+must be regenerated whenever ``LANES`` changes. ``--lanes-check`` reports whether the reports of
+each case stay the same for every lane count.
+
+Each case folder holds five files of hexadecimal words, one a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``events.hex``
+     - 64-bit events ``{kind[7:0], gap[23:0], data[31:0]}``. ``gap`` counts clock cycles from the
+       previous event. The first event is the header (``gap`` bit 0 asks for the ``burst_max``
+       check, ``data`` is the watchdog in cycles).
+   * - ``beats.hex``
+     - The 32-bit data of the beats of ``BEATS`` events, in order.
+   * - ``config.hex``
+     - Configuration sets of ten bytes (chain positions 0 to 9), referred to by ``CONFIG`` events.
+   * - ``expect.hex``
+     - The number of reports, then for each report five beats and five masks.
+   * - ``status.hex``
+     - Status sets of 32 lines ``{mask[7:0], value[7:0]}`` for chain positions 0 to 31. Set 0 is
+       read at the end, set ``n`` by ``STATUS`` event ``n``.
+
+.. list-table:: Event kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Action
+   * - 01
+     - ``BEAT``
+     - One beat with ``data``.
+   * - 02
+     - ``BEATS``
+     - ``data`` beats from ``beats.hex``, one every ``gap`` cycles.
+   * - 03
+     - ``QUIET``
+     - ``data`` zero beats, one every ``gap`` cycles.
+   * - 04
+     - ``EPOCH``
+     - An epoch pulse without a beat.
+   * - 05
+     - ``BEAT_EPOCH``
+     - A beat with ``data`` and an epoch in the same cycle.
+   * - 06
+     - ``WAIT``
+     - Waits until ``data`` reports have arrived, then ``gap`` cycles.
+   * - 07
+     - ``CONFIG``
+     - Shifts configuration set ``data`` into the chain and updates. The ring works on while the
+       beats go on.
+   * - 08
+     - ``RESET``
+     - ``rst_n`` low for ``data`` cycles, with beats, an epoch and ``mbist_start`` driven meanwhile.
+   * - 09
+     - ``RING_RESET``
+     - The ring reset sequence below.
+   * - 0A
+     - ``MBIST``
+     - Starts the self-test and waits for ``mbist_done``, driving beats, an epoch and a second
+       start meanwhile.
+   * - 0B
+     - ``STATUS``
+     - Captures the chain and checks status set ``data``.
+   * - 0C
+     - ``MEASURE``
+     - Captures the chain and keeps ``passes`` with the cycle of the capture.
+   * - 0D
+     - ``READY``
+     - Holds ``rpt_ready`` low for ``data`` cycles.
+   * - 0F
+     - ``END``
+     - Waits for ``data`` reports, then ``gap`` cycles, then reads the final status.
+
+Testbench
+---------
+
+The testbench drives ``clk`` at ``+period_ns`` and ``ring_clk`` at 40 ns from an unrelated
+offset, resets both domains, and plays the events of the case named by ``+test``. Beats are
+driven one nanosecond after a clock edge and taken at the next. The ring is driven on the falling
+edge of ``ring_clk``: 32 shifts (position 31 first), one update cycle and eight idle cycles for an
+update, and one capture cycle, eight idle cycles and 31 shifts, reading ``cfg_out`` before each
+shift, for a capture.
+
+Every run checks the following.
+
+- Each report beat against the model, under its mask, and the number of reports.
+- The status bytes of the final capture, and of each ``STATUS`` event.
+- ``rpt_valid`` and ``rpt_data`` stay unchanged while a beat is not taken (outside reset and
+  self-test).
+- No unknown value on ``rpt_valid``, ``mbist_done``, ``mbist_fail`` while ``mbist_done`` is high,
+  or ``cfg_out``, outside reset.
+- ``rpt_valid``, ``mbist_done`` and ``mbist_fail`` are low while ``rst_n`` is low, ``rpt_valid`` is
+  low during the self-test, and ``cfg_out`` is zero while ``ring_rst_n`` is low.
+- ``mbist_done`` stays high after a test until the next start.
+- A watchdog from the case header.
+
+``rpt_ready`` is always high in most runs, ready in three cycles of four at random in
+``table`` and ``wrap``, and in one cycle of three in ``resets``. The random pattern follows
+``+seed``.
+
+A run ends with ``BENCH PASS`` only when at least one check was made and none failed. Otherwise
+the first mismatches are listed and the run ends with ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``workload``
+     - Fill at one beat in four cycles, then one beat in 160 cycles, below the search rate of a
+       range of 16 groups and three bins. A strong burst (amplitude 4) collides with a weak one
+       (amplitude 1) in the first window.
+     - Both reports. After the strong burst is cancelled, a residue in any bank would be selected
+       as a false peak. ``FIGURE test_cycles`` from ``passes`` over about 30,000 cycles in which
+       the search is never idle (limits 125 and 131), ``FIGURE burst_cycles`` from ``burst_max``
+       (limits 28,802 and 50,000). Its activity is the power workload.
+     - R1, the throughput, R9 (capture and cancellation in every bank)
+   * - ``table``
+     - An uncorrectable burst (seven bit errors) over a weaker decodable one in one window.
+       ``rpt_ready`` random, then held low for 6,000 cycles. A threshold change by the ring while
+       the search runs.
+     - The failed report with the decisions as sent, the decoded report beneath, no second report
+       after the retry, the configuration read back after the update, ``failed``, ``decoded``,
+       ``live`` and ``passes``.
+     - R5 (retry), back-pressure, ring update during a search
+   * - ``overrun``
+     - One beat in four cycles with windows of 128 groups, eight times the search rate. The feed
+       stops before the skip decisions, and ``run`` falls in the window searched after them.
+     - ``skipped`` = 3 and ``passes`` = 640, exactly.
+     - R3
+   * - ``wrap``
+     - ``run`` rises when the window trails capture by 116,000 samples. The feed stops so that the
+       burst is decided 176,000 samples behind capture, then resumes at full rate through the
+       cancellation, until capture overwrites the burst's first word. ``rpt_ready`` random.
+     - The report, the cancellation (``burst_max``), ``live`` cleared by expiry.
+     - R4
+   * - ``epochs``
+     - Epochs at samples 0 and 76,800 (one second apart), two epochs with no beat between them
+       followed by an epoch with a beat in the same cycle (all three stamped 100,004), and a ninth
+       epoch while all eight are needed. Bursts straddle the epoch at 76,800, start exactly at its
+       stamp, and start 2 and 6 samples after the three equal stamps. The four bursts have carrier
+       phases of 0, 45, 90 and 180 degrees and no frequency offset, so these phases reach the
+       lanes. ``search_start`` moves with ``run``.
+     - ``epoch_seq`` and ``offset`` of the four reports, ``epochs``, ``epoch_seen``,
+       ``epoch_lost``.
+     - R6, R2
+   * - ``resets``
+     - ``rst_n`` alone for 24 cycles in mid-traffic, with beats, an epoch and ``mbist_start``
+       driven while it is low, and a beat in the first cycle after it. ``ring_rst_n`` alone in
+       mid-traffic and in the middle of a shift sequence, with shift, update and capture driven
+       while it is low, and a shift in the first ring cycle after it. Then the self-test with
+       traffic, a second start during the test, and traffic after it. ``rpt_ready`` is high in
+       one cycle of three.
+     - ``committed`` and ``epochs`` after the reset and after the test (a lost first beat changes
+       ``committed``), the 32 bytes shifted in after the ring reset read back in order, the
+       configuration kept through the ring reset, ``mbist_done``, ``mbist_fail`` and the length
+       of the test.
+     - Each reset alone, no transfer in reset, R9 (self-test)
+
+R9's three paths are covered as follows. Capture and the tracker read every bank in every run
+with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table`` and
+``wrap`` and the search then reads the result, and the self-test reads and writes every word.
+
+The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=overrun``, ``+test=wrap +seed=5``,
+``+test=epochs`` and ``+test=resets +seed=7``.
+
+.. list-table:: Model figures of the runs at ``LANES`` = 16
+   :header-rows: 1
+
+   * - Run
+     - Cycles (model, fast corner)
+     - Reports
+   * - ``workload``
+     - 248,642
+     - 2
+   * - ``table``
+     - 192,741
+     - 2
+   * - ``overrun``
+     - 169,965
+     - 0
+   * - ``wrap``
+     - 207,907
+     - 1
+   * - ``epochs``
+     - 278,095
+     - 4
+   * - ``resets``
+     - 279,794
+     - 0
+
+The six runs take about 1.38 million cycles. The testbench with the RTL ran at 45,000 to 64,000
+cycles a second in Verilator here, so all runs take about 25 seconds.
+
+Each check of the testbench was seen to fail once. Wrong expectations in copies of a case gave a
+report header, a codeword beat, an unexpected report, a final status byte and a mid-run
+configuration byte as mismatches. A playback model of the ports with injected faults gave a beat
+changed while not taken, ``cfg_out`` not zero in ring reset, ``rpt_valid`` high in reset, a
+self-test failure, a self-test of 1,001 cycles, ``mbist_done`` falling without a start, a case
+without checks, and the limits of ``test_cycles`` and ``burst_max`` tightened below the measured
+values. Unknown values cannot appear in Verilator, so that check acts only in a four-state
+simulator.
+
+Decisions on the specification
+------------------------------
+
+- The first cycle after a reset is taken as the clock period that begins at the second rising
+  edge after the reset input rises, so the first beat is sampled at the third edge. The ring is
+  treated the same way.
+- A window searched again after a burst is a turn like any other and can be skipped.
+- When ``run`` falls during a burst, the burst completes and the window is not searched again.
+- ``cancel_skipped`` counts only decoded bursts with ``cancel_en`` set.
+- The sequence numbers of epochs restart at 0 after the self-test, as after a reset.
+- ``burst_max`` is checked against its limits but not for an exact value, because the
+  specification leaves the hand-over latencies open.
+- Configuration positions read back the values written, also for ``groups`` above its clipping
+  value.
+
+Not covered by the runs
+-----------------------
+
+The simulation time of all runs together must stay under 40 seconds, which at about 39,000
+cycles a second leaves room for about 1.5 million cycles. A burst is found only when it is
+complete, 76,800 samples after its start, and each burst tracked costs about 20,000 cycles more.
+We therefore left these cases out:
+
+- A ninth burst while eight entries are live. Eight tracked bursts in one buffer overlap in time,
+  and their mutual correlation leaves too little margin for a repeatable case. Each cancellation
+  near a failed burst also retries it, which adds 20,000 cycles a time. The model implements the
+  rule.
+- ``cancel_skipped``. A burst must be searched while its window trails capture by at most 131,072
+  samples and decided more than 180,224 behind, which costs another 60,000 cycles of feed.
+- A retried burst that decodes. Interference that breaks a burst's decoding but leaves it
+  detectable cannot be made by one other burst without saturation, which the canceller cannot
+  undo.
+- A ring reset during an update handshake, whose outcome depends on the exact edge.
+
+Findings from the model
+-----------------------
+
+- The I code from seed ``23'h000001`` is biased for about its first 400 chips (mean 0.80 over
+  chips 0 to 127, 0.55 over 128 to 255, 0.23 over 256 to 383). Tests at ``q`` below about 1,000
+  correlate a nearly constant sequence, so a burst whose own first 1,000 samples lie in the 256
+  samples of such a test gives 40 to 60% of its peak at starts far outside the suppression of two
+  samples. With small ``groups`` every test is of this kind. The cases place every burst more
+  than 1,000 starts before the end of its window for this reason.
+- Overlapping bursts of equal amplitude leave a largest off-burst magnitude of about
+  ``5 / sqrt(K - 1)`` times below the peak for ``K`` bursts in the 256 samples of a test.

@@ -1,0 +1,539 @@
+import argparse
+import os
+import sys
+from dataclasses import replace
+
+import numpy as np
+
+import bdu_model as bm
+from bdu_model import Burst, Config, Event
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+HEADER_CHECK_BURST_MAX = 1
+FULL_RATE = 4
+
+
+# CASE BUILDER
+class Case:
+    def __init__(self, name, lanes, seed, watchdog):
+        self.name = name
+        self.lanes = lanes
+        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.events = [Event(bm.KIND_HEADER, 0, watchdog)]
+        self.beats = []
+        self.configs = []
+        self.truth = []
+        self.samples_i = None
+        self.samples_q = None
+        self.beat_index = 0
+        self.length = 0
+        self.notes = []
+        self.session_bursts = []
+        self.cancel_scales = (1.0, 0.95)
+        self.report_slack = 0
+
+    def header_flags(self, flags):
+        self.events[0].gap |= flags
+
+    def burst(self, start, amplitude, name, phase=None, freq=None, flips=(), **extra):
+        phase = float(self.rng.uniform(0, 360)) if phase is None else phase
+        freq = float(self.rng.uniform(-25, 25)) if freq is None else freq
+        burst = Burst(start, amplitude, phase, freq, bm.random_message(self.rng), tuple(flips), name=name)
+        burst.bin = int(round(freq / 150)) + 20
+        for key, value in extra.items():
+            setattr(burst, key, value)
+        return burst
+
+    def session(self, length, bursts, noise, noise_span=None):
+        self.length = max(self.length, length)
+        self.session_bursts = bursts
+        self.truth.extend(bursts)
+        self.samples_i, self.samples_q = bm.synthesize(length, bursts, noise, self.seed + len(self.truth),
+                                                       noise_span)
+        self.beat_index = 0
+
+    def event(self, kind, gap=0, data=0):
+        self.events.append(Event(kind, gap, data))
+
+    def feed(self, until_sample, spacing, min_quiet=16):
+        words = bm.pack_beats(self.samples_i, self.samples_q)
+        last = until_sample // 4
+        assert last <= len(words), (until_sample, len(words))
+        index = self.beat_index
+        while index < last:
+            stop = index
+            while stop < last and words[stop] == 0:
+                stop += 1
+            if stop - index >= min_quiet:
+                self.event(bm.KIND_QUIET, spacing, stop - index)
+                index = stop
+                continue
+            stop = index
+            while stop < last:
+                if words[stop] == 0 and stop + min_quiet <= last and not words[stop:stop + min_quiet].any():
+                    break
+                stop += 1
+            self.event(bm.KIND_BEATS, spacing, stop - index)
+            self.beats.extend(int(w) for w in words[index:stop])
+            index = stop
+        self.beat_index = last
+
+    def config(self, config, gap=1):
+        self.configs.append(config)
+        self.event(bm.KIND_CONFIG, gap, len(self.configs) - 1)
+
+    def wait(self, reports, gap=1):
+        self.event(bm.KIND_WAIT, gap, reports)
+
+    def end(self, reports, gap):
+        self.event(bm.KIND_END, gap, reports)
+
+
+# MODEL RUNS
+def run_block(case, timing, cancel_scale=1.0, lanes=None):
+    block = bm.Block(lanes or case.lanes, timing, case.events, case.beats, case.configs, case.truth,
+                     case.length)
+    block.cancel_scale = cancel_scale
+    return block.run()
+
+
+def expected_reports(block):
+    out = []
+    for report in block.reports:
+        masks = [(1 << 64) - 1] + [((1 << 64) - 1) if report.check_word else 0] * 4
+        out.append((report.beats, masks, report.burst))
+    return out
+
+
+STATUS_MASK = [0xFF] * 32
+for _p in (22, 23, 24):
+    STATUS_MASK[_p] = 0
+
+
+def expected_status(block, config, status):
+    values = bm.status_bytes(config, status)
+    return [(v & m, m) for v, m in zip(values, STATUS_MASK)]
+
+
+def configuration_status(config):
+    """A status read in mid-run checks only the configuration that the clk domain uses."""
+    return [(v, 0xFF) for v in config.to_bytes()] + [(0, 0)] * 22
+
+
+def describe(block):
+    lines = []
+    for item in block.log:
+        lines.append("  " + " ".join(str(v) for v in item))
+    return "\n".join(lines)
+
+
+def check_selections(case, block):
+    """Every selection must be the exact start and bin of a burst that the case placed."""
+    problems = []
+    for time, start, k, magnitude, index in block.selections:
+        match = [b for b in case.truth if b.start == start and b.bin == k]
+        if not match:
+            problems.append("selection of %d bin %d (magnitude %d) is no placed burst" % (start, k, magnitude))
+    return problems
+
+
+def analyse(case, block):
+    """Margins of each window search: the peak over the next magnitude, or the threshold over the largest."""
+    truth = {(b.start, b.bin) for b in case.truth}
+    exact_peak, exact_rest, later_peak, later_rest = [], [], [], []
+    for first, count, threshold, magnitudes, candidates, table, cancels in getattr(block, "windows_seen", []):
+        live = [(s, k) for state, s, k in table if state in ("decoded", "failed", "progress")]
+        values = []
+        for row in range(magnitudes.shape[0]):
+            k = block.window_bins[first] + row
+            for column in np.argsort(magnitudes[row])[::-1][:16]:
+                start = first + int(column)
+                if any(abs(start - s) <= 2 and abs(k - kk) <= 1 for s, kk in live):
+                    continue
+                values.append((int(magnitudes[row, column]), start, k))
+        values.sort(reverse=True)
+        if not values:
+            continue
+        peaks = exact_peak if cancels == 0 else later_peak
+        rests = exact_rest if cancels == 0 else later_rest
+        if values[0][0] >= threshold and (values[0][1], values[0][2]) in truth:
+            following = values[1][0] if len(values) > 1 else 0
+            peaks.append((values[0][0] / max(following, threshold * 0.5, 1), values[0][0] / threshold, values[0]))
+        else:
+            rests.append((values[0][0] / threshold, values[0]))
+    return exact_peak, exact_rest, later_peak, later_rest
+
+
+def corner_runs(case, variants=None):
+    runs = []
+    for name, timing in bm.timing_corners(case.report_slack):
+        runs.append((name, 1.0, run_block(case, timing)))
+    for scale in case.cancel_scales[1:]:
+        runs.append(("cancel%.2f" % scale, scale, run_block(case, bm.timing_corners()[0][1], scale)))
+    return runs
+
+
+def compare_runs(case, runs):
+    reference_name, _, reference = runs[0]
+    problems = []
+    ref_reports = expected_reports(reference)
+    ref_final = expected_status(reference, reference.config_at(reference.end_time), reference.final)
+    for name, scale, block in runs[1:]:
+        reports = expected_reports(block)
+        if [(r[0], r[1]) for r in reports] != [(r[0], r[1]) for r in ref_reports]:
+            problems.append("%s: reports differ from %s:\n%s\n%s" % (
+                name, reference_name, summary(ref_reports), summary(reports)))
+        final = expected_status(block, block.config_at(block.end_time), block.final)
+        if final != ref_final:
+            problems.append("%s: final status differs: %s against %s" % (name, status_text(final),
+                                                                        status_text(ref_final)))
+        points = [(p[1], configuration_status(block.config_at(p[0]))) for p in block.status_points]
+        ref_points = [(p[1], configuration_status(reference.config_at(p[0]))) for p in reference.status_points]
+        if points != ref_points:
+            problems.append("%s: status points differ" % name)
+        for item in block.log:
+            if item[1] == "lookup_race":
+                problems.append("%s: epoch lookup of %d depends on timing" % (name, item[2]))
+    return problems
+
+
+def summary(reports):
+    lines = []
+    for beats, masks, burst in reports:
+        header = beats[0]
+        lines.append("    %s kind=%d entry=%d errors=%d bin=%d no_epoch=%d retry=%d seq=%d offset=%d" % (
+            burst, header >> 62, (header >> 59) & 7, (header >> 56) & 7, (header >> 50) & 63, (header >> 49) & 1,
+            (header >> 48) & 1, (header >> 32) & 0xFFFF, header & 0xFFFFFFFF))
+    return "\n".join(lines)
+
+
+def status_text(status):
+    values = [v for v, m in status]
+    fields = {}
+    for name, position, width in bm.STATUS_FIELDS:
+        fields[name] = sum(values[position + i] << (8 * i) for i in range(width))
+    return " ".join("%s=%d" % item for item in fields.items())
+
+
+# WRITERS
+def write_case(case, block, directory):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "events.hex"), "w") as f:
+        for event in case.events:
+            f.write("%016x\n" % event.word())
+    with open(os.path.join(directory, "beats.hex"), "w") as f:
+        for word in case.beats:
+            f.write("%08x\n" % word)
+    with open(os.path.join(directory, "config.hex"), "w") as f:
+        for config in case.configs:
+            for value in config.to_bytes():
+                f.write("%02x\n" % value)
+    with open(os.path.join(directory, "expect.hex"), "w") as f:
+        reports = expected_reports(block)
+        f.write("%016x\n" % len(reports))
+        for beats, masks, burst in reports:
+            for value in beats:
+                f.write("%016x\n" % value)
+            for value in masks:
+                f.write("%016x\n" % value)
+    with open(os.path.join(directory, "status.hex"), "w") as f:
+        sets = [expected_status(block, block.config_at(block.end_time), block.final)]
+        for time, index, status in sorted(block.status_points, key=lambda p: p[1]):
+            if getattr(case, "full_status_points", False):
+                sets.append(expected_status(block, block.config_at(time), status))
+            else:
+                sets.append(configuration_status(block.config_at(time)))
+        for status in sets:
+            for value, mask in status:
+                f.write("%02x%02x\n" % (mask, value))
+
+
+# CASES
+def base_config(**fields):
+    config = Config(run=1, cancel_en=1, threshold=0xFFFF, bin_first=20, bin_last=20, groups=1, search_start=0)
+    return replace(config, **fields)
+
+
+def case_workload(lanes, attempt=0):
+    case = Case("workload", lanes, 21 + 97 * attempt, 600000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    start = 2000
+    strong = case.burst(start + 10, 4.0, "strong", phase=0.0, freq=8.0)
+    weak = case.burst(start + 60, 1.0, "weak", freq=140.0)
+    fill = start + bm.BURST_SAMPLES + 256 + 4 * 256
+    length = fill + 2400
+    case.session(length, [strong, weak], 0.3, noise_span=(start - 400, length))
+    config = base_config(threshold=threshold_of(case, "workload"), search_start=start, groups=16, bin_first=19,
+                         bin_last=21)
+    case.config(config)
+    case.feed(fill, FULL_RATE)
+    # sustained feed below the search rate of the configured range (one beat in 160 cycles)
+    sustained = 160
+    case.feed(fill + 600, sustained)
+    case.wait(2, 1)
+    case.event(bm.KIND_MEASURE, 14000, 0)
+    case.feed(fill + 600 + 800, sustained)
+    case.event(bm.KIND_MEASURE, 1, 1)
+    case.feed(length, sustained)
+    case.end(2, 0)
+    return case
+
+
+def seven_flips(case, burst):
+    while True:
+        flips = tuple(int(v) for v in case.rng.choice(250, 7, replace=False))
+        word = burst.codeword()
+        for i in flips:
+            word[i] ^= 1
+        ok, errors, corrected = bm.bch_decode(word)
+        if not ok:
+            return flips
+
+
+def case_table(lanes, attempt=0):
+    case = Case("table", lanes, 51 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    start = 2000
+    # Every burst lies in the first starts of its window, so that the tests read it, and are read
+    # with, chips beyond the biased start of the I code.
+    uncorrectable = case.burst(start + 1, 1.8, "uncorrectable", phase=0.0, freq=6.0)
+    uncorrectable.flips = seven_flips(case, uncorrectable)
+    beneath = case.burst(start + 6, 1.2, "beneath", phase=0.0, freq=-6.0)
+    bursts = [uncorrectable, beneath]
+    groups = 64
+    fill = start + groups * lanes + 256 + bm.BURST_SAMPLES
+    case.session(fill + 400, bursts, 0.3, noise_span=(start - 400, fill + 400))
+    config = base_config(threshold=threshold_of(case, "table"), search_start=start, groups=groups)
+    case.config(config)
+    case.feed(fill, FULL_RATE)
+    case.wait(1, 10)
+    case.event(bm.KIND_READY, 1, 6000)
+    case.wait(1, 3000)
+    case.config(replace(config, threshold=int(config.threshold * 0.97)))
+    case.event(bm.KIND_STATUS, 2000, 1)
+    case.end(2, 0)
+    return case
+
+
+def case_overrun(lanes, attempt=0):
+    case = Case("overrun", lanes, 31 + 97 * attempt, 400000)
+    case.attempt = attempt
+    start = 2000
+    length = start + 144000
+    case.session(length, [], 0.0)
+    config = base_config(threshold=threshold_of(case, "overrun"), search_start=start, groups=128)
+    case.config(config)
+    case.feed(length, FULL_RATE)
+    case.config(replace(config, run=0), 8000)
+    case.end(0, 0)
+    return case
+
+
+def case_wrap(lanes, attempt=0):
+    case = Case("wrap", lanes, 41 + 97 * attempt, 600000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    first = 2040
+    near = case.burst(first, 1.5, "near", freq=10.0)
+    stop_near = first + 176000
+    length = first + bm.RING_SAMPLES + 6000
+    case.session(length, [near], 0.35, noise_span=(first - 400, first + bm.BURST_SAMPLES + 400))
+    groups = 320
+    config = base_config(threshold=threshold_of(case, "wrap"), search_start=first - 40, groups=groups, run=0)
+    case.config(config)
+    case.feed(first - 40 + 116000, FULL_RATE)
+    case.config(replace(config, run=1))
+    case.feed(stop_near, FULL_RATE)
+    case.config(replace(config, run=0), 1)
+    case.wait(1, 10)
+    # capture runs at its full rate while the burst is cancelled, up to the burst's first word
+    case.feed(length, FULL_RATE)
+    case.end(1, 0)
+    return case
+
+
+def case_epochs(lanes, attempt=0):
+    case = Case("epochs", lanes, 61 + 97 * attempt, 600000)
+    case.attempt = attempt
+    # carrier phases of 0, 45, 90 and 180 degrees at the preamble
+    straddle = case.burst(76770, 1.5, "straddle_phase0", phase=0.0, freq=0.0)
+    at_stamp = case.burst(76800, 1.0, "at_stamp_phase45", phase=45.0, freq=0.0)
+    same_stamp = case.burst(100006, 1.2, "same_stamp_phase90", phase=90.0, freq=0.0)
+    with_beat = case.burst(100010, 1.7, "with_beat_phase180", phase=180.0, freq=0.0)
+    bursts = [straddle, at_stamp, same_stamp, with_beat]
+    length = 179000
+    case.session(length, bursts, 0.3, noise_span=(50000, length))
+    groups = 84
+    config = base_config(threshold=threshold_of(case, "epochs"), search_start=76765, groups=groups, cancel_en=0)
+    case.config(config)
+    words = bm.pack_beats(case.samples_i, case.samples_q)
+    case.event(bm.KIND_BEAT_EPOCH, 4, int(words[0]))
+    case.beat_index = 1
+    case.feed(76800, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 2, 0)
+    case.feed(100004, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 2, 0)
+    case.event(bm.KIND_EPOCH, 1, 0)
+    case.event(bm.KIND_BEAT_EPOCH, 1, int(words[100004 // 4]))
+    case.beat_index = 100008 // 4
+    case.feed(155200, FULL_RATE)
+    case.wait(1, 6000)
+    case.config(replace(config, run=0))
+    case.feed(177000, FULL_RATE)
+    for _ in range(4):
+        case.event(bm.KIND_EPOCH, 3, 0)
+    case.feed(length, FULL_RATE)
+    case.wait(2, 10)
+    case.config(replace(config, search_start=100004))
+    case.wait(3, 6000)
+    case.config(replace(config, run=0, search_start=100004))
+    case.wait(4, 10)
+    case.end(4, 0)
+    return case
+
+
+def case_resets(lanes, attempt=0):
+    case = Case("resets", lanes, 81 + 97 * attempt, 500000)
+    case.attempt = attempt
+    start = 2000
+    case.session(12000, [], 0.4)
+    config = base_config(threshold=threshold_of(case, "resets"), search_start=start, groups=64)
+    case.config(config)
+    case.feed(3000, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 3, 0)
+    case.feed(6000, FULL_RATE)
+    case.event(bm.KIND_RESET, 2, 24)
+    # the first beat after the reset is sample 0, and an even count makes a lost one visible
+    case.session(12000, [], 0.4)
+    words = bm.pack_beats(case.samples_i, case.samples_q)
+    case.event(bm.KIND_BEAT, 2, int(words[0]))
+    case.beat_index = 1
+    case.config(config, 2)
+    case.feed(4000, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 3, 0)
+    case.event(bm.KIND_RING_RESET, 1, 0)
+    case.feed(12000, FULL_RATE)
+    case.event(bm.KIND_STATUS, 2000, 1)
+    case.event(bm.KIND_MBIST, 3000, 0)
+    case.session(8000, [], 0.4)
+    case.feed(8000, FULL_RATE)
+    case.end(0, 0)
+    case.full_status_points = True
+    return case
+
+
+CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
+                 "epochs": case_epochs, "resets": case_resets}
+THRESHOLDS = {"workload": (420, 380, 460), "overrun": (300,), "wrap": (700, 640, 760),
+              "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760)}
+
+
+def threshold_of(case, name):
+    values = THRESHOLDS[name]
+    return values[case.attempt % len(values)]
+
+
+def settle_end(case):
+    """Set the final gap so that every corner has finished its search before the status is read."""
+    end = case.events[-1]
+    assert end.kind == bm.KIND_END
+    end.gap = 400000
+    need = 0
+    for name, timing in bm.timing_corners(case.report_slack):
+        block = run_block(case, timing)
+        if block.end_release is None:
+            raise SystemExit("%s: corner %s never reached the end:\n%s" % (case.name, name, describe(block)))
+        need = max(need, block.last_activity - block.end_release)
+    end.gap = need + 3000
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--write", action="store_true")
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--lanes-check", action="store_true")
+    parser.add_argument("--attempts", type=int, default=12)
+    parser.add_argument("--spacing", type=int, default=4, help="cycles between beats at the full rate")
+    parser.add_argument("--out", default=CASES)
+    args = parser.parse_args()
+    global FULL_RATE
+    FULL_RATE = args.spacing
+    failed = False
+    for name in args.only or list(CASE_BUILDERS):
+        for attempt in range(args.attempts):
+            problems = evaluate(name, args, attempt)
+            if not problems:
+                break
+        failed |= bool(problems)
+    sys.exit(1 if failed else 0)
+
+
+def evaluate(name, args, attempt):
+    case = CASE_BUILDERS[name](args.lanes, attempt)
+    settle_end(case)
+    runs = corner_runs(case)
+    block = runs[0][2]
+    problems = check_selections(case, block) + compare_runs(case, runs)
+    exact_peak, exact_rest, later_peak, later_rest = [], [], [], []
+    for run_name, scale, run in runs:
+        for store, values in zip((exact_peak, exact_rest, later_peak, later_rest), analyse(case, run)):
+            store.extend(values)
+    if exact_peak and min(p[0] for p in exact_peak) <= 1.0:
+        problems.append("a peak ties with the next magnitude: %s" % (min(exact_peak),))
+    if exact_rest and max(r[0] for r in exact_rest) >= 1.0:
+        problems.append("an off-burst magnitude reaches the threshold: %s" % (max(exact_rest),))
+    if later_peak and min(min(p[0], p[1]) for p in later_peak) < 1.03:
+        problems.append("after a cancellation a peak is within 3%% of the next magnitude or the threshold: %s"
+                        % (min(later_peak, key=lambda p: min(p[0], p[1])),))
+    if later_rest and max(r[0] for r in later_rest) > 0.97:
+        problems.append("after a cancellation an off-burst magnitude reaches %s of the threshold"
+                        % (max(later_rest),))
+    for start, result, ok in block.track_margins:
+        burst = [b for b in case.truth if abs(b.start - start) <= 2]
+        if burst and not getattr(burst[0], "unpredictable", False):
+            expected = burst[0].sent_word()
+            wrong = int((result.decisions != expected).sum())
+            weakest = float(np.min(np.abs(result.soft[50:])) / max(result.preamble_level, 1))
+            if wrong or weakest < 0.15:
+                problems.append("burst %s: %d wrong decisions, weakest bit at %.2f of the preamble level"
+                                % (burst[0].name, wrong, weakest))
+    margin_text = "peaks %.2f/%.2f, off-burst %.2f/%.2f" % (
+        min([p[1] for p in exact_peak] or [0]), min([min(p[0], p[1]) for p in later_peak] or [0]),
+        max([r[0] for r in exact_rest] or [0]), max([r[0] for r in later_rest] or [0]))
+    slow = runs[1][2]
+    print("%s attempt %d: %d reports, %d beats, %d events, end %d cycles (slow %d), threshold %d, %s" % (
+        name, attempt, len(block.reports), len(case.beats), len(case.events), block.end_time, slow.end_time,
+        case.configs[0].threshold, margin_text))
+    print(summary(expected_reports(block)))
+    print("  final " + status_text(expected_status(block, block.config_at(block.end_time), block.final)))
+    if args.verbose:
+        for run_name, scale, run in runs[:2]:
+            print("  corner " + run_name)
+            print(describe_events(run))
+    if args.lanes_check:
+        for lanes in range(12, 21):
+            other = run_block(case, bm.timing_corners()[0][1], lanes=lanes)
+            same = [r[0] for r in expected_reports(other)] == [r[0] for r in expected_reports(block)]
+            print("  lanes %d: reports %s" % (lanes, "same" if same else "differ"))
+    for problem in problems:
+        print("  PROBLEM " + problem.split("\n")[0])
+    if args.write and not problems:
+        case.events[0].data = int(1.3 * max(run.end_time for run_name, scale, run in runs)) + 20000
+        write_case(case, block, os.path.join(args.out, name))
+        print("  written")
+    return problems
+
+
+def describe_events(block):
+    return "\n".join("    " + " ".join(str(v) for v in item) for item in block.log if item[1] != "window")
+
+
+if __name__ == "__main__":
+    main()
