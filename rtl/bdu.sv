@@ -36,7 +36,6 @@ module bdu
   // RESETS
   logic clk_rst_n;
   logic ring_rst_sync_n;
-  logic clear;
 
   bdu_reset_sync u_clk_reset (
     .clk       (clk),
@@ -59,6 +58,41 @@ module bdu
   logic test_en;
 
   assign test_en = scan_en | test_mode;
+
+  // SELF-TEST CLEAR
+  // Each unit takes its own copy of clear from the self-test's next value, so that no one register
+  // drives the whole die and every unit still sees clear in the same cycle as the test's state.
+  logic clear_next;
+  logic capture_clear;
+  logic buffer_clear;
+  logic acq_clear;
+  logic track_clear;
+  logic bch_clear;
+  logic cancel_clear;
+  logic seq_clear;
+  logic report_clear;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      capture_clear <= 1'b0;
+      buffer_clear <= 1'b0;
+      acq_clear <= 1'b0;
+      track_clear <= 1'b0;
+      bch_clear <= 1'b0;
+      cancel_clear <= 1'b0;
+      seq_clear <= 1'b0;
+      report_clear <= 1'b0;
+    end else begin
+      capture_clear <= clear_next;
+      buffer_clear <= clear_next;
+      acq_clear <= clear_next;
+      track_clear <= clear_next;
+      bch_clear <= clear_next;
+      cancel_clear <= clear_next;
+      seq_clear <= clear_next;
+      report_clear <= clear_next;
+    end
+  end
 
   // CONFIGURATION AND STATUS
   config_t cfg;
@@ -84,7 +118,7 @@ module bdu
   bdu_capture u_capture (
     .clk         (clk),
     .rst_n       (clk_rst_n),
-    .clear       (clear),
+    .clear       (capture_clear),
     .smp_valid   (smp_valid),
     .smp_data    (smp_data),
     .epoch       (epoch),
@@ -141,7 +175,7 @@ module bdu
   bdu_buffer u_buffer (
     .clk           (clk),
     .rst_n         (clk_rst_n),
-    .clear         (clear),
+    .clear         (buffer_clear),
     .cap_valid     (cap_valid),
     .cap_ready     (cap_ready),
     .cap_addr      (cap_addr),
@@ -201,7 +235,7 @@ module bdu
   ) u_acq (
     .clk           (clk),
     .rst_n         (clk_rst_n),
-    .clear         (clear),
+    .clear         (acq_clear),
     .cfg           (cfg),
     .committed     (committed),
     .acq_req_valid (acq_req_valid),
@@ -245,7 +279,7 @@ module bdu
   bdu_track u_track (
     .clk              (clk),
     .rst_n            (clk_rst_n),
-    .clear            (clear),
+    .clear            (track_clear),
     .trk_start_valid  (trk_start_valid),
     .trk_start_ready  (trk_start_ready),
     .trk_start_sample (trk_start_sample),
@@ -278,7 +312,7 @@ module bdu
   bdu_bch u_bch (
     .clk        (clk),
     .rst_n      (clk_rst_n),
-    .clear      (clear),
+    .clear      (bch_clear),
     .bit_valid  (bit_valid),
     .bit_value  (bit_value),
     .dec_valid  (dec_valid),
@@ -299,7 +333,7 @@ module bdu
   bdu_cancel u_cancel (
     .clk              (clk),
     .rst_n            (clk_rst_n),
-    .clear            (clear),
+    .clear            (cancel_clear),
     .cxl_start_valid  (cxl_start_valid),
     .cxl_start_ready  (cxl_start_ready),
     .cxl_start_sample (cxl_start_sample),
@@ -335,7 +369,7 @@ module bdu
   bdu_seq u_seq (
     .clk              (clk),
     .rst_n            (clk_rst_n),
-    .clear            (clear),
+    .clear            (seq_clear),
     .cfg              (cfg),
     .committed        (committed),
     .peak_valid       (peak_valid),
@@ -386,7 +420,7 @@ module bdu
   bdu_report u_report (
     .clk        (clk),
     .rst_n      (clk_rst_n),
-    .clear      (clear),
+    .clear      (report_clear),
     .rep_valid  (rep_valid),
     .rep_ready  (rep_ready),
     .rep_header (rep_header),
@@ -433,7 +467,7 @@ module bdu
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done),
     .mbist_fail  (mbist_fail),
-    .clear       (clear),
+    .clear_next  (clear_next),
     .tst_valid   (tst_valid),
     .tst_ready   (tst_ready),
     .tst_write   (tst_write),

@@ -73,6 +73,18 @@ module bdu_acq
     return stepped;
   endfunction
 
+  // COMMITTED COUNT
+  // Registered on arrival from capture, so the window rules see the count one cycle late
+  logic [31:0] committed_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_seen <= '0;
+    end else begin
+      committed_seen <= committed;
+    end
+  end
+
   // WINDOW STATE
   typedef enum logic [2:0] {
     IDLE,
@@ -209,7 +221,7 @@ module bdu_acq
 
   assign cursor_carry = state != CHECK || stale;
   assign cursor_sum = cursor + 32'(span) + 32'(cursor_carry);
-  assign behind = committed - (state == CHECK ? cursor : base);
+  assign behind = committed_seen - (state == CHECK ? cursor : base);
   assign stale = $signed(behind) > $signed(32'(STALE_SAMPLES));
   assign ripe = $signed(behind) >= $signed(32'(BURST_SAMPLES));
 
@@ -784,7 +796,7 @@ module bdu_acq
         end
         SCAN_BUILD: begin
           build_count <= build_count + 4'd1;
-          if (build_count == 4'd8) begin
+          if (build_count == 4'd9) begin
             scan_state <= SCAN_WAIT;
           end
         end
@@ -804,9 +816,12 @@ module bdu_acq
 
   // SUPPRESSION MASK
   // One entry a cycle: lane i of the pass is suppressed when -2 <= base - i - start <= 2 and
-  // its bin is within one of the entry's. The scan shifts the mask so that bit 0 belongs to the
-  // lane being judged.
+  // its bin is within one of the entry's. The entry is read in one cycle and compared in the
+  // next. The scan shifts the mask so that bit 0 belongs to the lane being judged.
   logic [2:0]            build_entry;
+  logic                  build_on;
+  logic [TABLE_BITS-1:0] build_start;
+  logic [5:0]            build_bin;
   logic [TABLE_BITS-1:0] distance;
   logic [6:0]            bin_distance;
   logic                  entry_near;
@@ -815,9 +830,9 @@ module bdu_acq
   logic [LANES-1:0]      mask;
 
   assign build_entry = build_count[2:0];
-  assign distance = base[TABLE_BITS-1:0] - table_start[build_entry];
-  assign bin_distance = {1'b0, scan_bin} - {1'b0, table_bin[build_entry]};
-  assign entry_near = table_on[build_entry]
+  assign distance = base[TABLE_BITS-1:0] - build_start;
+  assign bin_distance = {1'b0, scan_bin} - {1'b0, build_bin};
+  assign entry_near = build_on
                     && $signed(distance) >= NEAR_LOW
                     && $signed(distance) <= NEAR_HIGH
                     && $signed(bin_distance) >= -1
@@ -825,15 +840,20 @@ module bdu_acq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      build_on <= 1'b0;
       build_hit <= 1'b0;
     end else if (clear) begin
+      build_on <= 1'b0;
       build_hit <= 1'b0;
     end else begin
-      build_hit <= scan_state == SCAN_BUILD && !build_count[3] && entry_near;
+      build_on <= scan_state == SCAN_BUILD && !build_count[3] && table_on[build_entry];
+      build_hit <= entry_near;
     end
   end
 
   always_ff @(posedge clk) begin
+    build_start <= table_start[build_entry];
+    build_bin <= table_bin[build_entry];
     build_offset <= distance[5:0];
     if (context_take) begin
       mask <= '0;

@@ -153,6 +153,7 @@ module bdu_cancel
   logic [15:0]       product;
   logic [16:0]       product_next;
   logic [4:0]        level;
+  logic [6:0]        level_count;   // setup_count - 6
   logic [3:0]        level_index;
   logic [2:0]        level_bit;
   logic              level_write;
@@ -163,8 +164,8 @@ module bdu_cancel
   logic              next_ready;
   logic [3:0]        levels [2][16];
 
-  assign level_index = 4'((setup_count - 8'd6) >> 3);
-  assign level_bit = 3'd7 - 3'(setup_count - 8'd6);
+  assign level_index = level_count[6:3];
+  assign level_bit = ~level_count[2:0];
   assign product_next = {product, 1'b0} + (seg_amp[level_bit] ? 17'(level_weight(level_index)) : 17'd0);
   assign level = 5'((product_next + 17'd2048) >> 12);
   assign level_write = setup_busy && (setup_count >= 8'd6) && (level_bit == 3'd0);
@@ -173,6 +174,7 @@ module bdu_cancel
     if (!rst_n) begin
       setup_busy <= 1'b0;
       setup_count <= '0;
+      level_count <= 7'd122;
       setup_segment <= '0;
       rec_index <= '0;
       seg_phase <= '0;
@@ -199,9 +201,11 @@ module bdu_cancel
       if (setup_go) begin
         setup_busy <= 1'b1;
         setup_count <= '0;
+        level_count <= 7'd122;
         rec_index <= setup_segment;
       end else if (setup_busy) begin
         setup_count <= setup_count + 8'd1;
+        level_count <= level_count + 7'd1;
         if (setup_count == 8'd0)
           rec_index <= setup_segment + 5'd1;
         if (setup_count == 8'd2) begin
@@ -322,7 +326,7 @@ module bdu_cancel
   logic       a_zero;
   logic       a_late;
   logic       a_early;
-  logic       a_bank;
+  logic [7:0] a_bank;   // one copy a sample, for the fan-out of the level selects
   logic [23:0] inc_2;
   logic [23:0] inc_4;
 
@@ -344,7 +348,7 @@ module bdu_cancel
       a_zero <= 1'b0;
       a_late <= 1'b0;
       a_early <= 1'b0;
-      a_bank <= 1'b0;
+      a_bank <= '0;
     end else if (clear || start) begin
       a_valid <= 1'b0;
     end else if (advance) begin
@@ -365,7 +369,7 @@ module bdu_cancel
       a_zero <= !in_burst;
       a_late <= in_burst && (group[8:0] == 9'd0) && seg_late;
       a_early <= in_burst && (group[8:0] == 9'd0) && seg_early;
-      a_bank <= group[9];
+      a_bank <= {8{group[9]}};
     end
   end
 
@@ -394,8 +398,8 @@ module bdu_cancel
       logic [3:0] value_i;
       logic [3:0] value_q;
       turn = a_angle[t] + {a_chip_q[t], a_chip_q[t] ^ a_chip_i[t], 4'b1000};
-      near = levels[a_bank][turn[3:0]];
-      far = (turn[3:0] == 4'd0) ? 4'd0 : levels[a_bank][4'd0 - turn[3:0]];
+      near = levels[a_bank[t]][turn[3:0]];
+      far = (turn[3:0] == 4'd0) ? 4'd0 : levels[a_bank[t]][4'd0 - turn[3:0]];
       value_i = signed_level(turn[4] ? far : near, turn[5] ^ turn[4]);
       value_q = signed_level(turn[4] ? near : far, turn[5]);
       group_data[8*t +: 8] = a_zero ? 8'd0 : {value_q, value_i};

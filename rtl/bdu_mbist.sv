@@ -7,7 +7,7 @@ module bdu_mbist (
   output logic        mbist_done,
   output logic        mbist_fail,
 
-  output logic        clear,
+  output logic        clear_next,   // clear of the next cycle, registered in each unit
 
   output logic        tst_valid,
   input  logic        tst_ready,
@@ -41,6 +41,24 @@ module bdu_mbist (
   assign last_address = address == 11'd2047;
   assign last_operation = element == 3'd5 && last_address;
 
+  // IDLE SEEN
+  // tst_idle comes from deep in the buffer and the clear copies sit across the die, so the end of
+  // a test waits on tst_idle registered during FINISH. No operation is sent then and the other
+  // units are cleared, so tst_idle cannot fall again and the test ends one cycle later.
+  logic idle_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= tst_idle && state == FINISH;
+    end
+  end
+
+  // CLEAR
+  // The other units are cleared in every cycle outside IDLE
+  assign clear_next = (state == IDLE) ? mbist_start : !(state == FINISH && idle_seen);
+
   // OPERATION
   // Reads expect the bit left by the element before
   assign tst_write = element == 3'd0 || second;
@@ -53,7 +71,6 @@ module bdu_mbist (
       element <= '0;
       second <= 1'b0;
       address <= '0;
-      clear <= 1'b0;
       tst_valid <= 1'b0;
       tst_clear <= 1'b0;
       mbist_done <= 1'b0;
@@ -64,7 +81,6 @@ module bdu_mbist (
         IDLE: begin
           if (mbist_start) begin
             state <= DRAIN;
-            clear <= 1'b1;
             mbist_done <= 1'b0;
             mbist_fail <= 1'b0;
           end
@@ -100,9 +116,8 @@ module bdu_mbist (
         end
 
         default: begin
-          if (tst_idle) begin
+          if (idle_seen) begin
             state <= IDLE;
-            clear <= 1'b0;
             mbist_done <= 1'b1;
             mbist_fail <= tst_fail;
           end

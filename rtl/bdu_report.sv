@@ -14,18 +14,46 @@ module bdu_report (
 );
 
   // CONTROL
+  // rpt_ready arrives late in the cycle, so each control register has its next value ready for a
+  // taken and for a held output beat, and rpt_ready only selects between them.
   logic         full;
   logic [2:0]   beat;           // next beat to load from the store
   logic         accept;
   logic         load;
-  logic         last_load;
+  logic         last_beat;
+  logic         held_last;
+  logic [2:0]   beat_after;
   logic [63:0]  header;
   logic [249:0] word;
   logic [63:0]  beat_data;
 
   assign accept = rep_valid && rep_ready;
   assign load = full && (!rpt_valid || rpt_ready);
-  assign last_load = load && (beat == 3'd4);
+  assign last_beat = beat == 3'd4;
+  assign held_last = !rpt_valid && last_beat;
+  assign beat_after = last_beat ? 3'd0 : beat + 3'd1;
+
+  // Next values with the output beat taken
+  logic       full_taken;
+  logic [2:0] beat_taken;
+  logic       valid_taken;
+  logic       ready_taken;
+
+  assign full_taken = accept || (full && !last_beat);
+  assign beat_taken = full ? beat_after : beat;
+  assign valid_taken = full;
+  assign ready_taken = !accept && (!full || last_beat);
+
+  // Next values with the output beat held
+  logic       full_held;
+  logic [2:0] beat_held;
+  logic       valid_held;
+  logic       ready_held;
+
+  assign full_held = accept || (full && !held_last);
+  assign beat_held = (full && !rpt_valid) ? beat_after : beat;
+  assign valid_held = full || rpt_valid;
+  assign ready_held = !accept && (!full || held_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,23 +67,10 @@ module bdu_report (
       rpt_valid <= 1'b0;
       rep_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        full <= 1'b1;
-      end else if (last_load) begin
-        full <= 1'b0;
-      end
-
-      if (load) begin
-        beat <= last_load ? 3'd0 : beat + 3'd1;
-      end
-
-      if (load) begin
-        rpt_valid <= 1'b1;
-      end else if (rpt_ready) begin
-        rpt_valid <= 1'b0;
-      end
-
-      rep_ready <= !accept && (!full || last_load);
+      full <= rpt_ready ? full_taken : full_held;
+      beat <= rpt_ready ? beat_taken : beat_held;
+      rpt_valid <= rpt_ready ? valid_taken : valid_held;
+      rep_ready <= rpt_ready ? ready_taken : ready_held;
     end
   end
 

@@ -111,41 +111,60 @@ module bdu_seq
   logic         cancel_wait;
   logic         cancelled;
   logic         look_wait;
+  logic         look_settle;
   logic         report_take;
   logic         decided;
   logic         cancel;
   logic [23:0]  timer;
 
+  // DIFFERENCES
+  // A 32-bit difference takes two cycles: the first registers the low half with its borrow and the
+  // high half without it, and the second subtracts the borrow.
+  function automatic logic [32:0] difference_halves(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [16:0] low;
+    logic [15:0] high;
+    low = {1'b0, minuend[15:0]} - {1'b0, subtrahend[15:0]};
+    high = minuend[31:16] - subtrahend[31:16];
+    return {high, low};
+  endfunction
+
+  function automatic logic [31:0] difference(input logic [32:0] halves);
+    return {halves[32:17] - 16'(halves[16]), halves[15:0]};
+  endfunction
+
   // COMMITTED COUNT
   logic [31:0] committed_seen;
-  logic [31:0] burst_age;
+  logic [32:0] burst_age;
   logic        cancel_reach;
-
-  assign burst_age = committed_seen - ref_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_seen <= '0;
+      burst_age <= '0;
       cancel_reach <= 1'b0;
     end else begin
       committed_seen <= committed;
-      cancel_reach <= burst_age <= 32'(CANCEL_LIMIT);
+      burst_age <= difference_halves(committed_seen, ref_start);
+      cancel_reach <= difference(burst_age) <= 32'(CANCEL_LIMIT);
     end
   end
 
   // ENTRY SCAN
-  // One entry a cycle passes three stages: read, compare, act. The read stage also drives the
-  // acquisition's copy, so a changed entry is sent when the scan next reaches it.
+  // One entry a cycle passes four stages: read, measure, check, act. The read stage also drives
+  // the acquisition's copy, so a changed entry is sent when the scan next reaches it.
   logic [2:0]  scan;
   logic [2:0]  probe;
   logic [31:0] probe_start;
   logic [5:0]  probe_bin;
-  logic [31:0] probe_age;
-  logic [31:0] probe_dist;
-  logic [6:0]  probe_bin_dist;
-  logic        probe_near;
-  logic        probe_close;
-  logic        probe_old;
+  logic [2:0]  measure;
+  logic [32:0] measure_age;
+  logic [32:0] measure_dist;
+  logic [6:0]  measure_bin_dist;
+  logic [31:0] entry_age;
+  logic [31:0] entry_dist;
+  logic        entry_near;
+  logic        entry_close;
+  logic        entry_old;
   logic [2:0]  check;
   logic        check_near;
   logic        check_close;
@@ -159,33 +178,47 @@ module bdu_seq
     if (!rst_n) begin
       scan <= '0;
       probe <= '0;
-      probe_start <= '0;
-      probe_bin <= '0;
+      measure <= '0;
       supp_valid <= 1'b0;
       supp_on <= 1'b0;
     end else if (clear) begin
       scan <= '0;
       probe <= '0;
-      probe_start <= '0;
-      probe_bin <= '0;
+      measure <= '0;
       supp_valid <= 1'b0;
       supp_on <= 1'b0;
     end else begin
       scan <= scan + 3'd1;
       probe <= scan;
-      probe_start <= entry_start[scan];
-      probe_bin <= entry_bin[scan];
+      measure <= probe;
       supp_valid <= dirty[scan];
       supp_on <= suppressing(entry_state[scan]);
     end
   end
 
-  assign probe_age = committed_seen - probe_start;
-  assign probe_dist = probe_start - ref_start;
-  assign probe_bin_dist = {1'b0, probe_bin} - {1'b0, ref_bin};
-  assign probe_old = probe_age >= 32'(RING_SAMPLES);
-  assign probe_close = probe_dist <= CLOSE_SAMPLES || probe_dist >= -CLOSE_SAMPLES;
-  assign probe_near = (probe_dist <= NEAR_SAMPLES || probe_dist >= -NEAR_SAMPLES) && (probe_bin_dist <= 7'd1 || probe_bin_dist == 7'h7F);
+  // The entry data is used only behind supp_valid and the check stage, which clear resets, so
+  // clear leaves it alone and keeps off its wide fan-out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_start <= '0;
+      probe_bin <= '0;
+      measure_age <= '0;
+      measure_dist <= '0;
+      measure_bin_dist <= '0;
+    end else begin
+      probe_start <= entry_start[scan];
+      probe_bin <= entry_bin[scan];
+      measure_age <= difference_halves(committed_seen, probe_start);
+      measure_dist <= difference_halves(probe_start, ref_start);
+      measure_bin_dist <= {1'b0, probe_bin} - {1'b0, ref_bin};
+    end
+  end
+
+  assign entry_age = difference(measure_age);
+  assign entry_dist = difference(measure_dist);
+  assign entry_old = entry_age >= 32'(RING_SAMPLES);
+  assign entry_close = entry_dist <= CLOSE_SAMPLES || entry_dist >= -CLOSE_SAMPLES;
+  assign entry_near = (entry_dist <= NEAR_SAMPLES || entry_dist >= -NEAR_SAMPLES) && (measure_bin_dist <= 7'd1 || measure_bin_dist == 7'h7F);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,10 +232,10 @@ module bdu_seq
       check_close <= 1'b0;
       check_old <= 1'b0;
     end else begin
-      check <= probe;
-      check_near <= probe_near;
-      check_close <= probe_close;
-      check_old <= probe_old;
+      check <= measure;
+      check_near <= entry_near;
+      check_close <= entry_close;
+      check_old <= entry_old;
     end
   end
 
@@ -332,6 +365,7 @@ module bdu_seq
       trk_start_valid <= 1'b0;
       look_valid <= 1'b0;
       look_wait <= 1'b0;
+      look_settle <= 1'b0;
       cxl_start_valid <= 1'b0;
       cancel_wait <= 1'b0;
       cancelled <= 1'b0;
@@ -358,6 +392,7 @@ module bdu_seq
       trk_start_valid <= 1'b0;
       look_valid <= 1'b0;
       look_wait <= 1'b0;
+      look_settle <= 1'b0;
       cxl_start_valid <= 1'b0;
       cancel_wait <= 1'b0;
       cancelled <= 1'b0;
@@ -374,6 +409,7 @@ module bdu_seq
     end else begin
       resume_valid <= 1'b0;
       peak_ready <= state == IDLE && !peak_take;
+      look_settle <= look_wait;
       steps <= steps + 4'd1;
 
       // Cycles since selection
@@ -406,12 +442,12 @@ module bdu_seq
           end
         end
 
-        // Compare results reach the act stage two cycles after the peak is latched
+        // Compare results reach the act stage three cycles after the peak is latched
         SELECT: begin
-          if (steps != '0) begin
+          if (steps >= 4'd2) begin
             match[check] <= check_near;
           end
-          if (steps == 4'd8) begin
+          if (steps == 4'd9) begin
             state <= TAKE;
           end
         end
@@ -456,7 +492,7 @@ module bdu_seq
         end
 
         FINISH: begin
-          if (report_wait && !rep_valid && !look_wait) begin
+          if (report_wait && !rep_valid && !look_wait && !look_settle) begin
             rep_valid <= 1'b1;
           end
           if (report_take) begin
@@ -562,6 +598,22 @@ module bdu_seq
     end
   end
 
+  // REPORT OFFSET
+  // The offset takes two cycles after the lookup's result, so the report waits one cycle longer
+  // after look_done than the lookup alone would need.
+  logic [32:0] offset_halves;
+  logic [31:0] offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_halves <= '0;
+      offset <= '0;
+    end else begin
+      offset_halves <= difference_halves(ref_start, epoch_stamp);
+      offset <= difference(offset_halves);
+    end
+  end
+
   // Stable from the decoding result until the hand-over
   assign rep_header[63:62] = ok_burst ? 2'b01 : 2'b10;
   assign rep_header[61:59] = current;
@@ -570,6 +622,6 @@ module bdu_seq
   assign rep_header[49] = no_epoch;
   assign rep_header[48] = retry_burst;
   assign rep_header[47:32] = epoch_seq;
-  assign rep_header[31:0] = ref_start - epoch_stamp;
+  assign rep_header[31:0] = offset;
 
 endmodule

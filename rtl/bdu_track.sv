@@ -100,7 +100,6 @@ module bdu_track
   assign group_bit = group[14:6];
   assign first_in_bit = group[5:0] == 6'd0;
   assign last_in_bit = group[5:0] == 6'd63;
-  assign need_update = last_in_bit && (group_bit >= 9'd1) && (group_bit <= 9'd298);
   assign have_data = full_0 && ((offset <= 3'd4) || full_1);
   assign issue = (state == RUN) && have_data && (!need_update || upd_valid);
   assign apply = issue && need_update;
@@ -167,7 +166,7 @@ module bdu_track
   logic signed [24:0] freq_sum;
 
   assign phase_step = (state == END_PHASE) ? {freq, 10'd0} : {{8{freq[23]}}, freq, 2'b00};
-  assign phase_sum = phase + phase_step + (apply ? 34'(upd_phase) : 34'd0);
+  assign phase_sum = phase + phase_step + (need_update ? 34'(upd_phase) : 34'd0);
   assign freq_sum = 25'(freq) + 25'(upd_freq);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,6 +222,7 @@ module bdu_track
       start_sample <= '0;
       trk_req_addr <= '0;
       group <= '0;
+      need_update <= 1'b0;
       last_seen <= 1'b0;
       trk_done <= 1'b0;
     end else if (clear) begin
@@ -236,6 +236,7 @@ module bdu_track
             state <= PREPARE;
             start_sample <= trk_start_sample;
             group <= '0;
+            need_update <= 1'b0;
             last_seen <= 1'b0;
           end
         end
@@ -248,8 +249,10 @@ module bdu_track
             state <= RUN;
         end
         RUN: begin
+          // The next group ends a bit whose update is due
           if (issue) begin
             group <= group + 15'd1;
+            need_update <= (group[5:0] == 6'd62) && (group_bit >= 9'd1) && (group_bit <= 9'd298);
             if (group == LAST_GROUP)
               state <= END_PHASE;
           end

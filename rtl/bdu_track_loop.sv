@@ -69,7 +69,8 @@ module bdu_track_loop (
 
   // SEQUENCE
   // Step 0 closes the bit, steps 1 to 13 divide for the phase error, steps 1 to 15 form
-  // P_j conj(P_(j-1)), steps 17 to 29 divide for the frequency error, step 30 updates.
+  // P_j conj(P_(j-1)), steps 17 to 29 divide for the frequency error, step 30 updates. The chip
+  // timing adds at step 0 and tests at step 1.
   logic first_step;
   logic last_step;
 
@@ -147,28 +148,37 @@ module bdu_track_loop (
 
   // CHIP TIMING
   logic signed [19:0] timing_sum;
-  logic signed [19:0] timing_next;
+  logic signed [19:0] timing_total;
+  logic               timing_test;
+  logic               timing_high;
+  logic               timing_low;
   logic               move_early;
   logic               move_late;
 
-  assign timing_next = timing_sum + 20'(mag_early) - 20'(mag_late);
+  assign timing_test = busy && (step == 5'd1);
+  assign timing_high = timing_total >= 20'sd8192;
+  assign timing_low = timing_total <= -20'sd8192;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_sum <= '0;
+      timing_total <= '0;
       move_early <= 1'b0;
       move_late <= 1'b0;
     end else if (clear || start) begin
       timing_sum <= '0;
+      timing_total <= '0;
       move_early <= 1'b0;
       move_late <= 1'b0;
     end else if (first_step) begin
-      move_early <= move_check && (timing_next >= 20'sd8192);
-      move_late <= move_check && (timing_next <= -20'sd8192);
-      if (move_check && ((timing_next >= 20'sd8192) || (timing_next <= -20'sd8192)))
+      timing_total <= timing_sum + 20'(mag_early) - 20'(mag_late);
+    end else if (timing_test) begin
+      move_early <= move_check && timing_high;
+      move_late <= move_check && timing_low;
+      if (move_check && (timing_high || timing_low))
         timing_sum <= '0;
       else
-        timing_sum <= timing_next;
+        timing_sum <= timing_total;
     end
   end
 
