@@ -2,7 +2,7 @@
 module bdu
   import bdu_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,14 +3,9 @@ package bdu_pkg;
 
   // BURST AND BUFFER
   localparam int BURST_SAMPLES = 76800;
-  localparam int BURST_BITS = 300;
-  localparam int PREAMBLE_BITS = 50;
-  localparam int CODE_BITS = 250;
   localparam int RING_WORDS = 24576;
   localparam int RING_SAMPLES = 196608;
   localparam int BANKS = 12;
-  localparam int ROWS = 2048;
-  localparam int BINS = 40;
 
   // SEARCH AND ENTRY LIMITS
   localparam int STALE_SAMPLES = 131072;
