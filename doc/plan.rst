@@ -290,8 +290,14 @@ slot 2 in the twelve pins cycles that start five cycles after it is taken, and a
 all 64 bits with ``tst_bit`` in the bank two cycles after its pins cycle. ``tst_idle`` is low
 while any access or test operation is in flight and for twelve cycles after the last one, which
 covers a strip N compare reaching ``tst_fail``. The self-test raises ``clear``, waits for
-``tst_idle``, clears ``tst_fail`` and sends 20,480 operations. A test takes 245,778 cycles
-from ``mbist_start`` to ``mbist_done``.
+``tst_idle``, clears ``tst_fail`` and sends 20,480 operations. It ends on ``tst_idle`` registered
+once the last operation has gone, because ``tst_idle`` comes from deep in the buffer. A test takes
+245,779 cycles from ``mbist_start`` to ``mbist_done``.
+
+The self-test gives its next ``clear`` value, and each unit of the top level registers its own
+copy of it beside its logic, so that no single register drives every unit across the die. Every
+unit therefore sees ``clear`` from the cycle after ``mbist_start`` to the cycle in which
+``mbist_done`` rises.
 
 ``clear`` drops the queued words, the runs and the read queues, and closes every client port.
 Accesses already decided finish within twelve cycles. The schedule, the command link and the
@@ -387,7 +393,7 @@ The window control runs the sequence below. Each state lasts one cycle unless it
      - Latches ``threshold``, ``bin_first``, ``bin_last`` and the clipped ``groups``, and goes idle
        if ``run`` is low.
    * - Check
-     - Skips the window if ``committed - B > 131,072`` (``skipped`` counts it, ``B`` grows by
+     - Skips the window if ``committed - B > 131,072``, with ``committed`` registered on arrival and so one cycle old (``skipped`` counts it, ``B`` grows by
        ``N``, back to turn). Otherwise it sets the window's first sample ``s = B + N - 1``.
    * - Ready
      - Starts the window if ``committed - s >= 76,800``, and otherwise returns to turn, so that
@@ -555,7 +561,7 @@ Scanner
 ~~~~~~~
 
 Before each pass's results arrive the scanner builds a suppression mask of ``LANES`` bits, one
-table entry a cycle (9 cycles), and shifts it by one lane in each scan cycle. Lane ``i`` is
+table entry a cycle, reading an entry in one cycle and comparing in the next (10 cycles), and shifts it by one lane in each scan cycle. Lane ``i`` is
 masked if an entry that is on satisfies
 ``-2 <= b0 - i - start <= 2`` and ``|k - bin| <= 1``, where ``b0 = s - g LANES`` is the start of
 lane 0. The table copy keeps 24 bits of each start: a live entry and any start that is tested
@@ -566,7 +572,7 @@ becomes the best when it is a candidate (magnitude at least ``threshold``, not m
 than the best so far. Because tests arrive in the order ``g``, ``k``, ``i``, ties keep the first.
 ``passes`` counts each load of the lane results.
 
-A pass's scan ends ``LANES + 2`` cycles after its load and the next mask takes 9 cycles, so both
+A pass's scan ends ``LANES + 2`` cycles after its load and the next mask takes 10 cycles, so both
 fit well inside the next pass's 128 cycles. Between windows, the last pass needs
 ``LANES + 7`` cycles from its last token to its final best, and the next window starts three
 cycles after the drain at the earliest, plus the buffer's latency to the first word.
@@ -909,11 +915,12 @@ been reported and its cancellation has ended, and then becomes decoded or failed
 Entry scan
 ~~~~~~~~~~
 
-A pointer visits one entry a cycle in three stages. The read stage registers the entry's start and
-bin, the compare stage registers its age (``committed - start``, unsigned), its distance from the
-current burst's start (signed) and its bin distance, and the act stage applies the results to the
-entry's current state. The sequencer registers ``committed`` once on entry, so ages lag it by three
-cycles.
+A pointer visits one entry a cycle in four stages. The read stage registers the entry's start and
+bin. The measure stage registers each 32-bit difference as two 16-bit halves with the low half's
+borrow: the age (``committed - start``, unsigned), the distance from the current burst's start
+(signed) and the bin distance. The check stage finishes the subtractions and compares, and the
+act stage applies the results to the entry's current state. The sequencer registers
+``committed`` once on entry, so ages lag it by four cycles.
 
 - Expiry frees a decoded, failed or retry entry whose age is at least 196,608, within about twelve
   cycles of the committed count reaching it. An entry in progress is never freed.
@@ -939,13 +946,13 @@ Cycle ``t0`` is the cycle in which ``peak_valid`` and ``peak_ready`` are both hi
      - ``peak_ready`` is a register, high from the second cycle in IDLE. The peak's start and bin
        are latched, and the burst timer starts at 1 in ``t0 + 1``.
    * - SELECT
-     - ``t0+1`` to ``t0+9``
+     - ``t0+1`` to ``t0+10``
      - The compare results of all eight entries against the new peak are collected (within two
        samples and one bin).
    * - TAKE
-     - ``t0+10``
+     - ``t0+11``
      - The lowest retry entry that matches is taken, else the lowest free entry. The entry goes in
-       progress, and ``trk_start_valid`` and ``look_valid`` rise in ``t0+11`` and each falls after its
+       progress, and ``trk_start_valid`` and ``look_valid`` rise in ``t0+12`` and each falls after its
        ready. With no entry, ``table_full`` counts (saturating), ``resume_again`` is 0 and the state
        goes to RESUME.
    * - TRACK
@@ -955,12 +962,12 @@ Cycle ``t0`` is the cycle in which ``peak_valid`` and ``peak_ready`` are both hi
    * - DECODE
      - until ``dec_valid`` (cycle ``d``)
      - ``dec_ok`` and ``dec_errors`` are latched. A decoded burst is cancelled when ``cancel_en`` is
-       set and ``committed - start <= 180,224`` (committed two cycles old), and ``cxl_start_valid``
+       set and ``committed - start <= 180,224`` (committed three cycles old), and ``cxl_start_valid``
        rises in ``d+1``. A decoded burst that is too old counts in ``cancel_skipped`` only when
        ``cancel_en`` is set. A retried burst that fails again is not reported.
    * - FINISH
      - from ``d+1``
-     - ``rep_valid`` rises in ``d+2`` at the earliest, once the lookup has ended, and holds with a
+     - ``rep_valid`` rises in ``d+2`` at the earliest and at least three cycles after ``look_done``, since the offset is formed in two registered stages, and holds with a
        constant header until ``rep_ready``. ``decoded`` or ``failed`` counts the hand-over
        (saturating). On ``cxl_end`` the timer value, which is the number of cycles since ``t0``,
        updates ``burst_max``. The state moves on in the cycle after both the report and the
@@ -977,11 +984,11 @@ Cycle ``t0`` is the cycle in which ``peak_valid`` and ``peak_ready`` are both hi
      - ``resume_valid`` pulses one cycle after the flags are clear, so the last ``supp_valid`` comes
        at least one cycle before it. The state returns to IDLE.
 
-``busy`` is high from ``t0+11`` to the CLOSE cycle. ``live`` is decoded from the entry states.
+``busy`` is high from ``t0+12`` to the CLOSE cycle. ``live`` is decoded from the entry states.
 The report header is driven from registers that are stable from ``d+1``, with the offset taken as
 ``start - stamp``, and the stamp and sequence number forced to 0 when no epoch was found.
 
-Without stalls, a dropped peak resumes in ``t0+12`` and an uncancelled burst about four cycles
+Without stalls, a dropped peak resumes in ``t0+13`` and an uncancelled burst about four cycles
 after its report is taken. A cancelled burst resumes between 12 and about 20 cycles after the
 later of its report hand-over and ``cxl_end``.
 
