@@ -1,11 +1,14 @@
-include = "signoff/bdu.limits.toml"
+include = ["signoff/bdu.limits.toml", "signoff/bdu.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/bdu/synth/bdu.v"
-def = "build/flow/bdu/final/bdu.def"
-gds = "build/flow/bdu/final/bdu.gds"
+synth = "$flow/bdu/synth/bdu.v"
+def = "$flow/bdu/final/bdu.def"
+gds = "$flow/bdu/final/bdu.gds"
 
 [[mode]]
 name = "func"
@@ -17,3 +20,44 @@ sdc = ["constraints/bdu_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "The scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low."
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In scan shift test_mode bypasses the reset synchronizers, so the pins drive the resets directly and stay inactive."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_request", "u_ring.capture_request"]
+reason = "Requests of the ring's update and capture handshakes, each a ring_clk register held until its acknowledge is seen, into its own two-flop synchronizer on clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_acknowledge", "u_ring.capture_acknowledge"]
+reason = "Acknowledges of the two handshakes, each a clk register that follows its synchronized request, into its own two-flop synchronizer on ring_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.chain_config"]
+to = ["u_ring.cfg"]
+reason = "Configuration bytes of the chain, unchanged from the update request until the handshake is idle; cfg is written through a clock gate whose enable is the synchronized update request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold", "u_ring.status_hold"]
+to = ["u_ring.chain_config", "u_ring.chain_status"]
+reason = "Snapshot written in one clk cycle when the capture acknowledge rises and unchanged until the next capture request; the chain loads it through a select driven by the synchronized acknowledge."
