@@ -1,0 +1,19 @@
+# NETLIST SIMULATION
+# poppy runs the netlist checks in four states, from X, with the kit's cell and SRAM models in their
+# functional form. Their specify blocks are off, so every cell is without delay.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST_MODELS := \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+
+# $(call run_netlist_simulation,netlist,testbench,folder,plusargs)
+# The testbench's module is named after its file; the log is FOLDER/simulation.log.
+define run_netlist_simulation
+for file in $(NETLIST_MODELS) $(1) $(2); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+printf '%s\n' +define+FUNCTIONAL -nospecify $(NETLIST_MODELS) $(1) $(2) > $(3)/files.f
+poppy sim -f $(3)/files.f --top $(basename $(notdir $(2))) --seed 1 \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(4) > $(3)/simulation.log 2>&1 \
+    || { tail -30 $(3)/simulation.log; echo "simulation of $(1) failed"; exit 1; }
+endef
