@@ -1,0 +1,118 @@
+TOP := bdu
+BLOCKS := bdu bdu_narrow
+BUILD := build
+SYNTH_DIR := $(BUILD)/flow/$(TOP)/synth
+# Every tool run takes the same fixed thread count, so that runs repeat.
+THREADS := 8
+# Parameter overrides for synthesis, as NAME=VALUE words; empty keeps the RTL's defaults.
+PARAMETERS :=
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+FUNC_SDC := constraints/bdu_func.sdc
+
+# The integrator's file list, else every RTL file with the package first.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/bdu_pkg.sv $(filter-out rtl/bdu_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place route flow picture check_floorplan eq $(foreach block,$(BLOCKS),eq_$(block)) early ci FORCE
+.DELETE_ON_ERROR:
+
+all: route
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
+# reruns on a change of content, never of dates alone.
+# $(call stamp,inputs)
+define stamp
+@mkdir -p $(@D)
+@{ echo "$(TOOL_VERSIONS) $(PARAMETERS) $(THREADS)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.hash
+	@mkdir -p $(SYNTH_DIR)
+	@$(run_synthesis)
+	@cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# LAYOUT STAGES
+# Each stage reads the one before and writes NAME.odb with NAME.def beside it.
+STAGES := 1_floorplan 2_scan 3_grid 4_global 5_stitch 6_detail 7_route
+script_1_floorplan := flow/lib/floorplan.tcl
+script_2_scan := flow/lib/scan_swap.tcl
+script_3_grid := flow/lib/grid.tcl
+script_4_global := flow/lib/place_global.tcl
+script_5_stitch := flow/lib/scan_stitch.tcl
+script_6_detail := flow/lib/place_detail.tcl
+script_7_route := flow/lib/route_global.tcl
+before_1_floorplan := $(SYNTH_DIR)/$(TOP).v
+before_2_scan := 1_floorplan
+before_3_grid := 2_scan
+before_4_global := 3_grid
+before_5_stitch := 4_global
+before_6_detail := 5_stitch
+before_7_route := 6_detail
+
+# $(call stage_rules,block,stage)
+define stage_rules
+$(BUILD)/flow/$(1)/$(2).hash: $(if $(filter 1_floorplan,$(2)),$(before_1_floorplan),$(BUILD)/flow/$(1)/$(before_$(2)).odb) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl $(script_$(2)) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC))
+
+$(BUILD)/flow/$(1)/$(2).odb: $(BUILD)/flow/$(1)/$(2).hash
+	@echo "$(1): $(2)"
+	@$$(call run_layout,$(1),$(script_$(2)),$(BUILD)/flow/$(1)/$(2).log)
+endef
+$(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
+
+floorplan: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/3_grid.odb)
+place: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/6_detail.odb)
+route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/7_route.odb)
+flow: route
+
+# PICTURE
+# The picture of the placed block for the README, drawn large and halved.
+$(BUILD)/flow/bdu/placed.png: $(BUILD)/flow/bdu/6_detail.odb flow/lib/picture.tcl
+	@$(call run_picture,bdu,flow/lib/picture.tcl,$(BUILD)/flow/bdu/picture.log)
+
+picture: $(BUILD)/flow/bdu/placed.png
+	python3 flow/lib/shrink_png.py $< doc/bdu_placed.png
+
+# CHECKS
+check_floorplan: place
+	python3 scripts/check_floorplan.py $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block))
+
+eq: $(foreach block,$(BLOCKS),eq_$(block))
+
+define equivalence_rule
+eq_$(1): place
+	$$(call run_equivalence,$(1),$(BUILD)/flow/$(1)/6_detail.functional.v)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call equivalence_rule,$(block))))
+
+early: place
+	$(foreach block,$(BLOCKS),signoff run signoff/$(block).toml --early $(BUILD)/flow/$(block)/6_detail.def &&) true
+
+# CI
+# The register-transfer checks, the flow through stitched detailed placement in both outlines, the
+# equivalence of its netlist, the early sign-off of both and the floorplan check.
+ci:
+	signoff run signoff/bdu.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) eq
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+# HOOKS
+# sim, model and signoff are defined by their owners in their own make files.
+-include sim/sim.mk model/model.mk signoff/signoff.mk

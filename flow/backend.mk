@@ -1,0 +1,77 @@
+# STAGES BEHIND PLACEMENT
+# Clock tree, routing, the ECO round on the routed database and the finish, each reading the stage
+# before it and writing NAME.odb with NAME.def beside it, as the placement stages do. A stage reruns
+# when the content of its inputs changes: its scripts, the block's settings, the constraints, the
+# stage before it and the tool versions.
+BACKEND_STAGES := 8_cts 9_route 10_eco 11_finish
+BACKEND_LIBRARY := flow/lib/common.tcl flow/lib/backend.tcl
+backend_script_8_cts := flow/lib/cts.tcl
+backend_script_9_route := flow/lib/route.tcl
+backend_script_10_eco := flow/lib/eco.tcl
+backend_script_11_finish := flow/lib/finish.tcl
+backend_before_8_cts := 6_detail
+backend_before_9_route := 8_cts
+backend_before_10_eco := 9_route
+backend_before_11_finish := 10_eco
+VIEW_CORNERS := slow typ fast
+
+# $(call backend_inputs,block)
+backend_inputs = $(BACKEND_LIBRARY) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC)
+
+# $(call backend_stage_rules,block,stage)
+define backend_stage_rules
+$(BUILD)/flow/$(1)/$(2).hash: $(BUILD)/flow/$(1)/$(backend_before_$(2)).odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(backend_script_$(2)) $(call backend_inputs,$(1)))
+
+$(BUILD)/flow/$(1)/$(2).odb: $(BUILD)/flow/$(1)/$(2).hash
+	@echo "$(1): $(2)"
+	@$$(call run_layout,$(1),$(backend_script_$(2)),$(BUILD)/flow/$(1)/$(2).log)
+endef
+
+# $(call final_rules,block)
+# The finish writes the block's final database, DEF and netlist beside its stage database.
+define final_rules
+$(BUILD)/flow/$(1)/final/$(TOP).odb $(BUILD)/flow/$(1)/final/$(TOP).def $(BUILD)/flow/$(1)/final/$(TOP).v: $(BUILD)/flow/$(1)/11_finish.odb
+	@test -f $$@ || { echo "$$@ was not written by the finish"; exit 1; }
+
+$(BUILD)/flow/$(1)/final/gds.hash: $(BUILD)/flow/$(1)/final/$(TOP).odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl flow/lib/gds.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl))
+
+$(BUILD)/flow/$(1)/final/$(TOP).gds: $(BUILD)/flow/$(1)/final/gds.hash
+	@echo "$(1): gds"
+	@$$(call run_layout,$(1),flow/lib/gds.tcl,$(BUILD)/flow/$(1)/final/gds.log)
+endef
+
+# $(call view_rules,block,corner)
+# Each corner's timing model and parasitics come from a session of their own; the slow session also
+# writes the abstract, the constraints and the netlist.
+define view_rules
+$(BUILD)/flow/$(1)/views/$(2).hash: $(BUILD)/flow/$(1)/final/$(TOP).odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/views.tcl $(call backend_inputs,$(1)))
+
+$(BUILD)/flow/$(1)/views/$(TOP)_$(2).lib: $(BUILD)/flow/$(1)/views/$(2).hash
+	@echo "$(1): views at $(2)"
+	@FLOW_CORNER=$(2) $$(call run_layout,$(1),flow/lib/views.tcl,$(BUILD)/flow/$(1)/views/$(2).log)
+endef
+
+$(foreach block,$(BLOCKS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(block),$(stage)))))
+$(foreach block,$(BLOCKS),$(eval $(call final_rules,$(block))))
+$(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(block),$(corner)))))
+
+.PHONY: cts route final gds views signoff-files routed-picture
+
+cts: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/8_cts.odb)
+route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
+final: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).def)
+gds: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).gds)
+views: $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/flow/$(block)/views/$(TOP)_$(corner).lib))
+
+# The files that signoff/NAME.toml names under [files].
+signoff-files: final gds
+
+# ROUTED PICTURE
+$(BUILD)/flow/bdu/routed.png: $(BUILD)/flow/bdu/final/$(TOP).def flow/lib/routed_picture.tcl
+	@$(call run_picture,bdu,flow/lib/routed_picture.tcl,$(BUILD)/flow/bdu/routed_picture.log)
+
+routed-picture: $(BUILD)/flow/bdu/routed.png
+	python3 flow/lib/shrink_png.py $< doc/bdu_routed.png

@@ -1,0 +1,1 @@
+source $flow_root/flow/bdu/clock.tcl

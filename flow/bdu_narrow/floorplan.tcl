@@ -1,0 +1,1 @@
+source $flow_root/flow/bdu/floorplan.tcl

@@ -1,0 +1,224 @@
+# CORNERS
+# From the clock tree on, setup is timed at the slow corner and hold at both. The SRAM views give
+# the read data's capacitance limit in farads under a pF unit, so each run reads a copy in its own
+# folder with the kit's 0.064 pF; the kit's files stay as they are.
+proc mended_sram_view {corner} {
+    set source $::platform/lib/${::sram_master}_$corner.lib
+    set folder $::env(FLOW_DIR)/liberty
+    file mkdir $folder
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} text]
+    if {!$count} { return $source }
+    set copy $folder/[file tail $source]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
+
+# Each corner's cell and SRAM views, and the factor on the extracted capacitance that sign-off uses
+# with the kit's nominal rules.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1.0}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+
+# One timing scene for each corner named, under the functional mode.
+proc read_corners {corners} {
+    set_mode func
+    foreach corner $corners {
+        define_scene $corner -mode func -liberty [corner_views $corner]
+    }
+    set ::corners $corners
+}
+
+# The slow cell views are read by every stage from the start.
+set views_read($platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib) 1
+
+proc corner_views {corner} {
+    lassign [dict get $::corner_views $corner] cells sram
+    set views [list $::platform/lib/$cells.lib [mended_sram_view $sram]]
+    foreach view $views {
+        if {[info exists ::views_read($view)]} continue
+        read_liberty $view
+        set ::views_read($view) 1
+    }
+    return $views
+}
+
+# SCAN SHIFT MODE
+# Sign-off times scan shift as well, where the reset ports reach the synchronizers directly and the
+# chains' ends meet the scan ports. Its scenes join the functional ones for repair and counts, and
+# commands go back to the functional mode.
+proc read_shift_mode {} {
+    set_mode shift
+    tee -variable ::sdc_messages "read_sdc $::flow_root/constraints/bdu_shift.sdc"
+    foreach line [split $::sdc_messages \n] {
+        if {[regexp {^\[WARNING STA-\d+\].*(not found|does nothing)} $line]} {
+            error "a constraint matches nothing: $line"
+        }
+    }
+    uplevel #0 source $::flow_root/flow/$::block/clock.tcl
+    set_propagated_clock [all_clocks]
+    foreach corner $::corners {
+        define_scene shift_$corner -mode shift -liberty [corner_views $corner]
+    }
+    set_mode func
+}
+
+# The corner of a scene, whose name is the corner's, after a mode's prefix.
+proc scene_corner {scene} {
+    regsub {^shift_} $scene {} corner
+    return $corner
+}
+
+# REPAIRS
+# Repairs size and buffer only, as at placement: the logic stays as synthesis built it, so that
+# the routed netlist can be proved equal to the RTL.
+set_opt_config -keep_logic 1
+
+# Sign-off extracts 12% more capacitance at the slow corner than the kit's nominal rules, which the
+# estimates and the flow's own extraction follow, so slew and load are repaired with that in hand.
+set design_margins {-slew_margin 15 -cap_margin 15}
+
+# Estimates foretell the extraction that sign-off runs, with the kit's rules.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# CLOCK ARRIVALS
+# Late arrival of clk at the SRAM clock pins, the bank interfaces' registers and all registers, as
+# name value lines: at the slow corner, where the insertion delay is the latest of them, and the
+# SRAM branch's lead over the bank registers at both corners.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { return $late }
+    return ""
+}
+
+proc report_clock_arrivals {name} {
+    set out [open [report_file $name] w]
+    foreach scene {slow fast} {
+        set groups {macros {} banks {} registers {}}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set time [clock_arrival $pin $scene]
+            if {$time eq ""} continue
+            set cell [get_name [$pin instance]]
+            if {[get_property [$pin instance] ref_name] eq $::sram_master} {
+                dict lappend groups macros $time
+                continue
+            }
+            if {[string match {u_buffer.g_bank*} $cell]} { dict lappend groups banks $time }
+            dict lappend groups registers $time
+        }
+        set mean {}
+        set latest 0.0
+        dict for {group times} $groups {
+            if {![llength $times]} continue
+            set times [lsort -real $times]
+            dict set mean $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$scene eq "slow"} {
+                puts $out [format "%s_count %d" $group [llength $times]]
+                puts $out [format "%s_min_ns %.3f" $group [lindex $times 0]]
+                puts $out [format "%s_mean_ns %.3f" $group [dict get $mean $group]]
+                puts $out [format "%s_max_ns %.3f" $group [lindex $times end]]
+            }
+            set latest [expr {max($latest, [lindex $times end])}]
+        }
+        if {[dict exists $mean macros] && [dict exists $mean banks]} {
+            puts $out [format "macro_lead_%s_ns %.3f" $scene [expr {[dict get $mean banks] - [dict get $mean macros]}]]
+        }
+        if {$scene eq "slow"} {
+            puts $out [format "insertion_delay_ns %.3f" $latest]
+            if {$latest > $::clock_insertion_limit} {
+                puts "clk insertion delay [format %.3f $latest] ns is over the limit of $::clock_insertion_limit ns"
+            }
+        }
+    }
+    close $out
+    puts [exec cat [report_file $name]]
+}
+
+# Overflow is the sum, over the congested gcell edges of the report, of usage beyond capacity.
+proc global_route_overflow {report} {
+    set overflow 0
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {congestion:(\d+)} $line -> excess]} {
+                incr overflow $excess
+                incr edges
+            }
+        }
+        close $channel
+    }
+    return [list $overflow $edges]
+}
+
+# Constraints of a stage behind the tree: port budgets from the tree's mean arrival and propagated
+# clocks, estimates by the kit's extraction rules.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_extraction_rules_file $::extraction_rules
+    set_propagated_clock [all_clocks]
+}
+
+# Hold figures at both corners beside the setup figures of the slow corner.
+proc report_hold_summary {name} {
+    set out [open [report_file $name] a]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set worst [worst_slack -min -scene $scene]
+        set total [total_negative_slack -min -scene $scene]
+        puts $out "hold_${scene}_worst_slack_ns [format %.3f $worst]"
+        puts $out "hold_${scene}_tns_ns [format %.3f $total]"
+        puts "hold at $scene: worst slack [format %.3f $worst] ns, total negative slack [format %.3f $total] ns"
+    }
+    close $out
+}
+
+# EXTRACTION
+# The kit's rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, and so do these copies of the extracted file, one for each scene.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal [report_file $name.spef]
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach corner $::corners {
+        set scale [lindex [dict get $::corner_views $corner] 2]
+        set copy [report_file $name.$corner.spef]
+        set channel [open $copy w]
+        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $channel
+        foreach scene [sta::scenes] {
+            if {[scene_corner [$scene name]] eq $corner} { read_spef -corner [$scene name] $copy }
+        }
+    }
+}
+
+# Ends and pins that break a check, counted from the timer's reports: setup at the slow corner,
+# hold at both, and the slew, capacitance and fanout limits.
+proc count_violations {} {
+    set slow_scenes {}
+    set all_scenes {}
+    foreach scene [sta::scenes] {
+        lappend all_scenes [$scene name]
+        if {[scene_corner [$scene name]] eq "slow"} { lappend slow_scenes [$scene name] }
+    }
+    set counts {}
+    foreach {check options} [list \
+        setup [list -max_delay -recovery -scenes $slow_scenes] \
+        hold [list -min_delay -removal -scenes $all_scenes] \
+        slew {-max_slew} \
+        capacitance {-max_capacitance} \
+        fanout {-max_fanout}] {
+        with_output_to_variable text { report_check_types {*}$options -violators -format slack_only }
+        dict set counts $check [regexp -all -line {\s-\d+\.\d+(\s+\(VIOLATED\))?\s*$} $text]
+    }
+    return $counts
+}

@@ -1,0 +1,51 @@
+source [file dirname [info script]]/common.tcl
+set final [report_file final]
+read_db $final/$design_top.odb
+source [file dirname [info script]]/backend.tcl
+
+# Each corner's views come from a session of their own: with several corners loaded, a timing
+# model takes the slow clock-to-output at the fast corner too.
+set corner $::env(FLOW_CORNER)
+read_corners [list $corner]
+set views [report_file views]
+file mkdir $views
+
+# CONSTRAINTS
+# The functional constraints behind the built tree, without the driving cells: a timing model
+# would count the clock port's driver into every arc.
+set channel [open $flow_root/constraints/bdu_func.sdc]
+set text [read $channel]
+close $channel
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set model_sdc $views/${design_top}_model.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel $text
+close $channel
+set ::clock_tree_built 1
+read_sdc $model_sdc
+source $flow_root/flow/$block/clock.tcl
+set_propagated_clock [all_clocks]
+
+# PARASITICS AND TIMING MODEL
+extract_parasitics -ext_model_file $extraction_rules
+set nominal $views/$design_top.nominal.spef
+write_spef $nominal
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+file delete $nominal
+set scale [lindex [dict get $corner_views $corner] 2]
+set spef $views/$design_top.$corner.spef
+set channel [open $spef w]
+puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+close $channel
+read_spef -corner $corner $spef
+write_timing_model -scene $corner -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
+
+# ABSTRACT, CONSTRAINTS AND NETLIST
+# These do not depend on the corner; the slow session writes them.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
+    write_sdc -map_hpins $views/$design_top.sdc
+    write_verilog $views/$design_top.v
+}

@@ -1,0 +1,132 @@
+Runs
+====
+
+One line for each run that decided something, with its record beside this file. Timing is setup at
+the slow corner under the functional constraints, ideal clocks, 5% derates and 0.33 ns of
+uncertainty. Hold, detailed routing and DRC are not run yet, so those columns stay empty. Area is
+the standard-cell area at the start of placement; overflow is summed over the congested gcell
+edges of global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decision
+   * - 001
+     - both
+     - synthesis
+     - met by estimate
+     - 0
+     -
+     -
+     -
+     - 1,067,716 synthesized
+     - die from measured area, about 3,618 x 2,415 um
+   * - 002
+     - both
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 1,232,273 (trial)
+     - every cell named with its instance path
+   * - 003
+     - both
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 1,310,423
+     - serpentine by band first, synchronizer pairs only under one parent
+   * - 004
+     - both
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 1,310,423
+     - gutter fences sized to their units, the ring's over its stretch, link ends at the mouths
+   * - 005
+     - bdu
+     - global route
+     - -0.293
+     - -0.319
+     -
+     - 31,542
+     -
+     - about 1,303,000
+     - channel B at least 150 um, lower Metal2 and Metal3 adjustments
+   * - 005
+     - bdu_narrow
+     - global route
+     - 0
+     - 0
+     -
+     - 32,054
+     -
+     - about 1,303,000
+     -
+   * - 006
+     - bdu
+     - global route
+     - 0
+     - 0
+     -
+     - 12,608
+     -
+     - 1,302,144
+     - a fence for each bank interface in front of its pins
+   * - 006
+     - bdu_narrow
+     - global route
+     - 0
+     - 0
+     -
+     - 11,599
+     -
+     - 1,302,144
+     -
+   * - 007
+     - bdu
+     - global route
+     - 0
+     - 0
+     -
+     - 5,209
+     -
+     - 1,302,881
+     - setup repair before detailed placement
+   * - 007
+     - bdu_narrow
+     - global route
+     - 0
+     - 0
+     -
+     - 6,748
+     -
+     - 1,302,881
+     -
+   * - 008
+     - both
+     - global route
+     - 0
+     - 0
+     -
+     - 8,643 / 9,326
+     -
+     - 1,338,799
+     - setup repair sizes and buffers only; both placed netlists proved equal to the RTL
