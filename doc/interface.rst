@@ -42,9 +42,10 @@ Each reset acts on its own domain alone.
   sample count 0.
 - While ``ring_rst_n`` is low, ``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are ignored, the
   chain holds zeros and ``cfg_out`` is zero. The ``clk`` domain keeps its configuration and goes on
-  searching. An update that the ``clk`` domain has already taken (three ``clk`` edges after its
-  request) stays in force, and one that it has not yet taken has no effect. The ``clk`` domain never
-  takes a mixture of old and new fields. A capture is abandoned unless the chain has already loaded.
+  searching. An update whose request a ``clk`` edge has already sampled (the first ``clk`` edge
+  after the ``ring_clk`` edge that takes ``cfg_update``) is carried out, and one that the ring reset
+  overtakes before that edge has no effect. The ``clk`` domain never takes a mixture of old and new
+  fields. A capture is abandoned unless the chain has already loaded.
 - An update or capture that is pending in the ring when a ``clk`` reset ends is carried out after
   the reset, on the chain as it then stands.
 
@@ -277,8 +278,8 @@ that the ``clk`` domain is using.
      - 0
      - Epochs seen, modulo 256.
 
-Counters saturate at their largest value and clear only on reset and self-test. The reset value of
-``groups`` is the full search for 16 lanes. Writing to a read-only position has no effect.
+Counters saturate at their largest value and clear only on reset and self-test. Windows tile the
+starts whatever ``groups`` is, so it sets only the window's length. Writing to a read-only position has no effect.
 
 A change of ``threshold``, ``bin_first``, ``bin_last`` or ``groups`` takes effect at the next
 window. ``search_start`` takes effect when ``run`` rises. When ``run`` falls, the search ends the
