@@ -3,7 +3,7 @@ Floorplan and layout flow
 
 This note derives the BDU's floorplan from the measured cell areas and records what the flow
 reaches through global routing in both outlines, ``bdu`` and the narrow revision ``bdu_narrow``.
-The figures come from run 007 (runs/007_setup_repair.rst) on the complete RTL at its default
+The figures come from run 009 (runs/009_density.rst) on the complete RTL at its default
 ``LANES``. The flow's stages and the make targets that run them are listed at the end.
 
 Die
@@ -18,25 +18,25 @@ stage computes this area from the netlist before it sizes the die.
 
    * - Part
      - Area (um2)
-   * - Synthesized cells (13,081 registers, 57,576 cells)
-     - 1,063,206
+   * - Synthesized cells (13,115 registers, 57,591 cells)
+     - 1,063,990
    * - Scan flops in place of plain flops
-     - 189,873
+     - 190,367
    * - One tie cell for each tied pin (SRAM ties and unreset flops)
-     - 49,802
+     - 48,350
    * - Total
-     - 1,302,881
+     - 1,302,707
 
-At 47% this area needs 2,772,087 um2 of core outside the macros. With the twelve macros
-(5,899,603 um2) the core is 8,671,690 um2. We keep a margin of 4.80 um (ten sites) at the west and
+At 47% this area needs 2,771,717 um2 of core outside the macros. With the twelve macros
+(5,899,603 um2) the core is 8,671,320 um2. We keep a margin of 4.80 um (ten sites) at the west and
 east and 3.78 um (one row) at the south and north, take a whole number of rows for the core height
-and solve the width from the area. The die is 3,616.80 x 2,411.64 um, an aspect ratio of 1.4997.
-The measured utilization of the placed block is 47.00%.
+and solve the width from the area. The die is 3,616.32 x 2,411.64 um, an aspect ratio of 1.4995.
+The measured utilization of the placed block is 47.01%.
 
-The narrow revision moves the east edge west by 2.5% of the width, 90.42 um, to 3,526.38 um. Its
-utilization is 51.01%, within the 56% that the specification allows.
+The narrow revision moves the east edge west by 2.5% of the width, 90.41 um, to 3,525.91 um. Its
+utilization is 51.03%, within the 56% that the specification allows.
 
-The cell area is 1.56 times the architecture's estimate of 0.68 mm2, so the die is 272 um wider
+The cell area is 1.56 times the architecture's estimate of 0.68 mm2, so the die is 271 um wider
 and 182 um taller than first estimated, and the gutter is far wider (below).
 
 Macros and gutter
@@ -47,9 +47,9 @@ flipped (MX) so that its pins face north into channel A, and strips M and N stay
 pins facing south into channels A and B. Bank ``B`` is in column ``B div 3`` and strip ``B mod 3``.
 
 Columns 1 and 2, and columns 3 and 4, stand 4 um apart. The macros fill the narrow outline's core
-from edge to edge, which leaves the gutter between columns 2 and 3 at 370.56 um (rounded down to
-whole sites). The full outline keeps the macros in the same places and has 90.42 um more on its
-east side. Columns start at x = 4.80, 793.28, 1,948.32 and 2,736.80 um.
+from edge to edge, which leaves the gutter between columns 2 and 3 at 370.08 um (rounded down to
+whole sites). The full outline keeps the macros in the same places and has 90.41 um more on its
+east side. Columns start at x = 4.80, 793.28, 1,947.84 and 2,736.32 um.
 
 Each macro has a placement keep-out of 5 um on its pin edge and 2 um on the others. Rows stop 2 um
 from every macro and blockages widen that to 5 um on the pin edge.
@@ -72,14 +72,14 @@ therefore gets at least 150 um, and channel A takes the rest.
      - Planned density
    * - A, between strips S and M
      - 374.22
-     - 830,536
-     - 63.2%
+     - 822,384
+     - 62.6%
    * - B, between strips M and N
      - 149.76
-     - 140,734
-     - 27.3%
+     - 149,577
+     - 29.1%
 
-Channel A's planned density is above the 60% that placement aims at, so part of its logic spreads
+Channel A's planned density is above the 50% that placement aims at, so part of its logic spreads
 into the gutter beside strips S and M, which is the plan's reason for the gutter holding cells.
 
 Regions
@@ -87,7 +87,7 @@ Regions
 
 The placer closes every region that holds cells to all other cells, clock and repair buffers
 among them. Each fence therefore takes only the room its units need at the placement density of
-60%, and channel A, which holds most of the logic and will hold most of the clock tree, is not
+50%, and channel A, which holds most of the logic and will hold most of the clock tree, is not
 fenced.
 
 .. list-table:: Fences
@@ -99,20 +99,20 @@ fenced.
      - Area (um2)
    * - Bank interfaces, one each
      - ``u_buffer.g_bank[B]``
-     - in front of the bank's pins, across its width, 8 rows deep
-     - 23,723 each
+     - in front of the bank's pins, across its width, 10 rows deep
+     - 29,653 each
    * - Link, south end
      - ``u_buffer.u_south_link``
      - across the gutter at its mouth on channel A
-     - 13,856
+     - 16,605
    * - Link, north end
      - ``u_buffer.u_north.u_link``
      - across the gutter at its mouth on channel B
-     - 18,013
+     - 22,141
    * - BCH decoder
      - ``u_bch``
      - middle of the gutter beside strip M, between the link ends
-     - 63,476
+     - 76,254
    * - SRAM self-test
      - ``u_mbist``
      - middle of the gutter beside strip S, over the south pins
@@ -120,11 +120,11 @@ fenced.
    * - Ring
      - ``u_ring``
      - the whole gutter beside strip N, under the north pins
-     - 229,723
+     - 229,422
    * - Channel B
      - ``u_seq``, ``u_report``, ``u_buffer.u_north``
      - channel B, less three rows along strip M and the strip N bank fences
-     - 364,976
+     - 337,661
 
 The bank fences keep each read register within a few rows of its macro's pins. Without them the
 median register stood up to 141 um from its pins and many sat beyond their macro's width (run 006).
@@ -139,22 +139,22 @@ and is no place for channel A's overflow: left open, it drew 40% of the acquisit
      - bdu
      - bdu_narrow
    * - Channel A
-     - 52.1%
-     - 58.1%
+     - 51.1%
+     - 57.6%
    * - Channel B
-     - 33.5%
-     - 33.8%
+     - 35.2%
+     - 36.0%
    * - Gutter beside strip S
-     - 50.9%
-     - 57.7%
+     - 52.0%
+     - 60.9%
    * - Gutter beside strip M
-     - 56.0%
-     - 59.2%
+     - 51.7%
+     - 54.3%
    * - Gutter beside strip N
      - 18.2%
      - 18.2%
    * - East side beside strips S, M and N
-     - 46.9%, 50.1%, 44.9%
+     - 56.2%, 53.9%, 54.6%
      - none
 
 Every region starts below the 65% limit.
@@ -164,9 +164,10 @@ Gutter signals
 
 We count a signal as passing the gutter beside a strip when its pins span at least nine tenths of
 the strip's height and it joins more than one unit. A signal is a net together with the nets behind
-the buffers and inverters that it drives, so a repeater does not split it. In the narrow outline
-the gutter is the only vertical way past the strip, and in the full outline the east side is a
-second one, so there the count is an upper bound.
+the buffers and inverters that it drives, so a repeater does not split it. Every bit between the
+link's two ends counts beside strip M, wherever in their fences its registers sit. In the narrow
+outline the gutter is the only vertical way past the strip, and in the full outline the east side
+is a second one, so there the count is an upper bound.
 
 .. list-table:: Signals through the gutter
    :header-rows: 1
@@ -177,24 +178,24 @@ second one, so there the count is an upper bound.
      - bdu_narrow
    * - S
      - 40
-     - 21
+     - 19
      - 19
    * - M
      - 150
-     - 164
-     - 169
+     - 251
+     - 197
    * - N
      - 40
-     - 2
-     - 15
+     - 22
+     - 21
 
-Beside strip M the budget is missed in both outlines. In the narrow outline 96 of the 169 signals
-are the link, 53 join the sequencer or the report unit in channel B to units in channel A
-directly, 13 join strip N's bank interfaces or the north buffer to channel A, and 7 are the ring's.
-The direct connections to the sequencer and the report unit are the RTL's, not the layout's, and
-are the first place to recover the budget. A logic cell in the gutter still splits a signal in two,
-so cells placed there can hide part of the traffic; we left the gutter open to channel A's overflow
-because closing it raised the count (run 004).
+Beside strip M the budget is missed in both outlines. The link alone is 124 bits. In the narrow
+outline a further 56 signals join the sequencer or the report unit in channel B to units in channel
+A directly, 10 join strip N's bank interfaces or the north buffer to channel A, and 4 are the
+ring's. The direct connections to the sequencer and the report unit are the RTL's, not the
+layout's, and are the first place to recover the budget. A logic cell in the gutter still splits a
+signal in two, so cells placed there can hide part of the traffic; we left the gutter open to
+channel A's overflow because closing it raised the count (run 004).
 
 Pins
 ----
@@ -232,21 +233,24 @@ Timing is at the slow corner with the functional constraints: 0.33 ns of setup u
 early and late derates on cells and nets, scan flops and clock gates in, and ideal clocks with the
 SRAM clock pins 0.4 ns ahead of the registers (the planned early branch).
 
-.. list-table:: Results of run 007
+.. list-table:: Results of run 009
    :header-rows: 1
 
    * - Stage
      - bdu
      - bdu_narrow
    * - Setup WNS / TNS after stitching, setup repair and detailed placement
-     - 0 / 0 ns (worst slack 1.006 ns)
-     - 0 / 0 ns (worst slack 1.084 ns)
-   * - Setup WNS / TNS on global routes
-     - 0 / 0 ns (worst slack 0.788 ns)
-     - 0 / 0 ns (worst slack 0.797 ns)
+     - 0 / 0 ns (worst slack 1.092 ns)
+     - 0 / 0 ns (worst slack 1.118 ns)
+   * - Setup WNS / TNS on global routes, after setup repair there
+     - 0 / 0 ns (worst slack 0.816 ns)
+     - 0 / 0 ns (worst slack 1.095 ns)
    * - Global-route overflow
-     - 5,209 on 2,038 gcell edges
-     - 6,748 on 2,558 gcell edges
+     - 6,205 on 2,293 gcell edges
+     - 6,842 on 2,581 gcell edges
+   * - Equivalence of the placed netlist with the RTL
+     - proved
+     - proved
 
 The overflow lies where channel B meets the top of the gutter, in channel B and over the top rows of
 strip M. It is what remains for the next floorplan step: the mouth of the gutter carries the link,
@@ -279,7 +283,7 @@ Stages
    * - Setup repair, detailed placement, supply and macro checks, netlists
      - flow/lib/place_detail.tcl
      - 6_detail
-   * - Global routing
+   * - Global routing and setup repair on its estimates
      - flow/lib/route_global.tcl
      - 7_route
 

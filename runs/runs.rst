@@ -130,3 +130,13 @@ edges of global routing.
      -
      - 1,338,799
      - setup repair sizes and buffers only; both placed netlists proved equal to the RTL
+   * - 009
+     - both
+     - global route
+     - 0
+     - 0
+     -
+     - 6,205 / 6,842
+     -
+     - 1,302,707
+     - placement density 0.50, setup repair on routes, every link bit counted in the gutter

@@ -487,6 +487,9 @@ def check_chains(design, cells, report):
 # in the narrow outline the gutter is the only way; the full outline's east side offers another, so
 # there the count is an upper bound.
 GUTTER_SPAN = 0.9
+# The link's two ends stand at the gutter's mouths and every bit between them runs the gutter beside
+# strip M, however deep in their fences the registers sit.
+LINK_ENDS = {"u_buffer.u_south_link", "u_buffer.u_north"}
 
 
 def unit_of(name):
@@ -548,7 +551,8 @@ def check_gutter(design, cells, geometry, report):
                     units.add(unit_of(inst))
             units.discard("")
             covered = min(max(ys), high) - max(min(ys), low) if ys else 0.0
-            if covered >= GUTTER_SPAN * (high - low) and len(units) > 1:
+            link = strip == "m" and LINK_ENDS <= units
+            if (covered >= GUTTER_SPAN * (high - low) or link) and len(units) > 1:
                 count += 1
         report.item(f"signals through the gutter beside strip {strip.upper()}", count <= GUTTER_BUDGET[strip],
                     f"{count}, budget {GUTTER_BUDGET[strip]}")

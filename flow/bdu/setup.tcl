@@ -22,8 +22,8 @@ set channel_b_free_height 11.34
 set fence_least_width 20.0
 
 # PLACEMENT
-set region_density_limit 0.65
-set place_density 0.60
+# Against 0.60 this left less global-route overflow at the mouth of the gutter (run 009).
+set place_density 0.50
 set routing_layers Metal2-Metal5
 
 # POWER GRID

@@ -27,6 +27,15 @@ if {[file exists $congestion]} {
 }
 puts "global route overflow $overflow on $edges gcell edges"
 
+# Setup repair on the routed estimates, sizing and buffering only, with the routes of the nets it
+# touches redone.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+detailed_placement
+global_route -end_incremental
+global_connect
+
 estimate_parasitics -global_routing
 report_timing_summary 7_route.timing
 set out [open [report_file 7_route.timing] a]
