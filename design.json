@@ -70,6 +70,8 @@
     "plusargs": [
       "+test=workload",
       "+test=table +seed=3",
+      "+test=retry +seed=11",
+      "+test=full",
       "+test=overrun",
       "+test=wrap +seed=5",
       "+test=epochs",

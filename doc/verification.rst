@@ -11,8 +11,9 @@ Reference model
 
 ``model/bdu_model.py`` models the block at the level of its ports and registers.
 
-- Signal: the chip generators, burst synthesis with amplitude, carrier phase, frequency offset and
-  optional drift, rounding and saturation to 4 bits, and packing into beats.
+- Signal: the chip generators, burst synthesis with amplitude, carrier phase, frequency offset,
+  optional carrier drift and code clock offset (``slip``, in samples over the burst), rounding and
+  saturation to 4 bits, and packing into beats.
 - BCH(250,202): the systematic encoder and a bounded-distance decoder (syndromes,
   Berlekamp-Massey, Chien search over the 250 positions, failure when the root count differs from
   the locator degree).
@@ -43,12 +44,13 @@ A case is rejected, and the next seed or threshold is tried, when any of these h
 - after a cancellation, a peak lies within 3% of the next magnitude or of the threshold, or an
   off-burst magnitude exceeds 97% of the threshold, also with the subtrahend amplitudes 5% low;
 - a decision of a burst differs from the bit that was sent, or its weakest bit is below 0.15 of
-  the preamble level;
+  the preamble level (a burst that must fail before its interferer is cancelled must instead
+  have at least 12 wrong decisions on its first tracking);
 - an epoch lookup could give another answer between selection and the end of tracking.
 
-We regenerate the cases with ``python3 model/gen_cases.py --write``. ``--lanes N`` builds them for
-another ``LANES``, which changes the windows, the pass counts and the skip counts, so the cases
-must be regenerated whenever ``LANES`` changes. ``--lanes-check`` reports whether the reports of
+We regenerate the cases with ``python3 model/gen_cases.py --write``, which builds them for
+``LANES`` = 12. ``--lanes N`` builds them for another ``LANES``, which changes the windows, the pass
+counts and the skip counts, so the cases must be regenerated whenever ``LANES`` changes. ``--lanes-check`` reports whether the reports of
 each case stay the same for every lane count.
 
 Each case folder holds five files of hexadecimal words, one a line.
@@ -122,6 +124,19 @@ Each case folder holds five files of hexadecimal words, one a line.
    * - 0F
      - ``END``
      - Waits for ``data`` reports, then ``gap`` cycles, then reads the final status.
+   * - 10
+     - ``OFFERED``
+     - Waits until ``data`` reports have been offered on the port (the last one possibly not yet
+       taken), then ``gap`` cycles.
+   * - 11
+     - ``UPDATE_ABORT``
+     - Shifts configuration set ``data`` in and updates, and asserts ``ring_rst_n`` 0.2 ns after
+       the ``ring_clk`` edge that takes ``cfg_update``, before any ``clk`` edge. The update must
+       have no effect.
+   * - 12
+     - ``UPDATE_KEPT``
+     - The same, with ``ring_rst_n`` asserted two ``ring_clk`` cycles after that edge, when the
+       ``clk`` domain has taken the update. The update must stay in force.
 
 Testbench
 ---------
@@ -146,8 +161,8 @@ Every run checks the following.
 - ``mbist_done`` stays high after a test until the next start.
 - A watchdog from the case header.
 
-``rpt_ready`` is always high in most runs, ready in three cycles of four at random in
-``table`` and ``wrap``, and in one cycle of three in ``resets``. The random pattern follows
+``rpt_ready`` is always high in most runs, ready in three cycles of four at random in ``table``,
+``retry`` and ``wrap``, and in one cycle of three in ``resets``. The random pattern follows
 ``+seed``.
 
 A run ends with ``BENCH PASS`` only when at least one check was made and none failed. Otherwise
@@ -158,6 +173,7 @@ Runs
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 40 30 20
 
    * - Run
      - Stimulus
@@ -166,97 +182,101 @@ Runs
    * - ``workload``
      - Fill at one beat in four cycles, then one beat in 160 cycles, below the search rate of a
        range of 16 groups and three bins. A strong burst (amplitude 4) collides with a weak one
-       (amplitude 1) in the first window.
-     - Both reports. After the strong burst is cancelled, a residue in any bank would be selected
-       as a false peak. ``FIGURE test_cycles`` from ``passes`` over about 30,000 cycles in which
-       the search is never idle (limits 125 and 131), ``FIGURE burst_cycles`` from ``burst_max``
-       (limits 28,802 and 50,000). Its activity is the power workload.
-     - R1, the throughput, R9 (capture and cancellation in every bank)
+       (amplitude 1) in the first window. The strong burst's carrier drifts by 2 Hz over its
+       second, and the weak burst's code clock gains 2.5 samples over its second.
+     - Both reports, which the weak one reaches only if the drifting strong burst was cancelled.
+       ``FIGURE test_cycles`` from ``passes`` over about 32,000 cycles in which the search is
+       never idle (limits 125 and 131), ``FIGURE burst_cycles`` from ``burst_max`` (limits 28,802
+       and 50,000). Its activity is the power workload.
+     - R1, the throughput, S2, R9 (capture and cancellation in every bank)
    * - ``table``
-     - An uncorrectable burst (seven bit errors) over a weaker decodable one in one window.
-       ``rpt_ready`` random, then held low for 6,000 cycles. A threshold change by the ring while
-       the search runs.
+     - An uncorrectable burst (seven bit errors, amplitude 1.8) over a weaker decodable one
+       (amplitude 1.2, code clock 2.5 samples slow) in one window of 1,104 starts. ``rpt_ready``
+       random, then held low for 6,000 cycles. A threshold change by the ring while the window is
+       searched again after the cancellation, and ``run`` falling while the search waits for
+       samples.
      - The failed report with the decisions as sent, the decoded report beneath, no second report
-       after the retry, the configuration read back after the update, ``failed``, ``decoded``,
-       ``live`` and ``passes``.
-     - R5 (retry), back-pressure, ring update during a search
+       when the failed burst is retried and fails again, the configuration read back after the
+       update, ``failed``, ``decoded``, ``live`` and ``passes``.
+     - R5 (failed burst suppressed, weaker one decoded), back-pressure, ring update during a
+       search
+   * - ``retry``
+     - A weak burst (amplitude 0.25) and a strong one (amplitude 3.5) that starts 13,000 samples
+       later, after the weak one's preamble. The weak one is found first and fails on the message
+       bits that the strong one overlaps. The ring then moves ``search_start`` to the strong
+       burst, which is decoded and cancelled, and back to the weak one.
+     - The failed report of the weak burst, the decoded strong one, and the weak burst decoded
+       with ``retry`` set in its old entry 0. ``decoded`` 2, ``failed`` 1.
+     - S1, R5 (retry after a cancellation)
+   * - ``full``
+     - Four bursts in one window and five in a window one burst length later, with amplitudes
+       from 1.5 down to 0.9 and no cancellation. The search falls back from capture by at most
+       about 120,000 samples, so no window is skipped.
+     - Eight decoded reports in order of magnitude, ``table_full`` = 1 for the ninth burst,
+       ``live`` = FF, ``passes``.
+     - R5 (ninth burst)
    * - ``overrun``
-     - One beat in four cycles with windows of 128 groups, eight times the search rate. The feed
-       stops before the skip decisions, and ``run`` falls in the window searched after them.
-     - ``skipped`` = 3 and ``passes`` = 640, exactly.
+     - One beat in four cycles with windows of 128 groups, about ten times the search rate. The
+       feed stops before the skip decisions, and ``run`` falls in the window searched after them.
+     - ``skipped`` = 5 and ``passes`` = 640, exactly.
      - R3
    * - ``wrap``
-     - ``run`` rises when the window trails capture by 116,000 samples. The feed stops so that the
-       burst is decided 176,000 samples behind capture, then resumes at full rate through the
-       cancellation, until capture overwrites the burst's first word. ``rpt_ready`` random.
-     - The report, the cancellation (``burst_max``), ``live`` cleared by expiry.
+     - ``run`` rises when the window trails capture by 122,000 samples. The feed stops so that
+       the burst is decided with the committed count exactly 180,224 samples past its start, the
+       largest distance at which it is still cancelled, then resumes at the full rate through the
+       cancellation until capture has overwritten the burst's first word. ``rpt_ready`` random.
+     - The report, the cancellation (``burst_max``), ``cancel_skipped`` = 0, ``live`` cleared by
+       expiry.
      - R4
    * - ``epochs``
      - Epochs at samples 0 and 76,800 (one second apart), two epochs with no beat between them
-       followed by an epoch with a beat in the same cycle (all three stamped 100,004), and a ninth
-       epoch while all eight are needed. Bursts straddle the epoch at 76,800, start exactly at its
-       stamp, and start 2 and 6 samples after the three equal stamps. The four bursts have carrier
-       phases of 0, 45, 90 and 180 degrees and no frequency offset, so these phases reach the
-       lanes. ``search_start`` moves with ``run``.
+       followed by an epoch with a beat in the same cycle (all three stamped 100,004), and four
+       more three cycles apart, the last of them a ninth epoch while all eight are needed. Bursts
+       straddle the epoch at 76,800, start exactly at its stamp, and start 2 and 6 samples after
+       the three equal stamps. The four bursts have carrier phases of 0, 45, 90 and 180 degrees
+       and no frequency offset, so these phases reach the lanes. ``search_start`` moves with
+       ``run``.
      - ``epoch_seq`` and ``offset`` of the four reports, ``epochs``, ``epoch_seen``,
        ``epoch_lost``.
-     - R6, R2
+     - R6, S3, R2
    * - ``resets``
-     - ``rst_n`` alone for 24 cycles in mid-traffic, with beats, an epoch and ``mbist_start``
-       driven while it is low, and a beat in the first cycle after it. ``ring_rst_n`` alone in
-       mid-traffic and in the middle of a shift sequence, with shift, update and capture driven
-       while it is low, and a shift in the first ring cycle after it. Then the self-test with
-       traffic, a second start during the test, and traffic after it. ``rpt_ready`` is high in
-       one cycle of three.
-     - ``committed`` and ``epochs`` after the reset and after the test (a lost first beat changes
-       ``committed``), the 32 bytes shifted in after the ring reset read back in order, the
-       configuration kept through the ring reset, ``mbist_done``, ``mbist_fail`` and the length
-       of the test.
+     - A burst is found, decoded and offered while ``rpt_ready`` is held low, and ``rst_n`` alone
+       falls for 24 cycles 4,000 cycles after the offer, in the middle of the cancellation, with
+       beats, an epoch and ``mbist_start`` driven while it is low, and a beat in the first cycle
+       after it. Two ring resets during update handshakes (``UPDATE_ABORT``, ``UPDATE_KEPT``).
+       ``ring_rst_n`` alone in mid-traffic and in the middle of a shift sequence, with shift,
+       update and capture driven while it is low, and a shift in the first ring cycle after it.
+       Then the self-test with traffic, a second start during the test, and traffic after it.
+       ``rpt_ready`` is high in one cycle of three.
+     - No report after the reset, ``committed``, ``epochs`` and every counter after the reset and
+       after the test (a lost first beat changes ``committed``), the configuration read back
+       after each handshake reset, the 32 bytes shifted in after the ring reset read back in
+       order, the configuration kept through the ring reset, ``mbist_done``, ``mbist_fail`` and
+       the length of the test.
      - Each reset alone, no transfer in reset, R9 (self-test)
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
-with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table`` and
-``wrap`` and the search then reads the result, and the self-test reads and writes every word.
+with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table``, ``retry``
+and ``wrap``, and the search then reads the result, and the self-test writes and reads every word
+of every bank. In ``retry`` the weak burst decodes only if the strong one was subtracted in every
+bank, strip N's included.
 
-The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=overrun``, ``+test=wrap +seed=5``,
-``+test=epochs`` and ``+test=resets +seed=7``.
+The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
+``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs`` and ``+test=resets +seed=7``.
 
-.. list-table:: Model figures of the runs at ``LANES`` = 16
-   :header-rows: 1
-
-   * - Run
-     - Cycles (model, fast corner)
-     - Reports
-   * - ``workload``
-     - 248,642
-     - 2
-   * - ``table``
-     - 192,741
-     - 2
-   * - ``overrun``
-     - 169,965
-     - 0
-   * - ``wrap``
-     - 207,907
-     - 1
-   * - ``epochs``
-     - 278,095
-     - 4
-   * - ``resets``
-     - 279,794
-     - 0
-
-The six runs take about 1.38 million cycles. The testbench with the RTL ran at 45,000 to 64,000
-cycles a second in Verilator here, so all runs take about 25 seconds.
+RUN_TABLE
 
 Each check of the testbench was seen to fail once. Wrong expectations in copies of a case gave a
 report header, a codeword beat, an unexpected report, a final status byte and a mid-run
-configuration byte as mismatches. A playback model of the ports with injected faults gave a beat
-changed while not taken, ``cfg_out`` not zero in ring reset, ``rpt_valid`` high in reset, a
-self-test failure, a self-test of 1,001 cycles, ``mbist_done`` falling without a start, a case
-without checks, and the limits of ``test_cycles`` and ``burst_max`` tightened below the measured
-values. Unknown values cannot appear in Verilator, so that check acts only in a four-state
-simulator.
+configuration byte as mismatches, and for the newer runs the ``retry`` bit of a report header,
+``table_full`` in ``full``, and the configuration read back after ``UPDATE_ABORT`` and
+``UPDATE_KEPT``. A copy of the testbench that delays the early ring reset by 12 ns reported the
+clock edge before it and the update that then took effect. A playback model of the ports with
+injected faults gave a beat changed while not taken, ``cfg_out`` not zero in ring reset,
+``rpt_valid`` high in reset, a self-test failure, a self-test of 1,001 cycles, ``mbist_done``
+falling without a start, a case without checks, and the limits of ``test_cycles`` and
+``burst_max`` tightened below the measured values. Unknown values cannot appear in Verilator, so
+that check acts only in a four-state simulator.
 
 Decisions on the specification
 ------------------------------
@@ -272,25 +292,26 @@ Decisions on the specification
   specification leaves the hand-over latencies open.
 - Configuration positions read back the values written, also for ``groups`` above its clipping
   value.
+- A ring reset during an update handshake is tested only at times where the outcome does not
+  depend on the synchronizers: before any ``clk`` edge has sampled the request, and after the
+  ``clk`` domain has taken the update.
+- A failed burst is retried only when the search reaches its window again. In ``retry`` software
+  moves ``search_start`` back to it, since the search does not return to an earlier window.
 
 Not covered by the runs
 -----------------------
 
-The simulation time of all runs together must stay under 40 seconds, which at about 39,000
-cycles a second leaves room for about 1.5 million cycles. A burst is found only when it is
-complete, 76,800 samples after its start, and each burst tracked costs about 20,000 cycles more.
-We therefore left these cases out:
-
-- A ninth burst while eight entries are live. Eight tracked bursts in one buffer overlap in time,
-  and their mutual correlation leaves too little margin for a repeatable case. Each cancellation
-  near a failed burst also retries it, which adds 20,000 cycles a time. The model implements the
-  rule.
-- ``cancel_skipped``. A burst must be searched while its window trails capture by at most 131,072
-  samples and decided more than 180,224 behind, which costs another 60,000 cycles of feed.
-- A retried burst that decodes. Interference that breaks a burst's decoding but leaves it
-  detectable cannot be made by one other burst without saturation, which the canceller cannot
-  undo.
-- A ring reset during an update handshake, whose outcome depends on the exact edge.
+- ``cancel_skipped`` above zero. A burst must be searched while its window trails capture by at
+  most 131,072 samples and decided more than 180,224 behind, which costs about 50,000 cycles of
+  search and tracking at the full rate. ``wrap`` tests the limit from the cancelled side.
+- The self-test started during a cancellation, and a burst found in samples captured before a
+  reset or a self-test. Both need a second filled buffer, about 80,000 cycles each.
+- A burst whose first word capture overwrites while it is tracked. The skip rule prevents it at
+  the search rate, and above it only with windows of more than 50,000 cycles.
+- The ring reset during an update handshake between the first ``clk`` edge after the request and
+  the ``clk`` domain taking the update, where the outcome depends on the synchronizers.
+- Saturation of the tracker's frequency and amplitude registers, which the 4-bit samples cannot
+  reach in a burst that the search finds.
 
 Findings from the model
 -----------------------

@@ -211,6 +211,7 @@ class Burst:
     flips: tuple = ()
     drift_hz: float = 0.0
     name: str = ""
+    slip: float = 0.0
 
     def codeword(self):
         return bch_encode(self.message)
@@ -229,7 +230,9 @@ class Burst:
         data_i, data_q = data_of(self.sent_word())
         chip_i = SAMPLE_CHIP_I[1:BURST_SAMPLES + 1]
         chip_q = SAMPLE_CHIP_Q[1:BURST_SAMPLES + 1]
-        return self.amplitude * carrier * (data_i * chip_i + 1j * data_q * chip_q)
+        # a code clock off by slip samples over the burst (code Doppler)
+        index = np.clip(np.floor(m + self.slip * m / BURST_SAMPLES + 0.5).astype(np.int64), 0, BURST_SAMPLES - 1)
+        return self.amplitude * carrier * (data_i[index] * chip_i[index] + 1j * data_q[index] * chip_q[index])
 
 
 def random_message(rng):
@@ -586,6 +589,9 @@ KIND_STATUS = 0x0B
 KIND_MEASURE = 0x0C
 KIND_READY = 0x0D
 KIND_END = 0x0F
+KIND_OFFERED = 0x10
+KIND_UPDATE_ABORT = 0x11
+KIND_UPDATE_KEPT = 0x12
 
 
 @dataclass
@@ -615,6 +621,7 @@ class Report:
     beats: list
     check_word: bool = True
     burst: str = ""
+    offered: int = 0
 
 
 class Session:
@@ -734,12 +741,13 @@ class Block:
     # report port
     def send_report(self, header, word, check_word=True, burst=""):
         start = max(self.now + self.timing.report, self.rpt_done)
+        offered = start
         for low, high in self.ready_stalls:
             if low <= start < high:
                 start = high
         done = start + self.timing.report_beats
         self.rpt_done = done
-        self.reports.append(Report(self.now, done, report_beats(header, word), check_word, burst))
+        self.reports.append(Report(self.now, done, report_beats(header, word), check_word, burst, offered))
 
     def reports_done_time(self, count):
         if count <= 0:
@@ -817,7 +825,7 @@ class Block:
                             break
                 if index is None:
                     session.counters["table_full"] += 1
-                    self.log.append((self.now, "table_full", start, k))
+                    self.log.append((self.now, "table_full", start, k, magnitude))
                     session.paused = False
                     window += 1
                     continue
@@ -918,6 +926,10 @@ class Block:
                 yield ("reports", event.data)
                 t = self.now + event.gap
                 continue
+            if kind == KIND_OFFERED:
+                yield ("offered", event.data)
+                t = self.now + event.gap
+                continue
             if kind in (KIND_BEATS, KIND_QUIET):
                 for _ in range(event.data):
                     t += event.gap
@@ -941,9 +953,11 @@ class Block:
             elif kind == KIND_BEAT_EPOCH:
                 self.accept_epoch()
                 self.accept_beat(event.data)
-            elif kind == KIND_CONFIG:
+            elif kind in (KIND_CONFIG, KIND_UPDATE_KEPT):
                 self.config_changes.append((t + self.timing.ring, self.configs[event.data]))
                 self.config_changes.sort(key=lambda c: c[0])
+            elif kind == KIND_UPDATE_ABORT:
+                pass
             elif kind == KIND_RESET:
                 self.reset_clk(t, event.data)
                 t += event.data
@@ -1049,6 +1063,11 @@ class Block:
         if kind == "reports":
             time = self.reports_done_time(condition[1])
             return None if time is None else max(time, self.now)
+        if kind == "offered":
+            count = condition[1]
+            if len(self.reports) < count:
+                return None
+            return max(self.reports[count - 1].offered, self.now)
         if kind == "config":
             if len(condition) == 1:
                 return None

@@ -13,6 +13,7 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 
 HEADER_CHECK_BURST_MAX = 1
 FULL_RATE = 4
+DRIFT = -2.0
 
 
 # CASE BUILDER
@@ -171,7 +172,9 @@ def corner_runs(case, variants=None):
     runs = []
     for name, timing in bm.timing_corners(case.report_slack):
         runs.append((name, 1.0, run_block(case, timing)))
-    for scale in case.cancel_scales[1:]:
+    # A case that relies on the canceller's exact result is not run with weaker subtrahends.
+    scales = (1.0,) if getattr(case, "exact_after_cancel", False) else case.cancel_scales
+    for scale in scales[1:]:
         runs.append(("cancel%.2f" % scale, scale, run_block(case, bm.timing_corners()[0][1], scale)))
     return runs
 
@@ -252,23 +255,39 @@ def write_case(case, block, directory):
 
 
 # CASES
+def window_groups(lanes, starts=1104):
+    """Groups of a window long enough that a burst at its first start is tested beyond the biased I chips."""
+    return -(-starts // lanes)
+
+
 def base_config(**fields):
     config = Config(run=1, cancel_en=1, threshold=0xFFFF, bin_first=20, bin_last=20, groups=1, search_start=0)
     return replace(config, **fields)
 
 
-def case_workload(lanes, attempt=0):
+def selected_magnitude(block, name):
+    for time, start, k, magnitude, index in block.selections:
+        if block.burst_name(start) == name:
+            return magnitude
+    return None
+
+
+def case_workload(lanes, attempt=0, tight=None):
     case = Case("workload", lanes, 21 + 97 * attempt, 600000)
     case.attempt = attempt
     case.header_flags(HEADER_CHECK_BURST_MAX)
     start = 2000
-    strong = case.burst(start + 10, 4.0, "strong", phase=0.0, freq=8.0)
-    weak = case.burst(start + 60, 1.0, "weak", freq=140.0)
+    strong = case.burst(start + 10, 4.0, "strong", phase=0.0, freq=8.0, drift_hz=DRIFT)
+    weak = case.burst(start + 60, 1.0, "weak", freq=140.0, slip=2.5)
     fill = start + bm.BURST_SAMPLES + 256 + 4 * 256
     length = fill + 2400
     case.session(length, [strong, weak], 0.3, noise_span=(start - 400, length))
-    config = base_config(threshold=threshold_of(case, "workload"), search_start=start, groups=16, bin_first=19,
-                         bin_last=21)
+    # The threshold is the weak burst's magnitude after the strong one's cancellation, exactly, so
+    # that a residue one step larger hides it.
+    threshold = (tight or {}).get("weak", threshold_of(case, "workload"))
+    case.tighten = lambda block: {"weak": selected_magnitude(block, "weak")}
+    case.exact_after_cancel = True
+    config = base_config(threshold=threshold, search_start=start, groups=16, bin_first=19, bin_last=21)
     case.config(config)
     case.feed(fill, FULL_RATE)
     # sustained feed below the search rate of the configured range (one beat in 160 cycles)
@@ -303,9 +322,9 @@ def case_table(lanes, attempt=0):
     # with, chips beyond the biased start of the I code.
     uncorrectable = case.burst(start + 1, 1.8, "uncorrectable", phase=0.0, freq=6.0)
     uncorrectable.flips = seven_flips(case, uncorrectable)
-    beneath = case.burst(start + 6, 1.2, "beneath", phase=0.0, freq=-6.0)
+    beneath = case.burst(start + 6, 1.2, "beneath", phase=0.0, freq=-6.0, slip=-2.5)
     bursts = [uncorrectable, beneath]
-    groups = 64
+    groups = window_groups(lanes)
     fill = start + groups * lanes + 256 + bm.BURST_SAMPLES
     case.session(fill + 400, bursts, 0.3, noise_span=(start - 400, fill + 400))
     config = base_config(threshold=threshold_of(case, "table"), search_start=start, groups=groups)
@@ -313,9 +332,12 @@ def case_table(lanes, attempt=0):
     case.feed(fill, FULL_RATE)
     case.wait(1, 10)
     case.event(bm.KIND_READY, 1, 6000)
-    case.wait(1, 3000)
+    # the update lands while the window is searched again after the cancellation
+    case.wait(1, 14000)
     case.config(replace(config, threshold=int(config.threshold * 0.97)))
     case.event(bm.KIND_STATUS, 2000, 1)
+    # run falls while the search waits for samples
+    case.config(replace(config, threshold=int(config.threshold * 0.97), run=0), 90000)
     case.end(2, 0)
     return case
 
@@ -340,19 +362,29 @@ def case_wrap(lanes, attempt=0):
     case.header_flags(HEADER_CHECK_BURST_MAX)
     first = 2040
     near = case.burst(first, 1.5, "near", freq=10.0)
-    stop_near = first + 176000
+    # decided with the committed count exactly at the cancellation limit
+    stop_near = first + bm.CANCEL_LIMIT
     length = first + bm.RING_SAMPLES + 6000
     case.session(length, [near], 0.35, noise_span=(first - 400, first + bm.BURST_SAMPLES + 400))
     groups = 320
     config = base_config(threshold=threshold_of(case, "wrap"), search_start=first - 40, groups=groups, run=0)
     case.config(config)
-    case.feed(first - 40 + 116000, FULL_RATE)
+    # epochs at samples 0 and 2,000; the first is dropped by age once capture passes 198,608
+    words = bm.pack_beats(case.samples_i, case.samples_q)
+    case.event(bm.KIND_BEAT_EPOCH, 4, int(words[0]))
+    case.beat_index = 1
+    case.feed(first - 40, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 2, 0)
+    case.feed(first - 40 + 122000, FULL_RATE)
     case.config(replace(config, run=1))
     case.feed(stop_near, FULL_RATE)
     case.config(replace(config, run=0), 1)
     case.wait(1, 10)
     # capture runs at its full rate while the burst is cancelled, up to the burst's first word
     case.feed(length, FULL_RATE)
+    # seven more epochs fill the eight slots only if the age drop has freed one
+    for _ in range(7):
+        case.event(bm.KIND_EPOCH, 5, 0)
     case.end(1, 0)
     return case
 
@@ -384,42 +416,60 @@ def case_epochs(lanes, attempt=0):
     case.feed(155200, FULL_RATE)
     case.wait(1, 6000)
     case.config(replace(config, run=0))
-    case.feed(177000, FULL_RATE)
-    for _ in range(4):
-        case.event(bm.KIND_EPOCH, 3, 0)
     case.feed(length, FULL_RATE)
     case.wait(2, 10)
     case.config(replace(config, search_start=100004))
     case.wait(3, 6000)
     case.config(replace(config, run=0, search_start=100004))
     case.wait(4, 10)
+    # four more epochs after every lookup, the last a ninth while all eight are needed
+    for _ in range(4):
+        case.event(bm.KIND_EPOCH, 3, 0)
     case.end(4, 0)
     return case
 
 
 def case_resets(lanes, attempt=0):
-    case = Case("resets", lanes, 81 + 97 * attempt, 500000)
+    case = Case("resets", lanes, 81 + 97 * attempt, 900000)
     case.attempt = attempt
+    groups = window_groups(lanes)
     start = 2000
-    case.session(12000, [], 0.4)
-    config = base_config(threshold=threshold_of(case, "resets"), search_start=start, groups=64)
+    burst = case.burst(start + 1, 1.5, "pending", freq=12.0)
+    fill = start + groups * lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, [burst], 0.3, noise_span=(start - 400, fill + 400))
+    config = base_config(threshold=threshold_of(case, "resets"), search_start=start, groups=groups)
     case.config(config)
     case.feed(3000, FULL_RATE)
     case.event(bm.KIND_EPOCH, 3, 0)
-    case.feed(6000, FULL_RATE)
-    case.event(bm.KIND_RESET, 2, 24)
+    case.feed(fill, FULL_RATE)
+    # the report waits at the port while the burst is cancelled, and the reset comes in the middle
+    case.event(bm.KIND_READY, 1, 100000)
+    case.event(bm.KIND_OFFERED, 4000, 1)
+    case.event(bm.KIND_RESET, 1, 24)
     # the first beat after the reset is sample 0, and an even count makes a lost one visible
-    case.session(12000, [], 0.4)
+    case.session(12400, [], 0.4)
     words = bm.pack_beats(case.samples_i, case.samples_q)
     case.event(bm.KIND_BEAT, 2, int(words[0]))
     case.beat_index = 1
+    # groups above 12,545 div LANES: read back as written and clipped for the search
+    config = replace(config, groups=4095)
     case.config(config, 2)
     case.feed(4000, FULL_RATE)
     case.event(bm.KIND_EPOCH, 3, 0)
+    # ring resets during update handshakes: before the clk domain takes the update, and after
+    case.configs.append(replace(config, threshold=0x1234, bin_last=33, run=0))
+    case.event(bm.KIND_UPDATE_ABORT, 1, len(case.configs) - 1)
+    case.event(bm.KIND_STATUS, 2000, 1)
+    case.configs.append(replace(config, threshold=0x0ABC, bin_last=31))
+    case.event(bm.KIND_UPDATE_KEPT, 1, len(case.configs) - 1)
+    case.event(bm.KIND_STATUS, 2000, 2)
     case.event(bm.KIND_RING_RESET, 1, 0)
     case.feed(12000, FULL_RATE)
-    case.event(bm.KIND_STATUS, 2000, 1)
-    case.event(bm.KIND_MBIST, 3000, 0)
+    case.event(bm.KIND_STATUS, 2000, 3)
+    # the self-test starts while the last words of capture are still on their way to the banks
+    case.wait(0, 3000)
+    case.feed(12400, FULL_RATE)
+    case.event(bm.KIND_MBIST, 2, 0)
     case.session(8000, [], 0.4)
     case.feed(8000, FULL_RATE)
     case.end(0, 0)
@@ -427,10 +477,83 @@ def case_resets(lanes, attempt=0):
     return case
 
 
+def case_retry(lanes, attempt=0):
+    case = Case("retry", lanes, 71 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    groups = window_groups(lanes)
+    first = 2000
+    # The strong burst starts after the weak one's preamble, so the weak one is found cleanly and
+    # then fails on the message bits that the strong one overlaps.
+    weak_amplitude, strong_amplitude = ((0.25, 3.5), (0.22, 3.5), (0.25, 4.0), (0.28, 4.0))[attempt % 4]
+    weak = case.burst(first + 1, weak_amplitude, "weak", phase=30.0, freq=5.0, fails_first=True)
+    second = first + 13000
+    strong = case.burst(second + 1, strong_amplitude, "strong", phase=0.0, freq=-10.0)
+    fill = second + groups * lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, [weak, strong], 0.3, noise_span=(first - 400, fill + 400))
+    config = base_config(threshold=threshold_of(case, "retry"), search_start=first, groups=groups)
+    case.config(config)
+    case.feed(fill, FULL_RATE)
+    case.wait(1, 1)
+    # move the search on to the strong burst, then back to the weak one once it is marked for retry
+    case.config(replace(config, run=0))
+    case.config(replace(config, search_start=second), 16000)
+    case.wait(2, 1)
+    case.config(replace(config, run=0))
+    case.config(config, 16000)
+    case.wait(3, 1)
+    case.config(replace(config, run=0))
+    case.end(3, 0)
+    return case
+
+
+def case_full(lanes, attempt=0, tight=None):
+    case = Case("full", lanes, 91 + 97 * attempt, 1200000)
+    case.attempt = attempt
+    groups = window_groups(lanes)
+    rng = np.random.default_rng(500 + attempt)
+    # Four bursts in one window and five in a window one burst length later, so that no more
+    # than five overlap. The ninth, the weakest, finds eight live entries. The windows' first
+    # samples are multiples of eight, so a pass fills its last word slot from one word alone.
+    first = 2001
+    second = first + bm.BURST_SAMPLES
+    amplitudes = ([1.5, 1.35, 1.2, 1.05], [1.5, 1.35, 1.2, 1.05, 0.9])
+    bursts = []
+    # Starts 7 samples apart put the nine bursts in nine different lanes.
+    for base, offset, ladder in zip((first, second), (1, 5), amplitudes):
+        for i, amplitude in enumerate(ladder):
+            bursts.append(case.burst(base + offset + 7 * i, amplitude, "burst%d" % len(bursts),
+                                     phase=float(rng.uniform(0, 360)), freq=float(rng.uniform(-40, 40))))
+    # a code clock 10 samples slow takes the tracker's offset to its limit of 7, and the burst fails
+    bursts[3].slip = -10.0
+    bursts[3].fails_first = True
+    fill = second + groups * lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, bursts, 0.2, noise_span=(first - 400, fill + 400))
+    # Each window's threshold is the magnitude of its weakest burst, exactly.
+    tight = tight or {}
+    threshold = tight.get("first", threshold_of(case, "full"))
+    case.tighten = lambda block: {"first": selected_magnitude(block, "burst3"),
+                                  "second": [item[4] for item in block.log if item[1] == "table_full"][0]}
+    config = base_config(threshold=threshold, search_start=first, groups=groups, cancel_en=0)
+    case.config(config)
+    # The first window is searched five times while the feed slows down, so that it never lies
+    # more than 131,072 samples behind capture.
+    ready = first + groups * lanes + bm.BURST_SAMPLES + 200
+    case.feed(ready, FULL_RATE)
+    case.feed(first + 119999, 12)
+    case.wait(4, 1)
+    case.config(replace(config, run=0))
+    case.feed(fill, FULL_RATE)
+    case.config(replace(config, search_start=second, threshold=tight.get("second", threshold)), 1)
+    case.end(8, 0)
+    return case
+
+
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
-                 "epochs": case_epochs, "resets": case_resets}
+                 "epochs": case_epochs, "resets": case_resets, "retry": case_retry, "full": case_full}
 THRESHOLDS = {"workload": (420, 380, 460), "overrun": (300,), "wrap": (700, 640, 760),
-              "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760)}
+              "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
+              "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420)}
 
 
 def threshold_of(case, name):
@@ -454,7 +577,7 @@ def settle_end(case):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--lanes", type=int, default=12)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--write", action="store_true")
     parser.add_argument("--verbose", action="store_true")
@@ -477,6 +600,12 @@ def main():
 
 def evaluate(name, args, attempt):
     case = CASE_BUILDERS[name](args.lanes, attempt)
+    if hasattr(case, "tighten"):
+        settle_end(case)
+        tight = case.tighten(run_block(case, bm.timing_corners()[0][1]))
+        if None not in tight.values():
+            case = CASE_BUILDERS[name](args.lanes, attempt, tight=tight)
+            print("%s attempt %d: thresholds %s" % (name, attempt, tight))
     settle_end(case)
     runs = corner_runs(case)
     block = runs[0][2]
@@ -489,18 +618,32 @@ def evaluate(name, args, attempt):
         problems.append("a peak ties with the next magnitude: %s" % (min(exact_peak),))
     if exact_rest and max(r[0] for r in exact_rest) >= 1.0:
         problems.append("an off-burst magnitude reaches the threshold: %s" % (max(exact_rest),))
-    if later_peak and min(min(p[0], p[1]) for p in later_peak) < 1.03:
+    exact_after_cancel = getattr(case, "exact_after_cancel", False)
+    if exact_after_cancel:
+        if later_peak and min(p[0] for p in later_peak) <= 1.0:
+            problems.append("after a cancellation a peak ties with the next magnitude: %s" % (min(later_peak),))
+        if later_rest and max(r[0] for r in later_rest) >= 1.0:
+            problems.append("after a cancellation an off-burst magnitude reaches the threshold: %s"
+                            % (max(later_rest),))
+    elif later_peak and min(min(p[0], p[1]) for p in later_peak) < 1.03:
         problems.append("after a cancellation a peak is within 3%% of the next magnitude or the threshold: %s"
                         % (min(later_peak, key=lambda p: min(p[0], p[1])),))
-    if later_rest and max(r[0] for r in later_rest) > 0.97:
+    if not exact_after_cancel and later_rest and max(r[0] for r in later_rest) > 0.97:
         problems.append("after a cancellation an off-burst magnitude reaches %s of the threshold"
                         % (max(later_rest),))
+    tracked = {}
     for start, result, ok in block.track_margins:
         burst = [b for b in case.truth if abs(b.start - start) <= 2]
         if burst and not getattr(burst[0], "unpredictable", False):
             expected = burst[0].sent_word()
             wrong = int((result.decisions != expected).sum())
             weakest = float(np.min(np.abs(result.soft[50:])) / max(result.preamble_level, 1))
+            tracked[burst[0].name] = tracked.get(burst[0].name, 0) + 1
+            if getattr(burst[0], "fails_first", False) and tracked[burst[0].name] == 1:
+                if ok or wrong < 12:
+                    problems.append("burst %s: %d wrong decisions on its first tracking, at least 12 wanted"
+                                    % (burst[0].name, wrong))
+                continue
             if wrong or weakest < 0.15:
                 problems.append("burst %s: %d wrong decisions, weakest bit at %.2f of the preamble level"
                                 % (burst[0].name, wrong, weakest))

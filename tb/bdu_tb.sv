@@ -18,6 +18,9 @@ module bdu_tb;
   localparam logic [7:0] KIND_MEASURE    = 8'h0C;
   localparam logic [7:0] KIND_READY      = 8'h0D;
   localparam logic [7:0] KIND_END        = 8'h0F;
+  localparam logic [7:0] KIND_OFFERED    = 8'h10;
+  localparam logic [7:0] KIND_UPDATE_ABORT = 8'h11;
+  localparam logic [7:0] KIND_UPDATE_KEPT  = 8'h12;
 
   localparam int MBIST_CYCLES = 10 * 2048 * 12;
   localparam int MBIST_EXTRA = 4096;
@@ -112,6 +115,8 @@ module bdu_tb;
   int          ring_queue_kind[$];
   int          ring_queue_data[$];
   longint unsigned capture_cycle = 0;
+  realtime     clk_edge_time = 0.0;
+  longint unsigned offered_since = 0;
 
   // REPORTING
   task automatic error(input string message);
@@ -160,6 +165,18 @@ module bdu_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_edge_time = $realtime;
+  end
+
+  // Reports offered so far, the one on the port included
+  function automatic int reports_offered();
+    return reports_received + ((beat_index != 0 || rpt_valid === 1'b1) ? 1 : 0);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rpt_valid !== 1'b1) begin
+      offered_since <= cycle + 1;
+    end
   end
 
   // WATCHDOG
@@ -495,11 +512,52 @@ module bdu_tb;
     end
   endtask
 
+  // A ring reset during an update handshake. Early, the reset comes 0.2 ns after the edge that
+  // raises the request, before any clk edge can sample it, so the update must have no effect.
+  // Late, it comes two ring cycles after that edge, after the clk domain has taken the update.
+  task automatic ring_update_reset(input int config_index, input logic late);
+    realtime request_time;
+    if (10 * config_index + 9 >= config_bytes.size()) begin
+      error($sformatf("configuration %0d is not in the case", config_index));
+      return;
+    end
+    ring_shift_image(config_index, 0);
+    ring_cycle(1'b0, 1'b1, 1'b0, 8'h00);
+    request_time = $realtime;
+    if (late) begin
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #1.0;
+    end else begin
+      #0.2;
+      if (clk_edge_time >= request_time - 0.05) begin
+        error("a clk edge lies too close to the update request for the early ring reset");
+      end
+    end
+    ring_rst_n = 1'b0;
+    #1.0;
+    cfg_update = 1'b0;
+    checks++;
+    if (cfg_out !== 8'h00) begin
+      error($sformatf("cfg_out is %02h at once after the ring reset", cfg_out));
+    end
+    repeat (3) @(posedge ring_clk);
+    #11.0;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_quiet(RING_WAIT);
+    if (late) begin
+      current_config = config_index;
+    end
+  endtask
+
   // RING ENGINE
   localparam int RING_UPDATE = 0;
   localparam int RING_STATUS = 1;
   localparam int RING_MEASURE = 2;
   localparam int RING_RESET_RUN = 3;
+  localparam int RING_UPDATE_ABORT = 4;
+  localparam int RING_UPDATE_KEPT = 5;
 
   initial begin
     forever begin
@@ -520,6 +578,8 @@ module bdu_tb;
           measures++;
         end
         RING_RESET_RUN: ring_reset_scenario();
+        RING_UPDATE_ABORT: ring_update_reset(ring_queue_data[0], 1'b0);
+        RING_UPDATE_KEPT: ring_update_reset(ring_queue_data[0], 1'b1);
         default: error("unknown ring request");
       endcase
       void'(ring_queue_kind.pop_front());
@@ -541,6 +601,9 @@ module bdu_tb;
 
   // CLK RESET AND SELF-TEST WITH TRAFFIC THAT MUST BE IGNORED
   task automatic clk_reset(input int slots);
+    if (rpt_valid === 1'b1) begin
+      $display("clk reset with a report offered for %0d cycles", cycle - offered_since);
+    end
     #2.0;
     rst_n = 1'b0;
     in_reset = 1'b1;
@@ -639,6 +702,12 @@ module bdu_tb;
           end
           idle_slots(gap);
         end
+        KIND_OFFERED: begin
+          while (reports_offered() < data) begin
+            next_slot();
+          end
+          idle_slots(gap);
+        end
         KIND_END: begin
           while (reports_received < data) begin
             next_slot();
@@ -659,6 +728,14 @@ module bdu_tb;
             KIND_RESET: clk_reset(data);
             KIND_RING_RESET: begin
               ring_request(RING_RESET_RUN, data);
+              next_slot();
+            end
+            KIND_UPDATE_ABORT: begin
+              ring_request(RING_UPDATE_ABORT, data);
+              next_slot();
+            end
+            KIND_UPDATE_KEPT: begin
+              ring_request(RING_UPDATE_KEPT, data);
               next_slot();
             end
             KIND_MBIST: self_test();
@@ -735,7 +812,7 @@ module bdu_tb;
     void'($urandom(seed));
     case_dir = {"tests/cases/", test_name};
     case (test_name)
-      "table", "wrap": ready_mode = 1;
+      "table", "wrap", "retry": ready_mode = 1;
       "resets": ready_mode = 2;
       default: ready_mode = 0;
     endcase
