@@ -44,12 +44,17 @@ set_output_delay {*}$ring -max 18.0 [get_ports {cfg_out[*]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {cfg_out[*]}]
 
 # Resets, self-test and scan ports
-set_input_delay {*}$main -max 5.6 [get_ports {rst_n mbist_start scan_en test_mode scan_in[*]}]
-set_input_delay {*}$main -min 0.0 [get_ports {rst_n mbist_start scan_en test_mode scan_in[*]}]
-set_input_delay {*}$ring -max 5.6 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
-set_output_delay {*}$main -max 5.6 [get_ports {mbist_done mbist_fail scan_out[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {mbist_done mbist_fail scan_out[*]}]
+# Chain 7 is the ring's and runs on ring_clk, the other chains on clk.
+set main_test_inputs [get_ports {rst_n mbist_start scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set main_test_outputs [get_ports {mbist_done mbist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$main -max 5.6 $main_test_inputs
+set_input_delay {*}$main -min 0.0 $main_test_inputs
+set_output_delay {*}$main -max 5.6 $main_test_outputs
+set_output_delay {*}$main -min 0.0 $main_test_outputs
+set_input_delay {*}$ring -max 5.6 [get_ports {ring_rst_n scan_in[7]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_rst_n scan_in[7]}]
+set_output_delay {*}$ring -max 5.6 [get_ports scan_out[7]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
 
 # RESETS
 # Both resets assert asynchronously into two-flop synchronizers of their own domain, which also
