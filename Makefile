@@ -113,6 +113,26 @@ ci:
 	$(MAKE) early
 	$(MAKE) check_floorplan
 
-# HOOKS
-# sim, model and signoff are defined by their owners in their own make files.
--include sim/sim.mk model/model.mk signoff/signoff.mk
+# BACK END AND NETLIST CHECKS
+include flow/backend.mk
+include scripts/checks.mk
+
+# MODEL CHECKING
+# The sample buffer's Murphi models, outside CI.
+.PHONY: model signoff
+model:
+	model/murphi/run
+
+# SIGN-OFF
+# Every level from the checkout to GDS, then the sign-off command on each and the project's own
+# netlist and floorplan checks. Every part runs even when one before it fails, and the target fails
+# if any did.
+SIGNOFF_CORES := 8
+signoff:
+	$(MAKE) gds
+	status=0; \
+	for block in $(BLOCKS); do \
+	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	done; \
+	$(MAKE) -k check_floorplan scan-check x-check || status=1; \
+	exit $$status

@@ -58,10 +58,10 @@ $(foreach block,$(BLOCKS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backen
 $(foreach block,$(BLOCKS),$(eval $(call final_rules,$(block))))
 $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(block),$(corner)))))
 
-.PHONY: cts route final gds views signoff-files routed-picture
+.PHONY: cts detailed-route final gds views signoff-files routed-picture
 
 cts: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/8_cts.odb)
-route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
+detailed-route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
 final: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).def)
 gds: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).gds)
 views: $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/flow/$(block)/views/$(TOP)_$(corner).lib))
