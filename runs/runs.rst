@@ -140,3 +140,13 @@ edges of global routing.
      -
      - 1,302,707
      - placement density 0.50, setup repair on routes, every link bit counted in the gutter
+   * - 010
+     - both
+     - GDS and whole sign-off
+     - 0
+     - 0
+     - 0.089 / 0.097
+     - 11,020 / 10,991
+     - 0
+     -
+     - SIGNOFF FAIL in both: antenna, clocks, mutants, rtl, goals (and electrical in bdu_narrow)
