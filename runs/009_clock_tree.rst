@@ -19,8 +19,8 @@ At 500 um, with skew bounded to 0.3 ns and none given to data paths, the depth h
 a slew limit of 0.25 ns on every clock net, the depth fell to 17 and the latest register to 2.9 ns.
 The limit keeps the loads of the clock gates small, which come in one size only.
 
-That tree still hung the SRAM clock pins on the register tree, with the lead of 0.4 ns given to the
-builder as skew. It built about 0.5 ns at the slow corner, but a lead made of cell delays shrinks with
+That tree still hung the SRAM clock pins on the register tree, with the advance of 0.4 ns given to the
+builder as skew. It built about 0.5 ns at the slow corner, but an advance made of cell delays shrinks with
 them, and at the fast corner it was 0.13 to 0.2 ns. Before hold repair, 858 SRAM input pins missed hold
 at the fast corner and 863 at the slow one, where the SRAM's hold tables reach 0.85 ns. Hold repair then
 put about 1,100 delay cells in front of the SRAM pins, the most crowded rows of the block. We measured
@@ -44,9 +44,9 @@ global-route overflow after each step of the stage on that tree:
 
 The SRAM clock pins now leave the clk net before the register tree is built, and get a tree of their
 own from a buffer beside the clock pin, so that they see only the trunk's delay. The register tree is
-balanced without them. The lead became 1.5 ns at the slow corner and 0.6 ns at the fast one, where the
+balanced without them. The advance became 1.5 ns at the slow corner and 0.6 ns at the fast one, where the
 SRAMs' hold of 0.36 to 0.42 ns binds. No SRAM input pin missed hold at either corner before repair, and
-hold repair put in about 300 cells. The read path gains the lead. The SRAM inputs kept over 8 ns of
+hold repair put in about 300 cells. The read path gains the advance. The SRAM inputs kept over 8 ns of
 setup slack.
 
 .. list-table:: Full outline, slow corner, estimated wires, after the stage's repair
@@ -101,5 +101,5 @@ with derates, misses the limit of 3.0 ns by 0.15 ns in the narrow outline and 0.
 sign-off's mean arrival is 2.66 ns in the full outline (run 010).
 
 Not done: a tree that brings the gated branches earlier, such as a trunk to the north gutter and
-channel B of its own, or clock gates copied to their register groups. The lead at the fast corner rests
+channel B of its own, or clock gates copied to their register groups. The advance at the fast corner rests
 on estimated wires in the full outline; the routed figures are in run 010.

@@ -21,7 +21,7 @@ and narrow_full1, about 140 minutes each, side by side). Both end in SIGNOFF FAI
    * - Insertion delay of clk, slow corner, latest register
      - 3.297 ns
      - 3.215 ns
-   * - SRAM clock lead over the bank registers, slow / fast
+   * - SRAM clock advance over the bank registers, slow / fast
      - 1.81 / 0.77 ns
      - 1.70 / 0.72 ns
    * - Global-route overflow, adjusted / full tracks
@@ -49,7 +49,7 @@ Causes that were read:
 - The tree aims at 150 ps of clock slew only at the slow corner and on estimated wires, so the
   extracted typical corner is over on leaves behind clock gates. The same late branches, far from
   the west clock pin in channel B and the north gutter, set the insertion delay and port skew.
-- The SRAM macro buffer branch leads the registers by 1.8 ns at the slow corner, not the planned
+- The SRAM clock branch arrives 1.8 ns ahead of the registers at the slow corner, not the planned
   0.4 ns, since the branch carries only the trunk's delay. Hold into the macros still passes.
 - The SRAM pins' own Metal2 and Metal3 count towards the antenna ratio at sign-off and not in the
   flow's check, so no diode went in on those two nets.
