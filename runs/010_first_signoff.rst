@@ -44,6 +44,9 @@ and narrow_full1, about 140 minutes each, side by side). Both end in SIGNOFF FAI
    FAIL  electrical  bdu_narrow slew/func/slow_1p08V_125C: u_buffer.g_bank[1].u_bank.u_sram.u_macro/A_CLK 0.963 ns (at most 0.5952)
    SIGNOFF FAIL bdu_narrow (not signed off): 23 passed; failed: mutants, rtl, antenna, clocks, electrical, goals, record
 
+The routed bdu outline is in doc/bdu_routed.png: the wiring fills channels A and B and the
+gutter between columns 2 and 3.
+
 Causes that were read:
 
 - The tree aims at 150 ps of clock slew only at the slow corner and on estimated wires, so the

@@ -7,7 +7,7 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Placed block](doc/bdu_placed.png)
+![Routed block, run 010](doc/bdu_routed.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
 floorplan and flow in doc/flow.rst, the test plan in doc/verification.rst and the review table in
