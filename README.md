@@ -18,8 +18,7 @@ doc/design_review.rst. Run records are in runs/.
 **Not signed off.** Both revisions reach GDS and a whole sign-off run each, and both end in
 SIGNOFF FAIL. The RTL is not yet frozen. Every miss stands in signoff/pending with its figure.
 The figures below come from the RTL and bench of commit c175971, the constraints of commit 6c75b30
-and the flow of commit e5da610,
-sign-off runs bdu_full1 and narrow_full1 (runs/010_first_signoff.rst).
+and the flow of commit e5da610, sign-off runs bdu_full1 and narrow_full1 (runs/010_first_signoff.rst).
 
 | Target | Limit | bdu | bdu_narrow |
 |---|---|---|---|
