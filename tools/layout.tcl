@@ -1,0 +1,44 @@
+# LAYOUT TOOL STEPS
+# The place-and-route tool's own commands and options, which OpenROAD lacks, stand here as
+# procedures. The layout scripts in flow/lib call these procedures and otherwise use OpenROAD's
+# commands, so that they name no tool of their own. common.tcl sources this file.
+
+# REGISTER TREE
+# laypnr's builder bounds skew, aims at a slew on the register clock pins and limits it there
+# (-max_sink_slew, aimed at 9/10 of the limit once extraction rules are set).
+proc build_register_tree {} {
+    clock_tree_synthesis -sink_clustering_size $::clock_cluster_size \
+        -distance_between_buffers $::clock_buffer_distance \
+        -max_skew $::clock_max_skew -useful_skew 0 \
+        -max_slew $::clock_slew_aim -max_sink_slew $::clock_sink_slew
+}
+
+# MACRO BRANCH
+# The tree on the SRAM clock net alone, with the same aims.
+proc build_macro_tree {net_name} {
+    clock_tree_synthesis -clk_nets $net_name -sink_clustering_size $::clock_cluster_size \
+        -distance_between_buffers $::clock_buffer_distance \
+        -max_slew $::clock_slew_aim -max_sink_slew $::clock_sink_slew
+}
+
+# ROUTED REPAIR
+# Rounds of repair on extracted wires, each routed again and undone if it loses.
+proc repair_on_extracted_wires {rounds hold_margin extraction_args design_args route_args} {
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+        -extract_args $extraction_args -design_args $design_args -route_args $route_args
+}
+
+# Markers that the router's checker still finds, mended where they stand; returns those left.
+proc mend_route_markers {} {
+    return [finish_route]
+}
+
+# Open, shorted or dangling wires; returns their number.
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
+
+# STREAM OUT
+proc write_layout_gds {tech cells empty_parts file} {
+    write_gds -tech $tech -cells $cells -allow_empty $empty_parts $file
+}
