@@ -41,6 +41,12 @@ module bdu_cancel_align (
   assign position_next = 5'(position) + 5'd8 - {4'd0, cross_late} + {4'd0, cross_early};
 
   // WORD
+  // Byte b of the window is byte b + 1 here, so that a place one before or past the window's
+  // sixteen bytes reads zero
+  logic [279:0] window_wide;
+
+  assign window_wide = {144'd0, window, 8'd0};
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [4:0] place;
@@ -48,9 +54,9 @@ module bdu_cancel_align (
       if (cross_late && (place == 5'(bound)))
         out_data[8*j +: 8] = 8'd0;
       else if (cross_late && (place > 5'(bound)))
-        out_data[8*j +: 8] = window[8*(place - 5'd1) +: 8];
+        out_data[8*j +: 8] = window_wide[8*place +: 8];
       else if (cross_early && (place >= 5'd7))
-        out_data[8*j +: 8] = window[8*(place + 5'd1) +: 8];
+        out_data[8*j +: 8] = window_wide[8*(place + 5'd2) +: 8];
       else
         out_data[8*j +: 8] = window[8*place[3:0] +: 8];
     end

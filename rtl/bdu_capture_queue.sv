@@ -104,11 +104,15 @@ module bdu_capture_queue
   logic [1:0]  south_match;
   logic        south_issue;
   logic        south_index;
+  logic [15:0] bank_turn;
+
+  // Bank numbers are four bits wide: numbers past the last bank never hold the turn
+  assign bank_turn = {{(16-BANKS){1'b0}}, turn};
 
   for (genvar i = 0; i < 2; i++) begin : g_match
     assign waiting[i] = entry_valid[i] && entry_split[i] && !entry_issued[i] && !clear;
     assign north[i] = in_strip_n(entry_bank[i]);
-    assign south_match[i] = waiting[i] && !north[i] && turn[entry_bank[i]];
+    assign south_match[i] = waiting[i] && !north[i] && bank_turn[entry_bank[i]];
   end
 
   // Slot 0 owns one bank a cycle, so at most one slot matches
@@ -162,7 +166,7 @@ module bdu_capture_queue
   assign send_next = north_ready[1] && !north_ready[0];
   assign beat_valid = sending;
   assign sent = sending && beat == 3'd4;
-  assign north_issue = north_held & !clear & turn[north_bank];
+  assign north_issue = north_held & !clear & bank_turn[north_bank];
 
   always_comb begin
     case (beat)
