@@ -22,7 +22,8 @@ Reference model
   tie order of the scanner.
 - Tracker and canceller: the loops, replicas, timing moves, segment records and subtrahend levels
   of the plan, in integers. The model uses them to predict the decisions of a burst and the
-  buffer after its cancellation.
+  buffer after its cancellation. A timing move decided at bit ``16 s - 2`` takes effect at the
+  first sample of segment ``s``, as the plan states.
 - Sequencer: the burst table with its states, retry and take-over, expiry, the cancellation
   rule, ``cancel_en``, and the report and status counters.
 - Capture: sample counts, the committed count, epoch stamps and sequence numbers, the epoch FIFO
@@ -117,7 +118,9 @@ Each case folder holds five files of hexadecimal words, one a line.
      - Captures the chain and checks status set ``data``.
    * - 0C
      - ``MEASURE``
-     - Captures the chain and keeps ``passes`` with the cycle of the capture.
+     - With ``data`` above 0, starts capturing the chain back to back and keeps ``passes`` with
+       the cycle of each capture, ``data`` being the window length in passes. With ``data`` 0,
+       stops after the capture in progress.
    * - 0D
      - ``READY``
      - Holds ``rpt_ready`` low for ``data`` cycles.
@@ -141,12 +144,16 @@ Each case folder holds five files of hexadecimal words, one a line.
 Testbench
 ---------
 
-The testbench drives ``clk`` at ``+period_ns`` and ``ring_clk`` at 40 ns from an unrelated
-offset, resets both domains, and plays the events of the case named by ``+test``. Beats are
-driven one nanosecond after a clock edge and taken at the next. The ring is driven on the falling
-edge of ``ring_clk``: 32 shifts (position 31 first), one update cycle and eight idle cycles for an
-update, and one capture cycle, eight idle cycles and 31 shifts, reading ``cfg_out`` before each
-shift, for a capture.
+The testbench drives ``clk`` at ``+period_ns``, resets both domains, and plays the events of the
+case named by ``+test``. Inputs of the ``clk`` domain change on the falling edge of ``clk`` and are
+taken at the next rising edge. In ``resets`` the ring runs at 40 ns from an offset unrelated to
+``clk``, so that the handshakes meet every phase of ``clk``. The other runs take ``ring_clk`` from
+every second falling edge of ``clk`` (a period of four ``clk`` cycles, 44.4 ns), because in
+Verilator a ring edge of its own costs a time step and about a tenth of the run time. The ring
+domain of the power workload therefore toggles 10% slower than at 25 MHz. The ring is driven on
+the falling edge of ``ring_clk``: 32 shifts (position 31 first), one update cycle and eight idle
+cycles for an update, and one capture cycle, eight idle cycles and 31 shifts, reading ``cfg_out``
+before each shift, for a capture.
 
 Every run checks the following.
 
@@ -160,6 +167,7 @@ Every run checks the following.
   low during the self-test, and ``cfg_out`` is zero while ``ring_rst_n`` is low.
 - ``mbist_done`` stays high after a test until the next start.
 - A watchdog from the case header.
+- In ``workload``, the steady-state pass length against the plan (below).
 
 ``rpt_ready`` is always high in most runs, ready in three cycles of four at random in ``table``,
 ``retry`` and ``wrap``, and in one cycle of three in ``resets``. The random pattern follows
@@ -167,6 +175,45 @@ Every run checks the following.
 
 A run ends with ``BENCH PASS`` only when at least one check was made and none failed. Otherwise
 the first mismatches are listed and the run ends with ``BENCH FAIL``.
+
+Throughput
+~~~~~~~~~~
+
+The plan defines ``test_cycles`` within one window: once a window runs, a pass finishes one test in
+every lane every 128 cycles. The ports show only ``passes``, which counts the loads of the lane
+results, so between the two ``MEASURE`` events of ``workload`` the testbench captures the chain
+back to back, with 0 to 6 idle ring cycles between captures so that the snapshots fall at every
+phase of a pass. It keeps each snapshot's ``passes`` and the cycle of its capture request. A
+snapshot that reads ``k`` comes after load ``k`` and before load ``k + 1``, so two snapshots that
+read ``a`` and ``b`` over ``c`` cycles bound the spacing ``P`` of the loads:
+
+- ``P <= (c + 1) / (b - a - 1)`` when loads ``a + 1`` to ``b`` lie in one window;
+- ``P >= (c - 1) / (b - a + 1)`` when loads ``a`` to ``b + 1`` lie in one window.
+
+The cycle either way covers the capture synchronizer. The ``MEASURE`` event gives the window
+length in passes (48), which places every load in its window. The testbench intersects the bounds
+of all pairs and prints the middle of the interval, rounded, as ``FIGURE test_cycles``. The run
+fails if no pair gives a bound, if the bounds cross or lie more than one cycle apart, if 128 lies
+outside them, or if the passes of the whole interval, window changes included, take more than
+131 cycles each.
+
+The last whole sign-off found ``test_cycles`` 129 because the testbench then divided the cycles by
+the passes over an interval that spans window changes. Over a like interval the snapshots now
+give the figures below, so the pass is 128 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snapshots
+     - Interval
+     - Passes
+     - Cycles a pass, window changes included
+     - Steady-state pass
+   * - 178
+     - 31,872 cycles
+     - 248
+     - 128.5
+     - 127.79 to 128.14 cycles
 
 Runs
 ----
@@ -180,21 +227,24 @@ Runs
      - Checks
      - Covers
    * - ``workload``
-     - Fill at one beat in four cycles, then one beat in 160 cycles, below the search rate of a
-       range of 16 groups and three bins. A strong burst (amplitude 4) collides with a weak one
-       (amplitude 1) in the first window. The strong burst's carrier drifts by 2 Hz over its
-       second, and the weak burst's code clock gains 2.5 samples over its second.
-     - Both reports, which the weak one reaches only if the drifting strong burst was cancelled.
-       ``FIGURE test_cycles`` from ``passes`` over about 32,000 cycles in which the search is
-       never idle (limits 125 and 131), ``FIGURE burst_cycles`` from ``burst_max`` (limits 28,802
-       and 50,000). Its activity is the power workload.
+     - Fill at one beat in four cycles to 200 samples past the first window, then one beat in 160
+       cycles, below the search rate of a range of 16 groups and three bins. A strong burst
+       (amplitude 4) collides with a weak one (amplitude 1) in the first window. The strong
+       burst's carrier drifts by 2 Hz over its second, and the weak burst's code clock gains 2.5
+       samples over its second. After both cancellations the threshold falls to one above the
+       largest magnitude that the model leaves in the buffer.
+     - Both reports, which the weak one reaches only if the drifting strong burst was cancelled,
+       and no third one, which a residue larger than the model's would give. ``FIGURE
+       test_cycles`` over about 32,000 cycles from the end of the last cancellation, in which the
+       search is never idle (at most 128), ``FIGURE burst_cycles`` from ``burst_max`` (limits
+       28,802 and 50,000). Its activity is the power workload.
      - R1, the throughput, S2, R9 (capture and cancellation in every bank)
    * - ``table``
      - An uncorrectable burst (seven bit errors, amplitude 1.8) over a weaker decodable one
        (amplitude 1.2, code clock 2.5 samples slow) in one window of 1,104 starts. ``rpt_ready``
        random, then held low for 6,000 cycles. A threshold change by the ring while the window is
        searched again after the cancellation, and ``run`` falling while the search waits for
-       samples.
+       samples. One epoch before the bursts, so that every lookup ends in slot 0.
      - The failed report with the decisions as sent, the decoded report beneath, no second report
        when the failed burst is retried and fails again, the configuration read back after the
        update, ``failed``, ``decoded``, ``live`` and ``passes``.
@@ -204,38 +254,49 @@ Runs
      - A weak burst (amplitude 0.25) and a strong one (amplitude 3.5) that starts 13,000 samples
        later, after the weak one's preamble. The weak one is found first and fails on the message
        bits that the strong one overlaps. The ring then moves ``search_start`` to the strong
-       burst, which is decoded and cancelled, and back to the weak one.
+       burst, which is decoded and cancelled, and back to the weak one. Three epochs before the
+       bursts, so that every lookup ends in slot 2.
      - The failed report of the weak burst, the decoded strong one, and the weak burst decoded
        with ``retry`` set in its old entry 0. ``decoded`` 2, ``failed`` 1.
      - S1, R5 (retry after a cancellation)
    * - ``full``
      - Four bursts in one window and five in a window one burst length later, with amplitudes
        from 1.5 down to 0.9 and no cancellation. The search falls back from capture by at most
-       about 120,000 samples, so no window is skipped.
-     - Eight decoded reports in order of magnitude, ``table_full`` = 1 for the ninth burst,
-       ``live`` = FF, ``passes``.
+       about 120,000 samples, so no window is skipped. Seven epochs before the bursts, so that
+       every lookup ends in slot 6. The fourth burst's code clock is 10 samples slow, which takes
+       the tracker's offset to its limit of 7, and it fails.
+     - Eight reports in order of magnitude, the fourth failed with the tracker's decisions,
+       ``table_full`` = 1 for the ninth burst, ``live`` = FF, ``passes``.
      - R5 (ninth burst)
    * - ``overrun``
      - One beat in four cycles with windows of 128 groups, about ten times the search rate. The
        feed stops before the skip decisions, and ``run`` falls in the window searched after them.
-     - ``skipped`` = 5 and ``passes`` = 640, exactly.
+       Every sample is zero and the threshold is 1, so that any disturbance of the search or of
+       the read data gives a peak.
+     - ``skipped`` = 5 and ``passes`` = 640, exactly, and no report.
      - R3
    * - ``wrap``
-     - ``run`` rises when the window trails capture by 122,000 samples. The feed stops so that
-       the burst is decided with the committed count exactly 180,224 samples past its start, the
-       largest distance at which it is still cancelled, then resumes at the full rate through the
-       cancellation until capture has overwritten the burst's first word. ``rpt_ready`` random.
-     - The report, the cancellation (``burst_max``), ``cancel_skipped`` = 0, ``live`` cleared by
-       expiry.
+     - A burst at sample 18,440, with epochs at samples 0 and 18,504. ``run`` rises when the
+       window trails capture by 122,000 samples. The feed stops before the selection, so that
+       the burst is selected and decided with the committed count exactly 180,224 samples past
+       its start, the largest distance at which it is still cancelled. The epoch at 0 then lies
+       2,056 samples before the oldest buffered sample and is kept only because the next stamp
+       lies after that sample. The feed then resumes at the full rate through the cancellation
+       until capture has overwritten the burst's first word and passed the second stamp by
+       196,608, and seven more epochs follow. ``rpt_ready`` random.
+     - The report with ``epoch_seq`` 0 and ``offset`` 18,440, the cancellation (``burst_max``),
+       ``cancel_skipped`` = 0, ``live`` cleared by expiry, ``epoch_lost`` clear, since the seven
+       epochs fill the eight slots only if the first was dropped by age.
      - R4
    * - ``epochs``
-     - Epochs at samples 0 and 76,800 (one second apart), two epochs with no beat between them
-       followed by an epoch with a beat in the same cycle (all three stamped 100,004), and four
-       more three cycles apart, the last of them a ninth epoch while all eight are needed. Bursts
-       straddle the epoch at 76,800, start exactly at its stamp, and start 2 and 6 samples after
-       the three equal stamps. The four bursts have carrier phases of 0, 45, 90 and 180 degrees
-       and no frequency offset, so these phases reach the lanes. ``search_start`` moves with
-       ``run``.
+     - Epochs at samples 0 and 14,000, two epochs with no beat between them followed by an epoch
+       with a beat in the same cycle (all three stamped 131,076), and four more three cycles
+       apart, the last of them a ninth epoch while all eight are needed. The second epoch lies
+       late enough that capture never drops the first by age. Bursts straddle the epoch at
+       14,000, start exactly at its stamp, and start 2 and 6 samples after the three equal
+       stamps, in the third 65,536-sample turn of the sample count. The four bursts have carrier
+       phases of 0, 45, 90 and 180 degrees and no frequency offset, so these phases reach the
+       lanes. ``search_start`` moves with ``run``.
      - ``epoch_seq`` and ``offset`` of the four reports, ``epochs``, ``epoch_seen``,
        ``epoch_lost``.
      - R6, S3, R2
@@ -264,7 +325,63 @@ bank, strip N's included.
 The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
 ``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs`` and ``+test=resets +seed=7``.
 
-RUN_TABLE
+Run lengths
+~~~~~~~~~~~
+
+Sign-off repeats the runs for every mutant and netlist, so the eight runs are kept under 40 s of
+Verilator time together. The cycle counts are the figures to watch, since the time varies by a
+fifth with the load of the machine. The times below are from the sign-off bench check, which
+runs four at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Checks
+     - Verilator CPU time
+   * - ``workload``
+     - 209,930
+     - 41
+     - 4.1 s
+   * - ``table``
+     - 220,778
+     - 50
+     - 3.6 s
+   * - ``retry``
+     - 223,246
+     - 45
+     - 3.8 s
+   * - ``full``
+     - 382,234
+     - 69
+     - 6.3 s
+   * - ``overrun``
+     - 169,730
+     - 29
+     - 3.8 s
+   * - ``wrap``
+     - 244,806
+     - 35
+     - 4.1 s
+   * - ``epochs``
+     - 273,002
+     - 49
+     - 4.6 s
+   * - ``resets``
+     - 393,707
+     - 162
+     - 7.1 s
+   * - All
+     - 2,117,433
+     - 480
+     - 37.5 s
+
+The self-test takes about 245,800 of the cycles of ``resets``. Before these changes the runs took
+2,149,556 cycles, all with the ring at 40 ns, and 49 s in a measurement like the one above.
+Taking the ring from ``clk`` saves about a tenth of the time a cycle, and ``workload`` now ends
+73,000 cycles sooner, because the search has fewer windows left to catch up on once the feed
+stops.
 
 Each check of the testbench was seen to fail once. Wrong expectations in copies of a case gave a
 report header, a codeword beat, an unexpected report, a final status byte and a mid-run
@@ -275,8 +392,9 @@ clock edge before it and the update that then took effect. A playback model of t
 injected faults gave a beat changed while not taken, ``cfg_out`` not zero in ring reset,
 ``rpt_valid`` high in reset, a self-test failure, a self-test of 1,001 cycles, ``mbist_done``
 falling without a start, a case without checks, and the limits of ``test_cycles`` and
-``burst_max`` tightened below the measured values. Unknown values cannot appear in Verilator, so
-that check acts only in a four-state simulator.
+``burst_max`` tightened below the measured values. A copy of the RTL with one idle cycle in every
+pass gave 128.77 to 129.07 cycles, ``FIGURE test_cycles 129`` and a failed ``workload``. Unknown
+values cannot appear in Verilator, so that check acts only in a four-state simulator.
 
 Decisions on the specification
 ------------------------------
@@ -290,6 +408,8 @@ Decisions on the specification
 - The sequence numbers of epochs restart at 0 after the self-test, as after a reset.
 - ``burst_max`` is checked against its limits but not for an exact value, because the
   specification leaves the hand-over latencies open.
+- ``test_cycles`` is the spacing of the passes within one window. The cycles between windows are
+  not part of it, and are only held below 131 a pass.
 - Configuration positions read back the values written, also for ``groups`` above its clipping
   value.
 - A ring reset during an update handshake is tested only at times where the outcome does not
@@ -312,6 +432,65 @@ Not covered by the runs
   the ``clk`` domain taking the update, where the outcome depends on the synchronizers.
 - Saturation of the tracker's frequency and amplitude registers, which the 4-bit samples cannot
   reach in a burst that the search finds.
+- The canceller's word alignment at a timing move. The cancelled bursts that move (the weak one
+  in ``workload``, the one beneath in ``table``) do so 20,000 samples and more into the burst,
+  and nothing that a run checks depends on the buffer there. The burst retried over it in
+  ``table`` fails again either way and is not reported. A run would need about 20,000 more
+  samples of capture and a window placed over a move.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and replaces one that a
+proof shows to change no output. With the runs above it caught 27 of the 30 (at least 26 needed)
+and 15 of the 20 (at least 14), in 21 minutes with four cores. The first whole sign-off had caught
+21 of the 30. The newer cases were made for its survivors: the epochs of ``table``, ``retry`` and
+``full`` put the reference epoch in slots 0, 2 and 6, ``overrun`` turns any change of the read
+data into a peak, the threshold after the cancellations of ``workload`` catches a wrong
+subtrahend or write-back, and ``epochs`` tracks bursts beyond 131,072 samples. The survivors are
+listed below with the reason that no run sees them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no run sees it
+   * - ``bdu_stream.sv:100``
+     - The tracker stream's ``next_words`` not reset
+     - It is written before it is read. An earlier draw proved it equal, and the proof ran out of
+       time in this one.
+   * - ``bdu_mbist.sv:82``
+     - ``mbist_fail`` set instead of cleared when a test starts
+     - ``mbist_fail`` is specified only while ``mbist_done`` is high, and the end of the test
+       loads it from ``tst_fail``.
+   * - ``bdu_cancel_align.sv:56``
+     - A place bit stuck in the late-move compare
+     - It changes the subtrahend only at a timing move, which no run reads back (above).
+   * - ``bdu_acq.sv:890``
+     - ``shift_lane`` not reset
+     - Every load of the lane results sets it before it is used.
+   * - ``bdu_cancel.sv:216``
+     - ``prev_delta`` loaded in every setup cycle but the fourth
+     - It still holds the previous segment's offset at the compare. Only segment 0 differs, and
+       the start of a run clears its move flags.
+   * - ``bdu_cancel.sv:280``
+     - A segment takes the next segment's phase increment
+     - Only the drifting burst of ``workload`` has segments with clearly different increments,
+       and after its cancellation the runs read its segment 0 alone, whose increment equals that
+       of segment 1, since the records of segments 0 to 3 lie on one line. The strong burst
+       cancelled under the weak one in ``retry`` does not drift.
+   * - ``bdu_mbist.sv:103``
+     - The last operation of the test dropped
+     - The test ends 12 cycles early, at 245,776 cycles in ``resets`` against 245,788. The
+       testbench holds the test only to at least 10 x 2048 x 12 cycles, since an exact count
+       would rest on its own offset to the plan's 245,779 (it measures 245,777 from a quiet
+       start).
+   * - ``bdu_seq.sv:456``
+     - ``look_valid`` held after the take, so the lookup repeats during tracking
+     - A repeated lookup gives another answer only if the reference epoch is dropped during
+       tracking, and the generator rejects such a case, because the model does not fix when
+       within tracking the lookup is made.
 
 Findings from the model
 -----------------------

@@ -356,6 +356,7 @@ def track(buf_i, buf_q, start, bin_index):
     freq = (bin_index - 20) * 32768
     phase = 0
     delta = 0
+    next_delta = 0
     timing = 0
     decisions = np.zeros(250, np.int64)
     soft = np.zeros(300)
@@ -369,6 +370,8 @@ def track(buf_i, buf_q, start, bin_index):
         segment = j // 16
         if j % 16 == 0:
             phases[segment] = phase
+            # a timing move decided two bits before takes effect with the segment
+            delta = next_delta
             deltas[segment] = delta
         m = j * 256 + n
         sample_phase = (phase + freq * n) & ((1 << 34) - 1)
@@ -410,11 +413,11 @@ def track(buf_i, buf_q, start, bin_index):
         if j % 16 == 14 and j // 16 + 1 <= 18:
             if timing >= 8192:
                 if delta - 1 >= -8:
-                    delta -= 1
+                    next_delta = delta - 1
                 timing = 0
             elif timing <= -8192:
                 if delta + 1 <= 7:
-                    delta += 1
+                    next_delta = delta + 1
                 timing = 0
         if j % 16 == 7 or (segment == 18 and j == 16 * 18 + 7):
             amplitudes[segment] = min(255, sum(abs(p[0]) for p in prompts[16 * segment:16 * segment + 8]) >> 8)

@@ -279,27 +279,54 @@ def case_workload(lanes, attempt=0, tight=None):
     start = 2000
     strong = case.burst(start + 10, 4.0, "strong", phase=0.0, freq=8.0, drift_hz=DRIFT)
     weak = case.burst(start + 60, 1.0, "weak", freq=140.0, slip=2.5)
-    fill = start + bm.BURST_SAMPLES + 256 + 4 * 256
-    length = fill + 2400
+    # Capture runs at the full rate to a little past the first window's last sample, and then at
+    # one beat in 160 cycles, so that about three windows wait when both bursts are done. The search
+    # then never idles while passes is sampled, and catches up soon after the feed stops.
+    groups = 16
+    ripe = start + groups * lanes - 1 + bm.BURST_SAMPLES
+    fill = ripe + 200
+    length = fill + 1200
     case.session(length, [strong, weak], 0.3, noise_span=(start - 400, length))
     # The threshold is the weak burst's magnitude after the strong one's cancellation, exactly, so
     # that a residue one step larger hides it.
     threshold = (tight or {}).get("weak", threshold_of(case, "workload"))
-    case.tighten = lambda block: {"weak": selected_magnitude(block, "weak")}
+    case.tighten = lambda block: {"weak": selected_magnitude(block, "weak"), "after": largest_after(block, 2) + 1}
     case.exact_after_cancel = True
-    config = base_config(threshold=threshold, search_start=start, groups=16, bin_first=19, bin_last=21)
+    config = base_config(threshold=threshold, search_start=start, groups=groups, bin_first=19, bin_last=21)
     case.config(config)
     case.feed(fill, FULL_RATE)
-    # sustained feed below the search rate of the configured range (one beat in 160 cycles)
     sustained = 160
-    case.feed(fill + 600, sustained)
+    case.feed(fill + 400, sustained)
     case.wait(2, 1)
-    case.event(bm.KIND_MEASURE, 14000, 0)
-    case.feed(fill + 600 + 800, sustained)
-    case.event(bm.KIND_MEASURE, 1, 1)
+    # Once both bursts are cancelled, the threshold is one above the largest magnitude that is left,
+    # so that any residue larger than the model's becomes a peak.
+    if "after" in (tight or {}):
+        case.config(replace(config, threshold=tight["after"]))
+    # snapshots of passes over about 32,000 cycles from the end of the last cancellation, each
+    # window being 48 passes long
+    window_passes = config.effective_groups(lanes) * (config.bin_last - config.bin_first + 1)
+    case.event(bm.KIND_MEASURE, 14000, window_passes)
     case.feed(length, sustained)
+    case.event(bm.KIND_MEASURE, 1, 0)
     case.end(2, 0)
     return case
+
+
+def largest_after(block, cancels):
+    """Largest unsuppressed magnitude of the windows searched after the given number of cancellations."""
+    largest = 0
+    for first, count, threshold, magnitudes, candidates, table, done in getattr(block, "windows_seen", []):
+        if done < cancels:
+            continue
+        live = [(s, k) for state, s, k in table if state in ("decoded", "failed", "progress")]
+        for row in range(magnitudes.shape[0]):
+            k = block.window_bins[first] + row
+            for column in np.argsort(magnitudes[row])[::-1][:16]:
+                start = first + int(column)
+                if not any(abs(start - s) <= 2 and abs(k - kk) <= 1 for s, kk in live):
+                    largest = max(largest, int(magnitudes[row, column]))
+                    break
+    return largest
 
 
 def seven_flips(case, burst):
@@ -329,6 +356,9 @@ def case_table(lanes, attempt=0):
     case.session(fill + 400, bursts, 0.3, noise_span=(start - 400, fill + 400))
     config = base_config(threshold=threshold_of(case, "table"), search_start=start, groups=groups)
     case.config(config)
+    # one epoch, so that each lookup finds the newest epoch in slot 0
+    case.feed(1000, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 2, 0)
     case.feed(fill, FULL_RATE)
     case.wait(1, 10)
     case.event(bm.KIND_READY, 1, 6000)
@@ -348,6 +378,7 @@ def case_overrun(lanes, attempt=0):
     start = 2000
     length = start + 144000
     case.session(length, [], 0.0)
+    # Every sample is zero, so that a threshold of 1 turns any disturbance of the search into a peak.
     config = base_config(threshold=threshold_of(case, "overrun"), search_start=start, groups=128)
     case.config(config)
     case.feed(length, FULL_RATE)
@@ -360,29 +391,32 @@ def case_wrap(lanes, attempt=0):
     case = Case("wrap", lanes, 41 + 97 * attempt, 600000)
     case.attempt = attempt
     case.header_flags(HEADER_CHECK_BURST_MAX)
-    first = 2040
+    # The burst is selected and decided with the committed count exactly at the cancellation
+    # limit. Its reference epoch (stamp 0) then lies 2,056 samples before the oldest buffered
+    # sample, and is kept only because the next epoch's stamp lies after that sample.
+    first = 18440
     near = case.burst(first, 1.5, "near", freq=10.0)
-    # decided with the committed count exactly at the cancellation limit
     stop_near = first + bm.CANCEL_LIMIT
-    length = first + bm.RING_SAMPLES + 6000
+    length = first + bm.RING_SAMPLES + 1000
     case.session(length, [near], 0.35, noise_span=(first - 400, first + bm.BURST_SAMPLES + 400))
-    groups = 320
+    # The search outlasts the feed, so that the feed has stopped at the selection.
+    groups = 500
     config = base_config(threshold=threshold_of(case, "wrap"), search_start=first - 40, groups=groups, run=0)
     case.config(config)
-    # epochs at samples 0 and 2,000; the first is dropped by age once capture passes 198,608
     words = bm.pack_beats(case.samples_i, case.samples_q)
     case.event(bm.KIND_BEAT_EPOCH, 4, int(words[0]))
     case.beat_index = 1
-    case.feed(first - 40, FULL_RATE)
+    case.feed(first + 64, FULL_RATE)
     case.event(bm.KIND_EPOCH, 2, 0)
     case.feed(first - 40 + 122000, FULL_RATE)
     case.config(replace(config, run=1))
     case.feed(stop_near, FULL_RATE)
     case.config(replace(config, run=0), 1)
     case.wait(1, 10)
-    # capture runs at its full rate while the burst is cancelled, up to the burst's first word
+    # Capture runs at its full rate while the burst is cancelled, up to the burst's first word.
+    # The first epoch is due to go once the committed count passes the second's stamp by 196,608.
     case.feed(length, FULL_RATE)
-    # seven more epochs fill the eight slots only if the age drop has freed one
+    # seven more epochs fill the eight slots only if the first has been dropped
     for _ in range(7):
         case.event(bm.KIND_EPOCH, 5, 0)
     case.end(1, 0)
@@ -392,35 +426,44 @@ def case_wrap(lanes, attempt=0):
 def case_epochs(lanes, attempt=0):
     case = Case("epochs", lanes, 61 + 97 * attempt, 600000)
     case.attempt = attempt
+    # The second epoch lies late enough that capture never drops the first by age, so that the
+    # ninth epoch at the end finds all eight needed.
+    second = 14000
     # carrier phases of 0, 45, 90 and 180 degrees at the preamble
-    straddle = case.burst(76770, 1.5, "straddle_phase0", phase=0.0, freq=0.0)
-    at_stamp = case.burst(76800, 1.0, "at_stamp_phase45", phase=45.0, freq=0.0)
-    same_stamp = case.burst(100006, 1.2, "same_stamp_phase90", phase=90.0, freq=0.0)
-    with_beat = case.burst(100010, 1.7, "with_beat_phase180", phase=180.0, freq=0.0)
+    straddle = case.burst(second - 30, 1.5, "straddle_phase0", phase=0.0, freq=0.0)
+    at_stamp = case.burst(second, 1.0, "at_stamp_phase45", phase=45.0, freq=0.0)
+    # The last two start in the third 65,536-sample turn of the ring addresses.
+    third = 131076
+    same_stamp = case.burst(third + 2, 1.2, "same_stamp_phase90", phase=90.0, freq=0.0)
+    with_beat = case.burst(third + 6, 1.7, "with_beat_phase180", phase=180.0, freq=0.0)
     bursts = [straddle, at_stamp, same_stamp, with_beat]
-    length = 179000
-    case.session(length, bursts, 0.3, noise_span=(50000, length))
+    length = third + 78996
+    assert length - bm.RING_SAMPLES < second
+    case.session(length, bursts, 0.3, noise_span=(second - 400, length))
     groups = 84
-    config = base_config(threshold=threshold_of(case, "epochs"), search_start=76765, groups=groups, cancel_en=0)
+    config = base_config(threshold=threshold_of(case, "epochs"), search_start=second - 35, groups=groups,
+                         cancel_en=0)
     case.config(config)
     words = bm.pack_beats(case.samples_i, case.samples_q)
     case.event(bm.KIND_BEAT_EPOCH, 4, int(words[0]))
     case.beat_index = 1
-    case.feed(76800, FULL_RATE)
+    case.feed(second, FULL_RATE)
     case.event(bm.KIND_EPOCH, 2, 0)
-    case.feed(100004, FULL_RATE)
+    case.feed(third, FULL_RATE)
     case.event(bm.KIND_EPOCH, 2, 0)
     case.event(bm.KIND_EPOCH, 1, 0)
-    case.event(bm.KIND_BEAT_EPOCH, 1, int(words[100004 // 4]))
-    case.beat_index = 100008 // 4
-    case.feed(155200, FULL_RATE)
-    case.wait(1, 6000)
+    case.event(bm.KIND_BEAT_EPOCH, 1, int(words[third // 4]))
+    case.beat_index = third // 4 + 1
+    # run falls after the first burst, while its window is searched again or the second burst is
+    # tracked, so that the search stops after the second
+    case.feed(135000, FULL_RATE)
     case.config(replace(config, run=0))
-    case.feed(length, FULL_RATE)
+    case.feed(182000, FULL_RATE)
     case.wait(2, 10)
-    case.config(replace(config, search_start=100004))
+    case.config(replace(config, search_start=third))
+    case.feed(length, FULL_RATE)
     case.wait(3, 6000)
-    case.config(replace(config, run=0, search_start=100004))
+    case.config(replace(config, run=0, search_start=third))
     case.wait(4, 10)
     # four more epochs after every lookup, the last a ninth while all eight are needed
     for _ in range(4):
@@ -493,6 +536,10 @@ def case_retry(lanes, attempt=0):
     case.session(fill + 400, [weak, strong], 0.3, noise_span=(first - 400, fill + 400))
     config = base_config(threshold=threshold_of(case, "retry"), search_start=first, groups=groups)
     case.config(config)
+    # three epochs, the newest in slot 2
+    for stamp in (0, 996, 1992):
+        case.feed(stamp, FULL_RATE)
+        case.event(bm.KIND_EPOCH, 2, 0)
     case.feed(fill, FULL_RATE)
     case.wait(1, 1)
     # move the search on to the strong burst, then back to the weak one once it is marked for retry
@@ -539,6 +586,10 @@ def case_full(lanes, attempt=0, tight=None):
     # The first window is searched five times while the feed slows down, so that it never lies
     # more than 131,072 samples behind capture.
     ready = first + groups * lanes + bm.BURST_SAMPLES + 200
+    # seven epochs, the newest in slot 6
+    for stamp in range(0, 7 * 248, 248):
+        case.feed(stamp, FULL_RATE)
+        case.event(bm.KIND_EPOCH, 2, 0)
     case.feed(ready, FULL_RATE)
     case.feed(first + 119999, 12)
     case.wait(4, 1)
@@ -551,7 +602,7 @@ def case_full(lanes, attempt=0, tight=None):
 
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
                  "epochs": case_epochs, "resets": case_resets, "retry": case_retry, "full": case_full}
-THRESHOLDS = {"workload": (420, 380, 460), "overrun": (300,), "wrap": (700, 640, 760),
+THRESHOLDS = {"workload": (420, 380, 460), "overrun": (1,), "wrap": (700, 640, 760),
               "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
               "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420)}
 
@@ -665,6 +716,8 @@ def evaluate(name, args, attempt):
             other = run_block(case, bm.timing_corners()[0][1], lanes=lanes)
             same = [r[0] for r in expected_reports(other)] == [r[0] for r in expected_reports(block)]
             print("  lanes %d: reports %s" % (lanes, "same" if same else "differ"))
+    for line in drift_figures(case, block):
+        print(line)
     for problem in problems:
         print("  PROBLEM " + problem.split("\n")[0])
     if args.write and not problems:
@@ -672,6 +725,41 @@ def evaluate(name, args, attempt):
         write_case(case, block, os.path.join(args.out, name))
         print("  written")
     return problems
+
+
+def drift_figures(case, block):
+    """Phase error and residue of the cancellation of each drifting burst, per segment."""
+    lines = []
+    for start, result, ok in block.track_margins:
+        bursts = [b for b in case.truth if b.start == start and b.drift_hz and ok]
+        if not bursts:
+            continue
+        burst = bursts[0]
+        size = start + bm.BURST_SAMPLES + 8192
+        zero_i = np.zeros(size, np.int64)
+        zero_q = np.zeros(size, np.int64)
+        bm.cancel(zero_i, zero_q, start, result, burst.codeword())
+        applied = -(zero_i + 1j * zero_q)[start:start + bm.BURST_SAMPLES]
+        wave = burst.waveform()
+        m = np.arange(bm.BURST_SAMPLES)
+        freq = burst.freq_hz + burst.drift_hz * m / bm.BURST_SAMPLES
+        true_turns = (burst.phase_deg / 360 + np.cumsum(freq) / bm.BURST_SAMPLES - freq[0] / bm.BURST_SAMPLES)
+        segment = m // 4096
+        phases = np.array([int(p) for p in result.phases], np.int64)
+        increments = np.array([(bm._wrap_signed(int(phases[k + 1] - phases[k]), 34) + 2048) >> 12
+                               for k in range(19)], np.int64)
+        line_turns = ((phases[segment] + (m - 4096 * segment) * increments[segment]) % (1 << 24)) / (1 << 24)
+        error = (true_turns - line_turns + 0.5) % 1.0 - 0.5
+        parts = []
+        for k in range(19):
+            inside = segment == k
+            residue = np.sqrt(np.mean(np.abs(wave[inside] - applied[inside]) ** 2) /
+                              np.mean(np.abs(wave[inside]) ** 2))
+            parts.append("%d: %.1f deg %.0f%%" % (k, 360 * np.max(np.abs(error[inside])), 100 * residue))
+        lines.append("  drift %s (%.1f Hz): segment, largest phase error, residue" % (burst.name, burst.drift_hz))
+        for k in range(0, 19, 5):
+            lines.append("    " + ", ".join(parts[k:k + 5]))
+    return lines
 
 
 def describe_events(block):

@@ -107,9 +107,11 @@ module bdu_tb;
   logic        check_burst_max = 1'b0;
   int          current_config = -1;
   logic [7:0]  chain_read[32];
-  longint unsigned measure_cycle[2];
-  longint unsigned measure_passes[2];
-  int          measures = 0;
+  logic        measuring = 1'b0;
+  int          window_passes = 0;
+  int          measure_spacing = 0;
+  longint unsigned sample_cycle[$];
+  longint unsigned sample_passes[$];
   int          burst_max_seen = -1;
   logic        ring_busy = 1'b0;
   int          ring_queue_kind[$];
@@ -155,11 +157,33 @@ module bdu_tb;
     end
   end
 
+  // resets runs the ring at 40 ns from an offset unrelated to clk, so that its crossings meet
+  // every phase. The other runs take ring_clk from every second falling edge of clk (four clk
+  // periods), because a ring edge of its own costs the simulator a time step, about a tenth of
+  // its time.
+  logic ring_free = 1'b0;
+  logic ring_phase = 1'b0;
+
   initial begin
-    #7.3;
-    forever begin
-      #20.0;
-      ring_clk = ~ring_clk;
+    string name;
+    if ($value$plusargs("test=%s", name)) begin
+      ring_free = name == "resets";
+    end
+    if (ring_free) begin
+      #7.3;
+      forever begin
+        #20.0;
+        ring_clk = ~ring_clk;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!ring_free) begin
+      ring_phase <= ~ring_phase;
+      if (ring_phase) begin
+        ring_clk = ~ring_clk;
+      end
     end
   end
 
@@ -256,9 +280,10 @@ module bdu_tb;
   endtask
 
   // CLK DOMAIN DRIVING
+  // Inputs change on the falling edge, which costs no time step of its own.
   task automatic next_slot();
     @(posedge clk);
-    #1.0;
+    @(negedge clk);
   endtask
 
   task automatic idle_slots(input int count);
@@ -316,8 +341,7 @@ module bdu_tb;
   endtask
 
   // READY PATTERN
-  always @(posedge clk) begin
-    #1.0;
+  always @(negedge clk) begin
     if (ready_hold || in_reset) begin
       rpt_ready = 1'b0;
     end else if (ready_mode == 1) begin
@@ -569,13 +593,17 @@ module bdu_tb;
           ring_capture();
           check_status(ring_queue_data[0], $sformatf("status set %0d", ring_queue_data[0]));
         end
+        // Captures follow each other with a varying gap, so that their snapshots fall at every
+        // phase of a pass.
         RING_MEASURE: begin
-          ring_capture();
-          if (measures < 2) begin
-            measure_cycle[measures] = capture_cycle;
-            measure_passes[measures] = longint'(chain_field(10, 4));
+          measure_spacing = 0;
+          while (measuring) begin
+            ring_quiet(measure_spacing);
+            ring_capture();
+            sample_cycle.push_back(capture_cycle);
+            sample_passes.push_back(longint'(chain_field(10, 4)));
+            measure_spacing = (measure_spacing + 3) % 7;
           end
-          measures++;
         end
         RING_RESET_RUN: ring_reset_scenario();
         RING_UPDATE_ABORT: ring_update_reset(ring_queue_data[0], 1'b0);
@@ -744,7 +772,13 @@ module bdu_tb;
               next_slot();
             end
             KIND_MEASURE: begin
-              ring_request(RING_MEASURE, data);
+              if (data != 0) begin
+                measuring = 1'b1;
+                window_passes = data;
+                ring_request(RING_MEASURE, data);
+              end else begin
+                measuring = 1'b0;
+              end
               next_slot();
             end
             KIND_READY: begin
@@ -768,6 +802,72 @@ module bdu_tb;
     error("events end without an end event");
   endtask
 
+  // THROUGHPUT
+  // Pass k of the run has loaded its lane results by the snapshot that reads passes = k. Two
+  // snapshots in one window bound the steady-state spacing of the loads from both sides, and
+  // the bounds of every pair are intersected. A snapshot is placed to within one cycle.
+  localparam real SNAPSHOT_SLACK = 1.0;
+
+  function automatic longint unsigned window_of(input longint unsigned load);
+    return (load - 1) / longint'(window_passes);
+  endfunction
+
+  task automatic measure_throughput();
+    real lower = 0.0;
+    real upper = 1.0e9;
+    real span;
+    longint unsigned first;
+    longint unsigned last;
+    int pairs = 0;
+    first = 0;
+    last = sample_cycle.size() - 1;
+    checks++;
+    if (sample_cycle.size() < 2 || window_passes <= 0) begin
+      error($sformatf("%0d throughput snapshots", sample_cycle.size()));
+      return;
+    end
+    for (int i = 0; i < sample_cycle.size(); i++) begin
+      for (int j = i + 1; j < sample_cycle.size(); j++) begin
+        longint unsigned a = sample_passes[i];
+        longint unsigned b = sample_passes[j];
+        span = real'(sample_cycle[j] - sample_cycle[i]);
+        if (a == 0 || b < a) begin
+          continue;
+        end
+        if (b >= a + 2 && window_of(a + 1) == window_of(b)) begin
+          if ((span + SNAPSHOT_SLACK) / real'(b - a - 1) < upper) begin
+            upper = (span + SNAPSHOT_SLACK) / real'(b - a - 1);
+          end
+          pairs++;
+        end
+        if (window_of(a) == window_of(b + 1)) begin
+          if ((span - SNAPSHOT_SLACK) / real'(b - a + 1) > lower) begin
+            lower = (span - SNAPSHOT_SLACK) / real'(b - a + 1);
+          end
+        end
+      end
+    end
+    $display("%0d snapshots, %0d passes in %0d cycles, window changes included", sample_cycle.size(),
+             sample_passes[last] - sample_passes[first], sample_cycle[last] - sample_cycle[first]);
+    $display("steady-state pass within a window: %.2f to %.2f cycles (%0d pairs)", lower, upper, pairs);
+    if (pairs == 0 || lower > upper) begin
+      error($sformatf("no constant pass length within a window (%.2f to %.2f)", lower, upper));
+      return;
+    end
+    if (upper - lower > 1.0) begin
+      error($sformatf("pass length known only to %.2f to %.2f cycles", lower, upper));
+      return;
+    end
+    $display("FIGURE test_cycles %0d", $rtoi((lower + upper) / 2.0 + 0.5));
+    if (lower > 128.0 || upper < 128.0) begin
+      error($sformatf("a pass takes %.2f to %.2f cycles instead of 128", lower, upper));
+    end
+    span = real'(sample_cycle[last] - sample_cycle[first]) / real'(sample_passes[last] - sample_passes[first]);
+    if (span > 131.0) begin
+      error($sformatf("%.2f cycles a pass with window changes, over 131", span));
+    end
+  endtask
+
   // FIGURES
   task automatic report_figures();
     int unsigned burst_max;
@@ -779,27 +879,8 @@ module bdu_tb;
       end
       $display("FIGURE burst_cycles %0d", burst_max);
     end
-    if (measures != 0) begin
-      longint unsigned passes;
-      longint unsigned cycles;
-      real per_pass;
-      checks++;
-      if (measures != 2) begin
-        error($sformatf("%0d throughput measurements instead of two", measures));
-        return;
-      end
-      passes = measure_passes[1] - measure_passes[0];
-      cycles = measure_cycle[1] - measure_cycle[0];
-      if (passes == 0) begin
-        error("no lane pass in the measured interval");
-        return;
-      end
-      per_pass = real'(cycles) / real'(passes);
-      $display("measured %0d passes in %0d cycles", passes, cycles);
-      $display("FIGURE test_cycles %0d", $rtoi(per_pass + 0.5));
-      if (per_pass > 131.0 || per_pass < 125.0) begin
-        error($sformatf("%.2f cycles a pass instead of 128", per_pass));
-      end
+    if (window_passes != 0) begin
+      measure_throughput();
     end
   endtask
 
