@@ -67,7 +67,7 @@ before_7_route := 6_detail
 # $(call stage_rules,block,stage)
 define stage_rules
 $(BUILD)/flow/$(1)/$(2).hash: $(if $(filter 1_floorplan,$(2)),$(before_1_floorplan),$(BUILD)/flow/$(1)/$(before_$(2)).odb) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl $(script_$(2)) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl $(script_$(2)) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC))
 
 $(BUILD)/flow/$(1)/$(2).odb: $(BUILD)/flow/$(1)/$(2).hash
 	@echo "$(1): $(2)"
@@ -104,10 +104,12 @@ early: place
 	$(foreach block,$(BLOCKS),signoff run signoff/$(block).toml --early $(BUILD)/flow/$(block)/6_detail.def &&) true
 
 # CI
-# The register-transfer checks, the flow through stitched detailed placement in both outlines, the
-# equivalence of its netlist, the early sign-off of both and the floorplan check.
+# The register-transfer checks with the bench's figures, mutants and coverage, the flow through
+# stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
+# both and the floorplan check. The mutants take most of the time: 21 minutes at four cores.
+CI_CORES := 8
 ci:
-	signoff run signoff/bdu.toml --only lock,design,bench
+	signoff run signoff/bdu.toml --only lock,design,bench,goals,mutants,coverage -j $(CI_CORES)
 	$(MAKE) place
 	$(MAKE) eq
 	$(MAKE) early

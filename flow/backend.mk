@@ -4,7 +4,7 @@
 # when the content of its inputs changes: its scripts, the block's settings, the constraints, the
 # stage before it and the tool versions.
 BACKEND_STAGES := 8_cts 9_route 10_eco 11_finish
-BACKEND_LIBRARY := flow/lib/common.tcl flow/lib/backend.tcl
+BACKEND_LIBRARY := flow/lib/common.tcl tools/layout.tcl flow/lib/backend.tcl
 backend_script_8_cts := flow/lib/cts.tcl
 backend_script_9_route := flow/lib/route.tcl
 backend_script_10_eco := flow/lib/eco.tcl
@@ -16,7 +16,7 @@ backend_before_11_finish := 10_eco
 VIEW_CORNERS := slow typ fast
 
 # $(call backend_inputs,block)
-backend_inputs = $(BACKEND_LIBRARY) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC)
+backend_inputs = $(BACKEND_LIBRARY) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC) constraints/bdu_shift.sdc
 
 # $(call backend_stage_rules,block,stage)
 define backend_stage_rules
@@ -35,7 +35,7 @@ $(BUILD)/flow/$(1)/final/$(TOP).odb $(BUILD)/flow/$(1)/final/$(TOP).def $(BUILD)
 	@test -f $$@ || { echo "$$@ was not written by the finish"; exit 1; }
 
 $(BUILD)/flow/$(1)/final/gds.hash: $(BUILD)/flow/$(1)/final/$(TOP).odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl flow/lib/gds.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl flow/lib/gds.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl))
 
 $(BUILD)/flow/$(1)/final/$(TOP).gds: $(BUILD)/flow/$(1)/final/gds.hash
 	@echo "$(1): gds"

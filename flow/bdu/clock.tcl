@@ -1,15 +1,15 @@
 # MACRO BRANCH
 # The SRAM clock pins hang on a branch of their own that arrives ahead of the registers' clock. The
-# lead gives the read path that much more time and covers the macros' input hold at the fast corner;
-# the write and address paths keep several nanoseconds. Until the tree is built, timing sees the
-# lead as an ideal latency on those pins; the clock tree stage builds the branch and drops it.
-set macro_clock_lead 0.4
+# advance gives the read path that much more time and covers the macros' input hold at the fast
+# corner; the write and address paths keep several nanoseconds. Until the tree is built, timing sees
+# the advance as an ideal latency on those pins; the clock tree stage builds the branch and drops it.
+set macro_clock_advance 0.4
 set macro_root_cell sg13g2_buf_16
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     unset_clock_latency $macro_clock_pins
 } else {
-    set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+    set_clock_latency [expr {-$macro_clock_advance}] $macro_clock_pins
 }
 
 # TREE
@@ -18,14 +18,28 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # 800 um apart; at the 150 um that the builder takes by itself the tree was 51 cells deep and 5.3 ns
 # late. A slew limit on every clock net keeps the loads of the clock gates, which come in one size
 # only, small. With both, the latest register came 0.8 ns earlier than at 500 um without the limit.
-# Skew is bounded, so that no delay goes to data paths.
+# The builder reads a skew bound under 1 as a share of the period, so 0.3 leaves it 3.3 ns: it builds
+# its own balance, 546 ps across the registers at the slow corner. A share of 3% or less gave 389 ps
+# on 9% more clock wire, but global-route overflow near channel B rose with it, and in the narrow
+# outline detailed routing did not converge (run 011). The late branches that matter at the ports
+# are those behind clock gates, which the gate buffers below bring forward.
 set clock_cluster_size 8
 set clock_buffer_distance 800
 set clock_max_transition 0.25
 set clock_max_skew 0.3
-# Sign-off holds register clock pins to 150 ps at the typical corner; at 0.25 ns the leaves reached
-# 176 ps there. The slow corner's aim at the registers is therefore 150 ps.
-set clock_sink_slew 0.15
+# Sign-off holds register clock pins to 150 ps at the typical corner. At 0.25 ns the leaves reached
+# 176 ps there; with an aim of 150 ps at the slow corner 32 register clock pins still reached up to
+# 187 ps at the typical corner after routing (run 010). A hard limit of 150 ps at the register pins
+# (0 leaves it off) gave no sharper leaves on the placed tree and more overflow in the narrow outline,
+# and an aim of 120 ps with it more again (run 011), so the aim stays at 150 ps.
+set clock_slew_aim 0.15
+set clock_sink_slew 0
+# Each SRAM clock pin gets a buffer of its own just outside its keep-out, so that no leaf of the
+# macro branch drives a long wire into a pin: in run 010 one such wire gave bank 1 of the narrow
+# outline a clock slew of 0.963 ns and an antenna ratio of 401.
+set macro_leaf_cell sg13g2_buf_4
+set clock_gate_cell sg13g2_slgcp_1
+set gate_buffer_cell sg13g2_buf_8
 set clock_insertion_limit 3.0
 
 # HOLD

@@ -90,7 +90,7 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # CLOCK ARRIVALS
 # Late arrival of clk at the SRAM clock pins, the bank interfaces' registers and all registers, as
 # name value lines: at the slow corner, where the insertion delay is the latest of them, and the
-# SRAM branch's lead over the bank registers at both corners.
+# SRAM branch's advance over the bank registers at both corners.
 proc clock_arrival {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
     if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { return $late }
@@ -127,7 +127,7 @@ proc report_clock_arrivals {name} {
             set latest [expr {max($latest, [lindex $times end])}]
         }
         if {[dict exists $mean macros] && [dict exists $mean banks]} {
-            puts $out [format "macro_lead_%s_ns %.3f" $scene [expr {[dict get $mean banks] - [dict get $mean macros]}]]
+            puts $out [format "macro_advance_%s_ns %.3f" $scene [expr {[dict get $mean banks] - [dict get $mean macros]}]]
         }
         if {$scene eq "slow"} {
             puts $out [format "insertion_delay_ns %.3f" $latest]
@@ -222,3 +222,51 @@ proc count_violations {} {
     }
     return $counts
 }
+
+# DIODES AT THE SRAM INPUTS
+# The SRAM's abstract carries no antenna figures, so the flow's antenna check passes nets into its
+# pins that sign-off then counts over the ratio (run 010: bank 5's A_BIST_ADDR[3] in the full outline,
+# 243 against 200). An input pin whose nearest driver lies farther than the given distance gets a
+# diode of its own just outside the pin edge's keep-out, placed before global routing; detailed
+# placement then legalizes the diodes. A diode at every one of the 3,456 SRAM inputs crowded the
+# pin edges: global-route overflow rose to 42,172 and setup on global routes to -7.1 ns (run 011,
+# stopped). Of the SRAM inputs after the clock tree of run 011, 1,837 have their driver within
+# 50 um, 248 over 200 um and 114 over 250 um.
+proc add_sram_input_diodes {diode_cell keepout distance} {
+    set top [block_object]
+    set master [$::db findMaster $diode_cell]
+    set count 0
+    foreach {bank inst} [find_banks] {
+        set macro [$inst getBBox]
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set middle_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set nearest {}
+            foreach driver [$net getITerms] {
+                if {[[$driver getMTerm] getIoType] ne "OUTPUT"} continue
+                lassign [$driver getAvgXY] found driver_x driver_y
+                if {!$found} continue
+                set way [expr {abs($driver_x - $x) + abs($driver_y - $middle_y)}]
+                if {$nearest eq "" || $way < $nearest} { set nearest $way }
+            }
+            if {$nearest ne "" && $nearest <= [dbu $distance]} continue
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set y [expr {[$macro yMin] - [dbu [expr {$keepout + 4.0}]]}]
+            } else {
+                set y [expr {[$macro yMax] + [dbu [expr {$keepout + 0.5}]]}]
+            }
+            set diode [odb::dbInst_create $top $master sram_diode_${bank}_$count]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr count
+        }
+    }
+    global_connect
+    return $count
+}
+

@@ -1,6 +1,7 @@
 set flow_root [file normalize [file dirname [info script]]/../..]
 set block $::env(FLOW_BLOCK)
 source $flow_root/flow/$block/setup.tcl
+source $flow_root/tools/layout.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 set db [ord::get_db]

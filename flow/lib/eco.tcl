@@ -25,9 +25,8 @@ puts "before the ECO: $before"
 set eco_rounds 3
 set eco_route_seconds 1200
 if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
-    repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $extraction_rules] -design_args $design_margins \
-        -route_args [list -droute_time_limit $eco_route_seconds]
+    repair_on_extracted_wires $eco_rounds $hold_margin [list -ext_model_file $extraction_rules] \
+        $design_margins [list -droute_time_limit $eco_route_seconds]
     set changed 1
     write_stage 10_eco
     read_extracted 10_eco.after

@@ -24,9 +24,9 @@ global_connect
 check_placement -verbose -report_file_name [report_file 11_finish.placement.rpt]
 detailed_route -check_only -output_drc [report_file 11_finish.drc.rpt]
 set violations [detailed_route_num_drvs]
-if {$violations > 0} { set violations [finish_route] }
+if {$violations > 0} { set violations [mend_route_markers] }
 set antennas [check_antennas -report_file [report_file 11_finish.antenna.rpt]]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 require_supplies
 require_legal_macros
 

@@ -7,4 +7,4 @@ read_db $final/$design_top.odb
 # bit-cell parts that have no layout of their own.
 set cell_layouts [list $platform/gds/sg13g2_stdcell.gds $platform/gds/$sram_master.gds]
 set empty_parts {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-write_gds -tech $platform/sg13g2.lyt -cells $cell_layouts -allow_empty $empty_parts $final/$design_top.gds
+write_layout_gds $platform/sg13g2.lyt $cell_layouts $empty_parts $final/$design_top.gds

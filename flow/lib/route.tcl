@@ -13,6 +13,16 @@ proc adjust_layers {adjustments} {
 }
 adjust_layers $layer_adjustments
 
+# DIODES AT THE SRAM INPUTS
+# Only the inputs whose driver lies over 300 um from the pin: the long nets. On the netlist of commit
+# e205bd7 this is 5 diodes in the full outline and 28 in the narrow one, and global-route overflow
+# after repair was 9,117 and 9,543 (55 and 139 at full capacity). At 200 um, with a tighter tree,
+# 248 diodes had left 18,546 (2,323) and a detailed route that did not converge (run 011).
+set diode_distance 300.0
+set diodes [add_sram_input_diodes sg13g2_antennanp $keepout_pin_edge $diode_distance]
+puts "diodes at the SRAM inputs: $diodes"
+detailed_placement
+
 # GLOBAL ROUTE
 set congestion [report_file 9_route.congestion.rpt]
 file delete -force $congestion
