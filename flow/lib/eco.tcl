@@ -49,6 +49,91 @@ if {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits
     read_extracted 10_eco.limits
 }
 
+# CONSTANT NETS, CLOCK LEAVES AND PORTS
+# Repair skips nets that case analysis holds constant in both modes, but sign-off still holds them
+# to the slew limit: test_mode's net to the clock gates' test enables kept a one-size inverter
+# driving gates across the die, at 4.48 ns at the slow corner (run 012). Sign-off holds register
+# clock pins to 150 ps at the typical corner; 53 pins in channel B reached 235 ps there (0.39 ns at
+# the slow corner), so each clock driver with a load over the slow corner's aim is sized up, a step
+# a round. A port whose net reaches logic without its buffer, which a repair can leave, gets one.
+set leaf_slew_aim 0.2
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+proc next_clock_size {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} { return "" }
+    set bigger ${family}_[expr {$size * 2}]
+    if {$bigger ni $::clock_sizes} { return "" }
+    return $bigger
+}
+proc slow_clock_drivers {aim} {
+    set drivers {}
+    foreach inst [[block_object] getInsts] {
+        if {[next_clock_size [[$inst getMaster] getName]] eq ""} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins [$load getName]]
+                if {[get_property $pin slew_max] > $aim} { lappend drivers $inst; break }
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+proc rebuffer_ports {} {
+    set top [block_object]
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set net [[$top findBTerm [get_name $port]] getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach term [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {$logic} {
+            insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+                -buffer_name port_buffer -net_name port_net
+            incr count
+        }
+    }
+    return $count
+}
+set port_buffer_cell sg13g2_buf_4
+
+read_extracted 10_eco.leaves
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design {*}$design_margins
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [slow_clock_drivers $leaf_slew_aim]
+    if {![llength $drivers]} break
+    foreach inst $drivers {
+        replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
+        incr resized
+    }
+}
+set ports [rebuffer_ports]
+puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [report_file 10_eco.drc_leaves.rpt] -droute_end_iter 64 \
+    -droute_time_limit $eco_route_seconds
+set changed 1
+write_stage 10_eco
+# The case analysis of the two modes' constraints, as read at the start of the stage.
+set_mode shift
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_mode func
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_extracted 10_eco.final
+
 set after [count_violations]
 set out [open [report_file 10_eco.timing] w]
 dict for {check count} $after { puts $out "$check $count" }
