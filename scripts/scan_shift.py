@@ -54,13 +54,25 @@ def connectivity(instances, aliases):
 # CHAIN TRACING
 
 def buffered(net, instances, loads):
-    """The net and every net that buffers repeat it."""
-    reached = [net]
-    for current in reached:
+    """The net and every net that buffers or inverters repeat it, each with its number of
+    inversions modulo 2. Repair may move a scan data pin behind an inverter that the logic
+    already has and a second one of its own."""
+    reached = [(net, 0)]
+    seen = {net}
+    for current, parity in reached:
         for name, pin in loads[current]:
             master, pins = instances[name]
-            if pin == "A" and re.fullmatch(r"sg13g2_buf_\d+", master):
-                reached.append(pins["X"])
+            if pin != "A":
+                continue
+            if re.fullmatch(r"sg13g2_buf_\d+", master):
+                following = (pins["X"], parity)
+            elif re.fullmatch(r"sg13g2_inv_\d+", master):
+                following = (pins["Y"], 1 - parity)
+            else:
+                continue
+            if following[0] and following[0] not in seen:
+                seen.add(following[0])
+                reached.append(following)
     return reached
 
 
@@ -85,7 +97,12 @@ def trace_chain(chain, instances, loads, driver, ports):
     flops = []
     visited = set()
     while True:
-        reached = buffered(net, instances, loads)
+        repeated = buffered(net, instances, loads)
+        inverted = [name for each, parity in repeated if parity for name, pin in loads[each]
+                    if pin == "SCD"]
+        if inverted:
+            raise Failure(f"chain {chain}: net {net} reaches the scan input of {inverted[0]} inverted")
+        reached = [each for each, parity in repeated if not parity]
         scan_loads = [name for each in reached for name, pin in loads[each] if pin == "SCD"]
         at_port = any(out_port in ports[each] or each == out_port for each in reached)
         if len(scan_loads) > 1:
