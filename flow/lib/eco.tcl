@@ -32,12 +32,20 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     read_extracted 10_eco.after
 }
 
+# SPREAD REPAIRS
+# The two passes below repair on the spread parasitics after the rounds. In the narrow outline they
+# strung chains of slew buffers on the reset tree: setup fell from 0.706 ns after the rounds to
+# -0.917 ns at 78 ends with the first pass, and to -3.7 ns with both, and timing repair after them
+# made it worse (-4.2 ns; run 012). The narrow outline therefore keeps the routed repair rounds
+# alone, and its remaining slew and load misses stand in the pending list.
+set spread_repairs [expr {$block ne "bdu_narrow"}]
+
 # LIMITS AT SIGN-OFF'S SPREAD
 # The rounds above repair slew and load only where the nominal extraction breaks a limit. What the
 # slow corner's extra capacitance still breaks is repaired on the spread parasitics, and routed
 # incrementally.
 set limits [count_violations]
-if {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout] > 0} {
+if {$spread_repairs && [dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout] > 0} {
     global_route -start_incremental
     repair_design {*}$design_margins
     detailed_placement
@@ -82,9 +90,9 @@ proc slow_clock_drivers {aim} {
     }
     return [lsort -unique $drivers]
 }
-proc rebuffer_ports {} {
+proc unbuffered_ports {} {
     set top [block_object]
-    set count 0
+    set nets {}
     foreach port [all_inputs -no_clocks] {
         set net [[$top findBTerm [get_name $port]] getNet]
         if {$net eq "NULL"} continue
@@ -92,47 +100,67 @@ proc rebuffer_ports {} {
         foreach term [$net getITerms] {
             if {![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
         }
-        if {$logic} {
-            insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
-                -buffer_name port_buffer -net_name port_net
-            incr count
-        }
+        if {$logic} { lappend nets $net }
     }
-    return $count
+    return $nets
+}
+proc rebuffer_ports {} {
+    set nets [unbuffered_ports]
+    foreach net $nets {
+        insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net
+    }
+    return [llength $nets]
 }
 set port_buffer_cell sg13g2_buf_4
 
-read_extracted 10_eco.leaves
-global_route -start_incremental
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode func
-repair_design {*}$design_margins
-set resized 0
-for {set round 0} {$round < 3} {incr round} {
-    set drivers [slow_clock_drivers $leaf_slew_aim]
-    if {![llength $drivers]} break
-    foreach inst $drivers {
-        replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
-        incr resized
+if {$spread_repairs} {
+    read_extracted 10_eco.leaves
+    global_route -start_incremental
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
     }
+    set_mode func
+    repair_design {*}$design_margins
+    set resized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers [slow_clock_drivers $leaf_slew_aim]
+        if {![llength $drivers]} break
+        foreach inst $drivers {
+            replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
+            incr resized
+        }
+    }
+    set ports [rebuffer_ports]
+    puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_leaves.rpt] -droute_end_iter 64 \
+        -droute_time_limit $eco_route_seconds
+    set changed 1
+    write_stage 10_eco
+    # The case analysis of the two modes' constraints, as read at the start of the stage.
+    set_mode shift
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_mode func
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    read_extracted 10_eco.final
 }
-set ports [rebuffer_ports]
-puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc [report_file 10_eco.drc_leaves.rpt] -droute_end_iter 64 \
-    -droute_time_limit $eco_route_seconds
-set changed 1
-write_stage 10_eco
-# The case analysis of the two modes' constraints, as read at the start of the stage.
-set_mode shift
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-set_mode func
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-read_extracted 10_eco.final
+
+# PORT BUFFERS
+# Where the passes above did not run, a port that the repairs left without its buffer gets it here.
+if {[llength [unbuffered_ports]]} {
+    global_route -start_incremental
+    puts "ECO: [rebuffer_ports] ports buffered again"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_ports.rpt] -droute_end_iter 64 \
+        -droute_time_limit $eco_route_seconds
+    set changed 1
+    write_stage 10_eco
+    read_extracted 10_eco.ports
+}
 
 set after [count_violations]
 set out [open [report_file 10_eco.timing] w]
