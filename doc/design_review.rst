@@ -5,7 +5,8 @@ The plan was reviewed before design work from the statement of work and the plan
 working concrete cases through it. A second review of the plan added cases S1 to S3. Each row
 gives the failing case, its severity, the fix now in the specification or the reason for none, the
 test or run that covers it, and its state. A row stays open until that test or run exists and
-passes.
+passes. The bench rows are closed by the bench of commit f02a58b, which passes all eight runs under
+the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -25,76 +26,77 @@ passes.
        the search until it is cancelled, and ``burst_cycles`` counts from selection to the last
        write-back.
      - bench run ``workload`` (``FIGURE burst_cycles``, goal 50,000)
-     - open
+     - closed: 29,346 cycles
    * - R2
      - A lane with one in-phase sum gives zero at a carrier phase of 90 degrees.
      - high
      - Each lane keeps in-phase and quadrature sums and reports ``|re| + |im|``.
-     - bench run ``phases``
-     - open
+     - bench run ``epochs`` (preamble carrier phases)
+     - closed
    * - R3
      - At the fastest port rate capture overwrites windows long before they are searched.
      - high
      - Windows more than 131,072 samples behind the committed count are skipped and counted. The
        workload feeds within the search rate of its configured range.
      - bench run ``overrun``
-     - open
+     - closed
    * - R4
      - Capture writes a word between the canceller's read of it and its write-back, and the
        write-back destroys new samples.
      - high
      - The slot map puts no writer between the canceller's read (slot 8) and its write-back (slot
        5), and the sequencer starts no cancellation that capture would reach.
-     - Murphi write-back model, bench run ``writeptr``
-     - open
+     - Murphi write-back model, bench run ``wrap``
+     - closed
    * - R5
      - A burst that fails BCH is selected again forever and hides the weaker burst beneath it.
      - high
      - A failed burst keeps its entry, is reported as failed and suppresses peaks. Entries expire
        when capture overwrites their first word. A ninth peak is dropped and counted.
-     - bench run ``failed``
-     - open
+     - bench runs ``table`` and ``full``
+     - closed
    * - R6
      - One counter since the last epoch cannot stamp a burst found after the next epoch.
      - medium
      - Capture keeps eight epoch stamps as sample counts, each burst is referred to the last epoch
        at or before its start, and ``no_epoch`` marks a burst without one.
      - bench run ``epochs``
-     - open
+     - closed
    * - R7
      - The channels start at 75 to 90% density, since 47% counted keep-outs and the gutter as free.
      - high
      - Keep-outs of 5 and 2 um, the decoder, link registers, ring and self-test in the gutter, and
        region sizes from measured areas so that none starts above 65%.
-     - floorplan check in CI, placement run record
-     - open
+     - floorplan check in CI (region densities), runs 006 and 009
+     - closed
    * - R8
      - The narrow revision's gutter shrinks with the lane count until 200 signals fill 91% of its
        tracks.
      - medium
      - At most 150 signals beside strip M, with stream address generators replicated in channel B,
        and a trial placement in the narrow outline.
-     - floorplan check (gutter count), narrow placement run record
-     - open
+     - floorplan check (gutter count), narrow placement in every run
+     - open: 251 and 197 signals beside strip M against 150
    * - R9
      - With the link directions reversed, strip N would never receive capture or subtrahend data.
      - medium
      - Read data flows south and writes flow north.
-     - bench runs ``banks`` and ``mbist``
-     - open
+     - bench runs ``workload``, ``table``, ``retry``, ``wrap`` and ``resets`` (self-test)
+     - closed
    * - R10
      - With balanced clocks about 900 macro input pins miss hold at the fast corner.
      - medium
      - The macro clock pins hang on their own branch about 0.4 ns early.
-     - hold slack in the sign-off runs, clock-tree run record
-     - open
+     - hold slack in the whole sign-off runs, runs 009 and 010
+     - closed: the branch takes the trunk's delay, an advance of about 1.5 ns at the slow
+       corner and 0.6 ns at the fast one, not 0.4 ns
    * - R11
      - The IR limit of 3% was taken by the block alone, while the drops of the levels add.
      - medium
      - None. The limit is the block's own, measured from the top's TopMetal2 crossings, and the
        integration notes leave the top's drop to the top's budget.
-     - sign-off ``ir`` with the crossings as sources
-     - open
+     - sign-off ``ir`` with the crossings as sources, run 010
+     - closed
    * - S1
      - Bursts A and B collide, A is selected first and fails because of B, B is cancelled, and A
        is then never selected again because its own failed entry suppresses it.
@@ -102,8 +104,8 @@ passes.
      - When a cancellation ends, every failed entry within 76,800 samples of the cancelled burst is
        marked for retry and stops suppressing peaks. A retried burst that decodes is reported with
        ``retry`` set.
-     - bench run ``failed``
-     - open
+     - bench run ``retry``
+     - closed
    * - S2
      - The canceller has one amplitude, frequency and phase, so a carrier that drifts by 2 Hz over
        the burst leaves a residue of 1.41 times the amplitude in its middle.
@@ -112,7 +114,7 @@ passes.
        interpolates the phase linearly within each segment. The error of that line is below
        10^-3 rad for a drift of 2 Hz.
      - bench run ``workload`` (drifting burst)
-     - open
+     - closed for the drift that the run reads back, in segment 0 only
    * - S3
      - An epoch FIFO covering 2.56 s has dropped the epoch that a burst found late needs, and ring
        addresses repeat every 2.56 s.
@@ -120,4 +122,4 @@ passes.
      - Epochs are stamped as 32-bit sample counts, and the oldest is dropped only when the next
        one is at or before the oldest buffered sample.
      - bench run ``epochs``
-     - open
+     - closed

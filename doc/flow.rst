@@ -4,7 +4,8 @@ Floorplan and layout flow
 This note derives the BDU's floorplan from the measured cell areas and records what the flow
 reaches through global routing in both outlines, ``bdu`` and the narrow revision ``bdu_narrow``.
 The figures come from run 009 (runs/009_density.rst) on the complete RTL at its default
-``LANES``. The flow's stages and the make targets that run them are listed at the end.
+``LANES``. The flow's stages and the make targets that run them are listed at the end, followed by
+the back end, which takes both outlines from placement to GDS and the timing views.
 
 Die
 ---
@@ -292,4 +293,314 @@ content of its inputs changes: its scripts, the block's settings, the constraint
 before it and the tool versions. ``make place`` runs both outlines through detailed placement,
 ``make route`` through global routing, ``make check_floorplan`` holds both to the targets above,
 ``make eq`` proves the placed netlist equal to the RTL and ``make early`` runs the early sign-off
-on both placed DEFs. ``make ci`` runs these in turn.
+on both placed DEFs. ``make ci`` runs the register-transfer checks of sign-off, then ``place``,
+``eq``, ``early`` and ``check_floorplan``.
+
+Back end
+--------
+
+The back end takes each outline from its detailed placement through the clock tree, detailed
+routing, an ECO round on extracted wires and the finish, to GDS and the timing views. The clock
+tree stage reads 6_detail, so 7_route stays a routability check of the placed database and no
+later stage reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output
+   * - Port buffers, clock trees, repair
+     - flow/lib/cts.tcl
+     - 8_cts
+   * - Diodes at the SRAM inputs, global routing, repair, antennas, detailed routing
+     - flow/lib/route.tcl
+     - 9_route
+   * - Check and repair on extracted wires
+     - flow/lib/eco.tcl
+     - 10_eco
+   * - Antenna re-check, fill, checks
+     - flow/lib/finish.tcl
+     - 11_finish, and final/bdu.odb, final/bdu.def, final/bdu.v
+   * - GDS
+     - flow/lib/gds.tcl
+     - final/bdu.gds
+   * - Timing views, one session for each corner
+     - flow/lib/views.tcl
+     - views/
+
+The place-and-route tool's own steps stand as procedures in tools/layout.tcl. The scripts above
+call them and otherwise use OpenROAD's commands.
+
+- ``build_register_tree`` and ``build_macro_tree`` build the register trees and the SRAM clock
+  branch.
+- ``repair_on_extracted_wires`` runs the routed repair rounds of the ECO stage.
+- ``mend_route_markers`` mends, where they stand, the markers that the router's check still finds.
+- ``count_wiring_faults`` counts open, shorted and dangling wires.
+- ``write_layout_gds`` writes the GDS.
+
+Settings
+~~~~~~~~
+
+The stages after placement share flow/lib/backend.tcl.
+
+- Setup is timed at the slow corner and hold at the slow and fast corners. From the clock tree on,
+  the scan-shift constraints join as two more scenes, so that repairs and counts cover both modes.
+  The finish and the views read the functional constraints only.
+- The SRAM's Liberty views give the read data's capacitance limit in farads under a pF unit. Each
+  run reads a copy in the block's folder (liberty/) with the kit's 0.064 pF, and the kit's files
+  stay as they are.
+- Repairs size and buffer only, as at placement, so that the routed netlist can still be proved
+  equal to the RTL.
+- Slew and capacitance are repaired with a margin of 15%, because sign-off extracts 12% more
+  capacitance at the slow corner than the kit's nominal rules.
+- Hold is repaired to a margin of 0.1 ns, for the wires that extraction will add and the SRAMs'
+  steep hold tables.
+- Estimates and extraction use the kit's rules. Each extracted SPEF is copied for each corner with
+  its capacitance scaled as sign-off scales it (integration notes, section Timing views).
+
+Clock tree
+~~~~~~~~~~
+
+The stage starts from the functional constraints with ideal clocks, in which the SRAM clock pins
+arrive 0.4 ns ahead of the registers.
+
+Port buffers go in first. Every port that switches meets the logic through a buffer of its own at
+its pin, which sign-off requires, and clock and constant ports are left out. The port buffering
+passes over an input that already drives a buffer beside logic, so the stage puts an
+``sg13g2_buf_4`` in front of all the loads of such an input.
+
+The SRAM clock pins are then taken off ``clk``, and the builder makes one register tree for ``clk``
+and one for ``ring_clk``. The register tree is thus balanced without the SRAMs, and their advance
+does not push the registers later. The settings are in flow/bdu/clock.tcl.
+
+.. list-table:: Register trees
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Sinks in a cluster
+     - 8
+     - The kit's fanout limit of 8 binds clock nets as well.
+   * - Distance between buffers
+     - 800 um
+     - The trunk crosses up to 5 mm from the west pin to the far corner of channel B. At the
+       builder's own spacing of about 150 um the tree was 51 cells deep and 5.3 ns late (run 009).
+   * - Slew on every clock net
+     - 0.25 ns
+     - Keeps the loads of the clock gates small, which come in one size only. With 800 um, the
+       tree fell to 17 cells deep and the latest register to 2.9 ns (run 009).
+   * - Skew bound
+     - 0.3 of the period
+     - The builder reads a bound under 1 as a share of the period, so this leaves it free (3.3 ns)
+       and it builds its own balance, about 550 ps across the registers at the slow corner. A
+       share of 3% or less gave 389 ps on 9% more clock wire, with more global-route overflow near
+       channel B, and the narrow outline's detailed routing did not converge (run 011). Useful skew
+       is off.
+   * - Slew aim at the register clock pins, slow corner
+     - 0.15 ns
+     - Sign-off holds register clock pins to 150 ps at the typical corner. An aim of 120 ps with a
+       hard limit of 150 ps gave more overflow in the narrow outline, and the limit alone gave no
+       sharper leaves on the placed tree (run 011).
+
+The clock gates come in one size, and the builder leaves each gate driving the root buffer of its
+branch wherever that lands. In run 011 the report unit's data gate drove 0.12 pF at a slew of
+0.76 ns on the way to ``rpt_data``'s registers. A gate whose output reaches a load more than 50 um
+away therefore gets an ``sg13g2_buf_8`` beside it, in the gate's fence where it has one, which
+drives the branch; 30 to 40 gates in each outline.
+
+The SRAM clock branch is built next. A buffer (``sg13g2_buf_16``) is placed beside the ``clk`` pin
+at the west edge of the core and drives a net of its own to the twelve SRAM clock pins, on which
+the builder makes a tree with the same cluster size, spacing and slews. The SRAMs thus see only the
+trunk's delay. An advance built from cells shrinks with them at the fast corner, where the SRAMs'
+input hold binds, so the branch takes the whole trunk rather than a fixed skew. With the SRAM pins
+on the register tree and 0.4 ns given to the builder as skew, run 009 kept only 0.13 to 0.2 ns at
+the fast corner, and hold repair put about 1,100 delay cells in front of the SRAM pins, in the most
+crowded rows. With the branch, no SRAM input missed hold before repair and about 300 hold cells went
+in. The advance that the branch gives is in the integration notes, section Clocks.
+
+Each SRAM clock pin then gets a buffer of its own (``sg13g2_buf_4``), at the pin's x and just
+outside the 5 um keep-out of the pin edge, so that the branch's long wires end at buffer inputs and
+not at the SRAMs' pins. In run 010, before these buffers, one leaf of the branch drove a long wire
+to bank 1 of ``bdu_narrow``, whose clock slew reached 0.963 ns against a limit of 0.595 ns.
+
+Once the trees are in, the constraints are read again with the tree marked as built. Each port
+budget then counts from the register nearest the clock's mean arrival, the ideal advance on the
+SRAM clock pins is dropped, the clocks are propagated, and the scan-shift scenes join. Repair then
+runs on placement estimates: slew, capacitance and fanout with their margins, setup, hold to its
+margin in every scene, and setup again. Detailed placement and a placement check close the stage.
+
+The arrival reports (8_cts.clock_before_repair and 8_cts.clock) give the late arrival of ``clk`` at
+the slow corner at the SRAM clock pins, at the bank interfaces' registers and at all registers, the
+SRAM branch's advance over the bank registers at the slow and fast corners, and the insertion
+delay, which is the latest of them. An insertion delay over 3.0 ns is printed in the log and does
+not stop the stage.
+
+Routing
+~~~~~~~
+
+The router uses Metal2 to Metal5 for signals and clocks. Global routing takes a share off each
+layer's capacity (Metal2 0.4, Metal3 0.3, Metal4 and Metal5 0.15), because Metal2 and Metal3 give
+up more to pin access and the grid's vias than the layers above.
+
+The stage first puts a diode (``sg13g2_antennanp``) at each SRAM input pin whose nearest driver
+lies more than 300 um away, just outside the keep-out of the pin edge, and detailed placement
+legalizes them. The SRAM's abstract carries no antenna figures, so the flow's antenna check passes
+nets into its pins that sign-off counts over the ratio. In run 010 this was bank 5's
+``A_BIST_ADDR[3]`` in ``bdu``, at 243 against 200. A diode at every SRAM input, 3,456 of them,
+crowded the pin edges so that global-route overflow reached 42,172 (run 011); at 300 um there are
+a few tens.
+
+The first global route allows congestion. Repair runs on its routes in the same order as at the
+clock tree, and detailed placement legalizes what it added. The stage then routes globally again
+and repairs antennas on those routes, before the detailed router fixes the wires' layers, with a
+margin of 20% below the rule's ratios for the detours that detailed routing adds.
+
+Overflow is measured against the layers' full tracks and against what the adjustments leave, from
+which the guides for detailed routing are made. The adjusted figure overstates. In run 010 it was
+11,020 in ``bdu`` and 10,991 in ``bdu_narrow``, against 476 and 123 at full capacity, and detailed
+routing finished both with no violation.
+
+The detailed router runs up to 64 passes within a limit of 30 minutes. A route that leaves
+violations stops the flow, and the unfinished database is written as 9_route_unfinished for a look
+at where it failed. Antennas on the routed wires are counted and do not stop the stage.
+
+ECO
+~~~
+
+The ECO stage checks and repairs the routed block on extracted wires. It writes the routed database
+as it read it before it extracts, and again only after a repair changes it, because extraction
+drops the router's patches.
+
+The check extracts with the kit's rules, scales a copy for each corner and counts the ends and pins
+that break a check in either mode: setup and recovery at the slow corner, hold and removal at both
+corners, and the slew, capacitance and fanout limits. If any count is above zero, up to three rounds
+of repair on extracted wires follow, each routed again and undone if it loses. Hold keeps the
+flow's margin, and the rounds' routing shares a limit of 20 minutes, so that a round that cannot
+close is given up rather than left running.
+
+The rounds repair slew and load only where the nominal extraction breaks a limit. What the slow
+corner's extra capacitance still breaks is repaired on the scaled parasitics, with an incremental
+global route, detailed placement and a detailed route under the same limit.
+
+A second pass on the spread parasitics then lifts the case analysis, so that repair reaches the
+nets that the constraints hold constant (the clock gates' test enable, which sign-off still holds
+to the slew limit), sizes up each clock driver with a load over 0.2 ns at the slow corner, a step a
+round (sign-off holds register clock pins to 150 ps at the typical corner), and buffers again a
+port that the repairs left without its buffer; it is routed incrementally under the same limit. In
+the narrow outline both spread passes are skipped, since there they strung slew buffers on the
+reset tree and broke setup by up to 4.2 ns (run 012); that outline keeps the routed rounds alone
+and gets only the port buffers again. The counts left after the stage are recorded and do not stop
+it.
+
+Finish
+~~~~~~
+
+Nets that the ECO routed anew can break the antenna rule again. The finish checks antennas first,
+and a net that fails gets diodes or bridges, with a margin of 10%, and is routed once more. Fill
+follows, with plain fill cells only, because the kit's decap cells break its rule M1.b.
+
+The checks are a placement check, the router's own DRC check (markers that remain are mended where
+they stand), an antenna check, a count of open, shorted and dangling wires, and the supply and
+macro checks of placement. A cell off the supplies, a supply cut from the grid or an illegal macro
+stops the stage. The router, antenna and wiring counts are recorded and do not stop it, and
+sign-off's DRC, LVS and antenna checks judge the result.
+
+The finish writes 11_finish and the block's final database, DEF and netlist in final/, named
+``bdu`` in both outlines.
+
+GDS and timing views
+~~~~~~~~~~~~~~~~~~~~
+
+The GDS stage streams out final/bdu.gds with the kit's technology file and copies in the kit's
+layouts of the cells and the SRAM unchanged. The SRAM's library holds bit-cell parts that have no
+layout of their own, and these may stay empty.
+
+The views are written once for each corner (slow, typ and fast), each in a session of its own,
+because a timing model made with several corners loaded takes the slow clock-to-output at the fast
+corner too. A session reads the functional constraints without their driving cells, since a timing
+model would count the clock port's driver into every arc, marks the tree as built, extracts, scales
+the parasitics for its corner, and writes the SPEF and the timing model. The slow session also
+writes the abstract, with every occupied layer obstructed over the whole outline, the constraints as
+the timer holds them, and the netlist. The files are listed in the integration notes, section
+Timing views.
+
+Results of run 010
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bdu
+     - bdu_narrow
+   * - Worst setup slack after the ECO stage, slow corner
+     - 0.070 ns
+     - 0.235 ns
+   * - Worst hold slack, slow / fast, func and shift
+     - 0.181 / 0.089 ns
+     - 0.239 / 0.097 ns
+   * - Global-route overflow, adjusted / full tracks
+     - 11,020 / 476
+     - 10,991 / 123
+   * - Router violations
+     - 0
+     - 0
+
+Run 011 chose the tree's settings, the buffers at clock gate outputs and SRAM clock pins and the
+diodes at SRAM inputs (runs/011_tree_and_diodes.rst); run 012 took both outlines to GDS and sign-off
+with them (runs/012_second_signoff.rst). No run record covers the views.
+
+Stamps, reruns and reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage's content stamp (build/flow/BLOCK/STAGE.hash) holds the tool versions, the synthesis
+parameters, the thread count and the hashes of its inputs. Make rewrites a stamp only when that
+content changes, and a stage runs when its stamp is newer than its database, so a stage reruns on a
+change of content and never of dates alone. The inputs of a back-end stage are the database of the
+stage before, its script, flow/lib/common.tcl, flow/lib/backend.tcl, tools/layout.tcl, the block's
+settings in flow/bdu/ and flow/BLOCK/, and the functional and scan-shift constraints. The GDS and
+each corner's views are stamped the same way on final/bdu.odb (final/gds.hash, views/CORNER.hash).
+The sign-off tools' SDC procedures and the kit's views are not among the inputs.
+
+To rerun from one stage, delete its stamp and make the target, as in:
+
+.. code-block:: text
+
+   rm build/flow/bdu_narrow/9_route.hash
+   make gds
+
+Each later stage then reruns when the database that it reads has changed. One outline can be built
+alone by naming its database, such as ``make build/flow/bdu/10_eco.odb``.
+
+``make cts`` builds both outlines through the clock tree, ``make detailed-route`` through detailed
+routing, ``make final`` through the finish, ``make gds`` to GDS and ``make views`` to the timing
+views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make signoff`` runs
+``make gds``, then sign-off on both outlines and the floorplan, scan-shift and reset checks.
+
+Everything lands in build/flow/BLOCK/. Each stage writes its log (STAGE.log), whose last lines are
+printed when it fails, and its reports under its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reports
+   * - 8_cts
+     - .clock_before_repair, .clock (arrivals), .timing and .timing.paths (setup at the slow
+       corner, hold in every scene), .tree.rpt, .placement.rpt
+   * - 9_route
+     - .congestion.rpt and .full_congestion.rpt, .global.timing and its paths (timing and overflow
+       on global routes), .placement.rpt, .drc.rpt, .antenna.rpt, .timing (router and antenna
+       counts)
+   * - 10_eco
+     - .before and .timing (counts before and after, and whether the database changed), .slack and
+       its paths, the extracted SPEFs of each check, .drc.rpt
+   * - 11_finish
+     - .antenna_before.rpt, .drc_antenna.rpt, .placement.rpt, .drc.rpt, .antenna.rpt, .checks
+       (router, antenna and wiring counts), grid_VDD.rpt, grid_VSS.rpt
+   * - gds
+     - final/gds.log
+   * - views
+     - views/CORNER.log and the views themselves

@@ -1184,3 +1184,15 @@ Report, sequencer to report unit
 Configuration and status
    The ring gives the ``clk`` domain the configuration as one registered structure and takes the
    status as another (``bdu_pkg``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e205bd7. Its last change made two lookups read zero outside their
+range (the capture queue's bank turn and the cancel aligner's window), after the sign-off's RTL
+comparison had counted 629 registers whose next states depended on an X of the RTL. At that
+commit synthesis gives 54,012 logic cells, 3,598 buffers and 13,115 registers, 1,063,315 um2 of
+cell area; the start of placement holds 1,302,438 um2, which at 47% over the core less the macros
+gives the outline of 3,616.32 x 2,411.64 um (1.5 wide to 1 high), and 51.01% in the narrow outline
+of 3,525.91 x 2,411.64 um. A later change to rtl/ needs a reason from a report, a review or a
+failing test, and its commit names it.

@@ -3,9 +3,10 @@ Runs
 
 One line for each run that decided something, with its record beside this file. Timing is setup at
 the slow corner under the functional constraints, ideal clocks, 5% derates and 0.33 ns of
-uncertainty. Hold, detailed routing and DRC are not run yet, so those columns stay empty. Area is
-the standard-cell area at the start of placement; overflow is summed over the congested gcell
-edges of global routing.
+uncertainty up to run 009, and the flow's own figure after the ECO stage from run 010 on. Hold is
+the worst hold slack after the ECO stage, slow / fast. Area is the standard-cell area at the start
+of placement; overflow is summed over the congested gcell edges of global routing, adjusted (and
+at full capacity from run 011 on); DRC is the router's count at the finish.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,24 @@ edges of global routing.
      - 0
      -
      - SIGNOFF FAIL in both: antenna, clocks, mutants, rtl, goals (and electrical in bdu_narrow)
+   * - 011
+     - both
+     - global route (two detailed routes stopped)
+     - -
+     - -
+     -
+     - 6,741 / 74 to 42,172 / 14,633 by setting
+     -
+     - 1,302,438
+     - free register tree with buffers at clock gate outputs and SRAM clock pins; diodes only at
+       SRAM inputs driven from over 300 um
+   * - 012
+     - both
+     - GDS and whole sign-off
+     - 0 (1.141 / 0.607)
+     - 0
+     - fast 0.036 / 0.096
+     - 9,117 / 55 and 9,543 / 139
+     - 0
+     - 1,302,438
+     - RTL frozen at e205bd7; VERDICTS_ROW

@@ -1,0 +1,16 @@
+name,figure,value
+bdu,bench_burst_cycles,29346
+bdu,bench_test_cycles,128
+bdu,cell_area_um2,1.37632e+06
+bdu,core_area_um2,8.67084e+06
+bdu,die_area_um2,8.72126e+06
+bdu,excepted_endpoints,1260
+bdu,exceptions,14
+bdu,hold_slack_ns,0.029443
+bdu,max_delays_ns,11.111
+bdu,period_ns,11.111
+bdu,power_mw,40.0089
+bdu,setup_slack_ns,1.25036
+bdu,synth_cells,57620
+bdu,timed_endpoints,67814
+bdu,wire_length_um,7.72036e+06

@@ -7,41 +7,45 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Routed block, run 010](doc/bdu_routed.png)
+![Routed block, run 012](doc/bdu_routed.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
-floorplan and flow in doc/flow.rst, the test plan in doc/verification.rst and the review table in
-doc/design_review.rst. Run records are in runs/.
+floorplan and flow in doc/flow.rst, the integration notes in doc/integration.rst, the test plan in
+doc/verification.rst and the review table in doc/design_review.rst. Run records are in runs/.
 
 ## Status
 
-**Not signed off.** Both revisions reach GDS and a whole sign-off run each, and both end in
-SIGNOFF FAIL. The RTL is not yet frozen. Every miss stands in signoff/pending with its figure.
-The figures below come from the RTL and bench of commit c175971, the constraints of commit 6c75b30
-and the flow of commit e5da610, sign-off runs bdu_full1 and narrow_full1 (runs/010_first_signoff.rst).
+**Not signed off.** The RTL is frozen at commit e205bd7 (doc/plan.rst, section RTL freeze). Both
+revisions reach GDS and a whole sign-off run each with `--record` (run 012,
+runs/012_second_signoff.rst): bdu from the flow of commit 45da683, bdu_narrow from that of commit
+28ec861, the bench of commit f02a58b and the constraints of commit 6c75b30. Every miss stands in
+signoff/pending with its figure and cause.
 
 | Target | Limit | bdu | bdu_narrow |
 |---|---|---|---|
 | Setup and hold, func and shift, slow and fast | met | met (slack, 42 of 42) | met (42 of 42) |
-| Worst setup / hold slack after the ECO stage | >= 0 | 0.070 / 0.089 ns | 0.235 / 0.097 ns |
-| Main-clock insertion delay, slow corner | 3.0 ns | 3.297 ns (miss) | 3.215 ns (miss) |
-| Register clock slew, typical corner | 150 ps | 187 ps (miss) | 238 ps (miss) |
-| Port-register skew, slow corner | 0.5 ns | 0.611 ns (miss) | 0.586 ns (miss) |
-| Antenna | ratio 200 | 1 net at 243 (miss) | 1 net at 401 (miss) |
-| DRC, LVS | clean | pass, pass | pass, pass |
-| Static IR drop, each rail | 3% | pass | pass |
+| Worst setup / hold slack after the ECO stage (flow) | >= 0 | 1.141 / 0.036 ns | 0.607 / 0.096 ns |
+| Main-clock insertion delay, slow corner (clock tree stage) | 3.0 ns | 3.320 ns (miss) | 3.402 ns (miss) |
+| Register clock slew, typical corner | 150 ps | pass | 640 ps, 30 pins (miss) |
+| Port-register skew | 0.5 ns | pass | 0.618 ns (miss) |
+| Slew, capacitance, fanout | Liberty and SDC | 1 pin over (miss) | 6 pins over (miss) |
+| Antenna | ratio 200 | pass | pass |
+| DRC, LVS | clean | DRC_BDU, pass | DRC_NARROW, LVS_NARROW |
+| Static IR drop, each rail | 3% | pass | IR_NARROW |
 | Router violations | 0 | 0 | 0 |
-| test_cycles | 128 | 129 (miss) | 129 (miss) |
+| RTL register comparison | all | 9 of 13,101 differ (miss) | RTL_NARROW |
+| test_cycles | 128 | 128 | 128 |
 | burst_cycles | 50,000 | 29,346 | 29,346 |
-| Mutants caught | 85% | 70% (miss) | 70% (miss) |
-| Coverage, lines and branches | 90% | pass | pass |
-| Start utilization | 47% / at most 56% | 47.01% | 51.03% |
-| Signals through the gutter beside strip M | 150 | 251 (miss) | 197 (miss) |
+| Mutants caught | 85% | pass (27 of 30 on the bench's own run) | pass |
+| Coverage, lines and branches | 90% | 98.9% / 97.7% | pass |
+| Start utilization | 47% / at most 56% | 47.00% | 51.01% |
+| Signals through the gutter beside strip M | 150 | 233 (miss) | 230 (miss) |
 
-Closed: the bench, coverage, equivalence, crossings, timing at every corner and mode, electrical
-limits of bdu, power grid and IR drop, routing, DRC and LVS. Open: clock slew and port skew,
-insertion delay, one antenna net in each outline, one SRAM clock pin's slew in bdu_narrow, the rtl
-register check, mutants, test_cycles and the gutter count.
+Closed: the bench and its figures, mutants, coverage, equivalence, crossings, timing at every
+corner and mode, antennas, power grid and IR drop, routing, scan shift through all chains, and
+in bdu the clock checks. Open: one slew pin in bdu and six in bdu_narrow, the clock slew and port
+skew of bdu_narrow, the insertion delay, nine BCH registers in the RTL register comparison, and
+the gutter count. Sign-off verdicts: bdu VERDICT_BDU, bdu_narrow VERDICT_NARROW.
 
 ## Use
 
