@@ -85,4 +85,13 @@ Diagnosis
 Verdicts
 --------
 
-VERDICTS
+bdu: SIGNOFF OPEN, 27 checks passed, open rtl and electrical (both on the pending list), after
+about 125 minutes. Sign-off figures: setup slack 1.250 ns and hold slack 0.029 ns (fast corner),
+mean clock arrival 3.012 ns at the slow corner, register clock slew 126 ps at the typical corner,
+DRC 0, LVS pass, static IR drop 0.67 mV (0.06%), 40.0 mW on the workload's activity.
+
+bdu_narrow: SIGNOFF FAIL, 26 checks passed, failed clocks, open rtl and electrical, after about
+120 minutes. The clocks row was added to the pending list while the run went on, after the check
+had been judged. Sign-off figures: setup slack 0.523 ns, hold slack 0.092 ns (fast corner), mean
+clock arrival 3.005 ns, register clock slew 640 ps at the typical corner, port skew 0.634 ns,
+DRC 0, LVS pass, static IR drop 0.58 mV (0.05%), 39.5 mW.

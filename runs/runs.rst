@@ -171,4 +171,5 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 9,117 / 55 and 9,543 / 139
      - 0
      - 1,302,438
-     - RTL frozen at e205bd7; VERDICTS_ROW
+     - RTL frozen at e205bd7; bdu SIGNOFF OPEN (rtl, electrical), bdu_narrow
+       SIGNOFF FAIL (clocks; rtl, electrical open)

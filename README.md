@@ -24,16 +24,16 @@ signoff/pending with its figure and cause.
 | Target | Limit | bdu | bdu_narrow |
 |---|---|---|---|
 | Setup and hold, func and shift, slow and fast | met | met (slack, 42 of 42) | met (42 of 42) |
-| Worst setup / hold slack after the ECO stage (flow) | >= 0 | 1.141 / 0.036 ns | 0.607 / 0.096 ns |
+| Worst setup / hold slack at sign-off | >= 0 | 1.250 / 0.029 ns | 0.523 / 0.092 ns |
 | Main-clock insertion delay, slow corner (clock tree stage) | 3.0 ns | 3.320 ns (miss) | 3.402 ns (miss) |
-| Register clock slew, typical corner | 150 ps | pass | 640 ps, 30 pins (miss) |
+| Register clock slew, typical corner | 150 ps | 126 ps | 640 ps, 30 pins (miss) |
 | Port-register skew | 0.5 ns | pass | 0.618 ns (miss) |
 | Slew, capacitance, fanout | Liberty and SDC | 1 pin over (miss) | 6 pins over (miss) |
 | Antenna | ratio 200 | pass | pass |
-| DRC, LVS | clean | DRC_BDU, pass | DRC_NARROW, LVS_NARROW |
-| Static IR drop, each rail | 3% | pass | IR_NARROW |
+| DRC, LVS | clean | pass, pass | pass, pass |
+| Static IR drop, each rail | 3% | 0.06% (pass) | 0.05% (pass) |
 | Router violations | 0 | 0 | 0 |
-| RTL register comparison | all | 9 of 13,101 differ (miss) | RTL_NARROW |
+| RTL register comparison | all | 9 of 13,101 differ (miss) | 9 of 13,101 differ (miss) |
 | test_cycles | 128 | 128 | 128 |
 | burst_cycles | 50,000 | 29,346 | 29,346 |
 | Mutants caught | 85% | pass (27 of 30 on the bench's own run) | pass |
@@ -45,7 +45,9 @@ Closed: the bench and its figures, mutants, coverage, equivalence, crossings, ti
 corner and mode, antennas, power grid and IR drop, routing, scan shift through all chains, and
 in bdu the clock checks. Open: one slew pin in bdu and six in bdu_narrow, the clock slew and port
 skew of bdu_narrow, the insertion delay, nine BCH registers in the RTL register comparison, and
-the gutter count. Sign-off verdicts: bdu VERDICT_BDU, bdu_narrow VERDICT_NARROW.
+the gutter count. Sign-off verdicts: bdu SIGNOFF OPEN (27 checks passed; open: rtl, electrical), bdu_narrow
+SIGNOFF FAIL (26 passed; failed: clocks, which was added to the pending list after the run;
+open: rtl, electrical). Power on the workload: 40.0 mW in bdu, 39.5 mW in bdu_narrow.
 
 ## Use
 
