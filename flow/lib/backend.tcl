@@ -223,6 +223,68 @@ proc count_violations {} {
     return $counts
 }
 
+# BESIDE AN SRAM PIN
+# The place, in database units, at an SRAM pin's x just outside the keep-out of the pin edge, for a
+# cell that is to stand beside the pin; detailed placement legalizes it.
+proc beside_pin_edge {inst term keepout} {
+    set pin [$term getBBox]
+    set macro [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+        set y [expr {[$macro yMin] - [dbu [expr {$keepout + 4.0}]]}]
+    } else {
+        set y [expr {[$macro yMax] + [dbu [expr {$keepout + 0.5}]]}]
+    }
+    return [list $x $y]
+}
+
+# CLOCK BUFFER ON CHOSEN LOADS
+# A buffer of the given master at the given place takes the given loads of a clock net onto a clock
+# net of its own; returns the buffer.
+proc buffer_clock_loads {net loads master inst_name net_name location} {
+    set top [block_object]
+    set branch [odb::dbNet_create $top $net_name]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create $top [$::db findMaster $master] $inst_name]
+    foreach term $loads {
+        $term disconnect
+        $term connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# PORT BUFFERS
+# Every input port that switches meets the logic through a buffer of its own at its pin. The
+# port buffering passes over an input that already drives a buffer beside logic, and repairs can
+# leave a port without one; such an input gets a buffer in front of all its loads.
+set port_buffer_cell sg13g2_buf_4
+proc unbuffered_ports {} {
+    set top [block_object]
+    set nets {}
+    foreach port [all_inputs -no_clocks] {
+        set net [[$top findBTerm [get_name $port]] getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach term [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {$logic} { lappend nets $net }
+    }
+    return $nets
+}
+proc buffer_unbuffered_ports {} {
+    set nets [unbuffered_ports]
+    foreach net $nets {
+        insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net
+    }
+    return [llength $nets]
+}
+
 # DIODES AT THE SRAM INPUTS
 # The SRAM's abstract carries no antenna figures, so the flow's antenna check passes nets into its
 # pins that sign-off then counts over the ratio (run 010: bank 5's A_BIST_ADDR[3] in the full outline,
@@ -237,13 +299,12 @@ proc add_sram_input_diodes {diode_cell keepout distance} {
     set master [$::db findMaster $diode_cell]
     set count 0
     foreach {bank inst} [find_banks] {
-        set macro [$inst getBBox]
         foreach term [$inst getITerms] {
             if {[[$term getMTerm] getIoType] ne "INPUT"} continue
             set net [$term getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set pin [$term getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            lassign [beside_pin_edge $inst $term $keepout] x y
             set middle_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
             set nearest {}
             foreach driver [$net getITerms] {
@@ -254,11 +315,6 @@ proc add_sram_input_diodes {diode_cell keepout distance} {
                 if {$nearest eq "" || $way < $nearest} { set nearest $way }
             }
             if {$nearest ne "" && $nearest <= [dbu $distance]} continue
-            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
-                set y [expr {[$macro yMin] - [dbu [expr {$keepout + 4.0}]]}]
-            } else {
-                set y [expr {[$macro yMax] + [dbu [expr {$keepout + 0.5}]]}]
-            }
             set diode [odb::dbInst_create $top $master sram_diode_${bank}_$count]
             [$diode findITerm A] connect $net
             $diode setLocation $x $y

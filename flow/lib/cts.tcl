@@ -13,17 +13,7 @@ set_max_transition $clock_max_transition -clock_path [all_clocks]
 # the port buffering, so it gets one in front of all its loads.
 buffer_ports -inputs -outputs
 set top [block_object]
-set port_buffer_cell sg13g2_buf_4
-foreach port [all_inputs -no_clocks] {
-    set net [[$top findBTerm [get_name $port]] getNet]
-    set logic 0
-    foreach term [$net getITerms] {
-        if {![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {$logic} {
-        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
-    }
-}
+buffer_unbuffered_ports
 detailed_placement
 
 # REGISTER TREES
@@ -45,7 +35,6 @@ build_register_tree
 # 0.76 ns, which put rpt_data's registers 1.2 ns after the mean arrival in the narrow outline. A
 # gate whose output reaches a load farther than the given distance gets a buffer beside it.
 set gate_reach 50.0
-set gate_buffer_master [$db findMaster $gate_buffer_cell]
 set gate_buffers 0
 foreach inst [$top getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
@@ -62,17 +51,8 @@ foreach inst [$top getInsts] {
         if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu $gate_reach]} { set far 1 }
     }
     if {!$far} continue
-    set branch [odb::dbNet_create $top [$gated_net getName]_gate_buffer]
-    $branch setSigType CLOCK
-    set buffer [odb::dbInst_create $top $gate_buffer_master [$inst getName]_gate_buffer]
-    foreach term $loads {
-        $term disconnect
-        $term connect $branch
-    }
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_clock_loads $gated_net $loads $gate_buffer_cell [$inst getName]_gate_buffer \
+        [$gated_net getName]_gate_buffer [$inst getLocation]]
     set group [$inst getGroup]
     if {$group ne "NULL"} { $group addInst $buffer }
     incr gate_buffers
@@ -98,27 +78,10 @@ build_macro_tree [$macro_net getName]
 
 # Each SRAM clock pin is driven by a buffer of its own beside it, just outside the pin edge's
 # keep-out, so that the branch's long wires end at buffer inputs, not at the macros' pins.
-set leaf_master [$db findMaster $macro_leaf_cell]
 foreach {bank inst} [find_banks] {
     set term [$inst findITerm A_CLK]
-    set pin [$term getBBox]
-    set macro [$inst getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
-        set y [expr {[$macro yMin] - [dbu [expr {$keepout_pin_edge + 4.0}]]}]
-    } else {
-        set y [expr {[$macro yMax] + [dbu [expr {$keepout_pin_edge + 0.5}]]}]
-    }
-    set branch_net [$term getNet]
-    set leaf_net [odb::dbNet_create $top clk_sram_bank$bank]
-    $leaf_net setSigType CLOCK
-    set leaf [odb::dbInst_create $top $leaf_master clk_sram_leaf$bank]
-    $term disconnect
-    $term connect $leaf_net
-    [$leaf findITerm A] connect $branch_net
-    [$leaf findITerm X] connect $leaf_net
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
+    buffer_clock_loads [$term getNet] [list $term] $macro_leaf_cell clk_sram_leaf$bank \
+        clk_sram_bank$bank [beside_pin_edge $inst $term $keepout_pin_edge]
 }
 global_connect
 report_cts -out_file [report_file 8_cts.tree.rpt]

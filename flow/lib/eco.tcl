@@ -90,29 +90,6 @@ proc slow_clock_drivers {aim} {
     }
     return [lsort -unique $drivers]
 }
-proc unbuffered_ports {} {
-    set top [block_object]
-    set nets {}
-    foreach port [all_inputs -no_clocks] {
-        set net [[$top findBTerm [get_name $port]] getNet]
-        if {$net eq "NULL"} continue
-        set logic 0
-        foreach term [$net getITerms] {
-            if {![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} { set logic 1 }
-        }
-        if {$logic} { lappend nets $net }
-    }
-    return $nets
-}
-proc rebuffer_ports {} {
-    set nets [unbuffered_ports]
-    foreach net $nets {
-        insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] \
-            -buffer_name port_buffer -net_name port_net
-    }
-    return [llength $nets]
-}
-set port_buffer_cell sg13g2_buf_4
 
 if {$spread_repairs} {
     read_extracted 10_eco.leaves
@@ -132,7 +109,7 @@ if {$spread_repairs} {
             incr resized
         }
     }
-    set ports [rebuffer_ports]
+    set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
     detailed_placement
     global_route -end_incremental
@@ -152,7 +129,7 @@ if {$spread_repairs} {
 # Where the passes above did not run, a port that the repairs left without its buffer gets it here.
 if {[llength [unbuffered_ports]]} {
     global_route -start_incremental
-    puts "ECO: [rebuffer_ports] ports buffered again"
+    puts "ECO: [buffer_unbuffered_ports] ports buffered again"
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [report_file 10_eco.drc_ports.rpt] -droute_end_iter 64 \
