@@ -81,6 +81,9 @@ Diagnosis
 - A make call with another thread count reran the full outline's stages at four threads after its
   sign-off had read them; the final DEF, netlist and database came out with the same sizes in
   bytes, and the GDS was not rewritten. The routed picture doc/bdu_routed.png is of that rerun.
+  After the flow's shared procedures went in, make gds at eight threads rebuilt both outlines to
+  final DEFs identical to those that sign-off read (sha256 without the DATE line), so the full
+  outline's layout at four and at eight threads is the same.
 
 Verdicts
 --------
