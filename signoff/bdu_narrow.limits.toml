@@ -85,3 +85,9 @@ max = 128
 [[goal]]
 figure = "bench_burst_cycles"
 max = 50000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+min = 8460000
+max = 8546000
