@@ -14,17 +14,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TREE
 # The kit's fanout limit of 8 binds clock nets as well, so no cluster of sinks is larger. The trunk
-# crosses up to 5 mm from the west pin to the far corner of channel B, so its buffers stand up to
-# 800 um apart; at the 150 um that the builder takes by itself the tree was 51 cells deep and 5.3 ns
-# late. A slew limit on every clock net keeps the loads of the clock gates, which come in one size
-# only, small. With both, the latest register came 0.8 ns earlier than at 500 um without the limit.
+# crosses up to 5 mm from the west pin to the far corner of channel B. At the slow corner a buffer
+# costs about 0.2 ns and 1 mm of clock wire far less, so the buffers stand up to 1.4 mm apart: on
+# the tree stage's estimates the latest register came 0.3 ns earlier than at 800 um (2.44 against
+# 2.73 ns), at 500 um it had been 0.8 ns later than at 800, and at the 150 um that the builder takes
+# by itself the tree was 51 cells deep and 5.3 ns late. A slew limit on every clock net keeps the
+# loads of the clock gates, which come in one size only, small.
 # The builder reads a skew bound under 1 as a share of the period, so 0.3 leaves it 3.3 ns: it builds
 # its own balance, 546 ps across the registers at the slow corner. A share of 3% or less gave 389 ps
 # on 9% more clock wire, but global-route overflow near channel B rose with it, and in the narrow
 # outline detailed routing did not converge (run 011). The late branches that matter at the ports
 # are those behind clock gates, which the gate buffers below bring forward.
 set clock_cluster_size 8
-set clock_buffer_distance 800
+set clock_buffer_distance 1400
 set clock_max_transition 0.25
 set clock_max_skew 0.3
 # Sign-off holds register clock pins to 150 ps at the typical corner. At 0.25 ns the leaves reached
@@ -45,3 +47,8 @@ set clock_insertion_limit 3.0
 # HOLD
 # Hold is repaired to a margin, for the wires that extraction will add and the SRAMs' steep hold tables.
 set hold_margin 0.1
+# Registers behind one clock gate are split into regions of at most this width and height, each
+# with its own copy of the gate. Regions of 400 um left the report unit's store registers three
+# levels behind their gate and the latest register at 2.99 ns on the tree stage's estimates; 200 um
+# gave 2.73 ns, for 446 gate copies in the full outline.
+set gate_region 200.0

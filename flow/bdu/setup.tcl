@@ -38,3 +38,8 @@ set grid_macro_strap_offset 10.0
 
 # SCAN
 set scan_band_height 60.0
+
+# RESET AND TEST TREES
+# The kit's fanout limit, and the buffer for a group of loads by the group's width plus height.
+set tree_fanout 8
+set tree_buffer_cells {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}

@@ -326,3 +326,262 @@ proc add_sram_input_diodes {diode_cell keepout distance} {
     return $count
 }
 
+
+# CLOCK DRIVER SIZES
+# Sign-off holds register clock pins to 150 ps at the typical corner. Each buffer or inverter that
+# drives a clock net with a load over the given slew at the slow corner is sized up, a step a
+# round; returns the number of cells changed.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+proc next_clock_size {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} { return "" }
+    set bigger ${family}_[expr {$size * 2}]
+    if {$bigger ni $::clock_sizes} { return "" }
+    return $bigger
+}
+proc slow_clock_drivers {aim} {
+    set drivers {}
+    foreach inst [[block_object] getInsts] {
+        if {[next_clock_size [[$inst getMaster] getName]] eq ""} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins [$load getName]]
+                if {[get_property $pin slew_max] > $aim} { lappend drivers $inst; break }
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+proc size_up_clock_drivers {aim rounds} {
+    set resized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set drivers [slow_clock_drivers $aim]
+        if {![llength $drivers]} break
+        foreach inst $drivers {
+            replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
+            incr resized
+        }
+    }
+    return $resized
+}
+
+# TEST CONTROLS
+# Case analysis holds scan_en and test_mode constant in both modes, and repair passes over constant
+# nets, although sign-off holds them to the slew limit too. Repairs of slew and load run with them
+# free, and the modes' case analysis is set again afterwards.
+proc free_test_controls {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+}
+proc hold_test_controls {} {
+    set_mode shift
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_mode func
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# DISTRIBUTION TREES
+# The synchronized resets and the test controls each reach every register. Left to repair, they
+# became chains of up to 55 buffers (run 012, narrow outline: u_clk_reset.stage2 to
+# u_seq.timer[4] took 11.4 ns, recovery -0.9 ns). Each is rebuilt here as a tree: the buffers that
+# repair put on it are removed, its loads are split by halves along the wider side into groups of
+# at most the fanout limit, each group gets a buffer at its middle, and the same is done with those
+# buffers' inputs until one group is left, which a root buffer beside the driver takes.
+proc split_points {points limit} {
+    set count [llength $points]
+    if {$count <= $limit} { return [list $points] }
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set first [expr {($groups / 2) * $limit}]
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    return [concat [split_points [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+        [split_points [lrange $sorted $first end] $limit]]
+}
+
+proc tree_buffer_cell {points} {
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    foreach {reach cell} $::tree_buffer_cells {
+        if {$span <= $reach} { return $cell }
+    }
+    return [lindex $::tree_buffer_cells end]
+}
+
+proc is_plain_buffer {inst} {
+    return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_plain_inverter {inst} {
+    return [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]
+}
+
+# Buffers, from the leaves up, for the given loads; returns the input pins left for the root.
+proc build_tree_levels {points prefix} {
+    set top [block_object]
+    set level 0
+    while {[llength $points] > $::tree_fanout} {
+        set next {}
+        set index 0
+        foreach group [split_points $points $::tree_fanout] {
+            set name ${prefix}_${level}_$index
+            set buffer [odb::dbInst_create $top [$::db findMaster [tree_buffer_cell $group]] $name]
+            set net [odb::dbNet_create $top ${name}_net]
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach point $group {
+                lassign $point x y term
+                $term disconnect
+                $term connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr index
+            incr ::tree_cells_added
+        }
+        set points $next
+        incr level
+    }
+    return $points
+}
+
+# Repair may have put inverter pairs on such a net as well as buffers, so the loads are collected
+# with their polarity: those behind an odd number of inverters get a tree whose root is an
+# inverter.
+proc build_distribution_tree {root_net prefix} {
+    set top [block_object]
+    set sinks {0 {} 1 {}}
+    set old_cells {}
+    set old_nets {}
+    set nets [list $root_net 0]
+    while {[llength $nets]} {
+        lassign $nets net polarity
+        set nets [lrange $nets 2 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set through [is_plain_buffer $inst]
+            set inverting [is_plain_inverter $inst]
+            if {$through || $inverting} {
+                lappend old_cells $inst
+                set output [$inst findITerm [expr {$through ? "X" : "Y"}]]
+                set output_net [$output getNet]
+                if {$output_net ne "NULL"} {
+                    lappend old_nets $output_net
+                    lappend nets $output_net [expr {$polarity ^ $inverting}]
+                }
+                continue
+            }
+            dict lappend sinks $polarity $term
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} { error "$prefix tree reaches port [$bterm getName]" }
+        }
+    }
+    foreach inst $old_cells { odb::dbInst_destroy $inst }
+    foreach net $old_nets { odb::dbNet_destroy $net }
+
+    set driver ""
+    foreach term [$root_net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver ne ""} {
+        lassign [$driver getAvgXY] found root_x root_y
+    } else {
+        set pin [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
+        set root_x [$pin xMin]
+        set root_y [$pin yMin]
+    }
+    set ::tree_cells_added 0
+    set loads 0
+    foreach polarity {0 1} {
+        set terms [dict get $sinks $polarity]
+        if {![llength $terms]} continue
+        incr loads [llength $terms]
+        set points {}
+        foreach term $terms {
+            lassign [$term getAvgXY] found x y
+            lappend points [list $x $y $term]
+        }
+        set name ${prefix}_tree[expr {$polarity ? "_inverted" : ""}]
+        set points [build_tree_levels $points $name]
+        set root_cell [lindex $::tree_buffer_cells end]
+        set output X
+        if {$polarity} {
+            regsub {_buf_} $root_cell {_inv_} root_cell
+            set output Y
+        }
+        set root [odb::dbInst_create $top [$::db findMaster $root_cell] ${name}_root]
+        set net [odb::dbNet_create $top ${name}_root_net]
+        [$root findITerm $output] connect $net
+        foreach point $points {
+            set term [lindex $point 2]
+            $term disconnect
+            $term connect $net
+        }
+        [$root findITerm A] connect $root_net
+        $root setLocation $root_x $root_y
+        $root setPlacementStatus PLACED
+        incr ::tree_cells_added
+    }
+    puts "$prefix tree: [llength $old_cells] buffers and inverters removed, $::tree_cells_added placed for $loads loads"
+    return $::tree_cells_added
+}
+
+# The net behind a cell's output, past any plain buffers, that first reaches a cell of the given
+# master pattern; returns that cell's output net.
+proc net_after {inst_pattern output master_pattern} {
+    set top [block_object]
+    set insts [lsearch -all -inline -glob [lmap inst [$top getInsts] { $inst getName }] $inst_pattern]
+    if {[llength $insts] != 1} { error "expected one cell named $inst_pattern, found [llength $insts]" }
+    set nets [list [[[$top findInst [lindex $insts 0]] findITerm $output] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[string match $master_pattern [[$inst getMaster] getName]]} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} { return [$pin getNet] }
+                }
+            }
+            if {[is_plain_buffer $inst]} { lappend nets [[$inst findITerm X] getNet] }
+        }
+    }
+    error "no $master_pattern found after $inst_pattern/$output"
+}
+
+# The nets that drive the clock gates' test enables, traced back past plain buffers.
+proc gate_enable_roots {gate_cell} {
+    set roots {}
+    foreach inst [[block_object] getInsts] {
+        if {[[$inst getMaster] getName] ne $gate_cell} continue
+        set net [[$inst findITerm SCE] getNet]
+        while {1} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || !([is_plain_buffer $driver] || [is_plain_inverter $driver])} break
+            set net [[$driver findITerm A] getNet]
+        }
+        dict set roots [$net getName] $net
+    }
+    return [dict values $roots]
+}

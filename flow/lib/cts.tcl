@@ -16,6 +16,101 @@ set top [block_object]
 buffer_unbuffered_ports
 detailed_placement
 
+# CLOCK GATES BY REGION
+# Synthesis gives each enable one clock gate, wherever its registers lie. In run 012 the gates of
+# the sequencer's entries fed registers along 2.8 mm of channel B, and the builder's tree behind such
+# a gate was 7 levels deep, 1.6 ns; it balances every other branch to that, so the latest register
+# came at 3.73 ns and the earliest at 2.98. The registers of a gate are therefore split into regions
+# no wider or taller than gate_region, each region gets a copy of the gate with the same enable
+# and test enable, and every gate stands at the middle of its registers.
+proc split_by_span {loads axis span} {
+    set keyed {}
+    foreach term $loads {
+        lassign [$term getAvgXY] found x y
+        lappend keyed [list [expr {$axis eq "x" ? $x : $y}] $term]
+    }
+    set groups {}
+    set group {}
+    set start ""
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lassign $pair place term
+        if {$start ne "" && $place - $start > $span} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} { set start $place }
+        lappend group $term
+    }
+    if {[llength $group]} { lappend groups $group }
+    return $groups
+}
+proc middle_of {terms} {
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
+}
+set gate_copies 0
+set gate_master [$db findMaster $clock_gate_cell]
+foreach inst [$top getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set loads [lmap term [$gated_net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+    if {![llength $loads]} continue
+    set regions {}
+    foreach column [split_by_span $loads x [dbu $gate_region]] {
+        lappend regions {*}[split_by_span $column y [dbu $gate_region]]
+    }
+    set copy 0
+    foreach region $regions {
+        set gate $inst
+        if {$copy} {
+            set gate [odb::dbInst_create $top $gate_master [$inst getName]_region$copy]
+            foreach pin {GATE SCE CLK} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set branch [odb::dbNet_create $top [$gated_net getName]_region$copy]
+            $branch setSigType CLOCK
+            [$gate findITerm GCLK] connect $branch
+            foreach term $region {
+                $term disconnect
+                $term connect $branch
+            }
+            set group [$inst getGroup]
+            if {$group ne "NULL"} { $group addInst $gate }
+            incr gate_copies
+        }
+        lassign [middle_of $region] x y
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
+}
+global_connect
+detailed_placement
+puts "clock gate copies by region: $gate_copies"
+
+# RESET AND TEST TREES
+# The synchronized resets, the scan enable and the clock gates' test enables, each as a tree of
+# its own; the gate copies above are among their loads.
+set top [block_object]
+build_distribution_tree [net_after {u_clk_reset.stage2*} Q sg13g2_mux2_*] clk_reset
+build_distribution_tree [net_after {u_ring_reset.stage2*} Q sg13g2_mux2_*] ring_reset
+build_distribution_tree [[$top findBTerm scan_en] getNet] scan_enable
+set index 0
+foreach net [gate_enable_roots $clock_gate_cell] {
+    build_distribution_tree $net gate_enable$index
+    incr index
+}
+global_connect
+detailed_placement
+
 # REGISTER TREES
 # One tree for clk and one for ring_clk. The SRAM clock pins leave clk first, so that the register
 # tree is balanced without them and their advance does not push the registers later.
@@ -93,13 +188,32 @@ read_shift_mode
 estimate_parasitics -placement
 report_clock_arrivals 8_cts.clock_before_repair
 
-# REPAIR
+# REPAIR OF SLEW AND LOAD
+# With the test controls free, so that the nets of the trees above are held to the limits too.
+free_test_controls
 repair_design {*}$design_margins
+hold_test_controls
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK LEAVES
+# Drivers of register clock pins are sized in both outlines against the builder's own slew aim,
+# once the repair's legalization has moved the cells, and again after timing repair; the ECO stage
+# sizes once more on extracted wires.
+set resized [size_up_clock_drivers $clock_slew_aim 3]
+estimate_parasitics -placement
+report_clock_arrivals 8_cts.clock_sized
+
+# TIMING REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement
+estimate_parasitics -placement
+incr resized [size_up_clock_drivers $clock_slew_aim 2]
+detailed_placement
 check_placement -verbose -report_file_name [report_file 8_cts.placement.rpt]
+puts "clock drivers sized up: $resized, [llength [slow_clock_drivers $clock_slew_aim]] still over $clock_slew_aim ns"
 
 estimate_parasitics -placement
 report_clock_arrivals 8_cts.clock

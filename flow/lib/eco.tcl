@@ -32,111 +32,37 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     read_extracted 10_eco.after
 }
 
-# SPREAD REPAIRS
-# The two passes below repair on the spread parasitics after the rounds. In the narrow outline they
-# strung chains of slew buffers on the reset tree: setup fell from 0.706 ns after the rounds to
-# -0.917 ns at 78 ends with the first pass, and to -3.7 ns with both, and timing repair after them
-# made it worse (-4.2 ns; run 012). The narrow outline therefore keeps the routed repair rounds
-# alone, and its remaining slew and load misses stand in the pending list.
-set spread_repairs [expr {$block ne "bdu_narrow"}]
-
-# LIMITS AT SIGN-OFF'S SPREAD
+# LIMITS AT SIGN-OFF'S SPREAD, TEST CONTROLS AND CLOCK LEAVES
 # The rounds above repair slew and load only where the nominal extraction breaks a limit. What the
-# slow corner's extra capacitance still breaks is repaired on the spread parasitics, and routed
-# incrementally.
-set limits [count_violations]
-if {$spread_repairs && [dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout] > 0} {
-    global_route -start_incremental
-    repair_design {*}$design_margins
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc.rpt] -droute_end_iter 64 \
-        -droute_time_limit $eco_route_seconds
-    set changed 1
-    write_stage 10_eco
-    read_extracted 10_eco.limits
-}
-
-# CONSTANT NETS, CLOCK LEAVES AND PORTS
-# Repair skips nets that case analysis holds constant in both modes, but sign-off still holds them
-# to the slew limit: test_mode's net to the clock gates' test enables kept a one-size inverter
-# driving gates across the die, at 4.48 ns at the slow corner (run 012). Sign-off holds register
-# clock pins to 150 ps at the typical corner; 53 pins in channel B reached 235 ps there (0.39 ns at
-# the slow corner), so each clock driver with a load over the slow corner's aim is sized up, a step
-# a round. A port whose net reaches logic without its buffer, which a repair can leave, gets one.
+# slow corner's extra capacitance still breaks is repaired here on the spread parasitics, with the
+# test controls free, since repair skips nets that case analysis holds constant although sign-off
+# holds them to the slew limit. Sign-off holds register clock pins to 150 ps at the typical corner,
+# so each clock driver with a load over the slow corner's aim is sized up, a step a round, and hold
+# is repaired after it. A port whose net reaches logic without its buffer gets one. In run 012 this
+# pass strung chains of slew buffers on the narrow outline's reset net and broke recovery by up to
+# 4.2 ns; the resets are now built as trees at the clock tree stage.
 set leaf_slew_aim 0.2
-set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-proc next_clock_size {master} {
-    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} { return "" }
-    set bigger ${family}_[expr {$size * 2}]
-    if {$bigger ni $::clock_sizes} { return "" }
-    return $bigger
-}
-proc slow_clock_drivers {aim} {
-    set drivers {}
-    foreach inst [[block_object] getInsts] {
-        if {[next_clock_size [[$inst getMaster] getName]] eq ""} continue
-        foreach term [$inst getITerms] {
-            if {![$term isOutputSignal]} continue
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-            foreach load [$net getITerms] {
-                if {[$load isOutputSignal]} continue
-                set pin [get_pins [$load getName]]
-                if {[get_property $pin slew_max] > $aim} { lappend drivers $inst; break }
-            }
-        }
-    }
-    return [lsort -unique $drivers]
-}
-
-if {$spread_repairs} {
-    read_extracted 10_eco.leaves
+set limits [count_violations]
+set misses [expr {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout]}]
+set slow_leaves [llength [slow_clock_drivers $leaf_slew_aim]]
+puts "ECO: $misses slew, load and fanout misses and $slow_leaves slow clock drivers at the spread"
+if {$misses + $slow_leaves + [llength [unbuffered_ports]] > 0} {
     global_route -start_incremental
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_case_analysis [get_ports {scan_en test_mode}]
-    }
-    set_mode func
+    free_test_controls
     repair_design {*}$design_margins
-    set resized 0
-    for {set round 0} {$round < 3} {incr round} {
-        set drivers [slow_clock_drivers $leaf_slew_aim]
-        if {![llength $drivers]} break
-        foreach inst $drivers {
-            replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
-            incr resized
-        }
-    }
+    hold_test_controls
+    set resized [size_up_clock_drivers $leaf_slew_aim 3]
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc_leaves.rpt] -droute_end_iter 64 \
+    detailed_route -output_drc [report_file 10_eco.drc_spread.rpt] -droute_end_iter 64 \
         -droute_time_limit $eco_route_seconds
     set changed 1
     write_stage 10_eco
-    # The case analysis of the two modes' constraints, as read at the start of the stage.
-    set_mode shift
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
-    set_mode func
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
     read_extracted 10_eco.final
-}
-
-# PORT BUFFERS
-# Where the passes above did not run, a port that the repairs left without its buffer gets it here.
-if {[llength [unbuffered_ports]]} {
-    global_route -start_incremental
-    puts "ECO: [buffer_unbuffered_ports] ports buffered again"
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc_ports.rpt] -droute_end_iter 64 \
-        -droute_time_limit $eco_route_seconds
-    set changed 1
-    write_stage 10_eco
-    read_extracted 10_eco.ports
 }
 
 set after [count_violations]
