@@ -106,7 +106,8 @@ early: place
 # CI
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
-# both and the floorplan check. The mutants take most of the time: 21 minutes at four cores.
+# both, the floorplan check and the comparison of the two outlines' pins. The mutants take most of
+# the time: 21 minutes at four cores.
 CI_CORES := 8
 ci:
 	signoff run signoff/bdu.toml --only lock,design,bench,goals,mutants,coverage -j $(CI_CORES)
@@ -114,9 +115,11 @@ ci:
 	$(MAKE) eq
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) compare-placed-pins
 
 # BACK END AND NETLIST CHECKS
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # MODEL CHECKING
@@ -126,9 +129,9 @@ model:
 	model/murphi/run
 
 # SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command on each and the project's own
-# netlist and floorplan checks. Every part runs even when one before it fails, and the target fails
-# if any did.
+# Every level from the checkout to GDS, then the sign-off command on each, the project's own
+# netlist and floorplan checks, and the hand-off views with their checks. Every part runs even when
+# one before it fails, and the target fails if any did.
 SIGNOFF_CORES := 8
 signoff:
 	$(MAKE) gds
@@ -136,5 +139,5 @@ signoff:
 	for block in $(BLOCKS); do \
 	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	done; \
-	$(MAKE) -k check_floorplan scan-check x-check || status=1; \
+	$(MAKE) -k check_floorplan scan-check x-check handoff || status=1; \
 	exit $$status

@@ -79,8 +79,8 @@ gutter width of run 009 this gives the pitches below.
      - 4.80
 
 In ``bdu_narrow`` the east pins move west with the edge, by 90.41 um, and keep their heights. The
-north, south and west pins keep their coordinates, which is the narrow revision's acceptance
-condition. The two abstracts have not yet been compared in a recorded run.
+north, south and west pins keep their coordinates. This is the narrow revision's acceptance
+condition, and the abstract comparison checks it (section Hand-off views).
 
 Supplies
 --------
@@ -265,10 +265,10 @@ The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that ev
 time that boundary again. Every port that switches meets the block's logic through a buffer of the
 block's own at its pin.
 
-The constraints handed over (views/bdu.sdc) are the functional ones as the timer holds them after
-the tree, with the reference pins of the mean arrival in place and without the driving cells. The
-source file, constraints/bdu_func.sdc, finds those reference pins at run time through a procedure of
-the sign-off tools, so it is read only inside the block's flow.
+The constraints handed over (bdu_func.sdc and bdu_shift.sdc) are those of each mode as the timer
+holds them after the tree, with the reference pins of the mean arrival in place and without the
+driving cells. The source files in constraints/ find those reference pins at run time through a
+procedure of the sign-off tools, so they are read only inside the block's flow.
 
 Modes and scan
 --------------
@@ -343,30 +343,45 @@ Layers
 The abstract is written with every layer that holds a shape obstructed over the whole outline, so
 the top can route over the block only on TopMetal2.
 
-Timing views
-------------
+Hand-off views
+--------------
 
-``make gds`` and ``make views`` write these files for each revision under build/flow/REVISION/.
+``make handoff`` writes the views of both revisions into build/handoff/REVISION/ and checks them.
+It reads only the routed database and GDS in build/flow/REVISION/final/ and never starts a layout
+stage, so ``make gds`` must have built those first. The GDS is copied only when final/gds.hash names
+the database that stands beside it. ``make signoff`` runs ``make handoff`` after the sign-off
+command. The views are build results and are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - final/bdu.gds
+   * - bdu.gds
      - layout, with the kit's cell and SRAM layouts merged in
-   * - final/bdu.def, final/bdu.v
-     - routed layout and its netlist
-   * - views/bdu.lef
+   * - bdu.lef
      - abstract
-   * - views/bdu_slow.lib, views/bdu_typ.lib, views/bdu_fast.lib
+   * - bdu.v
+     - routed netlist, with the scan chains
+   * - bdu_slow.lib, bdu_typ.lib, bdu_fast.lib
      - timing models of ``func``, library ``bdu_CORNER``, cell ``bdu``
-   * - views/bdu.slow.spef, views/bdu.typ.spef, views/bdu.fast.spef
+   * - bdu.slow.spef, bdu.typ.spef, bdu.fast.spef
      - parasitics
-   * - views/bdu.sdc
-     - functional constraints after the tree
-   * - views/bdu.v
-     - netlist, with the scan chains
+   * - bdu_func.sdc, bdu_shift.sdc
+     - constraints of each mode after the tree
+   * - manifest.txt
+     - the revision, the commit that the views were built from (marked when the work tree had
+       local changes) and the SHA-256 of every file above
+
+``grep -v '^#' manifest.txt | sha256sum -c`` checks a copy of the views. Logs, stamps and the
+checks' reports stay in build/handoff/REVISION/work/.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's model and parasitics come from a timer session of its own (floorplan and flow note,
+section GDS and timing views). The slow session also writes the abstract, the netlist and both
+constraint files.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -388,12 +403,127 @@ Timing views
      - 1.32 V, -55 C
      - nominal x 0.88
 
-Each corner is written in a session of its own (floorplan and flow note, section GDS and timing
-views), and its capacitance is scaled as sign-off scales the kit's nominal extraction. The models
-cover ``func`` only, and scan shift stays with the block's sign-off. They are made without the port
-drivers, which the top times with its own cells.
+Sign-off extracts the layout once with the kit's nominal rules (IHP_rcx_patterns.rules) and writes
+one SPEF for each corner. Its three files differ only in the capacitance unit, scaled as the table
+gives, and resistance stays nominal. The hand-off SPEFs are scaled in the same way from the flow's
+own extraction with the same rules, so the models show the parasitics that the block is signed off
+with. On the routed ``bdu`` of run 012 the flow's extraction has 1.9% more capacitance in all than
+sign-off's, 6% more on the median net, and 0.5% less resistance.
+The kit also has min, nom and max rules for the extractor (ihp-sg13g2.*.magic.rules), which move
+capacitance by about 15% and resistance by about 17%. Neither sign-off nor the flow uses them, so a
+top that wants resistance corners must extract the block again.
 
-No run record covers the views yet. Run 010 went as far as the GDS and sign-off.
+The models cover ``func`` only, and scan shift stays with the block's sign-off. The top should
+note the following:
+
+- The models are made without the port drivers, and the top times the ports with its own cells.
+- The setup and hold checks at the inputs hold the block's 5% derates. The delay arcs, which are
+  the clock-to-output and the clock tree paths, hold none, and the top's cell derate applies to
+  them as to its own cells. A top that also derates check arcs counts the block's derate twice.
+- Each output's capacitance in a model is the block's own net on that pin (3.5 fF on
+  ``rpt_data[3]`` and 14.1 fF on ``rpt_data[26]`` in ``bdu``). The delay tables count it into the
+  load, as OpenSTA does when it adds the pin's capacitance to the top's load.
+- The constraints bound ``rst_n`` and ``ring_rst_n`` by 11.111 ns without clock latency, which a
+  Liberty arc cannot express. The models give a recovery arc against the clock pin instead.
+- The clock-to-output arcs contain the block's tree, and the clock tree paths give its earliest
+  and latest arrival. With ideal clocks OpenSTA takes the latest clock tree path off every
+  clock-to-output (``rpt_data[26]`` at slow: 0.594 ns in place of 4.086 ns), so the top is timed
+  with propagated clocks.
+
+Liberty check
+~~~~~~~~~~~~~
+
+scripts/port_timing.tcl times the routed database at each corner, with that corner's hand-off SPEF
+and the constraints that the model was written from, and scripts/check_liberty.py compares the
+model with it. The check runs in ``make handoff``. The reset ports are timed there as recovery
+checks against the clock, as the models give them. It compares:
+
+- setup and hold of every input against its clock, with each input launched from the clock's edge
+  with no outside delay, at zero transition and without clock uncertainty
+- the earliest and latest clock-to-output of ``rpt_valid`` and ``rpt_data``, at the constraints'
+  20 fF plus the pin's capacitance and without derates
+- the clock tree paths of ``clk`` and ``ring_clk`` against the earliest and latest arrival at the
+  register and SRAM clock pins, without derates
+
+Every arc must agree with the routed database within 20 ps, and an arc on one side alone fails.
+The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
+the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
+
+We built the views from the routed databases of run 012, outside a recorded run. Every check
+passed, with the figures below. The clock tree path is the latest arrival at a register or SRAM
+clock pin without derate. With the 5% late derate it is 3.671 ns in ``bdu`` and 3.750 ns in
+``bdu_narrow`` at slow, over the limit of the section Main clock.
+
+.. list-table:: Model figures and the largest difference from the routed database (ns)
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk`` latest clock tree path
+     - ``rpt_*`` latest clock-to-output
+     - ``smp_data`` setup / hold
+     - Largest difference
+   * - ``bdu``
+     - slow
+     - 3.496
+     - 4.970
+     - -0.676 / 2.233
+     - +0.005
+   * - ``bdu``
+     - typ
+     - 2.190
+     - 3.034
+     - -0.486 / 1.409
+     - -0.003
+   * - ``bdu``
+     - fast
+     - 1.438
+     - 1.937
+     - -0.359 / 0.933
+     - -0.002
+   * - ``bdu_narrow``
+     - slow
+     - 3.571
+     - 6.400
+     - -0.642 / 2.230
+     - +0.010
+   * - ``bdu_narrow``
+     - typ
+     - 2.255
+     - 3.879
+     - -0.472 / 1.395
+     - +0.003
+   * - ``bdu_narrow``
+     - fast
+     - 1.509
+     - 2.499
+     - -0.359 / 0.912
+     - -0.002
+
+Abstract comparison
+~~~~~~~~~~~~~~~~~~~
+
+scripts/compare_abstracts.py compares the pins and outlines of the two revisions:
+
+- both outlines have the same height, and the narrow one is narrower by exactly the cut
+- both have the same pins, with the same direction and use
+- every north, south and west pin has the same layer and rectangles in both
+- every east pin has the same layer and height, moved west by the cut, and the east pins run in
+  the same order from north to south
+
+Supply pins are compared by name only, since the narrow outline has fewer straps. The cut is
+worked out from the settings as the floorplan works out the die width. The script reads each
+revision's east_cut_share (0 for ``bdu``, narrow_cut_share for ``bdu_narrow``) from its
+flow/REVISION/setup.tcl with tclsh. The full outline's width is the full width in whole sites, and
+the narrow width is that width less the share, rounded to 5 nm. For 3,616.32 um and a share of
+0.025 this gives 3,525.91 um, a cut of 90.41 um.
+
+The script prints each difference and exits with 1, or with 2 when a file or setting cannot be
+read. ``make compare-abstracts`` runs it on the two abstracts, as part of ``make handoff``, and
+``make compare-placed-pins`` on the placed layouts (6_detail.def), in ``make ci``. On run 012 it
+passes on the abstracts and on both the placed and the routed DEFs, with 36 west, 66 east, 21 north
+and 21 south pins of 146 and a cut of 90.41 um. A narrow abstract with ``smp_data[5]`` one track
+(0.42 um) north, or a placed DEF with ``rpt_data[17]`` one track north, fails.
 
 Status
 ------

@@ -13,7 +13,6 @@ backend_before_8_cts := 6_detail
 backend_before_9_route := 8_cts
 backend_before_10_eco := 9_route
 backend_before_11_finish := 10_eco
-VIEW_CORNERS := slow typ fast
 
 # $(call backend_inputs,block)
 backend_inputs = $(BACKEND_LIBRARY) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC) constraints/bdu_shift.sdc
@@ -42,29 +41,15 @@ $(BUILD)/flow/$(1)/final/$(TOP).gds: $(BUILD)/flow/$(1)/final/gds.hash
 	@$$(call run_layout,$(1),flow/lib/gds.tcl,$(BUILD)/flow/$(1)/final/gds.log)
 endef
 
-# $(call view_rules,block,corner)
-# Each corner's timing model and parasitics come from a session of their own; the slow session also
-# writes the abstract, the constraints and the netlist.
-define view_rules
-$(BUILD)/flow/$(1)/views/$(2).hash: $(BUILD)/flow/$(1)/final/$(TOP).odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/views.tcl $(call backend_inputs,$(1)))
-
-$(BUILD)/flow/$(1)/views/$(TOP)_$(2).lib: $(BUILD)/flow/$(1)/views/$(2).hash
-	@echo "$(1): views at $(2)"
-	@FLOW_CORNER=$(2) $$(call run_layout,$(1),flow/lib/views.tcl,$(BUILD)/flow/$(1)/views/$(2).log)
-endef
-
 $(foreach block,$(BLOCKS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(block),$(stage)))))
 $(foreach block,$(BLOCKS),$(eval $(call final_rules,$(block))))
-$(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(block),$(corner)))))
 
-.PHONY: cts detailed-route final gds views signoff-files routed-picture
+.PHONY: cts detailed-route final gds signoff-files routed-picture
 
 cts: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/8_cts.odb)
 detailed-route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
 final: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).def)
 gds: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).gds)
-views: $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/flow/$(block)/views/$(TOP)_$(corner).lib))
 
 # The files that signoff/NAME.toml names under [files].
 signoff-files: final gds

@@ -7,33 +7,43 @@ source [file dirname [info script]]/backend.tcl
 # model takes the slow clock-to-output at the fast corner too.
 set corner $::env(FLOW_CORNER)
 read_corners [list $corner]
-set views [report_file views]
-file mkdir $views
+set views $::env(FLOW_VIEWS)
+set work $::env(FLOW_WORK)
+file mkdir $views $work
+
+# The views leave out the driving cells, because a timing model would count the clock port's
+# driver into every arc and the top drives the ports with cells of its own.
+proc model_constraints {source copy} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^set_driving_cell .*$} $text {} text
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
 
 # CONSTRAINTS
-# The functional constraints behind the built tree, without the driving cells: a timing model
-# would count the clock port's driver into every arc.
-set channel [open $flow_root/constraints/bdu_func.sdc]
-set text [read $channel]
-close $channel
-regsub -all -line {^set_driving_cell .*$} $text {} text
-set model_sdc $views/${design_top}_model.sdc
-set channel [open $model_sdc w]
-puts -nonewline $channel $text
-close $channel
+# The functional constraints behind the built tree.
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc [model_constraints $flow_root/constraints/bdu_func.sdc $work/${design_top}_model.sdc]
 source $flow_root/flow/$block/clock.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS AND TIMING MODEL
+# One extraction with the kit's nominal rules, its capacitance scaled for the corner as sign-off
+# scales it. Resistance stays nominal, as in sign-off's parasitics.
 extract_parasitics -ext_model_file $extraction_rules
-set nominal $views/$design_top.nominal.spef
+set nominal $work/$design_top.nominal.spef
 write_spef $nominal
 set channel [open $nominal]
 set text [read $channel]
 close $channel
 file delete $nominal
+if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "the extracted parasitics carry no *C_UNIT 1 PF line to scale"
+}
 set scale [lindex [dict get $corner_views $corner] 2]
 set spef $views/$design_top.$corner.spef
 set channel [open $spef w]
@@ -46,6 +56,12 @@ write_timing_model -scene $corner -library_name ${design_top}_$corner -cell_name
 # These do not depend on the corner; the slow session writes them.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
-    write_sdc -map_hpins $views/$design_top.sdc
+    write_sdc -mode func -map_hpins $views/${design_top}_func.sdc
     write_verilog $views/$design_top.v
+
+    set_mode shift
+    read_sdc [model_constraints $flow_root/constraints/bdu_shift.sdc $work/${design_top}_shift.sdc]
+    source $flow_root/flow/$block/clock.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc -mode shift -map_hpins $views/${design_top}_shift.sdc
 }
