@@ -130,8 +130,8 @@ model:
 
 # SIGN-OFF
 # Every level from the checkout to GDS, then the sign-off command on each, the project's own
-# netlist and floorplan checks, and the hand-off views with their checks. Every part runs even when
-# one before it fails, and the target fails if any did.
+# netlist, floorplan and insertion delay checks, and the hand-off views with their checks. Every
+# part runs even when one before it fails, and the target fails if any did.
 SIGNOFF_CORES := 8
 signoff:
 	$(MAKE) gds
@@ -139,5 +139,5 @@ signoff:
 	for block in $(BLOCKS); do \
 	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	done; \
-	$(MAKE) -k check_floorplan scan-check x-check handoff || status=1; \
+	$(MAKE) -k check_floorplan scan-check x-check insertion-check handoff || status=1; \
 	exit $$status

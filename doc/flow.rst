@@ -170,33 +170,102 @@ link's two ends counts beside strip M, wherever in their fences its registers si
 outline the gutter is the only vertical way past the strip, and in the full outline the east side
 is a second one, so there the count is an upper bound.
 
-.. list-table:: Signals through the gutter
+Budget
+~~~~~~
+
+The plan budgeted 150 signals beside strip M and 40 beside strips S and N, about 40% of the
+vertical tracks of a gutter 95 um wide. The gutter was built 370.08 um wide, so we derive the
+budgets again from its free vertical tracks, at the same share.
+
+- Metal2 and Metal4 are the kit's vertical layers, both on a pitch of 0.48 um with 0.20 um wires
+  and 0.21 um spacing. Between the macro edges, 770 tracks of each layer keep that spacing from
+  the macros.
+- Nineteen TopMetal1 straps cross the gutter, 19.38 um apart. Under each strap a via stack joins
+  every Metal1 rail to it, with pads 2.66 um wide on Metal2 and Metal4. The 6 or 7 tracks under a
+  strap are therefore cut in every row and carry no vertical wire, 131 tracks on each layer.
+- The layout has no routing blockage in the gutter.
+
+.. list-table:: Vertical tracks in the gutter, both outlines
+   :header-rows: 1
+
+   * - Layer
+     - Between the macros
+     - Under the grid's via stacks
+     - Free
+   * - Metal2
+     - 770
+     - 131
+     - 639
+   * - Metal4
+     - 770
+     - 131
+     - 639
+   * - Both
+     - 1,540
+     - 262
+     - 1,278
+
+The straps and rails run the gutter's full height, so each strip has the same 1,278 free tracks
+beside it, and 40% of them gives a budget of 511 signals beside each strip. The plan gave strips S
+and N only about a tenth of the tracks. We keep one share for all three, because the gutter beside
+them has no fewer free tracks.
+
+scripts/gutter_tracks.py derives the budget from a layout's DEF, and the floorplan check takes its
+budgets from it on the placed layout. On a routed layout the script also counts the signals that
+pass each strip by their wires. A signal passes when its vertical wires in the gutter, together
+with the repeaters that it passes through there, cover nine tenths of the strip's height. The
+script then gives the most wires on Metal2 and Metal4 that cross one horizontal cut beside the
+strip, with cuts 1 um apart, for the passing signals and for all nets.
+
+.. list-table:: Signals and tracks beside each strip, bdu / bdu_narrow, run 012
    :header-rows: 1
 
    * - Beside strip
      - Budget
-     - bdu
-     - bdu_narrow
+     - Signals, placed
+     - Signals, routed
+     - Their tracks at the busiest cut
+     - All tracks at the busiest cut
    * - S
-     - 40
-     - 19
-     - 19
+     - 511
+     - 19 / 17
+     - 17 / 17
+     - 45 / 51
+     - 450 / 462
    * - M
-     - 150
-     - 251
-     - 197
+     - 511
+     - 233 / 230
+     - 117 / 143
+     - 212 / 233
+     - 1,014 / 1,005
    * - N
-     - 40
-     - 22
-     - 21
+     - 511
+     - 22 / 2
+     - 48 / 21
+     - 293 / 45
+     - 713 / 742
 
-Beside strip M the budget is missed in both outlines. The link alone is 124 bits. In the narrow
-outline a further 56 signals join the sequencer or the report unit in channel B to units in channel
-A directly, 10 join strip N's bank interfaces or the north buffer to channel A, and 4 are the
-ring's. The direct connections to the sequencer and the report unit are the RTL's, not the
-layout's, and are the first place to recover the budget. A logic cell in the gutter still splits a
-signal in two, so cells placed there can hide part of the traffic; we left the gutter open to
-channel A's overflow because closing it raised the count (run 004).
+The placed counts are the floorplan check's on the detailed placement of run 012, and the routed
+figures come from the final DEFs of run 012, the layouts that sign-off read.
+
+Every count is well inside the budget. The routed count beside strip M is the lower one because
+both link fences reach into the strip's height (their registers stand from 1,005 to 1,043 um and
+from 1,572 to 1,625 um, against a strip from 1,005 to 1,631 um), so a link bit covers only about
+85% of it and 71 of the link's bits in bdu, and 80 in bdu_narrow, fall under the rule. The placed
+count, with every link bit in, is the one held to the budget. A signal that branches in the gutter
+takes a track for each branch, so the passing signals take more tracks than their number. Most of
+that is the clock, scan enable and reset trees, which count as one signal each.
+
+Note that the gutter beside strip M is busy all the same. At its busiest cut all nets take 1,014
+of the 1,278 free tracks in bdu and 1,005 in bdu_narrow, mostly the local wiring of the BCH
+decoder and the link fences.
+
+Against the plan's budget of 150, the count beside strip M was missed in both outlines (run 009:
+251 and 197). The link alone is 124 bits. In the narrow outline a further 56 signals join the
+sequencer or the report unit in channel B to units in channel A directly, 10 join strip N's bank
+interfaces or the north buffer to channel A, and 4 are the ring's. A logic cell in the gutter
+still splits a signal in two, so cells placed there can hide part of the traffic; we left the
+gutter open to channel A's overflow because closing it raised the count (run 004).
 
 Pins
 ----
@@ -552,6 +621,49 @@ Run 011 chose the tree's settings, the buffers at clock gate outputs and SRAM cl
 diodes at SRAM inputs (runs/011_tree_and_diodes.rst); run 012 took both outlines to GDS and sign-off
 with them (runs/012_second_signoff.rst). No run record covers the views.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification caps the insertion delay of ``clk`` at 3.0 ns at the slow corner, SRAM clock
+pins included. ``make insertion-check`` measures it on each final layout with
+scripts/insertion_delay.tcl, in one timer session for each corner. A session reads the final DEF,
+extracts it with the kit's rules and the cut resistances that sign-off sets, scales the
+capacitance for its corner as sign-off does, and reads the functional constraints with the tree
+marked as built, so that their 5% derates apply. It takes the late arrival of the rising edge at
+every register and SRAM clock pin. The check fails at the slow corner above the limit, and at any
+corner when a clock pin has no arrival or clk reaches fewer than the twelve SRAM clock pins or
+12,000 register clock pins. The mean of the registers' arrivals, midway between early and late, is
+the clock arrival that sign-off reports, and the two agree to the picosecond on run 012.
+
+.. list-table:: clk arrivals on the final layouts of run 012
+   :header-rows: 1
+
+   * - Figure
+     - bdu
+     - bdu_narrow
+   * - Latest arrival, slow corner
+     - 3.731 ns (``u_seq.g_entry[3].start[7]``)
+     - 3.821 ns (``u_seq.g_entry[7].start[22]``)
+   * - Latest arrival, typical / fast corner
+     - 2.341 / 1.541 ns
+     - 2.417 / 1.612 ns
+   * - Earliest register, slow corner
+     - 2.983 ns
+     - 2.877 ns
+   * - Latest SRAM clock pin, slow corner
+     - 1.547 ns
+     - 1.974 ns
+   * - Clock pins over 3.0 ns, slow corner
+     - 12,792 of 12,863
+     - 11,501 of 12,863
+   * - Register mean, slow corner (sign-off's clock arrival)
+     - 3.012 ns
+     - 3.005 ns
+
+Both outlines miss the limit, and the miss belongs to the whole register tree, since even the
+earliest register arrives within 0.13 ns of the limit. Until the tree is shortened, the check
+stands in signoff/pending with these figures.
+
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -577,7 +689,8 @@ alone by naming its database, such as ``make build/flow/bdu/10_eco.odb``.
 ``make cts`` builds both outlines through the clock tree, ``make detailed-route`` through detailed
 routing, ``make final`` through the finish, ``make gds`` to GDS and ``make views`` to the timing
 views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make signoff`` runs
-``make gds``, then sign-off on both outlines and the floorplan, scan-shift and reset checks.
+``make gds``, then sign-off on both outlines and the floorplan, scan-shift, reset and insertion delay
+checks.
 
 Everything lands in build/flow/BLOCK/. Each stage writes its log (STAGE.log), whose last lines are
 printed when it fails, and its reports under its own name.

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+import gutter_tracks
+
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 LEFS = [
     os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"),
@@ -20,7 +22,6 @@ REGION_DENSITY_LIMIT = 0.65
 KEEPOUT_PIN_EDGE = 5.0
 KEEPOUT_OTHER = 2.0
 COLUMN_GAP = 4.0
-GUTTER_BUDGET = {"s": 40, "m": 150, "n": 40}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "ring_clk"}
@@ -527,7 +528,7 @@ def signals(design):
     return groups.values()
 
 
-def check_gutter(design, cells, geometry, report):
+def check_gutter(design, cells, geometry, report, budget):
     positions = {}
     for name, (master, location) in design["components"].items():
         if location is not None:
@@ -554,8 +555,9 @@ def check_gutter(design, cells, geometry, report):
             link = strip == "m" and LINK_ENDS <= units
             if (covered >= GUTTER_SPAN * (high - low) or link) and len(units) > 1:
                 count += 1
-        report.item(f"signals through the gutter beside strip {strip.upper()}", count <= GUTTER_BUDGET[strip],
-                    f"{count}, budget {GUTTER_BUDGET[strip]}")
+        limit = budget.get(strip.upper())
+        report.item(f"signals through the gutter beside strip {strip.upper()}", limit is not None and count <= limit,
+                    f"{count}, budget {limit}")
 
 
 def check_outline(design, report, full=None):
@@ -607,7 +609,13 @@ def check_block(folder, full=None):
     check_pins(placed, geometry, report)
     check_layers(placed, setup, report)
     check_chains(placed, cells, report)
-    check_gutter(placed, cells, geometry, report)
+    try:
+        layout = gutter_tracks.read_layout(paths["6_detail"])
+        budget, _ = gutter_tracks.budgets(layout, gutter_tracks.gutter(layout))
+    except gutter_tracks.LayoutError as error:
+        report.item("gutter tracks", False, str(error))
+        budget = {}
+    check_gutter(placed, cells, geometry, report, budget)
     return report, placed
 
 

@@ -33,3 +33,29 @@ $(X_CHECKS): x-check-%:
 	@$(call run_netlist_simulation,$(X_NETLIST_$*),scripts/x_check.sv,$(CHECKS)/x/$*,)
 	@grep '^x check' $(CHECKS)/x/$*/simulation.log | sed 's/^/$*: /'
 	@grep -q '^x check passed$$' $(CHECKS)/x/$*/simulation.log
+
+# CLOCK INSERTION DELAY
+# The latest clk arrival at the register and SRAM clock pins of each final layout, on extracted
+# wires, in one timer session for each corner. Only the slow corner is held to the limit.
+INSERTION_LIMIT_NS := 3.0
+INSERTION_CORNERS := fast typ slow
+$(foreach block,$(BLOCKS),$(eval INSERTION_DEF_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).def))
+INSERTION_CHECKS := $(addprefix insertion-check-,$(BLOCKS))
+
+.PHONY: insertion-check $(INSERTION_CHECKS)
+
+insertion-check: $(INSERTION_CHECKS)
+
+define insertion_rule
+insertion-check-$(1): $(INSERTION_DEF_$(1))
+	@rm -rf $(CHECKS)/insertion/$(1) && mkdir -p $(CHECKS)/insertion/$(1)
+	@status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	    INSERTION_DEF=$(INSERTION_DEF_$(1)) INSERTION_CORNER=$$$$corner INSERTION_DIR=$(CHECKS)/insertion/$(1) \
+	    INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) openroad -exit -no_splash -threads $(CHECK_THREADS) \
+	    scripts/insertion_delay.tcl > $(CHECKS)/insertion/$(1)/$$$$corner.log 2>&1 || status=1; \
+	    grep -E '^(insertion|Error)' $(CHECKS)/insertion/$(1)/$$$$corner.log | sed 's/^/$(1): /'; \
+	done; \
+	exit $$$$status
+endef
+$(foreach block,$(BLOCKS),$(eval $(call insertion_rule,$(block))))
