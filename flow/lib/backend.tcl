@@ -388,12 +388,13 @@ proc hold_test_controls {} {
 }
 
 # DISTRIBUTION TREES
-# The synchronized resets and the test controls each reach every register. Left to repair, they
-# became chains of up to 55 buffers (run 012, narrow outline: u_clk_reset.stage2 to
-# u_seq.timer[4] took 11.4 ns, recovery -0.9 ns). Each is rebuilt here as a tree: the buffers that
-# repair put on it are removed, its loads are split by halves along the wider side into groups of
-# at most the fanout limit, each group gets a buffer at its middle, and the same is done with those
-# buffers' inputs until one group is left, which a root buffer beside the driver takes.
+# The synchronized resets reach most registers, and the test enable every clock gate. Left to
+# repair, the reset became a chain of up to 55 buffers (run 012, narrow outline: u_clk_reset.stage2
+# to u_seq.timer[4] took 11.4 ns, recovery -0.9 ns). Each is rebuilt as a tree: the buffers and
+# inverters that repair put on it are removed, its loads are split by halves along the wider side
+# into groups of at most the fanout limit, each group gets a buffer at the load nearest its middle,
+# and the same is done with those buffers' inputs until one group is left, which a root buffer
+# beside the driver takes.
 proc split_points {points limit} {
     set count [llength $points]
     if {$count <= $limit} { return [list $points] }
@@ -446,8 +447,20 @@ proc build_tree_levels {points prefix} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            set x [expr {$sum_x / [llength $group]}]
-            set y [expr {$sum_y / [llength $group]}]
+            # The buffer stands at the load nearest the group's middle, since the middle of a
+            # group on both sides of a strip lies on an SRAM.
+            set middle_x [expr {$sum_x / [llength $group]}]
+            set middle_y [expr {$sum_y / [llength $group]}]
+            set nearest ""
+            foreach point $group {
+                lassign $point x y
+                set way [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$nearest eq "" || $way < $nearest} {
+                    set nearest $way
+                    set place [list $x $y]
+                }
+            }
+            lassign $place x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend next [list $x $y [$buffer findITerm A]]

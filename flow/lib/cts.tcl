@@ -97,12 +97,14 @@ detailed_placement
 puts "clock gate copies by region: $gate_copies"
 
 # RESET AND TEST TREES
-# The synchronized resets, the scan enable and the clock gates' test enables, each as a tree of
-# its own; the gate copies above are among their loads.
-set top [block_object]
+# The synchronized resets and the clock gates' test enables, each as a tree of its own; the gate
+# copies above are among the latter's loads. scan_en keeps the tree that repair built at scan
+# stitching, and the repair below holds it to the limits: rebuilt here as a tree of 1,876 buffers
+# in place of 2,827, it pushed the tie cells at the SRAM pins of the narrow outline aside, 172 SRAM
+# inputs then had their driver over 300 um away against 7 without it, and the first global route
+# overflowed by 10,534 against 7,495 in the full outline.
 build_distribution_tree [net_after {u_clk_reset.stage2*} Q sg13g2_mux2_*] clk_reset
 build_distribution_tree [net_after {u_ring_reset.stage2*} Q sg13g2_mux2_*] ring_reset
-build_distribution_tree [[$top findBTerm scan_en] getNet] scan_enable
 set index 0
 foreach net [gate_enable_roots $clock_gate_cell] {
     build_distribution_tree $net gate_enable$index
