@@ -20,7 +20,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route flow picture check_floorplan eq $(foreach block,$(BLOCKS),eq_$(block)) early ci FORCE
+.PHONY: all synth floorplan place route flow picture check_floorplan eq $(foreach block,$(BLOCKS),eq_$(block)) eq-final $(foreach block,$(BLOCKS),eq_final_$(block)) early ci FORCE
 .DELETE_ON_ERROR:
 
 all: route
@@ -100,6 +100,15 @@ eq_$(1): place
 endef
 $(foreach block,$(BLOCKS),$(eval $(call equivalence_rule,$(block))))
 
+# The final netlists, routed with their clock gate copies and trees, against the RTL.
+eq-final: $(foreach block,$(BLOCKS),eq_final_$(block))
+
+define final_equivalence_rule
+eq_final_$(1): $(BUILD)/flow/$(1)/final/$(TOP).v
+	$$(call run_equivalence,$(1)_final,$(BUILD)/flow/$(1)/final/$(TOP).functional.v,cloned_gates: allow)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call final_equivalence_rule,$(block))))
+
 early: place
 	$(foreach block,$(BLOCKS),signoff run signoff/$(block).toml --early $(BUILD)/flow/$(block)/6_detail.def &&) true
 
@@ -129,15 +138,19 @@ model:
 	model/murphi/run
 
 # SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command on each, the project's own
-# netlist, floorplan and insertion delay checks, and the hand-off views with their checks. Every
-# part runs even when one before it fails, and the target fails if any did.
-SIGNOFF_CORES := 8
+# Every level from the checkout to GDS, then the sign-off command on both levels side by side, the
+# project's own netlist, floorplan and insertion delay checks, the equivalence of the final
+# netlists, and the hand-off views with their checks. Every part runs even when one before it
+# fails, and the target fails if any did. A whole sign-off run takes about two hours a level.
+SIGNOFF_CORES := 7
 signoff:
 	$(MAKE) gds
-	status=0; \
+	status=0; pids=""; \
 	for block in $(BLOCKS); do \
-	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$block.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	$(MAKE) -k check_floorplan scan-check x-check insertion-check handoff || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for block in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$block.log; done; \
+	$(MAKE) -k check_floorplan scan-check x-check insertion-check eq-final handoff || status=1; \
 	exit $$status

@@ -395,6 +395,12 @@ proc hold_test_controls {} {
 # into groups of at most the fanout limit, each group gets a buffer at the load nearest its middle,
 # and the same is done with those buffers' inputs until one group is left, which a root buffer
 # beside the driver takes.
+proc span_of {points} {
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
 proc split_points {points limit} {
     set count [llength $points]
     if {$count <= $limit} { return [list $points] }
@@ -409,9 +415,7 @@ proc split_points {points limit} {
 }
 
 proc tree_buffer_cell {points} {
-    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
-    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
-    set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set span [microns [span_of $points]]
     foreach {reach cell} $::tree_buffer_cells {
         if {$span <= $reach} { return $cell }
     }
@@ -424,6 +428,19 @@ proc is_plain_buffer {inst} {
 
 proc is_plain_inverter {inst} {
     return [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]
+}
+
+# Repair leaves a built tree as it stands: in the first run with these trees, repair at the tree
+# stage and in the ECO made chains of buffers on the reset's leaves again (the narrow outline's
+# recovery at -3.4 ns after the ECO). Its buffers stand at most 8 loads from their leaves, sized by
+# the group's span, so they meet the slew limit by construction.
+proc hold_tree {prefix} {
+    foreach inst [[block_object] getInsts] {
+        if {![string match ${prefix}_tree_* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        set output [lindex [lmap term [$inst getITerms] { if {![$term isOutputSignal]} continue; set term }] 0]
+        [$output getNet] setDoNotTouch 1
+    }
 }
 
 # Buffers, from the leaves up, for the given loads; returns the input pins left for the root.
@@ -552,6 +569,7 @@ proc build_distribution_tree {root_net prefix} {
         $root setPlacementStatus PLACED
         incr ::tree_cells_added
     }
+    hold_tree $prefix
     puts "$prefix tree: [llength $old_cells] buffers and inverters removed, $::tree_cells_added placed for $loads loads"
     return $::tree_cells_added
 }

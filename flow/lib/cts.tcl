@@ -203,6 +203,30 @@ estimate_parasitics -placement
 # once the repair's legalization has moved the cells, and again after timing repair; the ECO stage
 # sizes once more on extracted wires.
 set resized [size_up_clock_drivers $clock_slew_aim 3]
+
+# A clock gate comes in one size, so one whose output is slower than the aim gets a buffer beside
+# it: in the first layout with gate copies, the sequencer's epoch gate drove 45 fF at a slew of
+# 0.24 ns, which made its registers the latest of the block. Returns the number of buffers.
+proc buffer_slow_gates {} {
+    set count 0
+    foreach inst [[block_object] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+        set output [$inst findITerm GCLK]
+        set gated_net [$output getNet]
+        if {$gated_net eq "NULL"} continue
+        if {[get_property [get_pins [$output getName]] slew_max] <= $::clock_slew_aim} continue
+        set loads [lmap term [$gated_net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+        set buffer [buffer_clock_loads $gated_net $loads $::gate_buffer_cell [$inst getName]_slew_buffer \
+            [$gated_net getName]_slew_buffer [$inst getLocation]]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group addInst $buffer }
+        incr count
+    }
+    global_connect
+    return $count
+}
+set slow_gates [buffer_slow_gates]
+detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals 8_cts.clock_sized
 
@@ -213,9 +237,10 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 incr resized [size_up_clock_drivers $clock_slew_aim 2]
+incr slow_gates [buffer_slow_gates]
 detailed_placement
 check_placement -verbose -report_file_name [report_file 8_cts.placement.rpt]
-puts "clock drivers sized up: $resized, [llength [slow_clock_drivers $clock_slew_aim]] still over $clock_slew_aim ns"
+puts "clock drivers sized up: $resized, [llength [slow_clock_drivers $clock_slew_aim]] still over $clock_slew_aim ns, $slow_gates slow clock gates buffered"
 
 estimate_parasitics -placement
 report_clock_arrivals 8_cts.clock

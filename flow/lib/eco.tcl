@@ -52,7 +52,9 @@ if {$misses + $slow_leaves + [llength [unbuffered_ports]] > 0} {
     repair_design {*}$design_margins
     hold_test_controls
     set resized [size_up_clock_drivers $leaf_slew_aim 3]
-    repair_timing -hold -hold_margin $hold_margin
+    # Hold is repaired here only where it fails: with the flow's margin, the first run of this pass
+    # put 2,014 hold buffers on the full outline, and the router then left 187 violations.
+    repair_timing -hold -hold_margin 0
     repair_timing -setup
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"

@@ -44,3 +44,10 @@ file mkdir $final
 write_db $final/$design_top.odb
 write_def $final/$design_top.def
 write_verilog $final/$design_top.v
+
+# The final netlist for the equivalence check, with the scan outputs taken off as at placement,
+# since the RTL ties them low.
+foreach chain {0 1 2 3 4 5 6 7} {
+    odb::dbBTerm_destroy [[block_object] findBTerm "scan_out\[$chain\]"]
+}
+write_verilog $final/$design_top.functional.v
