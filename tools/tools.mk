@@ -35,7 +35,9 @@ endef
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQ_BUDGET_S := 1500
 
-# $(call run_equivalence,block,netlist)
+# $(call run_equivalence,block,netlist[,extra job line])
+# The final netlists take cloned_gates: allow, since the layout splits the registers of a clock
+# gate among copies of it, which eqcheck otherwise pairs as registers without partner.
 define run_equivalence
 @rm -rf $(BUILD)/eq/$(1) && mkdir -p $(BUILD)/eq/$(1)/in
 @cp -r $(SYNTH_DIR)/stages $(BUILD)/eq/$(1)/in/stages
@@ -61,7 +63,7 @@ define run_equivalence
     "hints: ['in/stages']" \
     "report_json: 'report.json'" \
     "threads: $(THREADS)" \
-    "budget_wall_s: $(EQ_BUDGET_S)" > $(BUILD)/eq/$(1)/job.yaml
+    "budget_wall_s: $(EQ_BUDGET_S)" $(if $(3),"$(3)") > $(BUILD)/eq/$(1)/job.yaml
 @cd $$(realpath $(BUILD)/eq/$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
     || { tail -20 eqcheck.log; exit 1; }
 @tail -3 $(BUILD)/eq/$(1)/eqcheck.log
