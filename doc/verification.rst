@@ -39,7 +39,8 @@ Cases
 ``model/gen_cases.py`` builds each case, runs the model and writes ``tests/cases/NAME/``.
 A case is rejected, and the next seed or threshold is tried, when any of these holds:
 
-- a selection is not the exact start and bin of a burst that the case placed;
+- a selection is not the exact start and bin of a burst that the case placed, or of the probe
+  of ``workload`` (below), or the probe lies within two samples of a burst;
 - a peak ties with the next magnitude, or a magnitude off every burst reaches the threshold, in
   a window searched before any cancellation (there the model is exact);
 - after a cancellation, a peak lies within 3% of the next magnitude or of the threshold, or an
@@ -49,12 +50,17 @@ A case is rejected, and the next seed or threshold is tried, when any of these h
   have at least 12 wrong decisions on its first tracking);
 - an epoch lookup could give another answer between selection and the end of tracking.
 
+A case whose thresholds come from its own magnitudes (``workload`` and ``full``) is built again
+with the thresholds of the previous build until they stop changing.
+
 We regenerate the cases with ``python3 model/gen_cases.py --write``, which builds them for
 ``LANES`` = 12. ``--lanes N`` builds them for another ``LANES``, which changes the windows, the pass
 counts and the skip counts, so the cases must be regenerated whenever ``LANES`` changes. ``--lanes-check`` reports whether the reports of
 each case stay the same for every lane count.
 
-Each case folder holds five files of hexadecimal words, one a line.
+Each case folder holds five files of hexadecimal words, one a line, after a first line that names
+the generator and the ``LANES`` that the case was built for. The testbench skips that line and
+fails the run on any other line that is not one hexadecimal word.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +172,10 @@ Every run checks the following.
 - ``rpt_valid``, ``mbist_done`` and ``mbist_fail`` are low while ``rst_n`` is low, ``rpt_valid`` is
   low during the self-test, and ``cfg_out`` is zero while ``ring_rst_n`` is low.
 - ``mbist_done`` stays high after a test until the next start.
+- The self-test takes at least 245,779 cycles, counted from the cycle in which ``mbist_start`` is
+  high to the first cycle in which ``mbist_done`` is high, both included. This is the plan's length
+  from a quiet start, and words still in flight at the start can only lengthen it. From a quiet
+  start the RTL takes exactly 245,779 cycles, and 245,790 in ``resets``.
 - A watchdog from the case header.
 - In ``workload``, the steady-state pass length against the plan (below).
 
@@ -209,11 +219,11 @@ give the figures below, so the pass is 128 cycles.
      - Passes
      - Cycles a pass, window changes included
      - Steady-state pass
-   * - 178
-     - 31,872 cycles
-     - 248
-     - 128.5
-     - 127.79 to 128.14 cycles
+   * - 177
+     - 31,680 cycles
+     - 246
+     - 128.8
+     - 127.79 to 128.18 cycles
 
 Runs
 ----
@@ -230,15 +240,25 @@ Runs
      - Fill at one beat in four cycles to 200 samples past the first window, then one beat in 160
        cycles, below the search rate of a range of 16 groups and three bins. A strong burst
        (amplitude 4) collides with a weak one (amplitude 1) in the first window. The strong
-       burst's carrier drifts by 2 Hz over its second, and the weak burst's code clock gains 2.5
-       samples over its second. After both cancellations the threshold falls to one above the
-       largest magnitude that the model leaves in the buffer.
-     - Both reports, which the weak one reaches only if the drifting strong burst was cancelled,
-       and no third one, which a residue larger than the model's would give. ``FIGURE
-       test_cycles`` over about 32,000 cycles from the end of the last cancellation, in which the
-       search is never idle (at most 128), ``FIGURE burst_cycles`` from ``burst_max`` (limits
-       28,802 and 50,000). Its activity is the power workload.
-     - R1, the throughput, S2, R9 (capture and cancellation in every bank)
+       burst's carrier drifts by 2 Hz over its second and its code clock loses 2 samples, and the
+       weak burst's code clock gains 2.5 samples, so the tracker moves the strong burst late at
+       segments 6 and 15 and the weak one early at segments 5 and 13. The strong burst starts four
+       samples into a buffer word, which puts its late moves on the fifth and sixth sample of a
+       word, where the canceller's alignment takes the last samples of the word from beyond the
+       move. After both cancellations the threshold falls to the largest magnitude that the
+       model leaves in the first window (282, at start 2,159 in bin 20). This start, the
+       *probe*, is then selected and tracked. After its report the threshold rises to one above
+       the largest magnitude left.
+     - Both decoded reports, which the weak one reaches only if the drifting strong burst was
+       cancelled. The failed report of the probe with its 250 decisions, bit for bit. Its tracker
+       reads 76,800 samples across both cancelled bursts and all four moves, and nearly any
+       changed sample turns its loops, so the decisions match only if the buffer after both
+       cancellations is the model's. No fourth report, which a residue larger than the model's
+       would give. ``FIGURE test_cycles`` over about 32,000 cycles from the probe's report, in
+       which the search is never idle (at most 128), ``FIGURE burst_cycles`` from ``burst_max``
+       (limits 28,802 and 50,000). Its activity is the power workload.
+     - R1, the throughput, S2 (the whole drifting burst), the canceller's alignment at timing
+       moves of both signs, R9 (capture and cancellation in every bank)
    * - ``table``
      - An uncorrectable burst (seven bit errors, amplitude 1.8) over a weaker decodable one
        (amplitude 1.2, code clock 2.5 samples slow) in one window of 1,104 starts. ``rpt_ready``
@@ -313,7 +333,7 @@ Runs
        after the test (a lost first beat changes ``committed``), the configuration read back
        after each handshake reset, the 32 bytes shifted in after the ring reset read back in
        order, the configuration kept through the ring reset, ``mbist_done``, ``mbist_fail`` and
-       the length of the test.
+       the length of the test against the plan's.
      - Each reset alone, no transfer in reset, R9 (self-test)
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
@@ -328,10 +348,12 @@ The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11
 Run lengths
 ~~~~~~~~~~~
 
-Sign-off repeats the runs for every mutant and netlist, so the eight runs are kept under 40 s of
-Verilator time together. The cycle counts are the figures to watch, since the time varies by a
-fifth with the load of the machine. The times below are from the sign-off bench check, which
-runs four at a time.
+Sign-off repeats the runs for every mutant and netlist, so the eight runs are kept near 40 s of
+Verilator time together. The cycle counts are the figures to watch, since the time grows with the
+load of the machine. The times below are from the sign-off bench check, which runs four at a
+time, at a load average of about 20 on the 15 cores, where it noted 50 s in all. Four at a time
+at a load of about 9 the same runs took 33 s, and before the probe of ``workload`` the check had
+measured 37.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -341,47 +363,47 @@ runs four at a time.
      - Checks
      - Verilator CPU time
    * - ``workload``
-     - 209,930
-     - 41
-     - 4.1 s
+     - 232,530
+     - 46
+     - 6.1 s
    * - ``table``
      - 220,778
      - 50
-     - 3.6 s
+     - 6.1 s
    * - ``retry``
      - 223,246
      - 45
-     - 3.8 s
+     - 5.8 s
    * - ``full``
      - 382,234
      - 69
-     - 6.3 s
+     - 8.1 s
    * - ``overrun``
      - 169,730
      - 29
-     - 3.8 s
+     - 4.7 s
    * - ``wrap``
      - 244,806
      - 35
-     - 4.1 s
+     - 5.6 s
    * - ``epochs``
      - 273,002
      - 49
-     - 4.6 s
+     - 5.5 s
    * - ``resets``
      - 393,707
      - 162
-     - 7.1 s
+     - 7.7 s
    * - All
-     - 2,117,433
-     - 480
-     - 37.5 s
+     - 2,140,033
+     - 485
+     - 49.5 s
 
-The self-test takes about 245,800 of the cycles of ``resets``. Before these changes the runs took
-2,149,556 cycles, all with the ring at 40 ns, and 49 s in a measurement like the one above.
-Taking the ring from ``clk`` saves about a tenth of the time a cycle, and ``workload`` now ends
-73,000 cycles sooner, because the search has fewer windows left to catch up on once the feed
-stops.
+The self-test takes about 245,800 of the cycles of ``resets``, and the probe adds 22,600 to
+``workload``. Before the ring was taken from ``clk`` the runs took 2,149,556 cycles, all with the
+ring at 40 ns, and 49 s in a measurement like the one above. Taking the ring from ``clk`` saves
+about a tenth of the time a cycle, and ``workload`` now ends 73,000 cycles sooner, because the
+search has fewer windows left to catch up on once the feed stops.
 
 Each check of the testbench was seen to fail once. Wrong expectations in copies of a case gave a
 report header, a codeword beat, an unexpected report, a final status byte and a mid-run
@@ -395,6 +417,15 @@ falling without a start, a case without checks, and the limits of ``test_cycles`
 ``burst_max`` tightened below the measured values. A copy of the RTL with one idle cycle in every
 pass gave 128.77 to 129.07 cycles, ``FIGURE test_cycles 129`` and a failed ``workload``. Unknown
 values cannot appear in Verilator, so that check acts only in a four-state simulator.
+
+The newer checks were seen to fail on copies of the RTL made for the purpose. With the late-move
+compare of ``bdu_cancel_align.sv`` taking a wrong place bit for the last sample of a word, the
+probe's report differed in beat 4 (the decisions of bits 242 to 299, after the strong burst's second
+move). With each segment taking the next segment's phase increment, the probe's decisions differed
+in beats 1 to 4, and a fourth report followed from a residue above the threshold. With the last
+operation of the self-test dropped, ``resets`` reported ``self-test took 245778 cycles, at least
+245779 expected``. A case file with a line of letters, an empty line or two words on one line
+stopped the run with ``unreadable line``.
 
 Decisions on the specification
 ------------------------------
@@ -432,23 +463,34 @@ Not covered by the runs
   the ``clk`` domain taking the update, where the outcome depends on the synchronizers.
 - Saturation of the tracker's frequency and amplitude registers, which the 4-bit samples cannot
   reach in a burst that the search finds.
-- The canceller's word alignment at a timing move. The cancelled bursts that move (the weak one
-  in ``workload``, the one beneath in ``table``) do so 20,000 samples and more into the burst,
-  and nothing that a run checks depends on the buffer there. The burst retried over it in
-  ``table`` fails again either way and is not reported. A run would need about 20,000 more
-  samples of capture and a window placed over a move.
+- The canceller's alignment at timing moves other than the four of ``workload``, which fall on
+  four of the sixteen pairs of direction and place in a word.
+- A fault in an SRAM that only the last element of the March test finds. The testbench sees the
+  banks only through the ports, and sign-off lets no bench reach into the design, so it checks
+  the length of the test instead, which a test that drops its last operation misses by 12
+  cycles. A testbench built outside sign-off with an SRAM model of our own, in which a write that
+  takes bit 0 of any lower row of bank 5 from 1 to 0 sets bit 0 of row 2047, showed the fault
+  found (``mbist_fail`` high) on the RTL and missed on a copy that drops the last operation,
+  and the fault-free model passed. Only the final ``r0`` reads row 2047 after the last write of
+  0 below it.
+- The time of the epoch lookup within about ten cycles of a selection (``bdu_seq.sv:456`` under
+  Mutants).
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and replaces one that a
-proof shows to change no output. With the runs above it caught 27 of the 30 (at least 26 needed)
-and 15 of the 20 (at least 14), in 21 minutes with four cores. The first whole sign-off had caught
-21 of the 30. The newer cases were made for its survivors: the epochs of ``table``, ``retry`` and
+proof shows to change no output. With the runs above it caught 28 of the 30 (at least 26 needed)
+and 17 of the 20 (at least 14), in 25 minutes with four cores. The first whole sign-off had caught
+21 of the 30, and the runs before the probe of ``workload`` and the length check of the self-test
+27 and 15. The newer cases were made for the survivors: the epochs of ``table``, ``retry`` and
 ``full`` put the reference epoch in slots 0, 2 and 6, ``overrun`` turns any change of the read
 data into a peak, the threshold after the cancellations of ``workload`` catches a wrong
-subtrahend or write-back, and ``epochs`` tracks bursts beyond 131,072 samples. The survivors are
-listed below with the reason that no run sees them.
+subtrahend or write-back, ``epochs`` tracks bursts beyond 131,072 samples, the probe of
+``workload`` catches the late-move compare (``bdu_cancel_align.sv:56``) and a segment taking the
+next segment's phase increment (``bdu_cancel.sv:280``), and the length of the self-test catches
+its dropped last operation (``bdu_mbist.sv:103``). The survivors are listed below with the reason
+that no run sees them.
 
 .. list-table::
    :header-rows: 1
@@ -458,39 +500,62 @@ listed below with the reason that no run sees them.
      - Why no run sees it
    * - ``bdu_stream.sv:100``
      - The tracker stream's ``next_words`` not reset
-     - It is written before it is read. An earlier draw proved it equal, and the proof ran out of
-       time in this one.
+     - It is read only while ``next_valid`` is high, which is reset and set only together with a
+       write of ``next_words``. The proof that it is equal is decided only in some draws (below).
    * - ``bdu_mbist.sv:82``
      - ``mbist_fail`` set instead of cleared when a test starts
      - ``mbist_fail`` is specified only while ``mbist_done`` is high, and the end of the test
        loads it from ``tst_fail``.
-   * - ``bdu_cancel_align.sv:56``
-     - A place bit stuck in the late-move compare
-     - It changes the subtrahend only at a timing move, which no run reads back (above).
    * - ``bdu_acq.sv:890``
      - ``shift_lane`` not reset
      - Every load of the lane results sets it before it is used.
    * - ``bdu_cancel.sv:216``
      - ``prev_delta`` loaded in every setup cycle but the fourth
-     - It still holds the previous segment's offset at the compare. Only segment 0 differs, and
-       the start of a run clears its move flags.
-   * - ``bdu_cancel.sv:280``
-     - A segment takes the next segment's phase increment
-     - Only the drifting burst of ``workload`` has segments with clearly different increments,
-       and after its cancellation the runs read its segment 0 alone, whose increment equals that
-       of segment 1, since the records of segments 0 to 3 lie on one line. The strong burst
-       cancelled under the weak one in ``retry`` does not drift.
-   * - ``bdu_mbist.sv:103``
-     - The last operation of the test dropped
-     - The test ends 12 cycles early, at 245,776 cycles in ``resets`` against 245,788. The
-       testbench holds the test only to at least 10 x 2048 x 12 cycles, since an exact count
-       would rest on its own offset to the plan's 245,779 (it measures 245,777 from a quiet
-       start).
+     - It is equal. At the compare ``prev_delta`` still holds the previous segment's offset, except
+       in segment 0, where it holds the last offset of the burst cancelled before. The flags of
+       that compare are never used, because the start of a run clears the move flags of segment
+       0. The proof runs out of time.
    * - ``bdu_seq.sv:456``
-     - ``look_valid`` held after the take, so the lookup repeats during tracking
-     - A repeated lookup gives another answer only if the reference epoch is dropped during
-       tracking, and the generator rejects such a case, because the model does not fix when
-       within tracking the lookup is made.
+     - ``look_valid`` held high, so lookups follow each other
+     - The result is taken from the first lookup that ends after the take. It starts up to ten
+       cycles before the take instead of in the cycle after, and gives another answer only if a
+       ninth epoch drops the reference epoch within those cycles. The selection cycle is not
+       seen at the ports and the model does not fix it, so no case can place the epoch there.
+
+The checks before and after these changes compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - All modules
+     - Control logic
+     - Survivors
+   * - Before these changes (run 012, CI)
+     - 27 of 30
+     - 15 of 20
+     - ``bdu_stream.sv:100``, ``bdu_mbist.sv:82``, ``bdu_cancel_align.sv:56``, ``bdu_acq.sv:890``,
+       ``bdu_cancel.sv:216``, ``bdu_cancel.sv:280``, ``bdu_mbist.sv:103``, ``bdu_seq.sv:456``
+   * - After these changes, two checks at a load of 13 to 25
+     - 28 of 30
+     - 17 of 20
+     - ``bdu_stream.sv:100``, ``bdu_mbist.sv:82``, ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``,
+       ``bdu_seq.sv:456``
+
+The draw follows the text of the RTL, so the mutants judged change only when one is replaced. A
+mutant that no run catches is judged by a proof whose limit is a fixed CPU time, 20 s for the
+first method and 27 s for the second. These limits were the same at patience 4 and 8, so patience
+does not reach them, and the cores given to the check change only the load. CPU time on this
+machine grows with its load, and the bench's ``full`` run took 5.4 to 6.8 s alone against 11 to
+13 s inside the mutant check at a load of about 20. The proof for ``bdu_stream.sv:100`` lies near
+its limit. Of the eight mutant checks whose logs we have, two decided it and went on to
+replacements, and six left it a survivor. The count can therefore differ by that one mutant,
+which passes the bars either way. Our last two checks, at loads of 13 to 25, gave the same
+verdict for every one of the 52 mutants.
+
+A first build of the new ``workload``, with the strong burst at 2,010, left
+``bdu_cancel_align.sv:56`` alive. That compare goes wrong only for the last sample of a word when
+a late move falls on its sixth sample, so the burst now starts at 2,012.
 
 Findings from the model
 -----------------------

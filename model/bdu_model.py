@@ -913,6 +913,8 @@ class Block:
         self.windows_seen = getattr(self, "windows_seen", [])
         self.window_bins = getattr(self, "window_bins", {})
         self.window_bins[first] = config.bin_first
+        self.window_times = getattr(self, "window_times", [])
+        self.window_times.append(self.now)
         self.windows_seen.append((first, count, config.threshold, magnitudes, candidates,
                                   [(e.state, e.start, e.bin) for e in self.session.table],
                                   getattr(self, "cancellations", 0)))

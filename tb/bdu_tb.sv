@@ -24,6 +24,7 @@ module bdu_tb;
 
   localparam int MBIST_CYCLES = 10 * 2048 * 12;
   localparam int MBIST_EXTRA = 4096;
+  localparam int MBIST_QUIET = 245779;   // plan's length from a quiet start, both end cycles counted
   localparam int BURST_LIMIT = 50000;
   localparam int BURST_FLOOR = 19200 + 9602;
   localparam int RING_WAIT = 8;
@@ -212,59 +213,60 @@ module bdu_tb;
   end
 
   // FILES
-  task automatic load_words64(input string name, ref logic [63:0] store[$]);
+  // One hexadecimal value a line. A line that starts with a slash names the generator and is
+  // skipped, and any other line with a character that is not a hexadecimal digit fails the run.
+  function automatic bit hex_line(input string line);
+    int digits = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}) begin
+        digits++;
+      end else if (line[i] != "\n" && line[i] != "\r") begin
+        return 1'b0;
+      end
+    end
+    return digits > 0;
+  endfunction
+
+  task automatic load_hex(input string name, ref logic [63:0] store[$]);
     int fd;
+    string line;
     logic [63:0] word;
     fd = $fopen(name, "r");
     if (fd == 0) begin
       error({"cannot open ", name});
       finish_run();
     end
-    while ($fscanf(fd, "%h\n", word) == 1) begin
-      store.push_back(word);
-    end
-    $fclose(fd);
-  endtask
-
-  task automatic load_words32(input string name, ref logic [31:0] store[$]);
-    int fd;
-    logic [31:0] word;
-    fd = $fopen(name, "r");
-    if (fd == 0) begin
-      error({"cannot open ", name});
-      finish_run();
-    end
-    while ($fscanf(fd, "%h\n", word) == 1) begin
+    while ($fgets(line, fd) != 0) begin
+      if (line[0] == "/") begin
+        continue;
+      end
+      if (!hex_line(line) || $sscanf(line, "%h", word) != 1) begin
+        error({"unreadable line in ", name, ": ", line});
+        finish_run();
+      end
       store.push_back(word);
     end
     $fclose(fd);
   endtask
 
   task automatic load_case();
-    int fd;
-    logic [15:0] word;
-    logic [7:0] byte_value;
-    load_words64({case_dir, "/events.hex"}, events);
-    load_words32({case_dir, "/beats.hex"}, beat_words);
-    load_words64({case_dir, "/expect.hex"}, expect_words);
-    fd = $fopen({case_dir, "/config.hex"}, "r");
-    if (fd == 0) begin
-      error("cannot open config.hex");
-      finish_run();
+    logic [63:0] values[$];
+    load_hex({case_dir, "/events.hex"}, events);
+    load_hex({case_dir, "/expect.hex"}, expect_words);
+    load_hex({case_dir, "/beats.hex"}, values);
+    foreach (values[i]) begin
+      beat_words.push_back(values[i][31:0]);
     end
-    while ($fscanf(fd, "%h\n", byte_value) == 1) begin
-      config_bytes.push_back(byte_value);
+    values.delete();
+    load_hex({case_dir, "/config.hex"}, values);
+    foreach (values[i]) begin
+      config_bytes.push_back(values[i][7:0]);
     end
-    $fclose(fd);
-    fd = $fopen({case_dir, "/status.hex"}, "r");
-    if (fd == 0) begin
-      error("cannot open status.hex");
-      finish_run();
+    values.delete();
+    load_hex({case_dir, "/status.hex"}, values);
+    foreach (values[i]) begin
+      status_words.push_back(values[i][15:0]);
     end
-    while ($fscanf(fd, "%h\n", word) == 1) begin
-      status_words.push_back(word);
-    end
-    $fclose(fd);
     if (events.size() == 0 || events[0][63:56] != KIND_HEADER || expect_words.size() == 0) begin
       error("case files are incomplete");
       finish_run();
@@ -653,6 +655,7 @@ module bdu_tb;
 
   task automatic self_test();
     longint unsigned started;
+    longint unsigned length;
     mbist_start = 1'b1;
     next_slot();
     mbist_start = 1'b0;
@@ -673,15 +676,18 @@ module bdu_tb;
     epoch = 1'b0;
     mbist_start = 1'b0;
     in_mbist = 1'b0;
+    // A drain of words in flight can only lengthen the test, so the quiet figure is its least
+    // length. The count takes in the cycle of mbist_start and the first cycle of mbist_done.
+    length = cycle - started + 2;
     checks++;
-    if (cycle - started < MBIST_CYCLES) begin
-      error($sformatf("self-test ended after %0d cycles", cycle - started));
+    if (length < MBIST_QUIET) begin
+      error($sformatf("self-test took %0d cycles, at least %0d expected", length, MBIST_QUIET));
     end
     checks++;
     if (mbist_fail !== 1'b0) begin
       error("self-test reports a failure");
     end
-    $display("self-test took %0d cycles", cycle - started);
+    $display("self-test took %0d cycles", length);
   endtask
 
   logic mbist_done_seen = 1'b0;
