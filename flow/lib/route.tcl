@@ -36,6 +36,7 @@ repair_design {*}$design_margins
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
+join_load_fences
 detailed_placement
 check_placement -verbose -report_file_name [report_file 9_route.placement.rpt]
 
