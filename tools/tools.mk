@@ -40,6 +40,7 @@ EQ_BUDGET_S := 1500
 # gate among copies of it, which eqcheck otherwise pairs as registers without partner. On the tree
 # stage's netlist of run 013 (446 copies) it still ended without a verdict after 1,500 s, as it did
 # with clock_gates: as_enables (504 registers without partner, 555 of the reference unknown).
+EQ_FINAL_JOB_LINE := cloned_gates: allow
 define run_equivalence
 @rm -rf $(BUILD)/eq/$(1) && mkdir -p $(BUILD)/eq/$(1)/in
 @cp -r $(SYNTH_DIR)/stages $(BUILD)/eq/$(1)/in/stages
