@@ -617,45 +617,39 @@ proc gate_enable_roots {gate_cell} {
     return [dict values $roots]
 }
 
-# FENCED LOADS
-# A fence holds its units' cells and no other, so a buffer that repair or a tree adds for loads
-# inside a fence is legalized outside it, in channel B into the three free rows along strip M. Once
-# those were full, the ECO's hold buffers for bank 2's SRAM inputs went to channel A, 800 um away
-# across strip M, and their nets ran 3 to 4 mm (run 015, full outline). A cell outside every fence
-# whose loads all lie in one fence joins that fence; a cell that drives only SRAM pins joins the
-# fence of its driver. Returns the number of cells that joined.
-proc fences_of {terms} {
-    set fences {}
-    foreach term $terms {
-        set inst [$term getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set group [$inst getGroup]
-        lappend fences [expr {$group eq "NULL" ? "NONE" : $group}]
-    }
-    return [lsort -unique $fences]
-}
-proc join_load_fences {} {
+# SRAM INPUT CELLS
+# A fence holds its units' cells and no other. A cell that repair adds in front of an SRAM input is
+# legalized outside the bank's fence, and once channel B's few free rows were full, the ECO's hold
+# buffers for bank 2's inputs stood in channel A, 800 um away across strip M, with nets of 3 to
+# 4 mm (run 015, full outline: slew 5.1 ns at A_DIN[54], setup -1.6 ns). A cell outside every fence
+# that drives only SRAM pins joins the fence of its driver. Letting every added cell join the fence
+# of its loads instead put some 2,600 cells into the narrow outline's fences at the tree stage, and
+# its overflow at full capacity rose from 1,705 to 2,951 (runs 015 and 016). Returns the number of
+# cells that joined.
+proc join_sram_input_fences {} {
     set joined 0
     foreach inst [[block_object] getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-        set loads {}
-        set drivers {}
-        set ports 0
+        set fences {}
+        set loads 0
+        set other 0
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[llength [$net getBTerms]]} { set ports 1 }
-            foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst} continue
-                if {[$term isOutputSignal] && ![$other isOutputSignal]} { lappend loads $other }
-                if {![$term isOutputSignal] && [$other isOutputSignal]} { lappend drivers $other }
+            foreach peer [$net getITerms] {
+                set peer_inst [$peer getInst]
+                if {$peer_inst eq $inst} continue
+                if {[$term isOutputSignal]} {
+                    if {[$peer isOutputSignal]} continue
+                    if {[[$peer_inst getMaster] isBlock]} { incr loads } else { incr other }
+                } elseif {[$peer isOutputSignal]} {
+                    lappend fences [$peer_inst getGroup]
+                }
             }
         }
-        if {$ports || ![llength $loads]} continue
-        set fences [fences_of $loads]
-        if {![llength $fences]} { set fences [fences_of $drivers] }
-        if {[llength $fences] != 1 || $fences eq "NONE"} continue
+        set fences [lsort -unique $fences]
+        if {!$loads || $other || [llength $fences] != 1 || $fences eq "NULL"} continue
         $fences addInst $inst
         incr joined
     }

@@ -111,7 +111,6 @@ foreach net [gate_enable_roots $clock_gate_cell] {
     incr index
 }
 global_connect
-puts "cells joining their loads' fence after the trees: [join_load_fences]"
 detailed_placement
 
 # REGISTER TREES
@@ -183,7 +182,6 @@ foreach {bank inst} [find_banks] {
 }
 global_connect
 report_cts -out_file [report_file 8_cts.tree.rpt]
-puts "cells joining their loads' fence after the trees: [join_load_fences]"
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which the tree has now fixed.
@@ -197,7 +195,6 @@ report_clock_arrivals 8_cts.clock_before_repair
 free_test_controls
 repair_design {*}$design_margins
 hold_test_controls
-join_load_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -237,7 +234,7 @@ report_clock_arrivals 8_cts.clock_sized
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
-join_load_fences
+puts "cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
 detailed_placement
 estimate_parasitics -placement
 incr resized [size_up_clock_drivers $clock_slew_aim 2]

@@ -58,7 +58,7 @@ if {$misses + $slow_leaves + [llength [unbuffered_ports]] > 0} {
     repair_timing -setup
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
-    join_load_fences
+    puts "ECO: cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [report_file 10_eco.drc_spread.rpt] -droute_end_iter 64 \

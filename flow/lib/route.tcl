@@ -36,7 +36,7 @@ repair_design {*}$design_margins
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
-join_load_fences
+puts "cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
 detailed_placement
 check_placement -verbose -report_file_name [report_file 9_route.placement.rpt]
 
