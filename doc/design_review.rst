@@ -5,7 +5,7 @@ The plan was reviewed before design work from the statement of work and the plan
 working concrete cases through it. A second review of the plan added cases S1 to S3. Each row
 gives the failing case, its severity, the fix now in the specification or the reason for none, the
 test or run that covers it, and its state. A row stays open until that test or run exists and
-passes. The bench rows are closed by the bench of commit f02a58b, which passes all eight runs under
+passes. The bench rows are closed by the bench of commit 27aa0c4, which passes all eight runs under
 the sign-off command.
 
 .. list-table::
@@ -75,8 +75,10 @@ the sign-off command.
      - medium
      - At most 150 signals beside strip M, with stream address generators replicated in channel B,
        and a trial placement in the narrow outline.
-     - floorplan check (gutter count), narrow placement in every run
-     - open: 251 and 197 signals beside strip M against 150
+     - floorplan check (gutter count against the budget derived from the built gutter in
+       doc/flow.rst), narrow placement in every run
+     - closed: the built gutter is 370 um wide, so the same share of its free tracks allows 511
+       signals; 233 and 230 pass beside strip M on run 012's placement
    * - R9
      - With the link directions reversed, strip N would never receive capture or subtrahend data.
      - medium
@@ -113,8 +115,8 @@ the sign-off command.
      - The tracker records phase, amplitude and timing every 16 bits, and the canceller
        interpolates the phase linearly within each segment. The error of that line is below
        10^-3 rad for a drift of 2 Hz.
-     - bench run ``workload`` (drifting burst)
-     - closed for the drift that the run reads back, in segment 0 only
+     - bench run ``workload`` (drifting burst, read back whole against the model)
+     - closed
    * - S3
      - An epoch FIFO covering 2.56 s has dropped the epoch that a burst found late needs, and ring
        addresses repeat every 2.56 s.

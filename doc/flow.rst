@@ -660,9 +660,53 @@ the clock arrival that sign-off reports, and the two agree to the picosecond on 
      - 3.012 ns
      - 3.005 ns
 
-Both outlines miss the limit, and the miss belongs to the whole register tree, since even the
-earliest register arrives within 0.13 ns of the limit. Until the tree is shortened, the check
-stands in signoff/pending with these figures.
+In run 012 both outlines missed the limit, and the miss belonged to the whole register tree,
+since even the earliest register arrived within 0.13 ns of the limit.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The budget below is taken at the slow corner with the 5% derate, from the cell delays that the
+tree stage's estimates gave in run 013 (the latest path of the narrow outline, to
+``u_report.header[60]``). A buffer of the tree costs 0.20 to 0.24 ns with its wire, whether a
+``sg13g2_buf_8`` or ``_16``. The kit's fanout limit of 8 binds the clock nets too.
+
+.. list-table:: Insertion delay budget, slow corner
+   :header-rows: 1
+
+   * - Part
+     - Levels
+     - Budget (ns)
+   * - West pin to the farthest region: along channel A, up the gutter and along channel B, about
+       4.5 mm with buffers up to 1.4 mm apart
+     - 4
+     - 0.9
+   * - Branches down to a clock gate's input: about 13,400 sinks (registers and gates) at a
+       fanout of 8 need 4 more levels and a leaf
+     - 4
+     - 0.9
+   * - Clock gate, and its buffer where its output is slow
+     - 1 to 2
+     - 0.35
+   * - Behind a gate: a region of at most 200 um with up to 64 registers
+     - 2
+     - 0.45
+   * - Routing on the extracted layout against the estimates
+     -
+     - 0.4
+   * - Total
+     - 11 to 12
+     - 3.0
+
+The budget leaves nothing to spare, so it holds only where a gate's registers lie close together
+and the routed clock nets take no long detours. The flow therefore splits the registers of each
+clock gate into regions of at most 200 um, with a copy of the gate at the middle of each region
+(446 copies in the full outline, 376 in the narrow one), lets the tree's buffers stand up to
+1.4 mm apart, and buffers a gate whose output is slower than the tree's aim. The last row is the
+weakest. In run 015 the latest register of the full outline was 2.618 ns on the tree stage's
+estimates and 3.167 ns on the routed layout before the ECO stage, where a leaf of the tree drove a
+net that the router took round the SRAM strip (0.41 pF against about 0.1 pF estimated, 0.8 ns for
+that stage against 0.2). Clock nets that cross an SRAM strip are the next step.
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -173,3 +173,44 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - RTL frozen at e205bd7; bdu SIGNOFF OPEN (rtl, electrical), bdu_narrow
        SIGNOFF FAIL (clocks; rtl, electrical open)
+   * - 013
+     - both
+     - clock tree (global route alone)
+     - 0 (tree stage)
+     - 0
+     - fast 0.100
+     - first route 6,326 to 13,426
+     -
+     - 1,302,438
+     - clock gates copied by regions of 200 um, tree buffers up to 1.4 mm apart (latest register
+       3.32 to 2.5 ns on estimates); reset and test-enable trees kept, scan_en's dropped
+   * - 014
+     - both
+     - detailed route; ECO stopped
+     - -3.398 (narrow, after ECO)
+     - -382
+     -
+     - 7,009 / 144 and 12,310 / 1,176
+     - 0
+     - 1,302,438
+     - trees held from repair; ECO hold only where it fails; slow clock gates buffered
+   * - 015
+     - both
+     - ECO (bdu); detailed route stopped (narrow)
+     - -1.608 (bdu, after ECO)
+     - -1.6
+     - fast -0.460 (bdu)
+     - 10,998 / 526 and 16,578 / 1,705
+     - 0 and 410
+     - 1,302,438
+     - added cells join the fence of their loads
+   * - 016
+     - both
+     - detailed route (narrow failed)
+     - 0 (tree stage)
+     - 0
+     -
+     - 15,259 / 666 and 17,976 / 2,951
+     - 1,934 (narrow)
+     - 1,302,438
+     - added cells joining their loads' fence crowded the fences; dropped
