@@ -105,7 +105,7 @@ eq-final: $(foreach block,$(BLOCKS),eq_final_$(block))
 
 define final_equivalence_rule
 eq_final_$(1): $(BUILD)/flow/$(1)/final/$(TOP).v
-	$$(call run_equivalence,$(1)_final,$(BUILD)/flow/$(1)/final/$(TOP).functional.v,cloned_gates: allow)
+	$$(call run_equivalence,$(1)_final,$(BUILD)/flow/$(1)/final/$(TOP).functional.v,$(EQ_FINAL_JOB_LINE))
 endef
 $(foreach block,$(BLOCKS),$(eval $(call final_equivalence_rule,$(block))))
 
