@@ -706,7 +706,9 @@ clock gate into regions of at most 200 um, with a copy of the gate at the middle
 weakest. In run 015 the latest register of the full outline was 2.618 ns on the tree stage's
 estimates and 3.167 ns on the routed layout before the ECO stage, where a leaf of the tree drove a
 net that the router took round the SRAM strip (0.41 pF against about 0.1 pF estimated, 0.8 ns for
-that stage against 0.2). Clock nets that cross an SRAM strip are the next step.
+that stage against 0.2). On the final layouts of run 017 the check gave 3.144 ns in the full
+outline (58 clock pins over 3.0 ns) and 2.970 ns in the narrow one, against 3.731 and 3.821 ns in
+run 012. Clock nets that cross an SRAM strip are the next step.
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
