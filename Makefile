@@ -116,10 +116,12 @@ early: place
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
 # both, the floorplan check and the comparison of the two outlines' pins. The mutants take most of
-# the time: 21 minutes at four cores.
+# the time: 21 minutes at four cores. The goals stay with the whole sign-off run: since the limits
+# carry the outline's die area as a goal, a run without a layout measures no figure for it and
+# fails the check.
 CI_CORES := 8
 ci:
-	signoff run signoff/bdu.toml --only lock,design,bench,goals,mutants,coverage -j $(CI_CORES)
+	signoff run signoff/bdu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)
 	$(MAKE) place
 	$(MAKE) eq
 	$(MAKE) early
