@@ -655,3 +655,151 @@ proc join_sram_input_fences {} {
     }
     return $joined
 }
+
+# DETOURED NETS
+# A net whose driver and load stand on opposite sides of an SRAM strip is routed round the strip
+# through the gutter or past its end, and repair on global routes can judge it shorter than the
+# router makes it: in run 017 the narrow outline's u_buffer._3919_/B1 was driven over 2.7 mm
+# (0.8 pF) from the far side of strip M, at 4.27 ns of slew. Each load pin still over its slew
+# limit on extracted wires gets a repeater halfway along the routed path from its driver; on a
+# held tree, the driver is sized up instead. The routed path is read from the net's wire as a
+# graph of its points, vias joining layers at one point.
+proc wire_graph {net} {
+    set edges {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $edges }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points [dict create]
+    set previous ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set previous ""
+        } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            # A branch starts at a point already decoded.
+            set previous ""
+            set junction [$decoder getJunctionValue]
+            if {[dict exists $points $junction]} { set previous [dict get $points $junction] }
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            set point "$x $y"
+            if {$previous ne "" && $previous ne $point} {
+                dict lappend edges $previous $point
+                dict lappend edges $point $previous
+            }
+            if {![dict exists $edges $point]} { dict set edges $point {} }
+            dict set points [$decoder getJunctionId] $point
+            set previous $point
+        }
+    }
+    return $edges
+}
+
+proc nearest_point {edges x y} {
+    set best ""
+    foreach point [dict keys $edges] {
+        lassign $point px py
+        set way [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $way < $best_way} { set best $point; set best_way $way }
+    }
+    return $best
+}
+
+# The point halfway along the routed path between two pins, in database units, or "" if the net
+# has no wire joining them.
+proc routed_midpoint {net from_term to_term} {
+    set edges [wire_graph $net]
+    if {![dict size $edges]} { return "" }
+    lassign [$from_term getAvgXY] found fx fy
+    lassign [$to_term getAvgXY] found tx ty
+    set start [nearest_point $edges $fx $fy]
+    set goal [nearest_point $edges $tx $ty]
+    # Dijkstra over the wire's points, which are few.
+    set distance [dict create $start 0]
+    set parent [dict create]
+    set open [list $start]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -command [list apply {{d a b} { expr {[dict get $d $a] - [dict get $d $b] < 0 ? -1 : 1} }} $distance] $open]
+        set point [lindex $open 0]
+        set open [lrange $open 1 end]
+        if {[dict exists $done $point]} continue
+        dict set done $point 1
+        if {$point eq $goal} break
+        lassign $point x y
+        foreach next [dict get $edges $point] {
+            lassign $next nx ny
+            set way [expr {[dict get $distance $point] + abs($nx - $x) + abs($ny - $y)}]
+            if {![dict exists $distance $next] || $way < [dict get $distance $next]} {
+                dict set distance $next $way
+                dict set parent $next $point
+                lappend open $next
+            }
+        }
+    }
+    if {![dict exists $done $goal]} { return "" }
+    set path [list $goal]
+    while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $parent [lindex $path 0]]] }
+    set half [expr {[dict get $distance $goal] / 2.0}]
+    set walked 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$walked + $step >= $half} {
+            set share [expr {$step ? ($half - $walked) / double($step) : 0}]
+            return [list [expr {round($ax + ($bx - $ax) * $share)}] [expr {round($ay + ($by - $ay) * $share)}] \
+                [dict get $distance $goal]]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    return [list {*}$goal [dict get $distance $goal]]
+}
+
+# Load pins over their slew limit, from the timer's report.
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins [string map {[ \\[ ] \\]} $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc repeat_detoured_nets {repeater_cell} {
+    set top [block_object]
+    set repeaters 0
+    set sized {}
+    foreach name [slew_violators] {
+        set term [$top findITerm $name]
+        if {$term eq "NULL" || [$term isOutputSignal]} { puts "detoured nets: $name passed over"; continue }
+        set net [$term getNet]
+        set driver ""
+        foreach peer [$net getITerms] { if {[$peer isOutputSignal]} { set driver $peer } }
+        if {$driver eq ""} { puts "detoured nets: $name has no cell driver"; continue }
+        set driver_inst [$driver getInst]
+        if {[$net isDoNotTouch]} {
+            if {$driver_inst in $sized} continue
+            set bigger [next_clock_size [[$driver_inst getMaster] getName]]
+            if {$bigger eq ""} { puts "detoured nets: held driver [$driver_inst getName] is at its largest"; continue }
+            $driver_inst setDoNotTouch 0
+            replace_cell [$driver_inst getName] $bigger
+            $driver_inst setDoNotTouch 1
+            lappend sized $driver_inst
+            puts "detoured nets: held driver [$driver_inst getName] sized to $bigger for $name"
+            continue
+        }
+        set middle [routed_midpoint $net $driver $term]
+        if {$middle eq ""} { puts "detoured nets: $name has no routed path"; continue }
+        lassign $middle x y length
+        insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $name] \
+            -location [list [microns $x] [microns $y]] -buffer_name detour_repeater -net_name detour_net
+        puts "detoured nets: repeater for $name at [format %.1f [microns $x]] [format %.1f [microns $y]] on a path of [format %.0f [microns $length]] um"
+        incr repeaters
+    }
+    return [expr {$repeaters + [llength $sized]}]
+}

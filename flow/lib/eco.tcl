@@ -42,6 +42,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
 # pass strung chains of slew buffers on the narrow outline's reset net and broke recovery by up to
 # 4.2 ns; the resets are now built as trees at the clock tree stage.
 set leaf_slew_aim 0.2
+set eco_hold_margin 0.015
 set limits [count_violations]
 set misses [expr {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout]}]
 set slow_leaves [llength [slow_clock_drivers $leaf_slew_aim]]
@@ -52,9 +53,10 @@ if {$misses + $slow_leaves + [llength [unbuffered_ports]] > 0} {
     repair_design {*}$design_margins
     hold_test_controls
     set resized [size_up_clock_drivers $leaf_slew_aim 3]
-    # Hold is repaired here only where it fails: with the flow's margin, the first run of this pass
-    # put 2,014 hold buffers on the full outline, and the router then left 187 violations.
-    repair_timing -hold -hold_margin 0
+    # Hold is repaired here with a small margin: with the flow's margin, the first run of this pass
+    # put 2,014 hold buffers on the full outline, and the router then left 187 violations; with none,
+    # the narrow outline's A_DIN[8] of bank 11 read 5 ps here and -1.7 ps at sign-off (run 017).
+    repair_timing -hold -hold_margin $eco_hold_margin
     repair_timing -setup
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
@@ -66,6 +68,22 @@ if {$misses + $slow_leaves + [llength [unbuffered_ports]] > 0} {
     set changed 1
     write_stage 10_eco
     read_extracted 10_eco.final
+}
+
+# DETOURED NETS
+# Pins still over the slew limit get a repeater halfway along their routed path, or a larger driver
+# on a held tree (repeat_detoured_nets).
+set detour_repeater_cell sg13g2_buf_8
+if {[llength [slew_violators]]} {
+    global_route -start_incremental
+    puts "ECO: detoured nets mended: [repeat_detoured_nets $detour_repeater_cell]"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_detour.rpt] -droute_end_iter 64 \
+        -droute_time_limit $eco_route_seconds
+    set changed 1
+    write_stage 10_eco
+    read_extracted 10_eco.detour
 }
 
 set after [count_violations]
