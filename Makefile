@@ -140,19 +140,20 @@ model:
 	model/murphi/run
 
 # SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command on both levels side by side, the
-# project's own netlist, floorplan and insertion delay checks, the equivalence of the final
-# netlists, and the hand-off views with their checks. Every part runs even when one before it
-# fails, and the target fails if any did. A whole sign-off run takes about two hours a level.
-SIGNOFF_CORES := 7
+# Every level from the checkout to GDS, then the sign-off command with its release bars on both
+# levels side by side and, beside them, the project's own netlist, floorplan and insertion delay
+# checks, the equivalence of the final netlists, and the hand-off views with their checks, which
+# only read the final layouts. Every part runs even when one before it fails, and the target fails
+# if any did. A whole sign-off run takes about two hours a level.
+SIGNOFF_CORES := 6
 signoff:
 	$(MAKE) gds
 	status=0; pids=""; \
 	for block in $(BLOCKS); do \
-	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$block.log 2>&1 & \
+	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) --release --record > $(BUILD)/signoff_$$block.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
+	$(MAKE) -k check_floorplan scan-check x-check insertion-check eq-final handoff || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for block in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$block.log; done; \
-	$(MAKE) -k check_floorplan scan-check x-check insertion-check eq-final handoff || status=1; \
 	exit $$status

@@ -212,12 +212,14 @@ module bdu_bch (
 
   // Syndrome S(2r+1-i) for the discrepancy of round r, loaded one step ahead
   logic [4:0]  select;
-  logic [7:0]  syndrome_2;
-  logic [7:0]  syndrome_4;
+  // S2 and S4 of a binary code are S1 squared and S2 squared. Their names carry no syndrome index,
+  // so that a name matched by letters and digits alone cannot take them for syndrome[2] or [4].
+  logic [7:0]  s1_squared;
+  logic [7:0]  s1_fourth;
 
   assign select = {1'b0, round, 1'b1} - {1'b0, count[3:0]};
-  assign syndrome_2 = square(syndrome[0]);
-  assign syndrome_4 = square(syndrome_2);
+  assign s1_squared = square(syndrome[0]);
+  assign s1_fourth = square(s1_squared);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,13 +227,13 @@ module bdu_bch (
     end else begin
       case (select)
         5'd1: operand <= syndrome[0];
-        5'd2: operand <= syndrome_2;
+        5'd2: operand <= s1_squared;
         5'd3: operand <= syndrome[1];
-        5'd4: operand <= syndrome_4;
+        5'd4: operand <= s1_fourth;
         5'd5: operand <= syndrome[2];
         5'd6: operand <= square(syndrome[1]);
         5'd7: operand <= syndrome[3];
-        5'd8: operand <= square(syndrome_4);
+        5'd8: operand <= square(s1_fourth);
         5'd9: operand <= syndrome[4];
         5'd10: operand <= square(syndrome[2]);
         5'd11: operand <= syndrome[5];
