@@ -556,12 +556,20 @@ global route, detailed placement and a detailed route under the same limit.
 A second pass on the spread parasitics then lifts the case analysis, so that repair reaches the
 nets that the constraints hold constant (the clock gates' test enable, which sign-off still holds
 to the slew limit), sizes up each clock driver with a load over 0.2 ns at the slow corner, a step a
-round (sign-off holds register clock pins to 150 ps at the typical corner), and buffers again a
-port that the repairs left without its buffer; it is routed incrementally under the same limit. In
-the narrow outline both spread passes are skipped, since there they strung slew buffers on the
-reset tree and broke setup by up to 4.2 ns (run 012); that outline keeps the routed rounds alone
-and gets only the port buffers again. The counts left after the stage are recorded and do not stop
-it.
+round (sign-off holds register clock pins to 150 ps at the typical corner), repairs hold where it is
+under 15 ps, and buffers again a port that the repairs left without its buffer; it is routed
+incrementally under the same limit. Both outlines run the same passes: the resets and test enables
+are trees of their own from the tree stage on, so the repairs no longer string buffers on them.
+The hold margin of 15 ps covers the difference between the flow's timer and sign-off's at the SRAM
+inputs (run 017: 5 ps against -1.7 ps at one pin).
+
+A pin still over its slew limit after that pass sits on a net that the router took round an SRAM
+strip, further than global routing had judged. Each such pin gets a repeater (``sg13g2_buf_8``)
+halfway along the routed path from its driver, read from the net's wire as a graph of its points;
+on a held tree the driver is sized up instead. In run 020 this mended the narrow outline's
+``u_buffer._3919_/B1`` (a route of 3.3 mm at 4.27 ns) and a reset leaf that the tree stage's slew
+repair had moved 680 um from its registers. The counts left after the stage are recorded and do
+not stop it.
 
 Finish
 ~~~~~~
@@ -706,9 +714,12 @@ clock gate into regions of at most 200 um, with a copy of the gate at the middle
 weakest. In run 015 the latest register of the full outline was 2.618 ns on the tree stage's
 estimates and 3.167 ns on the routed layout before the ECO stage, where a leaf of the tree drove a
 net that the router took round the SRAM strip (0.41 pF against about 0.1 pF estimated, 0.8 ns for
-that stage against 0.2). On the final layouts of run 017 the check gave 3.144 ns in the full
-outline (58 clock pins over 3.0 ns) and 2.970 ns in the narrow one, against 3.731 and 3.821 ns in
-run 012. Clock nets that cross an SRAM strip are the next step.
+that stage against 0.2). On the final layouts of run 020 the check gave 3.138 ns in the full
+outline (58 clock pins over 3.0 ns) and 2.964 ns in the narrow one, against 3.731 and 3.821 ns in
+run 012. Sizing every clock driver to a slew of 0.15 ns in the ECO (run 019) lowered the mean by
+0.16 ns but moved other branches later (3.640 ns) and broke hold by 0.52 ns. Clock nets that
+cross an SRAM strip are the next step: a repeater on the routed path, as the ECO now puts on
+detoured signal nets, or a trunk that does not cross the strips.
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

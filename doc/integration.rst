@@ -148,24 +148,25 @@ The insertion delay of ``clk`` is the latest arrival at any register or SRAM clo
 corner, with derates. It must stay at or below 3.0 ns, to match the trees of the neighbouring
 blocks. ``make insertion-check`` measures it on the final layouts at each corner.
 
-.. list-table:: ``clk`` insertion delay on the final layouts of run 017
+.. list-table:: ``clk`` insertion delay on the final layouts of run 020
    :header-rows: 1
 
    * - Figure
      - ``bdu``
      - ``bdu_narrow``
    * - Latest arrival, slow / typical / fast
-     - 3.144 / 2.042 / 1.400 ns
-     - 2.970 / 1.950 / 1.365 ns
+     - 3.138 / 2.043 / 1.401 ns
+     - 2.964 / 1.947 / 1.365 ns
    * - Register mean, slow (the reference of the port budgets)
      - 2.416 ns
      - 2.262 ns
    * - Earliest SRAM clock pin, slow
-     - 1.458 ns
-     - 1.353 ns
+     - 1.459 ns
+     - 1.356 ns
 
-``bdu`` is still 0.144 ns over the limit at 58 clock pins, so a top that balances its trees to
-3.0 ns must allow for that much more in the full revision. Run 012 measured 3.731 and 3.821 ns.
+``bdu`` is still 0.138 ns over the limit at 58 clock pins (read data registers of banks 1, 5 and
+8), so a top that balances its trees to 3.0 ns must allow for that much more in the full revision.
+Run 012 measured 3.731 and 3.821 ns, run 017 3.144 and 2.970 ns.
 
 The twelve SRAM clock pins are on a branch of their own. It starts at a buffer beside the ``clk``
 pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk's delay and their
@@ -195,8 +196,8 @@ time. The branch gives more than that, since it takes the whole trunk.
 Run 012's figures are placement estimates after the clock tree stage, with a buffer at each SRAM
 clock pin. In run 017 the register tree is about 0.6 ns earlier, so the advance at the tree stage
 fell to 1.17 ns (slow) and 0.42 ns (fast) in ``bdu`` and 0.98 and 0.37 ns in ``bdu_narrow``; hold
-repair covers the rest at the SRAM inputs, where the narrow revision's sign-off still found 1.7 ps
-missing at one pin.
+repair covers the rest at the SRAM inputs. Run 017's narrow revision missed hold by 1.7 ps at one
+SRAM input; from run 020 the ECO repairs hold to 15 ps there.
 
 The SRAMs' address, write data and read data are registered beside their pins inside the block,
 so no port path meets an SRAM and the top has nothing to balance against this branch.
@@ -206,13 +207,13 @@ What the top balances
 
 The port budgets count from the mean arrival of each clock at the block's registers (below). The top
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
-timing models include the block's clock tree in their arcs at each corner. In run 017 the mean at
-the slow corner was 2.416 ns in ``bdu`` and 2.262 ns in ``bdu_narrow``.
+timing models include the block's clock tree in their arcs at each corner. In run 020 the mean at
+the slow corner was 2.416 ns in ``bdu`` and 2.262 ns in ``bdu_narrow`` (``make insertion-check``).
 
 Sign-off holds the registers on port paths to 0.5 ns of the mean at every corner. Run 010 measured
 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
-``bdu_narrow``, on the report unit's ``rpt_data`` registers. In run 017 the clock checks pass in
-both revisions.
+``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017 and 020 the clock checks
+pass in both revisions.
 
 ``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit and
 has not been measured in a recorded run. The top balances its ring registers to the mean arrival

@@ -214,3 +214,43 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,934 (narrow)
      - 1,302,438
      - added cells joining their loads' fence crowded the fences; dropped
+   * - 017
+     - both
+     - GDS; whole sign-off runs
+     - 0.032 and 0.591
+     - 0
+     - 0.264 / 0.058 and 0.287 / 0.005
+     - 6,906 / 37 and 12,832 / 803
+     - 0
+     - 1,302,438
+     - cells at SRAM inputs join their driver's fence; narrow missed slew (9 pins) and hold (1.7 ps)
+   * - 018
+     - both
+     - detailed route (narrow failed)
+     - -1.738 (bdu, global routes)
+     -
+     -
+     - 9,746 / 146 and 15,809 / 3,474
+     - 2,039 (narrow)
+     - 1,302,438
+     - tree cells locked during repairs; dropped
+   * - 019
+     - both
+     - GDS
+     - 0.077 and 0.615
+     - 0
+     - -0.522 / -0.376 (bdu) and 0.176 / 0.036
+     - as run 017
+     - 0
+     - 1,302,438
+     - clock drivers sized to 0.15 ns in the ECO: insertion 3.640 ns, 192 hold misses; dropped
+   * - 020
+     - both
+     - GDS; whole sign-off runs
+     - 0.034 and 0.630
+     - 0
+     - 0.273 / 0.058 and 0.298 / 0.014
+     - as run 017
+     - 0
+     - 1,302,438
+     - repeaters on detoured routes, hold to 15 ps in the ECO, S1 powers renamed in the RTL
