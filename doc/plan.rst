@@ -1196,3 +1196,10 @@ cell area; the start of placement holds 1,302,438 um2, which at 47% over the cor
 gives the outline of 3,616.32 x 2,411.64 um (1.5 wide to 1 high), and 51.01% in the narrow outline
 of 3,525.91 x 2,411.64 um. A later change to rtl/ needs a reason from a report, a review or a
 failing test, and its commit names it.
+
+One change has followed, in commit 5be116e: the BCH decoder's wires ``syndrome_2`` and
+``syndrome_4`` (S1 squared and S2 squared) are named ``s1_squared`` and ``s1_fourth``, since the
+sign-off command's register comparison matched names by letters and digits alone and took the
+netlist's ``u_bch.syndrome[2][*]`` and ``[4][*]`` for them (9 of 13,101 registers differing in
+runs 012 and 017). Synthesis gives a byte-identical netlist; the bench, the mutants and the
+equivalence checks ran again on it in run 020.
