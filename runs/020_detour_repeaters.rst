@@ -4,10 +4,11 @@ Run 020: repeaters on detoured routes, the RTL's S1 powers renamed, closing sign
 The flow of commit 9a33818 (run 017's flow, and in the ECO: a repeater halfway along the routed
 path of each pin still over its slew limit, a larger driver where that pin is on a held tree, and
 hold repaired to 15 ps in the spread pass) ran with ``make gds`` at eight threads, in a build
-folder that was empty at the start of the session. Commit 5be116e renames two wires of the BCH decoder (``syndrome_2`` and
-``syndrome_4`` to ``s1_squared`` and ``s1_fourth``); synthesis gave a byte-identical netlist, so
-the layouts are the same. ``make signoff`` at commit c351076 then ran both whole sign-off
-runs with ``--record`` at six cores each, with the project's checks beside them.
+folder that was empty at the start of the session. Commit 5be116e renames two wires of the BCH
+decoder (``syndrome_2`` and ``syndrome_4`` to ``s1_squared`` and ``s1_fourth``); synthesis gave a
+byte-identical netlist, so the layouts are the same. ``make signoff`` at commit c351076 then ran
+both whole sign-off runs with ``--record`` at six cores each, with the project's checks beside
+them.
 
 Flow
 ----
