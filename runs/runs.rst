@@ -254,3 +254,13 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 0
      - 1,302,438
      - repeaters on detoured routes, hold to 15 ps in the ECO, S1 powers renamed in the RTL
+   * - 021
+     - both
+     - release bars (``--release``) on run 020's layouts
+     - 0.097 and 0.713 (sign-off)
+     - 0
+     - 0.054 and 0.009 (sign-off, fast)
+     - as run 017
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on both levels; release 1.0

@@ -15,12 +15,12 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 
 ## Status
 
-**SIGNOFF PASS on both levels** (`bdu` and `bdu_narrow`, run 020, commit c351076): every check of
-the sign-off command passed, with `--record`. One target of the specification is still missed: the
-main-clock insertion delay of `bdu` is 3.138 ns against 3.0 ns at the slow corner (`make
-insertion-check`, a project check that the sign-off command does not make), so `make signoff`
-itself ends with an error, and the item stands in signoff/pending. The release run with the
-release bars (`make release`) is separate; see below.
+**Release 1.0: SIGNOFF PASS on both levels with the release bars** (run 021,
+runs/021_release.rst, tag v1.0), and SIGNOFF PASS with `--record` in run 020 (commit c351076). One
+target of the specification is still missed: the main-clock insertion delay of `bdu` is 3.138 ns
+against 3.0 ns at the slow corner (`make insertion-check`, a project check that the sign-off
+command does not make), so `make signoff` itself ends with an error, and the item stands in
+signoff/pending with the final netlists' equivalence check, which gives no verdict.
 
 The figures below are those of run 020 (runs/020_detour_repeaters.rst): the flow of commit
 9a33818, the bench of commit 27aa0c4 and the RTL of commit 5be116e (e205bd7 with two wires of the
@@ -59,8 +59,8 @@ router takes round the SRAM strips add up to 0.6 ns to the tree stage's estimate
 overflow at full capacity over strip M (the detailed router routes it clean), and the equivalence
 check of the final netlists against the RTL (`make eq-final`), which gives no verdict on netlists
 with copies of the clock gates (tools/README.rst); sign-off's own `equiv` proves each final netlist
-equal to the synthesized one, and CI proves the placed netlists equal to the RTL. No release run
-(`make release`, the release bars against the committed record) has been made.
+equal to the synthesized one, and CI proves the placed netlists equal to the RTL. The release run
+(run 021) ran the sign-off command with `--release` on both levels against the committed record.
 
 ## Hand-off views
 
@@ -68,7 +68,7 @@ equal to the synthesized one, and CI proves the placed netlists equal to the RTL
 and SPEF at the slow, typical and fast corners, the netlist, the SDC of both modes and a manifest
 with checksums and the commit, from the final database alone. `make compare-abstracts` holds the
 narrow revision's pins to the full one's, and `make liberty-check` compares each Liberty with
-timing on the routed database (doc/integration.rst). No release has been made.
+timing on the routed database (doc/integration.rst). Release 1.0 (tag v1.0) is run 021.
 
 ## Use
 
