@@ -166,6 +166,15 @@ proc read_built_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+proc worst_hold_slack {} {
+    set worst ""
+    foreach scene [sta::scenes] {
+        set slack [worst_slack -min -scene [$scene name]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 # Hold figures at both corners beside the setup figures of the slow corner.
 proc report_hold_summary {name} {
     set out [open [report_file $name] a]
@@ -356,6 +365,7 @@ proc slow_clock_drivers {aim} {
     }
     return [lsort -unique $drivers]
 }
+set resized_clock_cells {}
 proc size_up_clock_drivers {aim rounds} {
     set resized 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -363,6 +373,7 @@ proc size_up_clock_drivers {aim rounds} {
         if {![llength $drivers]} break
         foreach inst $drivers {
             replace_cell [$inst getName] [next_clock_size [[$inst getMaster] getName]]
+            lappend ::resized_clock_cells $inst
             incr resized
         }
     }
@@ -758,9 +769,9 @@ proc routed_midpoint {net from_term to_term} {
     return [list {*}$goal [dict get $distance $goal]]
 }
 
-# Load pins over their slew limit, from the timer's report.
-proc slew_violators {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
+# Pins over their slew or capacitance limit, from the timer's report.
+proc limit_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
@@ -770,17 +781,24 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# The pins over a limit are taken net by net, since a repeater rewires its net. A net gets one
+# repeater for its loads over the limit, or for all its loads where the driver's own pin is over,
+# halfway along the routed path to the farthest of them.
 proc repeat_detoured_nets {repeater_cell} {
     set top [block_object]
+    set by_net [dict create]
+    foreach name [limit_violators] {
+        set term [sta::sta_to_db_pin [get_pins $name]]
+        if {$term eq "" || $term eq "NULL" || [$term getNet] eq "NULL"} { puts "detoured nets: $name passed over"; continue }
+        dict lappend by_net [[$term getNet] getName] $term
+    }
     set repeaters 0
     set sized {}
-    foreach name [slew_violators] {
-        set term [$top findITerm $name]
-        if {$term eq "NULL" || [$term isOutputSignal]} { puts "detoured nets: $name passed over"; continue }
-        set net [$term getNet]
+    dict for {net_name terms} $by_net {
+        set net [$top findNet $net_name]
         set driver ""
         foreach peer [$net getITerms] { if {[$peer isOutputSignal]} { set driver $peer } }
-        if {$driver eq ""} { puts "detoured nets: $name has no cell driver"; continue }
+        if {$driver eq ""} { puts "detoured nets: $net_name has no cell driver"; continue }
         set driver_inst [$driver getInst]
         if {[$net isDoNotTouch]} {
             if {$driver_inst in $sized} continue
@@ -790,16 +808,217 @@ proc repeat_detoured_nets {repeater_cell} {
             replace_cell [$driver_inst getName] $bigger
             $driver_inst setDoNotTouch 1
             lappend sized $driver_inst
-            puts "detoured nets: held driver [$driver_inst getName] sized to $bigger for $name"
+            puts "detoured nets: held driver [$driver_inst getName] sized to $bigger on $net_name"
             continue
         }
-        set middle [routed_midpoint $net $driver $term]
-        if {$middle eq ""} { puts "detoured nets: $name has no routed path"; continue }
+        set loads [lmap term $terms { if {[$term isOutputSignal]} continue; set term }]
+        if {[llength $loads] < [llength $terms]} {
+            set loads [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set farthest ""
+        foreach term $loads {
+            lassign [$term getAvgXY] found x y
+            set way [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$farthest eq "" || $way > $farthest_way} { set farthest $term; set farthest_way $way }
+        }
+        set middle [routed_midpoint $net $driver $farthest]
+        if {$middle eq ""} { puts "detoured nets: $net_name has no routed path"; continue }
         lassign $middle x y length
-        insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $name] \
+        insert_buffer -buffer_cell $repeater_cell -load_pins [lmap term $loads { get_pins [$term getName] }] \
             -location [list [microns $x] [microns $y]] -buffer_name detour_repeater -net_name detour_net
-        puts "detoured nets: repeater for $name at [format %.1f [microns $x]] [format %.1f [microns $y]] on a path of [format %.0f [microns $length]] um"
+        puts "detoured nets: repeater on $net_name for [llength $loads] loads at [format %.1f [microns $x]] [format %.1f [microns $y]], [format %.0f [microns $length]] um of routed path"
         incr repeaters
     }
     return [expr {$repeaters + [llength $sized]}]
+}
+
+# LATE CLOCK BRANCHES
+# The tree stage sizes the clock cells on estimates, which see neither the router's way round an
+# SRAM strip nor the coupling of the clock wires, and later legalizations push clock cells aside for
+# repair and hold cells. In run 020 the latest registers came 0.55 ns after the tree stage's figure:
+# bank 5's read data behind a gate tree whose root buffer drove 0.16 pF extracted against 0.10
+# estimated, at 0.31 ns of slew, and bank 1's behind a tree net of 3.5 mm routed round strip M. The
+# clock paths of the pins over an aim are walked back to the clock port, stage by stage, and sized on
+# the extracted wires.
+
+# Late arrival of clk at the slow corner at every register and SRAM clock pin over the aim, as a
+# dictionary of pin names and times.
+proc late_clock_pins {aim} {
+    set late [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set time [clock_arrival $pin slow]
+        if {$time ne "" && $time > $aim} { dict set late [get_full_name $pin] $time }
+    }
+    return $late
+}
+
+# The stages of a clock pin's path as driver and load terminals, from the pin back to the port.
+proc clock_path_stages {term} {
+    set stages {}
+    while {1} {
+        set net [$term getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach peer [$net getITerms] { if {[$peer isOutputSignal]} { set driver $peer } }
+        if {$driver eq ""} break
+        lappend stages [list $driver $term]
+        set input ""
+        foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} { set input $pin }
+        }
+        if {$input eq ""} break
+        set term $input
+    }
+    return $stages
+}
+
+proc pin_arrival {term} {
+    return [clock_arrival [get_pins [$term getName]] slow]
+}
+
+# Each driver that can be sized up on the path of a late pin is tried a size larger, the worst slew
+# at its loads first, and kept only if the pins behind it come earlier and no pin of the watched set
+# comes later than the latest before. Returns the cells kept larger.
+proc size_late_clock_drivers {late watch rounds} {
+    set top [block_object]
+    set kept {}
+    set rows [fixed_cells_by_row]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set behind [dict create]
+        dict for {name time} $late {
+            foreach stage [clock_path_stages [sta::sta_to_db_pin [get_pins $name]]] {
+                set inst [[lindex $stage 0] getInst]
+                if {[next_clock_size [[$inst getMaster] getName]] eq ""} continue
+                dict lappend behind [$inst getName] $name
+            }
+        }
+        set ranked {}
+        dict for {inst_name names} $behind {
+            set inst [$top findInst $inst_name]
+            set worst 0.0
+            foreach term [$inst getITerms] {
+                if {![$term isOutputSignal]} continue
+                foreach load [[$term getNet] getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+                }
+            }
+            lappend ranked [list $inst_name $worst]
+        }
+        set changed 0
+        foreach pair [lsort -real -decreasing -index 1 $ranked] {
+            set inst_name [lindex $pair 0]
+            set inst [$top findInst $inst_name]
+            set pins [lsort -unique [dict get $behind $inst_name]]
+            set before_behind [latest_of $pins]
+            set before_watch [latest_of $watch]
+            set master [[$inst getMaster] getName]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell $inst_name [next_clock_size $master]
+            if {[fits_in_place $inst rows] && [latest_of $pins] < $before_behind - 0.002
+                && [latest_of $watch] <= $before_watch + 0.0005} {
+                lappend kept $inst
+                lappend ::resized_clock_cells $inst
+                incr changed
+            } else {
+                replace_cell $inst_name $master
+                set box [$inst getBBox]
+                if {[dict exists $rows [$box yMin] $inst]} { dict set rows [$box yMin] $inst [list [$box xMin] [$box xMax]] }
+            }
+            if {$held} { $inst setDoNotTouch 1 }
+        }
+        if {!$changed} break
+    }
+    return $kept
+}
+
+# A larger size is taken only where it fits in place, clear of the cells that legalization may not
+# move: the fixed ones and the other clock cells, which the passes below lock. The cells are kept by
+# row, as the spans that they take.
+proc fixed_cells_by_row {} {
+    set clock_cells [dict create]
+    foreach net [[block_object] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { dict set clock_cells [$term getInst] 1 } }
+    }
+    set rows [dict create]
+    foreach inst [[block_object] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $clock_cells $inst]} continue
+        set box [$inst getBBox]
+        dict set rows [$box yMin] $inst [list [$box xMin] [$box xMax]]
+    }
+    return $rows
+}
+
+proc fits_in_place {inst rows_name} {
+    upvar 1 $rows_name rows
+    set box [$inst getBBox]
+    set row [$box yMin]
+    if {[dict exists $rows $row]} {
+        dict for {other span} [dict get $rows $row] {
+            if {$other eq $inst} continue
+            lassign $span low high
+            if {$low < [$box xMax] && [$box xMin] < $high} { return 0 }
+        }
+    }
+    dict set rows $row $inst [list [$box xMin] [$box xMax]]
+    return 1
+}
+
+proc latest_of {pin_names} {
+    set latest 0.0
+    foreach name $pin_names { set latest [expr {max($latest, [clock_arrival [get_pins $name] slow])}] }
+    return $latest
+}
+
+# Legalization after sizing moves the cells that stand in the way of the larger ones, clock cells
+# too: in the first trial of the sizing above, it pushed the root buffer of bank 5's read data gate
+# tree 640 um along channel B and put those registers 0.62 ns later, and a leaf that had been sized
+# up went 880 um from its registers in the narrow outline. Every cell that drives a clock net is
+# therefore locked in place while a pass repairs and legalizes, so that the other cells make room;
+# a larger cell that overlaps a locked or fixed one is left free to move. Returns the cells that this
+# call locked.
+proc lock_clock_cells {} {
+    set clock_cells {}
+    foreach net [[block_object] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} { lappend clock_cells $inst }
+        }
+    }
+    set clock_cells [lsort -unique $clock_cells]
+    set grown {}
+    foreach inst $::resized_clock_cells {
+        if {$inst in $clock_cells} { dict set grown $inst [$inst getBBox] }
+    }
+    set blocked {}
+    foreach other [[block_object] getInsts] {
+        if {![dict size $grown]} break
+        if {[$other getPlacementStatus] eq "PLACED" && $other ni $clock_cells} continue
+        set box [$other getBBox]
+        dict for {inst grown_box} $grown {
+            if {$inst eq $other} continue
+            if {[$box xMin] < [$grown_box xMax] && [$grown_box xMin] < [$box xMax]
+                && [$box yMin] < [$grown_box yMax] && [$grown_box yMin] < [$box yMax]} {
+                lappend blocked $inst
+                dict unset grown $inst
+            }
+        }
+    }
+    set locked {}
+    foreach inst $clock_cells {
+        if {$inst in $blocked} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "clock cells locked: [llength $locked], [llength $blocked] sized up and overlapping left free"
+    return $locked
+}
+
+proc release_cells {cells} {
+    foreach inst $cells { $inst setPlacementStatus PLACED }
 }
