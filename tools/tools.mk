@@ -35,12 +35,7 @@ endef
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQ_BUDGET_S := 1500
 
-# $(call run_equivalence,block,netlist[,extra job line])
-# The final netlists take cloned_gates: allow, since the layout splits the registers of a clock
-# gate among copies of it, which eqcheck otherwise pairs as registers without partner. On the tree
-# stage's netlist of run 013 (446 copies) it still ended without a verdict after 1,500 s, as it did
-# with clock_gates: as_enables (504 registers without partner, 555 of the reference unknown).
-EQ_FINAL_JOB_LINE := cloned_gates: allow
+# $(call run_equivalence,block,netlist)
 define run_equivalence
 @rm -rf $(BUILD)/eq/$(1) && mkdir -p $(BUILD)/eq/$(1)/in
 @cp -r $(SYNTH_DIR)/stages $(BUILD)/eq/$(1)/in/stages
@@ -66,7 +61,43 @@ define run_equivalence
     "hints: ['in/stages']" \
     "report_json: 'report.json'" \
     "threads: $(THREADS)" \
-    "budget_wall_s: $(EQ_BUDGET_S)" $(if $(3),"$(3)") > $(BUILD)/eq/$(1)/job.yaml
+    "budget_wall_s: $(EQ_BUDGET_S)" > $(BUILD)/eq/$(1)/job.yaml
+@cd $$(realpath $(BUILD)/eq/$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -20 eqcheck.log; exit 1; }
+@tail -3 $(BUILD)/eq/$(1)/eqcheck.log
+endef
+
+# $(call run_netlist_equivalence,block,golden netlist,netlist)
+# The final netlist against the placed one, which make eq proves equal to the RTL. The layout copies
+# clock gates, and eqcheck takes a copy for its gate only where registers are paired one to one,
+# which it refuses against the RTL reference under golden_x: dont_care. Against the RTL the final
+# netlists ended INCONCLUSIVE after 1,500 s (run 020), the copies among 504 registers without
+# partner. Between the two netlists, mode strict pairs every register, and cloned_gates: allow lets
+# a copy stand for its gate, on the assumption that copies power up alike; copies are found by what
+# they do, not by name. The fill cells, which only the final netlist holds, are dropped, and the
+# diodes, which only load their nets, are let off.
+define run_netlist_equivalence
+@rm -rf $(BUILD)/eq/$(1) && mkdir -p $(BUILD)/eq/$(1)/in
+@cp $(2) $(BUILD)/eq/$(1)/in/golden.v
+@cp $(3) $(BUILD)/eq/$(1)/in/net.v
+@gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) $(foreach p,$(PARAMETERS),-G $(p)) \
+    --remove-port scan_out --findings $(BUILD)/eq/$(1)/in/findings.txt -o $(BUILD)/eq/$(1)/in/ref.v \
+    $(RTL_FILES) > $(BUILD)/eq/$(1)/ref.log 2>&1 || { tail -20 $(BUILD)/eq/$(1)/ref.log; exit 1; }
+@printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/golden.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
+    "mode: strict" \
+    "clock: ['clk', 'ring_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "cloned_gates: allow" \
+    "report_json: 'report.json'" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQ_BUDGET_S)" > $(BUILD)/eq/$(1)/job.yaml
 @cd $$(realpath $(BUILD)/eq/$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
     || { tail -20 eqcheck.log; exit 1; }
 @tail -3 $(BUILD)/eq/$(1)/eqcheck.log
