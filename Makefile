@@ -100,12 +100,13 @@ eq_$(1): place
 endef
 $(foreach block,$(BLOCKS),$(eval $(call equivalence_rule,$(block))))
 
-# The final netlists, routed with their clock gate copies and trees, against the RTL.
+# The final netlists, routed with their clock gate copies and trees, against the RTL in two steps:
+# the placed netlist against the RTL, and the final netlist against the placed one.
 eq-final: $(foreach block,$(BLOCKS),eq_final_$(block))
 
 define final_equivalence_rule
-eq_final_$(1): $(BUILD)/flow/$(1)/final/$(TOP).v
-	$$(call run_equivalence,$(1)_final,$(BUILD)/flow/$(1)/final/$(TOP).functional.v,$(EQ_FINAL_JOB_LINE))
+eq_final_$(1): $(BUILD)/flow/$(1)/final/$(TOP).v eq_$(1)
+	$$(call run_netlist_equivalence,$(1)_final,$(BUILD)/flow/$(1)/6_detail.functional.v,$(BUILD)/flow/$(1)/final/$(TOP).functional.v)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call final_equivalence_rule,$(block))))
 
