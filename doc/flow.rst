@@ -563,13 +563,41 @@ are trees of their own from the tree stage on, so the repairs no longer string b
 The hold margin of 15 ps covers the difference between the flow's timer and sign-off's at the SRAM
 inputs (run 017: 5 ps against -1.7 ps at one pin).
 
-A pin still over its slew limit after that pass sits on a net that the router took round an SRAM
-strip, further than global routing had judged. Each such pin gets a repeater (``sg13g2_buf_8``)
-halfway along the routed path from its driver, read from the net's wire as a graph of its points;
-on a held tree the driver is sized up instead. In run 020 this mended the narrow outline's
-``u_buffer._3919_/B1`` (a route of 3.3 mm at 4.27 ns) and a reset leaf that the tree stage's slew
-repair had moved 680 um from its registers. The counts left after the stage are recorded and do
-not stop it.
+The same pass brings the latest clock pins forward. The tree stage sizes the clock cells on
+estimates, and in run 020 the routed tree put the latest registers 0.55 ns after the tree stage's
+figure. Two causes were read on the routed database:
+
+- A gate tree's buffers sized on estimated wires. Bank 5's read-data gate tree had a root
+  ``sg13g2_buf_4`` driving 0.16 pF extracted against 0.10 pF estimated, at 0.31 ns of slew, and a
+  leaf of the same size behind it (0.38 and 0.35 ns).
+- Legalization in the crowded channels. When repair and hold cells go in, detailed placement pushes
+  clock buffers aside as well as logic. In the first trial of the sizing below it moved the same
+  root buffer 640 um along channel B, which put those registers 0.62 ns later, and in the narrow
+  outline a leaf that had just been sized up went 880 um from its registers.
+
+Every register and SRAM clock pin whose late arrival at the slow corner, with the derates, is over
+2.85 ns (the specification's 3.0 ns less 0.15 ns for the routes that the later passes change) has
+its path walked back to the clock port. Each buffer or inverter on those paths is tried one size
+up, the worst slew at its loads first, on the extracted wires. The size is kept only if the larger
+cell fits where it stands, clear of fixed cells and other clock cells, if the pins behind it come
+earlier, and if no pin within 0.3 ns of the aim comes later than the latest before. Then every cell
+that drives a clock net is locked in place while the pass repairs hold and setup and legalizes, so
+that the other cells make room. In run 022 this took 24 cells a size up in ``bdu`` and 32 in
+``bdu_narrow``. A repeater halfway along a detoured tree net was tried as well and dropped, since it
+gained 17 ps on bank 1's path of run 020 and put 961 more pins of the narrow outline over the aim.
+
+A loop of up to three rounds then closes what the passes leave. A net with a pin still over its
+slew or capacitance limit is one that the router took round an SRAM strip, further than global
+routing had judged. It gets one repeater (``sg13g2_buf_8``) for its loads over the limit, or for
+all of them where the driver's own pin is over, halfway along the routed path to the farthest of
+them, read from the net's wire as a graph of its points; on a held tree the driver is sized up
+instead. In run 020 this mended the narrow outline's ``u_buffer._3919_/B1`` (a route of 3.3 mm at
+4.27 ns) and a reset leaf that the tree stage's slew repair had moved 680 um from its registers.
+After the repeaters, hold under 10 ps in any scene is repaired again to 15 ps with the clock cells
+locked: in the first trial of the sizing, bank 8's ``A_DIN[18]`` of ``bdu`` read 4 ps in the flow
+and -1.5 ps at sign-off. Slew that the hold cells break goes to the next round's repeaters, since
+repair_design in that place strung 22 more buffers on the chain from ``ring_rst_n`` and broke its
+setup by 0.28 ns. The counts left after the stage are recorded and do not stop it.
 
 Finish
 ~~~~~~
@@ -717,9 +745,11 @@ net that the router took round the SRAM strip (0.41 pF against about 0.1 pF esti
 that stage against 0.2). On the final layouts of run 020 the check gave 3.138 ns in the full
 outline (58 clock pins over 3.0 ns) and 2.964 ns in the narrow one, against 3.731 and 3.821 ns in
 run 012. Sizing every clock driver to a slew of 0.15 ns in the ECO (run 019) lowered the mean by
-0.16 ns but moved other branches later (3.640 ns) and broke hold by 0.52 ns. Clock nets that
-cross an SRAM strip are the next step: a repeater on the routed path, as the ECO now puts on
-detoured signal nets, or a trunk that does not cross the strips.
+0.16 ns but moved other branches later (3.640 ns) and broke hold by 0.52 ns: legalization had
+pushed the clock cells that stood beside the larger ones aside. The ECO now sizes only the drivers
+on the late paths, keeps a size only where it fits in place and gains, and locks the clock cells
+while it legalizes (section ECO). On the final layouts of run 022 the check gives 2.887 ns in the
+full outline and 2.948 ns in the narrow one.
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,7 +777,7 @@ alone by naming its database, such as ``make build/flow/bdu/10_eco.odb``.
 routing, ``make final`` through the finish, ``make gds`` to GDS and ``make views`` to the timing
 views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make signoff`` runs
 ``make gds``, then sign-off on both outlines and the floorplan, scan-shift, reset and insertion delay
-checks.
+checks, the final netlists' equivalence and the hand-off views with their checks.
 
 Everything lands in build/flow/BLOCK/. Each stage writes its log (STAGE.log), whose last lines are
 printed when it fails, and its reports under its own name.

@@ -148,25 +148,25 @@ The insertion delay of ``clk`` is the latest arrival at any register or SRAM clo
 corner, with derates. It must stay at or below 3.0 ns, to match the trees of the neighbouring
 blocks. ``make insertion-check`` measures it on the final layouts at each corner.
 
-.. list-table:: ``clk`` insertion delay on the final layouts of run 020
+.. list-table:: ``clk`` insertion delay on the final layouts of run 022
    :header-rows: 1
 
    * - Figure
      - ``bdu``
      - ``bdu_narrow``
    * - Latest arrival, slow / typical / fast
-     - 3.138 / 2.043 / 1.401 ns
-     - 2.964 / 1.947 / 1.365 ns
+     - 2.887 / 1.929 / 1.355 ns
+     - 2.948 / 1.951 / 1.380 ns
    * - Register mean, slow (the reference of the port budgets)
-     - 2.416 ns
-     - 2.262 ns
+     - 2.290 ns
+     - 2.217 ns
    * - Earliest SRAM clock pin, slow
-     - 1.459 ns
-     - 1.356 ns
+     - 1.479 ns
+     - 1.365 ns
 
-``bdu`` is still 0.138 ns over the limit at 58 clock pins (read data registers of banks 1, 5 and
-8), so a top that balances its trees to 3.0 ns must allow for that much more in the full revision.
-Run 012 measured 3.731 and 3.821 ns, run 017 3.144 and 2.970 ns.
+Both revisions meet the limit, with 0.113 and 0.052 ns to spare. A top that balances its trees to
+3.0 ns therefore needs no allowance for the block. Run 012 measured 3.731 and 3.821 ns, run 020
+3.138 and 2.964 ns.
 
 The twelve SRAM clock pins are on a branch of their own. It starts at a buffer beside the ``clk``
 pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk's delay and their
@@ -207,13 +207,14 @@ What the top balances
 
 The port budgets count from the mean arrival of each clock at the block's registers (below). The top
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
-timing models include the block's clock tree in their arcs at each corner. In run 020 the mean at
-the slow corner was 2.416 ns in ``bdu`` and 2.262 ns in ``bdu_narrow`` (``make insertion-check``).
+timing models include the block's clock tree in their arcs at each corner. In run 022 the mean at
+the slow corner was 2.290 ns in ``bdu`` and 2.217 ns in ``bdu_narrow`` (``make insertion-check``).
 
 Sign-off holds the registers on port paths to 0.5 ns of the mean at every corner. Run 010 measured
 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
-``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017 and 020 the clock checks
-pass in both revisions.
+``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017, 020 and 022 the clock
+checks pass in both revisions; in run 022 the skew is 0.262 ns in ``bdu`` and 0.497 ns in
+``bdu_narrow``, so the narrow revision has 3 ps to spare.
 
 ``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit and
 has not been measured in a recorded run. The top balances its ring registers to the mean arrival
@@ -470,55 +471,49 @@ Every arc must agree with the routed database within 20 ps, and an arc on one si
 The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
-We built the views from the routed databases of run 012, outside a recorded run. Every check
-passed, with the figures below. The clock tree path is the latest arrival at a register or SRAM
-clock pin without derate. With the 5% late derate it is 3.671 ns in ``bdu`` and 3.750 ns in
-``bdu_narrow`` at slow, over the limit of the section Main clock.
+``make signoff`` built the views from the final layouts of run 022, and every check passed, on
+250 arcs at each corner of each revision. The clock tree path is the latest arrival at a register or
+SRAM clock pin without derate; with the 5% late derate it is the insertion delay of the section Main
+clock. The clock-to-output column gives the report output whose arc differed most from the routed
+database.
 
-.. list-table:: Model figures and the largest difference from the routed database (ns)
+.. list-table:: Model figures and the largest difference from the routed database, run 022 (ns)
    :header-rows: 1
 
    * - Revision
      - Corner
      - ``clk`` latest clock tree path
-     - ``rpt_*`` latest clock-to-output
-     - ``smp_data`` setup / hold
+     - ``rpt_data`` clock-to-output, late
      - Largest difference
    * - ``bdu``
      - slow
-     - 3.496
-     - 4.970
-     - -0.676 / 2.233
-     - +0.005
+     - 2.659
+     - 4.422 (``rpt_data[14]``)
+     - +0.003
    * - ``bdu``
      - typ
-     - 2.190
-     - 3.034
-     - -0.486 / 1.409
-     - -0.003
+     - 1.780
+     - 2.218 (``rpt_data[26]``)
+     - +0.001
    * - ``bdu``
      - fast
-     - 1.438
-     - 1.937
-     - -0.359 / 0.933
-     - -0.002
+     - 1.255
+     - 1.484 (``rpt_data[26]``)
+     - +0.002
    * - ``bdu_narrow``
      - slow
-     - 3.571
-     - 6.400
-     - -0.642 / 2.230
-     - +0.010
+     - 2.745
+     - 5.671 (``rpt_data[21]``)
+     - +0.006
    * - ``bdu_narrow``
      - typ
-     - 2.255
-     - 3.879
-     - -0.472 / 1.395
-     - +0.003
+     - 1.820
+     - 3.461 (``rpt_data[60]``)
+     - -0.003
    * - ``bdu_narrow``
      - fast
-     - 1.509
-     - 2.499
-     - -0.359 / 0.912
+     - 1.283
+     - 2.486 (``rpt_data[20]``)
      - -0.002
 
 Abstract comparison
@@ -549,9 +544,10 @@ and 21 south pins of 146 and a cut of 90.41 um. A narrow abstract with ``smp_dat
 Status
 ------
 
-Run 010 took both revisions to GDS with no router violation. Setup and hold were met in both modes
-at both corners, and DRC, LVS and the IR check passed, but both revisions failed sign-off. The
-failed items that concern the top are the insertion delay and the port-register skew (section
-Clocks), the clock slew at the register pins at the typical corner, and one antenna net into an
-SRAM pin in each revision. Since run 010 the flow has a tighter register tree, a buffer at each
-SRAM clock pin and a diode at each SRAM input pin. None of these has a run record yet.
+In run 022 both revisions pass sign-off (SIGNOFF PASS, runs/022_late_clock_sizing.rst), with the
+insertion delay at 2.887 and 2.948 ns, and the project's checks of these notes pass: the Liberty
+check, the abstract comparison, scan shift through every chain and the insertion delay. Figures
+that the top depends on and that are thin: hold at the fast corner inside the block is 10 ps in
+``bdu`` and 11 ps in ``bdu_narrow``, and the narrow revision's port-register skew is 0.497 ns
+against 0.5 ns. The top must therefore leave the block's hold as the models give it, with no margin
+taken from inside the block.

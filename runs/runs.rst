@@ -264,3 +264,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 0
      - 1,302,438
      - SIGNOFF PASS on both levels; release 1.0
+   * - 022
+     - both
+     - GDS; whole sign-off runs
+     - 0.033 and 0.640
+     - 0
+     - 0.229 / 0.010 and 0.215 / 0.011 (sign-off)
+     - as run 017
+     - 0
+     - 1,302,438
+     - late clock paths sized in the ECO, clock cells locked while legalizing: insertion delay
+       2.887 / 2.948 ns; SIGNOFF PASS on both levels, every project check passed
