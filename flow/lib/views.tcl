@@ -35,7 +35,8 @@ set_propagated_clock [all_clocks]
 # One extraction with the kit's nominal rules, its capacitance scaled for the corner as sign-off
 # scales it. Resistance stays nominal, as in sign-off's parasitics.
 extract_parasitics -ext_model_file $extraction_rules
-set nominal $work/$design_top.nominal.spef
+# The corners' sessions run side by side, so each writes its own copy.
+set nominal $work/$design_top.$corner.nominal.spef
 write_spef $nominal
 set channel [open $nominal]
 set text [read $channel]
