@@ -494,6 +494,16 @@ outside the 5 um keep-out of the pin edge, so that the branch's long wires end a
 not at the SRAMs' pins. In run 010, before these buffers, one leaf of the branch drove a long wire
 to bank 1 of ``bdu_narrow``, whose clock slew reached 0.963 ns against a limit of 0.595 ns.
 
+The synchronized resets and the clock gates' test enables are built as buffer trees of their own,
+before the clock trees. Their loads are split by band first: the rows between two strips and the
+gutter beside each strip are bands of their own. Each band gets a tree up to one buffer, and the
+root beside the driver drives those buffers, so that only the root's net leaves a band. A buffer
+stands at the load nearest the middle of its group and joins that load's fence. In run 022 the trees
+were split by position alone, and legalizing moved channel B's buffers, which belonged to no
+fence, across strip M into channel A. Their nets then crossed the SRAMs, where the vertical layers
+have no tracks, and the tree nets took 368 of the narrow outline's 803 overflowed gcell edges at
+full capacity.
+
 Once the trees are in, the constraints are read again with the tree marked as built. Each port
 budget then counts from the register nearest the clock's mean arrival, the ideal advance on the
 SRAM clock pins is dropped, the clocks are propagated, and the scan-shift scenes join. Repair then
@@ -520,6 +530,15 @@ nets into its pins that sign-off counts over the ratio. In run 010 this was bank
 ``A_BIST_ADDR[3]`` in ``bdu``, at 243 against 200. A diode at every SRAM input, 3,456 of them,
 crowded the pin edges so that global-route overflow reached 42,172 (run 011); at 300 um there are
 a few tens.
+
+A net with pins on both sides of strip M, all of them more than 300 um from the gutter, then gets
+an ``sg13g2_buf_8`` in the gutter beside the strip, which drives the loads across it. The global
+router looks for a route near the box of a net's pins. Without a way round the SRAMs in that box,
+such a net was routed straight over them. In run 022, 744 of the narrow outline's 803 overflowed
+gcell edges at full capacity lay over strip M, 527 of them under seven nets that each crossed it
+outright, three of those signal nets. In run 024, 16 nets of the narrow outline and 11 of the full
+one got a repeater. The same pass runs again after repair on the global routes. A repeater for every such net
+that misses the gutter, however near, gave more overflow in both outlines.
 
 The first global route allows congestion. Repair runs on its routes in the same order as at the
 clock tree, and detailed placement legalizes what it added. The stage then routes globally again

@@ -454,11 +454,12 @@ proc hold_tree {prefix} {
     }
 }
 
-# Buffers, from the leaves up, for the given loads; returns the input pins left for the root.
-proc build_tree_levels {points prefix} {
+# Buffers, from the leaves up, for the given loads, until at most the given number of input pins is
+# left for the level above; returns those pins.
+proc build_tree_levels {points prefix limit} {
     set top [block_object]
     set level 0
-    while {[llength $points] > $::tree_fanout} {
+    while {[llength $points] > $limit} {
         set next {}
         set index 0
         foreach group [split_points $points $::tree_fanout] {
@@ -476,7 +477,8 @@ proc build_tree_levels {points prefix} {
                 incr sum_y $y
             }
             # The buffer stands at the load nearest the group's middle, since the middle of a
-            # group on both sides of a strip lies on an SRAM.
+            # group on both sides of a strip lies on an SRAM, and joins that load's fence: outside
+            # it, legalizing moved channel B's buffers across strip M into channel A.
             set middle_x [expr {$sum_x / [llength $group]}]
             set middle_y [expr {$sum_y / [llength $group]}]
             set nearest ""
@@ -486,11 +488,13 @@ proc build_tree_levels {points prefix} {
                 if {$nearest eq "" || $way < $nearest} {
                     set nearest $way
                     set place [list $x $y]
+                    set fence [[[lindex $point 2] getInst] getGroup]
                 }
             }
             lassign $place x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
+            if {$fence ne "NULL"} { $fence addInst $buffer }
             lappend next [list $x $y [$buffer findITerm A]]
             incr index
             incr ::tree_cells_added
@@ -501,9 +505,37 @@ proc build_tree_levels {points prefix} {
     return $points
 }
 
+# Bands of rows between and beside the SRAM strips, counted from the bottom: even for the rows
+# between strips, odd for those level with a strip (the gutter).
+proc strip_spans {} {
+    set spans {}
+    foreach {bank inst} [find_banks] {
+        set box [$inst getBBox]
+        set span [list [$box yMin] [$box yMax]]
+        if {[lsearch -exact $spans $span] < 0} { lappend spans $span }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
+proc band_of {y spans} {
+    set band 0
+    foreach span $spans {
+        lassign $span bottom top
+        if {$y >= $top} {
+            incr band 2
+        } elseif {$y >= $bottom} {
+            return [expr {$band + 1}]
+        }
+    }
+    return $band
+}
+
 # Repair may have put inverter pairs on such a net as well as buffers, so the loads are collected
 # with their polarity: those behind an odd number of inverters get a tree whose root is an
-# inverter.
+# inverter. Each band gets a tree of its own up to one buffer, and only the root's net leaves its
+# band: groups that took loads on both sides of strip M had their nets cross the SRAMs, where the
+# vertical layers have no tracks (368 of the narrow outline's 803 overflowed gcell edges at full
+# capacity in run 022).
 proc build_distribution_tree {root_net prefix} {
     set top [block_object]
     set sinks {0 {} 1 {}}
@@ -554,13 +586,19 @@ proc build_distribution_tree {root_net prefix} {
         set terms [dict get $sinks $polarity]
         if {![llength $terms]} continue
         incr loads [llength $terms]
-        set points {}
+        set spans [strip_spans]
+        set bands {}
         foreach term $terms {
             lassign [$term getAvgXY] found x y
-            lappend points [list $x $y $term]
+            dict lappend bands [band_of $y $spans] [list $x $y $term]
         }
         set name ${prefix}_tree[expr {$polarity ? "_inverted" : ""}]
-        set points [build_tree_levels $points $name]
+        set limit [expr {[dict size $bands] > 1 ? 1 : $::tree_fanout}]
+        set points {}
+        dict for {band band_points} $bands {
+            lappend points {*}[build_tree_levels $band_points ${name}_band${band} $limit]
+        }
+        if {[llength $points] > $::tree_fanout} { error "$name: [llength $points] band roots" }
         set root_cell [lindex $::tree_buffer_cells end]
         set output X
         if {$polarity} {
@@ -1021,4 +1059,90 @@ proc lock_clock_cells {} {
 
 proc release_cells {cells} {
     foreach inst $cells { $inst setPlacementStatus PLACED }
+}
+
+# REPEATERS ACROSS STRIPS
+# The global router looks for a net's route near the box of its pins. A net with pins on both sides
+# of strip M, all of them far from the gutter, finds no way round the SRAMs there and is routed over
+# them, where the vertical layers have no tracks: in run 022 seven nets that crossed strip M
+# outright made 527 of the narrow outline's 803 overflowed edges at full capacity. Such a net gets a buffer in the gutter, beside
+# the strip, that drives the loads across it, so that both parts reach the gutter.
+proc strip_passages {span} {
+    lassign $span bottom top
+    set core [[block_object] getCoreArea]
+    set edges {}
+    foreach {bank inst} [find_banks] {
+        set box [$inst getBBox]
+        if {[$box yMin] != $bottom} continue
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+    set passages {}
+    set left [$core xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge x1 x2
+        if {$x1 - $left > [dbu $::passage_least_width]} { lappend passages [list $left $x1] }
+        set left [expr {max($left, $x2)}]
+    }
+    if {[$core xMax] - $left > [dbu $::passage_least_width]} { lappend passages [list $left [$core xMax]] }
+    return $passages
+}
+
+set strip_repeaters 0
+proc repeat_across_strips {repeater_cell} {
+    set top [block_object]
+    set master [$::db findMaster $repeater_cell]
+    set reach [dbu $::passage_reach]
+    set added 0
+    foreach span [strip_spans] {
+        lassign $span bottom top_y
+        set passages [strip_passages $span]
+        if {![llength $passages]} continue
+        foreach net [$top getNets] {
+            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+            set driver ""
+            set below {}
+            set above {}
+            set xs {}
+            foreach term [$net getITerms] {
+                lassign [$term getAvgXY] found x y
+                lappend xs $x
+                if {[$term isOutputSignal]} {
+                    set driver $term
+                    set driver_y $y
+                } elseif {$y < $bottom} {
+                    lappend below $term
+                } elseif {$y > $top_y} {
+                    lappend above $term
+                }
+            }
+            if {$driver eq "" || ![llength $below] || ![llength $above]} continue
+            set xs [lsort -integer $xs]
+            set x_min [lindex $xs 0]
+            set x_max [lindex $xs end]
+            set best ""
+            foreach passage $passages {
+                lassign $passage p1 p2
+                set way [expr {max(0, $p1 - $x_max, $x_min - $p2)}]
+                if {$best eq "" || $way < $best} {
+                    set best $way
+                    set x [expr {min(max(($x_min + $x_max) / 2, $p1 + [dbu 20]), $p2 - [dbu 20])}]
+                }
+            }
+            if {$best <= $reach} continue
+            set across [expr {$driver_y < ($bottom + $top_y) / 2 ? $above : $below}]
+            set name strip_repeater_[incr ::strip_repeaters]
+            set repeater [odb::dbInst_create $top $master $name]
+            set repeated [odb::dbNet_create $top ${name}_net]
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $repeated
+            foreach term $across {
+                $term disconnect
+                $term connect $repeated
+            }
+            $repeater setLocation $x [expr {($bottom + $top_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            incr added
+        }
+    }
+    return $added
 }

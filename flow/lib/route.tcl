@@ -23,6 +23,13 @@ set diodes [add_sram_input_diodes sg13g2_antennanp $keepout_pin_edge $diode_dist
 puts "diodes at the SRAM inputs: $diodes"
 detailed_placement
 
+# REPEATERS ACROSS STRIPS
+# A net with pins on both sides of strip M further than 300 um from the gutter gets a buffer in it.
+set passage_least_width 50.0
+set passage_reach 300.0
+puts "repeaters across strips: [repeat_across_strips sg13g2_buf_8]"
+detailed_placement
+
 # GLOBAL ROUTE
 set congestion [report_file 9_route.congestion.rpt]
 file delete -force $congestion
@@ -37,6 +44,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 puts "cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
+puts "repeaters across strips after repair: [repeat_across_strips sg13g2_buf_8]"
 detailed_placement
 check_placement -verbose -report_file_name [report_file 9_route.placement.rpt]
 
