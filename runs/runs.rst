@@ -275,3 +275,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - late clock paths sized in the ECO, clock cells locked while legalizing: insertion delay
        2.887 / 2.948 ns; SIGNOFF PASS on both levels, every project check passed
+   * - 023
+     - both
+     - release bars (``--release``) and every project check on run 022's layouts, rebuilt
+     - 0.096 and 0.731 (sign-off)
+     - 0
+     - 0.229 / 0.010 and 0.215 / 0.011 (sign-off)
+     - 6,906 / 37 and 12,832 / 803
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on both levels; the views' rule failed on a shared temporary file, mended and
+       rebuilt; release 1.1

@@ -18,9 +18,11 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 **SIGNOFF PASS on both levels with `--record`, and every project check passed** (run 022,
 runs/022_late_clock_sizing.rst): `make signoff` at commit 85856c1 ended with exit 0, with no
 pending rows. The figures below are those of run 022: the flow of commit 647fc6a, the bench of
-commit 27aa0c4 and the RTL of commit 5be116e. Release 1.0 (tag v1.0, run 021) was made on the
-layouts of run 020, whose `bdu` still missed the main-clock insertion delay (3.138 ns); its
-figures are in runs/021_release.rst.
+commit 27aa0c4 and the RTL of commit 5be116e. **Release 1.1** (tag v1.1, run 023,
+runs/023_release.rst) is `make release` at commit 4fe4add on these layouts: SIGNOFF PASS on both
+levels with the release bars, every project check passed, and the hand-off views rebuilt after a
+fix to their script (commit 8ee7657). Release 1.0 (tag v1.0, run 021) was made on the layouts of
+run 020, whose `bdu` still missed the main-clock insertion delay (3.138 ns).
 
 | Target | Limit | bdu | bdu_narrow |
 |---|---|---|---|
@@ -59,8 +61,8 @@ that cross strip M where the SRAMs leave no vertical track (run 022). Thin: hold
 and SPEF at the slow, typical and fast corners, the netlist, the SDC of both modes and a manifest
 with checksums and the commit, from the final database alone. `make compare-abstracts` holds the
 narrow revision's pins to the full one's, and `make liberty-check` compares each Liberty with
-timing on the routed database (doc/integration.rst). Release 1.0 (tag v1.0) is run 021, on the
-layouts of run 020.
+timing on the routed database (doc/integration.rst). Release 1.1 (tag v1.1) is run 023, on the
+layouts of run 022; release 1.0 (tag v1.0) is run 021, on the layouts of run 020.
 
 ## Use
 
