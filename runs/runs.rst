@@ -286,3 +286,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - SIGNOFF PASS on both levels; the views' rule failed on a shared temporary file, mended and
        rebuilt; release 1.1
+   * - 024
+     - both
+     - GDS; whole sign-off runs
+     - 0.673 and 0.992
+     - 0
+     - 0.222 / 0.033 and 0.240 / 0.085 (sign-off)
+     - 4,279 / 29 and 6,886 / 64
+     - 0
+     - 1,302,438
+     - reset and test-enable trees by band, repeaters across strip M; SIGNOFF PASS on both levels,
+       every project check passed
