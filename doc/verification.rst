@@ -172,6 +172,9 @@ Every run checks the following.
 - ``rpt_valid``, ``mbist_done`` and ``mbist_fail`` are low while ``rst_n`` is low, ``rpt_valid`` is
   low during the self-test, and ``cfg_out`` is zero while ``ring_rst_n`` is low.
 - ``mbist_done`` stays high after a test until the next start.
+- ``mbist_fail`` is low in every cycle in which ``mbist_done`` is low. The interface note leaves
+  ``mbist_fail`` open then, but the design holds it low from reset and from each start, and the
+  testbench holds it to that, so that a wrong value outside a result is seen.
 - The self-test takes at least 245,779 cycles, counted from the cycle in which ``mbist_start`` is
   high to the first cycle in which ``mbist_done`` is high, both included. This is the plan's length
   from a quiet start, and words still in flight at the start can only lengthen it. From a quiet
@@ -351,9 +354,12 @@ Run lengths
 Sign-off repeats the runs for every mutant and netlist, so the eight runs are kept near 40 s of
 Verilator time together. The cycle counts are the figures to watch, since the time grows with the
 load of the machine. The times below are from the sign-off bench check, which runs four at a
-time, at a load average of about 20 on the 15 cores, where it noted 50 s in all. Four at a time
-at a load of about 9 the same runs took 33 s, and before the probe of ``workload`` the check had
-measured 37.5 s.
+time, at a load average of about 2 on the 15 cores, where it noted 19.8 s in all. The check of
+``mbist_fail`` while ``mbist_done`` is low adds no stimulus, so the cycles and the counted checks
+are those of the testbench before it. That testbench took 21.2 s in the run just before, and
+16.6 s in another, and the final check with the new one took 16.3 s, so the difference is noise.
+At a load of about 20 the same runs had taken 49.5 s, at about 9 they took 33 s, and before the
+probe of ``workload`` the check had measured 37.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -365,43 +371,43 @@ measured 37.5 s.
    * - ``workload``
      - 232,530
      - 46
-     - 6.1 s
+     - 1.9 s
    * - ``table``
      - 220,778
      - 50
-     - 6.1 s
+     - 2.4 s
    * - ``retry``
      - 223,246
      - 45
-     - 5.8 s
+     - 1.9 s
    * - ``full``
      - 382,234
      - 69
-     - 8.1 s
+     - 3.1 s
    * - ``overrun``
      - 169,730
      - 29
-     - 4.7 s
+     - 1.3 s
    * - ``wrap``
      - 244,806
      - 35
-     - 5.6 s
+     - 2.8 s
    * - ``epochs``
      - 273,002
      - 49
-     - 5.5 s
+     - 2.6 s
    * - ``resets``
      - 393,707
      - 162
-     - 7.7 s
+     - 3.9 s
    * - All
      - 2,140,033
      - 485
-     - 49.5 s
+     - 19.8 s
 
 The self-test takes about 245,800 of the cycles of ``resets``, and the probe adds 22,600 to
 ``workload``. Before the ring was taken from ``clk`` the runs took 2,149,556 cycles, all with the
-ring at 40 ns, and 49 s in a measurement like the one above. Taking the ring from ``clk`` saves
+ring at 40 ns, and 49 s in a measurement at a load of about 20. Taking the ring from ``clk`` saves
 about a tenth of the time a cycle, and ``workload`` now ends 73,000 cycles sooner, because the
 search has fewer windows left to catch up on once the feed stops.
 
@@ -424,8 +430,13 @@ probe's report differed in beat 4 (the decisions of bits 242 to 299, after the s
 move). With each segment taking the next segment's phase increment, the probe's decisions differed
 in beats 1 to 4, and a fourth report followed from a residue above the threshold. With the last
 operation of the self-test dropped, ``resets`` reported ``self-test took 245778 cycles, at least
-245779 expected``. A case file with a line of letters, an empty line or two words on one line
-stopped the run with ``unreadable line``.
+245779 expected``. With the idle state of ``bdu_mbist.sv`` loading ``mbist_fail`` inverted, as
+mutant ``bdu_mbist.sv:82`` does (set by a start, toggled in every other idle cycle), every run
+reported ``mbist_fail high while mbist_done is low`` from cycle 28 or 30, just after the reset.
+With a start setting ``mbist_fail`` instead of clearing it, ``resets`` reported the same from
+cycle 136,769, just after its self-test started. The testbench without this check passed both
+copies, and with it the RTL passes every run. A case file with a line of letters, an empty line or
+two words on one line stopped the run with ``unreadable line``.
 
 Decisions on the specification
 ------------------------------
@@ -473,54 +484,71 @@ Not covered by the runs
   found (``mbist_fail`` high) on the RTL and missed on a copy that drops the last operation,
   and the fault-free model passed. Only the final ``r0`` reads row 2047 after the last write of
   0 below it.
-- The time of the epoch lookup within about ten cycles of a selection (``bdu_seq.sv:456`` under
-  Mutants).
+- A ninth epoch that overwrites the hit epoch while a lookup scans, which the plan allows to
+  return the dropped epoch. The lookup starts in the cycle after the take, which the ports do not
+  show and the model leaves open, so no case can place the epoch in those eight cycles.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and replaces one that a
-proof shows to change no output. With the runs above it caught 28 of the 30 (at least 26 needed)
-and 17 of the 20 (at least 14), in 25 minutes with four cores. The first whole sign-off had caught
-21 of the 30, and the runs before the probe of ``workload`` and the length check of the self-test
-27 and 15. The newer cases were made for the survivors: the epochs of ``table``, ``retry`` and
+proof shows to change no output. With the runs above it caught 30 of the 30 (at least 26 needed)
+and 17 of the 20 (at least 14), in 13 minutes with four cores. The first whole sign-off had caught
+21 of the 30, the runs before the probe of ``workload`` and the length check of the self-test 27
+and 15, and the runs before the check of ``mbist_fail`` while ``mbist_done`` is low 29 and 17. The
+newer cases and checks were made for the survivors: the epochs of ``table``, ``retry`` and
 ``full`` put the reference epoch in slots 0, 2 and 6, ``overrun`` turns any change of the read
 data into a peak, the threshold after the cancellations of ``workload`` catches a wrong
 subtrahend or write-back, ``epochs`` tracks bursts beyond 131,072 samples, the probe of
 ``workload`` catches the late-move compare (``bdu_cancel_align.sv:56``) and a segment taking the
-next segment's phase increment (``bdu_cancel.sv:280``), and the length of the self-test catches
-its dropped last operation (``bdu_mbist.sv:103``). The survivors are listed below with the reason
-that no run sees them.
+next segment's phase increment (``bdu_cancel.sv:280``), the length of the self-test catches its
+dropped last operation (``bdu_mbist.sv:103``), and the check of ``mbist_fail`` catches it inverted
+in the idle state (``bdu_mbist.sv:82``), in every run from the first cycles after the reset.
+
+The three survivors are in control logic. By the reasoning below each is equal at the ports in
+functional operation, with ``scan_en`` and ``test_mode`` low, so no test can catch it. Sign-off's
+proof runs out of time on the whole block, so we also ran the equivalence check of the one unit
+against a synthesized copy of the mutated unit where it served. For ``bdu_cancel`` that check was
+seen to fail on a copy made for the purpose.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Change
-     - Why no run sees it
-   * - ``bdu_stream.sv:100``
-     - The tracker stream's ``next_words`` not reset
-     - It is read only while ``next_valid`` is high, which is reset and set only together with a
-       write of ``next_words``. The proof that it is equal is decided only in some draws (below).
-   * - ``bdu_mbist.sv:82``
-     - ``mbist_fail`` set instead of cleared when a test starts
-     - ``mbist_fail`` is specified only while ``mbist_done`` is high, and the end of the test
-       loads it from ``tst_fail``.
+     - Why it is equal
    * - ``bdu_acq.sv:890``
-     - ``shift_lane`` not reset
-     - Every load of the lane results sets it before it is used.
+     - ``shift_lane`` never reset
+     - ``shifting`` rises only with ``scan_load``, which clears ``shift_lane`` in the same cycle,
+       and ``shift_lane`` reaches an output only through ``magnitude_lane`` while
+       ``magnitude_valid``, the delayed ``shifting``, is high. With the test enable high, the
+       clock gate of ``best_start`` opens in every cycle and ``best_start`` takes ``base -
+       magnitude_lane``, so the change shows at ``peak_start``. The equivalence check of
+       ``bdu_acq`` reported a difference at ``peak_start`` with the test enable free. With the
+       test enable held low it ended without an answer after 663 s, having found neither a
+       relation between the registers nor a run in which the two differ. A property-directed
+       proof of the two versions with Yosys and ABC, from a start of zeros, was still undecided
+       after 900 s.
    * - ``bdu_cancel.sv:216``
      - ``prev_delta`` loaded in every setup cycle but the fourth
-     - It is equal. At the compare ``prev_delta`` still holds the previous segment's offset, except
-       in segment 0, where it holds the last offset of the burst cancelled before. The flags of
-       that compare are never used, because the start of a run clears the move flags of segment
-       0. The proof runs out of time.
+     - At the compare ``prev_delta`` still holds the previous segment's offset, except in segment
+       0, where it holds the last offset of the burst cancelled before. The flags of that compare
+       are never used, because the start of a run clears the move flags of segment 0. The
+       equivalence check of ``bdu_cancel`` from a reset proved the mutated unit equal in
+       3 minutes, and found a copy that never loads ``prev_delta`` different in 21 s.
    * - ``bdu_seq.sv:456``
-     - ``look_valid`` held high, so lookups follow each other
-     - The result is taken from the first lookup that ends after the take. It starts up to ten
-       cycles before the take instead of in the cycle after, and gives another answer only if a
-       ninth epoch drops the reference epoch within those cycles. The selection cycle is not
-       seen at the ports and the model does not fix it, so no case can place the epoch there.
+     - ``look_valid`` raised in ``TAKE`` also when no entry is free
+     - A burst that finds the table full then starts a lookup that nothing waits for.
+       ``look_wait`` stays low, so its result is never latched. The lookup has ended and
+       ``look_ready`` is high again 11 cycles after the take, and the next take comes 14 cycles
+       after it at the earliest (resume, a new peak and the ten select cycles), so the next lookup
+       is neither delayed nor changed. We did not run a proof of it. This list used to give the
+       change as ``look_valid`` held high in every cycle, which is not what the mutant does.
+
+``bdu_stream.sv:100`` (the tracker stream's ``next_words`` not reset) was proved equal and
+replaced in both of our checks, as in runs 020 and 022. It is read only while ``next_valid`` is
+high, which is reset and set only together with a write of ``next_words``, and its proof lies
+near the limit (below).
 
 The checks before and after these changes compare as follows.
 
@@ -531,16 +559,24 @@ The checks before and after these changes compare as follows.
      - All modules
      - Control logic
      - Survivors
-   * - Before these changes (run 012, CI)
+   * - Before the probe and the length check (run 012, CI)
      - 27 of 30
      - 15 of 20
      - ``bdu_stream.sv:100``, ``bdu_mbist.sv:82``, ``bdu_cancel_align.sv:56``, ``bdu_acq.sv:890``,
        ``bdu_cancel.sv:216``, ``bdu_cancel.sv:280``, ``bdu_mbist.sv:103``, ``bdu_seq.sv:456``
-   * - After these changes, two checks at a load of 13 to 25
+   * - After them, two checks at a load of 13 to 25
      - 28 of 30
      - 17 of 20
      - ``bdu_stream.sv:100``, ``bdu_mbist.sv:82``, ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``,
        ``bdu_seq.sv:456``
+   * - Before the check of ``mbist_fail`` (runs 020 and 022, and our check at a load of 5 to 15)
+     - 29 of 30
+     - 17 of 20
+     - ``bdu_mbist.sv:82``, ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``, ``bdu_seq.sv:456``
+   * - With it, at a load of 10 to 17
+     - 30 of 30
+     - 17 of 20
+     - ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``, ``bdu_seq.sv:456``
 
 The draw follows the text of the RTL, so the mutants judged change only when one is replaced. A
 mutant that no run catches is judged by a proof whose limit is a fixed CPU time, 20 s for the
@@ -548,10 +584,10 @@ first method and 27 s for the second. These limits were the same at patience 4 a
 does not reach them, and the cores given to the check change only the load. CPU time on this
 machine grows with its load, and the bench's ``full`` run took 5.4 to 6.8 s alone against 11 to
 13 s inside the mutant check at a load of about 20. The proof for ``bdu_stream.sv:100`` lies near
-its limit. Of the eight mutant checks whose logs we have, two decided it and went on to
-replacements, and six left it a survivor. The count can therefore differ by that one mutant,
-which passes the bars either way. Our last two checks, at loads of 13 to 25, gave the same
-verdict for every one of the 52 mutants.
+its limit. Of the eight mutant checks whose logs we had before these two, two decided it and
+went on to replacements, and six left it a survivor, so the count can differ by that one mutant,
+which passes the bars either way. Our two checks gave the same verdict for each of the 54 mutants
+judged, but for ``bdu_mbist.sv:82``, which the new check catches.
 
 A first build of the new ``workload``, with the strong burst at 2,010, left
 ``bdu_cancel_align.sv:56`` alive. That compare goes wrong only for the last sample of a word when

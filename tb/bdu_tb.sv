@@ -384,6 +384,12 @@ module bdu_tb;
     if (in_mbist && rpt_valid !== 1'b0) begin
       error("report offered during the self-test");
     end
+
+    // The interface note leaves mbist_fail open while mbist_done is low. The design holds it low
+    // then, from reset and from each start, so the bench holds it to that in every cycle.
+    if (mbist_done === 1'b0 && mbist_fail !== 1'b0) begin
+      error("mbist_fail high while mbist_done is low");
+    end
   end
 
   always @(posedge ring_clk) begin
