@@ -5,7 +5,7 @@ The plan was reviewed before design work from the statement of work and the plan
 working concrete cases through it. A second review of the plan added cases S1 to S3. Each row
 gives the failing case, its severity, the fix now in the specification or the reason for none, the
 test or run that covers it, and its state. A row stays open until that test or run exists and
-passes. States are those of run 022, the closing sign-off (runs/022_late_clock_sizing.rst): the
+passes. States are those of run 024, the closing sign-off (runs/024_trees_by_band.rst): the
 bench rows are closed by the bench of commit 27aa0c4, whose runs all passed under that run's
 ``bench`` check (12 of 12 items, both levels), and the layout rows by that run's checks named in
 each row.
@@ -80,7 +80,8 @@ each row.
      - floorplan check (gutter count against the budget derived from the built gutter in
        doc/flow.rst), narrow placement in every run
      - closed: the built gutter is 370 um wide, so the same share of its free tracks allows 511
-       signals; 233 and 230 pass beside strip M on run 022's placement (``make check_floorplan``)
+       signals; 233 and 230 pass beside strip M on the placement of runs 022 to 024
+       (``make check_floorplan``)
    * - R9
      - With the link directions reversed, strip N would never receive capture or subtrahend data.
      - medium
@@ -91,17 +92,17 @@ each row.
      - With balanced clocks about 900 macro input pins miss hold at the fast corner.
      - medium
      - The macro clock pins hang on their own branch about 0.4 ns early.
-     - hold slack in the whole sign-off runs, runs 009, 010, 020 and 022
+     - hold slack in the whole sign-off runs, runs 009, 010, 020, 022 and 024
      - closed: the branch takes the trunk's delay, an advance of 1.0 to 1.8 ns at the slow
-       corner and 0.4 to 0.8 ns at the fast one, not 0.4 ns; hold at the fast corner 0.010 and
-       0.011 ns in run 022
+       corner and 0.4 to 0.8 ns at the fast one, not 0.4 ns; hold at the fast corner 0.033 and
+       0.085 ns in run 024
    * - R11
      - The IR limit of 3% was taken by the block alone, while the drops of the levels add.
      - medium
      - None. The limit is the block's own, measured from the top's TopMetal2 crossings, and the
        integration notes leave the top's drop to the top's budget.
-     - sign-off ``ir`` with the crossings as sources, runs 010, 020 and 022
-     - closed: 0.06% and 0.17% in run 022
+     - sign-off ``ir`` with the crossings as sources, runs 010, 020, 022 and 024
+     - closed: 0.04% and 0.17% in run 024
    * - S1
      - Bursts A and B collide, A is selected first and fails because of B, B is cancelled, and A
        is then never selected again because its own failed entry suppresses it.

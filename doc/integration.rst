@@ -148,25 +148,25 @@ The insertion delay of ``clk`` is the latest arrival at any register or SRAM clo
 corner, with derates. It must stay at or below 3.0 ns, to match the trees of the neighbouring
 blocks. ``make insertion-check`` measures it on the final layouts at each corner.
 
-.. list-table:: ``clk`` insertion delay on the final layouts of run 022
+.. list-table:: ``clk`` insertion delay on the final layouts of run 024
    :header-rows: 1
 
    * - Figure
      - ``bdu``
      - ``bdu_narrow``
    * - Latest arrival, slow / typical / fast
-     - 2.887 / 1.929 / 1.355 ns
-     - 2.948 / 1.951 / 1.380 ns
+     - 2.830 / 1.824 / 1.238 ns
+     - 2.768 / 1.774 / 1.255 ns
    * - Register mean, slow (the reference of the port budgets)
-     - 2.290 ns
-     - 2.217 ns
+     - 2.283 ns
+     - 2.242 ns
    * - Earliest SRAM clock pin, slow
-     - 1.479 ns
-     - 1.365 ns
+     - 1.362 ns
+     - 1.383 ns
 
-Both revisions meet the limit, with 0.113 and 0.052 ns to spare. A top that balances its trees to
+Both revisions meet the limit, with 0.170 and 0.232 ns to spare. A top that balances its trees to
 3.0 ns therefore needs no allowance for the block. Run 012 measured 3.731 and 3.821 ns, run 020
-3.138 and 2.964 ns.
+3.138 and 2.964 ns, run 022 2.887 and 2.948 ns.
 
 The twelve SRAM clock pins are on a branch of their own. It starts at a buffer beside the ``clk``
 pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk's delay and their
@@ -207,14 +207,14 @@ What the top balances
 
 The port budgets count from the mean arrival of each clock at the block's registers (below). The top
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
-timing models include the block's clock tree in their arcs at each corner. In run 022 the mean at
-the slow corner was 2.290 ns in ``bdu`` and 2.217 ns in ``bdu_narrow`` (``make insertion-check``).
+timing models include the block's clock tree in their arcs at each corner. In run 024 the mean at
+the slow corner was 2.283 ns in ``bdu`` and 2.242 ns in ``bdu_narrow`` (``make insertion-check``).
 
 Sign-off holds the registers on port paths to 0.5 ns of the mean at every corner. Run 010 measured
 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
-``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017, 020 and 022 the clock
-checks pass in both revisions; in run 022 the skew is 0.262 ns in ``bdu`` and 0.497 ns in
-``bdu_narrow``, so the narrow revision has 3 ps to spare.
+``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017, 020, 022 and 024 the
+clock checks pass in both revisions; in run 024 the skew is 0.354 ns in ``bdu`` and 0.323 ns in
+``bdu_narrow`` (0.262 and 0.497 ns in run 022).
 
 ``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit and
 has not been measured in a recorded run. The top balances its ring registers to the mean arrival
@@ -471,13 +471,13 @@ Every arc must agree with the routed database within 20 ps, and an arc on one si
 The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
-``make signoff`` built the views from the final layouts of run 022, and every check passed, on
+``make signoff`` built the views from the final layouts of run 024, and every check passed, on
 250 arcs at each corner of each revision. The clock tree path is the latest arrival at a register or
 SRAM clock pin without derate; with the 5% late derate it is the insertion delay of the section Main
 clock. The clock-to-output column gives the report output whose arc differed most from the routed
 database.
 
-.. list-table:: Model figures and the largest difference from the routed database, run 022 (ns)
+.. list-table:: Model figures and the largest difference from the routed database, run 024 (ns)
    :header-rows: 1
 
    * - Revision
@@ -487,34 +487,34 @@ database.
      - Largest difference
    * - ``bdu``
      - slow
-     - 2.659
-     - 4.422 (``rpt_data[14]``)
-     - +0.003
+     - 2.618
+     - 4.402 (``rpt_data[14]``)
+     - -0.002
    * - ``bdu``
      - typ
-     - 1.780
-     - 2.218 (``rpt_data[26]``)
-     - +0.001
+     - 1.691
+     - 2.001 (``rpt_data[13]``)
+     - +0.002
    * - ``bdu``
      - fast
-     - 1.255
-     - 1.484 (``rpt_data[26]``)
+     - 1.155
+     - 1.448 (``rpt_data[22]``)
      - +0.002
    * - ``bdu_narrow``
      - slow
-     - 2.745
-     - 5.671 (``rpt_data[21]``)
-     - +0.006
+     - 2.539
+     - 4.932 (``rpt_data[60]``)
+     - +0.005
    * - ``bdu_narrow``
      - typ
-     - 1.820
-     - 3.461 (``rpt_data[60]``)
-     - -0.003
+     - 1.634
+     - 3.042 (``rpt_data[60]``)
+     - +0.003
    * - ``bdu_narrow``
      - fast
-     - 1.283
-     - 2.486 (``rpt_data[20]``)
-     - -0.002
+     - 1.163
+     - 1.356 (``rpt_data[38]``)
+     - -0.001
 
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -544,10 +544,10 @@ and 21 south pins of 146 and a cut of 90.41 um. A narrow abstract with ``smp_dat
 Status
 ------
 
-In run 022 both revisions pass sign-off (SIGNOFF PASS, runs/022_late_clock_sizing.rst), with the
-insertion delay at 2.887 and 2.948 ns, and the project's checks of these notes pass: the Liberty
-check, the abstract comparison, scan shift through every chain and the insertion delay. Figures
-that the top depends on and that are thin: hold at the fast corner inside the block is 10 ps in
-``bdu`` and 11 ps in ``bdu_narrow``, and the narrow revision's port-register skew is 0.497 ns
-against 0.5 ns. The top must therefore leave the block's hold as the models give it, with no margin
-taken from inside the block.
+In run 024 both revisions pass sign-off (SIGNOFF PASS, runs/024_trees_by_band.rst), with the
+insertion delay at 2.830 and 2.768 ns, and the project's checks of these notes pass: the Liberty
+check, the abstract comparison, scan shift through every chain and the insertion delay. Hold at the
+fast corner inside the block is 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``. The top must leave
+the block's hold as the models give it, with no margin taken from inside the block. Release 1.1
+(tag v1.1, run 023) carries the layouts of run 022, with 10 and 11 ps of hold at the fast corner
+and a narrow port-register skew of 0.497 ns against 0.5 ns.

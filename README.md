@@ -7,7 +7,7 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Routed block, run 022](doc/bdu_routed.png)
+![Routed block, run 024](doc/bdu_routed.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
 floorplan and flow in doc/flow.rst, the integration notes in doc/integration.rst, the test plan in
@@ -15,28 +15,27 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 
 ## Status
 
-**SIGNOFF PASS on both levels with `--record`, and every project check passed** (run 022,
-runs/022_late_clock_sizing.rst): `make signoff` at commit 85856c1 ended with exit 0, with no
-pending rows. The figures below are those of run 022: the flow of commit 647fc6a, the bench of
-commit 27aa0c4 and the RTL of commit 5be116e. **Release 1.1** (tag v1.1, run 023,
-runs/023_release.rst) is `make release` at commit 4fe4add on these layouts: SIGNOFF PASS on both
-levels with the release bars, every project check passed, and the hand-off views rebuilt after a
-fix to their script (commit 8ee7657). Release 1.0 (tag v1.0, run 021) was made on the layouts of
-run 020, whose `bdu` still missed the main-clock insertion delay (3.138 ns).
+**SIGNOFF PASS on both levels with `--record`, and every project check passed** (run 024,
+runs/024_trees_by_band.rst): `make signoff` at commit b6c5e3d ended with exit 0, with no pending
+rows. The figures below are those of run 024: the flow of commit b6c5e3d, the bench of commit
+27aa0c4 and the RTL of commit 5be116e. **Release 1.1** (tag v1.1, run 023, runs/023_release.rst)
+is `make release` at commit 4fe4add on the layouts of run 022: SIGNOFF PASS on both levels with the
+release bars, every project check passed, and the hand-off views rebuilt after a fix to their
+script (commit 8ee7657). Release 1.0 (tag v1.0, run 021) was made on the layouts of run 020.
 
 | Target | Limit | bdu | bdu_narrow |
 |---|---|---|---|
 | Setup and hold, func and shift, slow, typical and fast | met | met (slack, 42 of 42) | met (slack, 42 of 42) |
-| Worst setup / hold slack at sign-off | >= 0 | 0.096 / 0.010 ns | 0.731 / 0.011 ns |
-| Main-clock insertion delay, latest register, slow corner, extracted (`make insertion-check`) | 3.0 ns | 2.887 ns (pass) | 2.948 ns (pass) |
-| Insertion delay at the typical / fast corner | | 1.929 / 1.355 ns | 1.951 / 1.380 ns |
-| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | pass: 121 ps, 0.262 ns | pass: 138 ps, 0.497 ns |
+| Worst setup / hold slack at sign-off | >= 0 | 0.591 / 0.033 ns | 0.975 / 0.085 ns |
+| Main-clock insertion delay, latest register, slow corner, extracted (`make insertion-check`) | 3.0 ns | 2.830 ns (pass) | 2.768 ns (pass) |
+| Insertion delay at the typical / fast corner | | 1.824 / 1.238 ns | 1.774 / 1.255 ns |
+| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | pass: 116 ps, 0.354 ns | pass: 125 ps, 0.323 ns |
 | Slew, capacitance, fanout | Liberty and SDC | pass (19 of 19) | pass (19 of 19) |
 | Antenna | ratio 200 | pass | pass |
 | DRC, LVS | clean | 0 violations (3 of 3) / pass (10 of 10) | 0 violations (3 of 3) / pass (10 of 10) |
-| Static IR drop, each rail | 3% | 0.74 mV (0.06%) | 2.10 mV (0.17%) |
+| Static IR drop, each rail | 3% | 0.53 mV (0.04%) | 2.06 mV (0.17%) |
 | Router violations | 0 | 0 | 0 |
-| Global-route overflow before detailed routing, adjusted / full tracks | none at full capacity | 6,906 / 37 (miss) | 12,832 / 803 (miss) |
+| Global-route overflow before detailed routing, adjusted / full tracks | none at full capacity | 4,279 / 29 (miss) | 6,886 / 64 (miss) |
 | RTL register comparison (sign-off `rtl`) | all | pass (7 of 7) | pass (7 of 7) |
 | Equivalence of the final netlist with the synthesized one (sign-off `equiv`) | proved | pass (6 of 6) | pass (6 of 6) |
 | Final netlist against the RTL, through the placed netlist (`make eq-final`) | proved | EQUIVALENT in both steps | EQUIVALENT in both steps |
@@ -46,14 +45,17 @@ run 020, whose `bdu` still missed the main-clock insertion delay (3.138 ns).
 | Start utilization | 47% / at most 56% | 47.00% | 51.01% |
 | Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | 8,721,262 um2 | 8,503,226 um2 |
 | Signals through the gutter beside strip M | 511 (40% of the built gutter's free tracks) | 233 (pass) | 230 (pass) |
-| North, south and west pins unchanged, east pins moved by the cut | exact | pass (abstracts of run 022, cut 90.410 um) | |
-| Power on the workload (sign-off `power`) | | 42.1 mW | 41.7 mW |
+| North, south and west pins unchanged, east pins moved by the cut | exact | pass (abstracts of run 024, cut 90.410 um) | |
+| Power on the workload (sign-off `power`) | | 41.8 mW | 41.5 mW |
 
-Still open: global-route overflow at full capacity over strip M, which the detailed router routes
-clean. In `bdu_narrow` most of it lies under reset and test-enable tree nets and a few signal nets
-that cross strip M where the SRAMs leave no vertical track (run 022). Thin: hold at the fast corner
-(10 and 11 ps) and the narrow revision's port skew (0.497 ns against 0.5). Four mutants survive
-(doc/verification.rst).
+Still open: global-route overflow at full capacity, 29 and 64 gcell edges at 1 each, along the
+strips' edges beside the gutter's mouths on channel B, which the detailed router routes clean.
+Run 024 took it from 37 and 803 with reset and test-enable trees built by band and repeaters on
+the nets that cross strip M far from the gutter; what remains needs more horizontal room in
+channel B at the gutter's mouth, a floorplan change not tried. The flow's timer warns of crosstalk
+on the reset tree's root net, which sign-off does not judge. The mutant figures above are run 024's,
+with survivors `bdu_mbist.sv:82`, `bdu_acq.sv:890`, `bdu_cancel.sv:216` and `bdu_seq.sv:456`; the
+bench of commit 31c5612 adds a check that catches the first (doc/verification.rst).
 
 ## Hand-off views
 
