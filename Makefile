@@ -142,9 +142,9 @@ model:
 
 # SIGN-OFF
 # Every level from the checkout to GDS, then the sign-off command on both levels side by side with
-# --record and, beside them, the project's own netlist, floorplan and insertion delay checks, the
-# equivalence of the final netlists, and the hand-off views with their checks, which only read the
-# final layouts. Every part runs even when one before it fails, and the target fails if any did. A
+# --record and, beside them, the project's own netlist, floorplan, insertion delay and overflow
+# checks, the equivalence of the final netlists, and the hand-off views with their checks, which
+# only read the final layouts. Every part runs even when one before it fails, and the target fails if any did. A
 # whole sign-off run takes about two hours a level. The release run ('make release') is another
 # whole run with the release bars, which compares its figures with the record that this one wrote
 # and committed; the sign-off command refuses --release and --record in one run.
@@ -157,7 +157,7 @@ for block in $(BLOCKS); do \
     signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$block.log 2>&1 & \
     pids="$$pids $$!"; \
 done; \
-$(MAKE) -k check_floorplan scan-check x-check insertion-check eq-final handoff || status=1; \
+$(MAKE) -k check_floorplan scan-check x-check insertion-check overflow-check eq-final handoff || status=1; \
 for pid in $$pids; do wait $$pid || status=1; done; \
 for block in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$block.log; done; \
 exit $$status

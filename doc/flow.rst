@@ -550,6 +550,14 @@ which the guides for detailed routing are made. The adjusted figure overstates. 
 11,020 in ``bdu`` and 10,991 in ``bdu_narrow``, against 476 and 123 at full capacity, and detailed
 routing finished both with no violation.
 
+The specification asks for no overflow at full capacity before detailed routing.
+``make overflow-check`` (scripts/check_overflow.py, part of ``make signoff``) reads both figures from
+each outline's 9_route.global.timing and fails on any overflow at full capacity, unless the outline
+stands in signoff/pending as ``overflow.BLOCK``; such a row fails once its outline has none. A
+report without the figures fails too. On run 024's reports it fails on 29 and 64 without the rows,
+and with them prints both as pending. A report that lacks ``full_capacity_overflow_edges`` failed,
+and so did a row for an outline whose report gave none.
+
 The detailed router runs up to 64 passes within a limit of 30 minutes. A route that leaves
 violations stops the flow, and the unfinished database is written as 9_route_unfinished for a look
 at where it failed. Antennas on the routed wires are counted and do not stop the stage.

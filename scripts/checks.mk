@@ -59,3 +59,11 @@ insertion-check-$(1): $(INSERTION_DEF_$(1))
 	exit $$$$status
 endef
 $(foreach block,$(BLOCKS),$(eval $(call insertion_rule,$(block))))
+
+# GLOBAL-ROUTE OVERFLOW
+# Overflow at the layers' full capacity on the last global route before detailed routing, as the
+# routing stage writes it into 9_route.global.timing.
+.PHONY: overflow-check
+
+overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
+	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing)

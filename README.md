@@ -35,7 +35,7 @@ script (commit 8ee7657). Release 1.0 (tag v1.0, run 021) was made on the layouts
 | DRC, LVS | clean | 0 violations (3 of 3) / pass (10 of 10) | 0 violations (3 of 3) / pass (10 of 10) |
 | Static IR drop, each rail | 3% | 0.53 mV (0.04%) | 2.06 mV (0.17%) |
 | Router violations | 0 | 0 | 0 |
-| Global-route overflow before detailed routing, adjusted / full tracks | none at full capacity | 4,279 / 29 (miss) | 6,886 / 64 (miss) |
+| Global-route overflow before detailed routing, adjusted / full tracks (`make overflow-check`) | none at full capacity | 4,279 / 29 (miss, pending) | 6,886 / 64 (miss, pending) |
 | RTL register comparison (sign-off `rtl`) | all | pass (7 of 7) | pass (7 of 7) |
 | Equivalence of the final netlist with the synthesized one (sign-off `equiv`) | proved | pass (6 of 6) | pass (6 of 6) |
 | Final netlist against the RTL, through the placed netlist (`make eq-final`) | proved | EQUIVALENT in both steps | EQUIVALENT in both steps |
@@ -48,7 +48,7 @@ script (commit 8ee7657). Release 1.0 (tag v1.0, run 021) was made on the layouts
 | North, south and west pins unchanged, east pins moved by the cut | exact | pass (abstracts of run 024, cut 90.410 um) | |
 | Power on the workload (sign-off `power`) | | 41.8 mW | 41.5 mW |
 
-Still open: global-route overflow at full capacity, 29 and 64 gcell edges at 1 each, along the
+Still open, in signoff/pending: global-route overflow at full capacity, 29 and 64 gcell-edge tracks, along the
 strips' edges beside the gutter's mouths on channel B, which the detailed router routes clean.
 Run 024 took it from 37 and 803 with reset and test-enable trees built by band and repeaters on
 the nets that cross strip M far from the gutter; what remains needs more horizontal room in
