@@ -438,6 +438,77 @@ cycle 136,769, just after its self-test started. The testbench without this chec
 copies, and with it the RTL passes every run. A case file with a line of letters, an empty line or
 two words on one line stopped the run with ``unreadable line``.
 
+Self-test fault check
+---------------------
+
+``bdu_tb`` sees the banks only through the ports, and sign-off lets no bench reach into the
+design, so it checks the self-test's final ``r0`` only by the length of the test, which a test
+without that operation misses by 12 cycles. ``make mbist-fault-check`` checks the operation by its
+effect. It runs the RTL in the simulator with ``scripts/mbist_fault.sv`` as the top and our own
+model of the SRAM macro, ``scripts/sram_fault_model.sv``, in place of the kit's. The model has the
+macro's name and ports, and writes, reads and writes through as the operation table of the
+macro's datasheet gives them. The testbench sets the fault and reads the model's counts by
+hierarchical name. Each of the two settings is a run of its own.
+
+- ``+fault=none``: every bank is fault-free.
+- ``+fault=coupling``: in bank 5, a write that takes bit 0 of any row below 2047 from 1 to 0 also
+  sets bit 0 of row 2047. The descending ``r1 w0`` element reads row 2047 before it writes the rows
+  below, so only the final ``r0`` reads that row after the last write of 0 below it.
+
+``mbist_fault`` resets the block, starts the self-test with ``mbist_start``, waits at most 300,000
+cycles for ``mbist_done`` and expects ``mbist_fail`` low without the fault and high with it. A run
+also fails when bank 5's model saw fewer than 2,048 reads or writes, or when the fault never acted.
+It ends with ``mbist fault check passed`` only when every check holds, and the target fails unless
+both runs end so. The check is not part of CI or ``make signoff``. Both runs take 4 to 5 s
+together with four threads, at a load of 11 to 15.
+
+``MBIST_RTL`` names a copy of the self-test to run in place of ``rtl/bdu_mbist.sv``. A copy that
+ends the last element at row 2046, and so drops the final ``r0``, gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Self-test
+     - Fault
+     - Cycles
+     - Bank 5 reads
+     - Coupled writes
+     - ``mbist_fail``
+     - Result
+   * - RTL
+     - none
+     - 245,779
+     - 10,240
+     - 0
+     - 0
+     - pass
+   * - RTL
+     - coupling
+     - 245,779
+     - 10,240
+     - 4,094
+     - 1
+     - pass
+   * - Last operation dropped
+     - none
+     - 245,767
+     - 10,239
+     - 0
+     - 0
+     - pass
+   * - Last operation dropped
+     - coupling
+     - 245,767
+     - 10,239
+     - 4,094
+     - 0
+     - fail
+
+The fault acts 2,047 times in each ``r1 w0`` element. A copy of the self-test that sets
+``mbist_fail`` at the end of every test failed the fault-free run. Copies of the model in which the
+fault never acts, or which counts no reads, stopped the faulty run with ``the coupling fault never
+acted`` and ``the bank 5 model saw too few accesses``.
+
 Decisions on the specification
 ------------------------------
 
@@ -476,14 +547,6 @@ Not covered by the runs
   reach in a burst that the search finds.
 - The canceller's alignment at timing moves other than the four of ``workload``, which fall on
   four of the sixteen pairs of direction and place in a word.
-- A fault in an SRAM that only the last element of the March test finds. The testbench sees the
-  banks only through the ports, and sign-off lets no bench reach into the design, so it checks
-  the length of the test instead, which a test that drops its last operation misses by 12
-  cycles. A testbench built outside sign-off with an SRAM model of our own, in which a write that
-  takes bit 0 of any lower row of bank 5 from 1 to 0 sets bit 0 of row 2047, showed the fault
-  found (``mbist_fail`` high) on the RTL and missed on a copy that drops the last operation,
-  and the fault-free model passed. Only the final ``r0`` reads row 2047 after the last write of
-  0 below it.
 - A ninth epoch that overwrites the hit epoch while a lookup scans, which the plan allows to
   return the dropped epoch. The lookup starts in the cycle after the take, which the ports do not
   show and the model leaves open, so no case can place the epoch in those eight cycles.

@@ -34,6 +34,25 @@ $(X_CHECKS): x-check-%:
 	@grep '^x check' $(CHECKS)/x/$*/simulation.log | sed 's/^/$*: /'
 	@grep -q '^x check passed$$' $(CHECKS)/x/$*/simulation.log
 
+# SELF-TEST FAULT CHECK
+# The RTL's self-test on our own bank model, fault-free and with a coupling fault in bank 5 that
+# only the last read of the March test finds. MBIST_RTL may name a copy of the self-test to run in
+# place of the RTL's.
+MBIST_RTL := rtl/bdu_mbist.sv
+MBIST_SOURCES := $(patsubst rtl/bdu_mbist.sv,$(MBIST_RTL),$(RTL_FILES)) scripts/sram_fault_model.sv
+MBIST_FAULTS := none coupling
+MBIST_CHECKS := $(addprefix mbist-fault-check-,$(MBIST_FAULTS))
+
+.PHONY: mbist-fault-check $(MBIST_CHECKS)
+
+mbist-fault-check: $(MBIST_CHECKS)
+
+$(MBIST_CHECKS): mbist-fault-check-%:
+	@rm -rf $(CHECKS)/mbist/$* && mkdir -p $(CHECKS)/mbist/$*
+	@$(call run_rtl_simulation,$(MBIST_SOURCES),scripts/mbist_fault.sv,$(CHECKS)/mbist/$*,+fault=$*)
+	@grep '^mbist fault check' $(CHECKS)/mbist/$*/simulation.log | sed 's/^/$*: /'
+	@grep -q '^mbist fault check passed: ' $(CHECKS)/mbist/$*/simulation.log
+
 # CLOCK INSERTION DELAY
 # The latest clk arrival at the register and SRAM clock pins of each final layout, on extracted
 # wires, in one timer session for each corner. Only the slow corner is held to the limit.

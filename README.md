@@ -75,6 +75,7 @@ layouts of run 022; release 1.0 (tag v1.0) is run 021, on the layouts of run 020
     make release     # the same with the sign-off command's release bars, against the committed record
     make handoff     # the hand-off views of both revisions from their final databases
     make model       # the Murphi models of the sample buffer
+    make mbist-fault-check  # the self-test on our own SRAM model, fault-free and with a coupling fault
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, with their versions and the steps
