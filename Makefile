@@ -116,7 +116,8 @@ early: place
 # CI
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
-# both, the floorplan check and the comparison of the two outlines' pins. The mutants take most of
+# both, the floorplan check, the comparison of the two outlines' pins and the self-test on a faulty
+# SRAM model (a few seconds). The mutants take most of
 # the time: 21 minutes at four cores. The goals stay with the whole sign-off run: since the limits
 # carry the outline's die area as a goal, a run without a layout measures no figure for it and
 # fails the check.
@@ -128,6 +129,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	$(MAKE) compare-placed-pins
+	$(MAKE) mbist-fault-check
 
 # BACK END AND NETLIST CHECKS
 include flow/backend.mk
@@ -157,7 +159,7 @@ for block in $(BLOCKS); do \
     signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$block.log 2>&1 & \
     pids="$$pids $$!"; \
 done; \
-$(MAKE) -k check_floorplan scan-check x-check insertion-check overflow-check eq-final handoff || status=1; \
+$(MAKE) -k check_floorplan scan-check x-check mbist-fault-check insertion-check overflow-check eq-final handoff || status=1; \
 for pid in $$pids; do wait $$pid || status=1; done; \
 for block in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$block.log; done; \
 exit $$status
