@@ -459,8 +459,8 @@ hierarchical name. Each of the two settings is a run of its own.
 cycles for ``mbist_done`` and expects ``mbist_fail`` low without the fault and high with it. A run
 also fails when bank 5's model saw fewer than 2,048 reads or writes, or when the fault never acted.
 It ends with ``mbist fault check passed`` only when every check holds, and the target fails unless
-both runs end so. The check is not part of CI or ``make signoff``. Both runs take 4 to 5 s
-together with four threads, at a load of 11 to 15.
+both runs end so. CI and ``make signoff`` run it. Both runs take 4 to 5 s together with four
+threads, at a load of 11 to 15.
 
 ``MBIST_RTL`` names a copy of the self-test to run in place of ``rtl/bdu_mbist.sv``. A copy that
 ends the last element at row 2046, and so drops the final ``r0``, gave the results below.
