@@ -297,3 +297,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - reset and test-enable trees by band, repeaters across strip M; SIGNOFF PASS on both levels,
        every project check passed
+   * - 025
+     - both
+     - release bars (``--release``) and the project's checks on run 024's layouts
+     - 0.591 and 0.975 (sign-off)
+     - 0
+     - 0.222 / 0.033 and 0.240 / 0.085 (sign-off)
+     - 4,279 / 29 and 6,886 / 64
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on both levels, mutants 100% / 85%; release 1.2, overflow at full capacity
+       pending
