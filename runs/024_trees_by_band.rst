@@ -141,8 +141,12 @@ What the run leaves open or thin:
   router finished both with no violation.
 - The ECO stage's timer warns of crosstalk on ``clk_reset_tree_root_net``, which now joins the
   bands' buffers across the block: a switching neighbour could move it by about three quarters of
-  the supply ahead of set and reset pins. Sign-off has no noise check, so this is not judged, and
-  the net's wiring and spacing were not examined.
+  the supply ahead of set and reset pins. Sign-off has no noise check, so this is not judged. Read
+  on the final databases after the run, the net is 6,760 um long with five loads in ``bdu`` and
+  3,310 um in ``bdu_narrow``. In ``bdu`` one band buffer stands at (3,543, 2,160) um, in the full
+  outline's free column east of strip N: the bands count every row level with a strip as one band,
+  so that column and the gutter beside strip N share a tree. Splitting those bands by passage
+  would shorten the net; not tried.
 - Hold at the fast corner is 33 and 85 ps; the narrow revision's port skew went from 0.497 to
   0.323 ns and the full one's from 0.262 to 0.354 ns.
 - The four surviving mutants of run 022 survive (doc/verification.rst).
