@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 import gutter_tracks
+from pending import pending_keys
 
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 LEFS = [
@@ -160,20 +161,6 @@ def core_box(design):
 # Misses that the project carries stand in signoff/pending under keys such as
 # floorplan.bdu_narrow.gutter_m, the item's label in words joined by underscores. A pending item
 # still prints its figure; a pending row whose item passes, or that names no item, fails.
-PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
-
-
-def pending_keys():
-    keys = set()
-    if os.path.exists(PENDING):
-        with open(PENDING) as handle:
-            for line in handle:
-                words = line.split()
-                if words and words[0].startswith("floorplan."):
-                    keys.add(words[0])
-    return keys
-
-
 def item_key(block, label):
     words = re.sub(r"[^a-z0-9]+", " ", label.lower()).split()
     return "floorplan." + block + "." + "_".join(words)
@@ -585,7 +572,7 @@ def check_outline(design, report, full=None):
 
 def check_block(folder, full=None):
     name = os.path.basename(os.path.normpath(folder))
-    report = Report(name, pending_keys())
+    report = Report(name, pending_keys("floorplan."))
     cells = read_lefs()
     paths = {stage: os.path.join(folder, f"{stage}.def") for stage in ("3_grid", "4_global", "6_detail")}
     for stage, path in paths.items():
@@ -637,7 +624,7 @@ def main(folders):
         with open(os.path.join(folder, "check_floorplan.txt"), "w") as out:
             out.write("\n".join(report.lines) + "\n")
         failed += report.failed
-    for key in sorted(pending_keys() - used):
+    for key in sorted(pending_keys("floorplan.") - used):
         if key.split(".")[1] in blocks:
             print(f"FAIL  pending row {key} names no item of this check")
             failed += 1

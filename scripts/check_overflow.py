@@ -1,22 +1,11 @@
 #!/usr/bin/env python3
-import os
 import sys
+
+from pending import pending_keys
 
 # A miss that the project carries stands in signoff/pending as overflow.BLOCK; the check then
 # prints its figure and passes, and a row whose block has no overflow fails.
-PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 FIGURES = ("overflow", "overflow_edges", "full_capacity_overflow", "full_capacity_overflow_edges")
-
-
-def pending_keys():
-    keys = set()
-    if os.path.exists(PENDING):
-        with open(PENDING) as handle:
-            for line in handle:
-                words = line.split()
-                if words and words[0].startswith("overflow."):
-                    keys.add(words[0])
-    return keys
 
 
 def read_figures(path):
@@ -36,7 +25,7 @@ def main(arguments):
     if len(arguments) < 2 or len(arguments) % 2:
         print("usage: check_overflow.py BLOCK REPORT [BLOCK REPORT ...]")
         return 2
-    pending = pending_keys()
+    pending = pending_keys("overflow.")
     failed = 0
     for block, path in zip(arguments[0::2], arguments[1::2]):
         key = f"overflow.{block}"
