@@ -75,7 +75,8 @@
       "+test=overrun",
       "+test=wrap +seed=5",
       "+test=epochs",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

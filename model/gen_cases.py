@@ -565,6 +565,45 @@ def case_resets(lanes, attempt=0):
     return case
 
 
+def case_restart(lanes, attempt=0):
+    case = Case("restart", lanes, 111 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    groups = window_groups(lanes)
+    start = 2000
+    lost = case.burst(start + 1, 1.5, "lost", freq=12.0)
+    # The burst is selected about 92,000 cycles in and tracked for at least 19,200 cycles at every
+    # corner, so the reset after sample 101,000 falls in the middle of its tracking.
+    stop = 101000
+    case.session(stop + 400, [lost], 0.3, noise_span=(start - 400, stop + 400))
+    config = base_config(threshold=threshold_of(case, "restart"), search_start=start, groups=groups)
+    case.config(config)
+    for stamp in (0, 996, 1992):
+        case.feed(stamp, FULL_RATE)
+        case.event(bm.KIND_EPOCH, 2, 0)
+    case.feed(stop, FULL_RATE)
+    case.event(bm.KIND_RESET, 1, 24)
+
+    # A fresh stream from sample 0 with its own burst, at another place and frequency. Its report
+    # must take entry 0 and epoch 0 of the new stream, and the counters start again from zero.
+    first = 3000
+    fresh = case.burst(first + 1, 1.5, "fresh", freq=-12.0)
+    fill = first + groups * lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, [fresh], 0.3, noise_span=(first - 400, fill + 400))
+    words = bm.pack_beats(case.samples_i, case.samples_q)
+    case.event(bm.KIND_BEAT, 2, int(words[0]))
+    case.beat_index = 1
+    # the configuration in use has returned to its reset values
+    case.event(bm.KIND_STATUS, 1, 1)
+    config = replace(config, search_start=first)
+    case.config(config, 2)
+    case.feed(1000, FULL_RATE)
+    case.event(bm.KIND_EPOCH, 2, 0)
+    case.feed(fill, FULL_RATE)
+    case.end(1, 0)
+    return case
+
+
 def case_retry(lanes, attempt=0):
     case = Case("retry", lanes, 71 + 97 * attempt, 900000)
     case.attempt = attempt
@@ -646,9 +685,11 @@ def case_full(lanes, attempt=0, tight=None):
 
 
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
-                 "epochs": case_epochs, "resets": case_resets, "retry": case_retry, "full": case_full}
+                 "epochs": case_epochs, "resets": case_resets, "restart": case_restart, "retry": case_retry,
+                 "full": case_full}
 THRESHOLDS = {"workload": (420, 380, 460), "overrun": (1,), "wrap": (700, 640, 760),
               "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
+              "restart": (700, 640, 760),
               "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420)}
 
 
