@@ -53,6 +53,39 @@ $(MBIST_CHECKS): mbist-fault-check-%:
 	@grep '^mbist fault check' $(CHECKS)/mbist/$*/simulation.log | sed 's/^/$*: /'
 	@grep -q '^mbist fault check passed: ' $(CHECKS)/mbist/$*/simulation.log
 
+# MUTANT PROOFS
+# A mutant that no run can catch is proved equal to the RTL on its own unit, and the same proof must
+# find a copy made to differ. Mutant bdu_stream.sv:100 leaves next_words out of the tracker stream's
+# reset. Every read of next_words waits for next_valid, which the reset clears, so that copy must
+# prove equal. The second copy also leaves next_valid out of the reset and must be found to differ.
+PROOF_SOURCES := rtl/bdu_pkg.sv rtl/bdu_word_split.sv
+PROOF_SDC := constraints/bdu_unit.sdc
+PROOFS := stream-words stream-valid
+proof_lost_stream-words := next_words
+proof_lost_stream-valid := next_words next_valid
+proof_expect_stream-words := equal
+proof_expect_stream-valid := differ
+PROOF_CHECKS := $(addprefix mutant-proof-,$(PROOFS))
+proof_folder = $(CHECKS)/proof/$*
+proof_copy = $(proof_folder)/rtl/bdu_stream.sv
+
+.PHONY: mutant-proof $(PROOF_CHECKS)
+
+mutant-proof: $(PROOF_CHECKS)
+
+$(PROOF_CHECKS): mutant-proof-%:
+	@rm -rf $(proof_folder) && mkdir -p $(proof_folder)/rtl
+	@cp rtl/bdu_stream.sv $(proof_copy)
+	@for name in $(proof_lost_$*); do \
+	    sed -i "/if (!rst_n) begin/,/end else/{/^ *$$name <= /d}" $(proof_copy); \
+	done
+	@test $$(diff rtl/bdu_stream.sv $(proof_copy) | grep -c '^<') -eq $(words $(proof_lost_$*)) \
+	    || { echo "$*: the copy does not drop exactly the resets of $(proof_lost_$*)"; exit 1; }
+	$(call run_unit_equivalence,$(proof_folder),bdu_stream,SLOT=6,$(PROOF_SOURCES) rtl/bdu_stream.sv,\
+	    $(PROOF_SOURCES) $(proof_copy),$(PROOF_SDC))
+	@echo "$*: $$(cat $(proof_folder)/verdict), $(proof_expect_$*) expected"
+	@test "$$(cat $(proof_folder)/verdict)" = $(proof_expect_$*)
+
 # CLOCK INSERTION DELAY
 # The latest clk arrival at the register and SRAM clock pins of each final layout, on extracted
 # wires, in one timer session for each corner. Only the slow corner is held to the limit.
