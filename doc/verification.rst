@@ -338,6 +338,18 @@ Runs
        order, the configuration kept through the ring reset, ``mbist_done``, ``mbist_fail`` and
        the length of the test against the plan's.
      - Each reset alone, no transfer in reset, R9 (self-test)
+   * - ``restart``
+     - Three epochs, then a burst (amplitude 1.5) at start 2,001, found in a window of 1,104
+       starts. Beats go on at the full rate, and ``rst_n`` alone falls for 24 cycles after sample
+       101,000, while the burst is tracked, with beats, an epoch and ``mbist_start`` driven while
+       it is low. Then a fresh stream from sample 0 with a beat in the first cycle after the
+       reset, a status capture, the configuration written again, one epoch at sample 1,000, and
+       another burst at start 3,001, which is found, decoded and cancelled.
+     - The configuration in use back at its reset values after the reset, no report of the first
+       burst, the second burst's report with entry 0, ``epoch_seq`` 0 and offset 2,001,
+       ``burst_max`` within its limits, and every final counter (``passes`` 184, ``decoded`` 1,
+       ``live`` 01, ``committed`` 81,104, ``epochs`` 1).
+     - A ``clk`` reset while the tracker and its buffer stream are in a run, no transfer in reset
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
 with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table``, ``retry``
@@ -346,20 +358,34 @@ of every bank. In ``retry`` the weak burst decodes only if the strong one was su
 bank, strip N's included.
 
 The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
-``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs`` and ``+test=resets +seed=7``.
+``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs``, ``+test=resets +seed=7`` and
+``+test=restart``.
+
+In ``restart`` the reset meets the tracker in its run state with its buffer stream in the middle of
+a run (4,636 of the burst's 9,602 words issued), as a copy of the testbench that printed these
+registers showed, and the model puts it in the middle of the tracking at every corner. Two copies
+of the RTL, one with the tracker's ``state`` and one with the tracker stream's ``run_valid`` left
+out of the reset, passed the eight other runs and failed ``restart``. The first reported ``watchdog
+after 341598 cycles, 0 of 1 reports``, the second a failed report in place of the decoded one, and
+``decoded`` 0, ``failed`` 1 and ``burst_max`` 0 in the final status.
+
+``restart`` also passed on the synthesized netlist and on both final netlists of the last sign-off,
+from a start of all ones and from three random starts, in 12 to 16 s and 19 to 21 s of CPU time a
+run.
 
 Run lengths
 ~~~~~~~~~~~
 
-Sign-off repeats the runs for every mutant and netlist, so the eight runs are kept near 40 s of
+Sign-off repeats the runs for every mutant and netlist, so the nine runs are kept below 40 s of
 Verilator time together. The cycle counts are the figures to watch, since the time grows with the
-load of the machine. The times below are from the sign-off bench check, which runs four at a
-time, at a load average of about 2 on the 15 cores, where it noted 19.8 s in all. The check of
-``mbist_fail`` while ``mbist_done`` is low adds no stimulus, so the cycles and the counted checks
-are those of the testbench before it. That testbench took 21.2 s in the run just before, and
-16.6 s in another, and the final check with the new one took 16.3 s, so the difference is noise.
-At a load of about 20 the same runs had taken 49.5 s, at about 9 they took 33 s, and before the
-probe of ``workload`` the check had measured 37.5 s.
+load of the machine. The times below are from the sign-off bench check with ``restart``, which
+runs four at a time, at a load average of about 5 on the 15 cores, where it noted 22.6 s in all.
+Without ``restart`` the check had noted 19.8 s at a load of about 2. The check of ``mbist_fail``
+while ``mbist_done`` is low adds no stimulus, so the cycles and the counted checks of the other
+runs are those of the testbench before it. That testbench took 21.2 s in the run just before,
+and 16.6 s in another, and the final check with the new one took 16.3 s, so the difference is
+noise. At a load of about 20 the eight runs had taken 49.5 s, at about 9 they took 33 s, and
+before the probe of ``workload`` the check had measured 37.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -371,15 +397,15 @@ probe of ``workload`` the check had measured 37.5 s.
    * - ``workload``
      - 232,530
      - 46
-     - 1.9 s
+     - 2.7 s
    * - ``table``
      - 220,778
      - 50
-     - 2.4 s
+     - 2.1 s
    * - ``retry``
      - 223,246
      - 45
-     - 1.9 s
+     - 2.0 s
    * - ``full``
      - 382,234
      - 69
@@ -387,23 +413,27 @@ probe of ``workload`` the check had measured 37.5 s.
    * - ``overrun``
      - 169,730
      - 29
-     - 1.3 s
+     - 1.4 s
    * - ``wrap``
      - 244,806
      - 35
-     - 2.8 s
+     - 2.7 s
    * - ``epochs``
      - 273,002
      - 49
-     - 2.6 s
+     - 2.3 s
    * - ``resets``
      - 393,707
      - 162
-     - 3.9 s
+     - 3.8 s
+   * - ``restart``
+     - 242,310
+     - 45
+     - 2.6 s
    * - All
-     - 2,140,033
-     - 485
-     - 19.8 s
+     - 2,382,343
+     - 530
+     - 22.6 s
 
 The self-test takes about 245,800 of the cycles of ``resets``, and the probe adds 22,600 to
 ``workload``. Before the ring was taken from ``clk`` the runs took 2,149,556 cycles, all with the
@@ -608,10 +638,13 @@ seen to fail on a copy made for the purpose.
        is neither delayed nor changed. We did not run a proof of it. This list used to give the
        change as ``look_valid`` held high in every cycle, which is not what the mutant does.
 
-``bdu_stream.sv:100`` (the tracker stream's ``next_words`` not reset) was proved equal and
-replaced in both of our checks, as in runs 020 and 022. It is read only while ``next_valid`` is
-high, which is reset and set only together with a write of ``next_words``, and its proof lies
-near the limit (below).
+``bdu_stream.sv:100`` (the tracker stream's ``next_words`` not reset) is equal at the ports.
+``next_words`` is read only through ``next_wants``, ``start`` and ``run_left``, and each of them
+waits for ``next_valid``, which the reset clears and which is set only together with a write of
+``next_words``. In a copy of the RTL with this mutant, ``next_words`` kept the value 9,602 through
+the reset of ``restart``, and all nine runs passed, ``restart`` included. No test can catch it,
+so sign-off replaces it only when its proof ends in time, and ``make mutant-proof`` settles it on
+its own unit (below).
 
 The checks before and after these changes compare as follows.
 
@@ -640,6 +673,11 @@ The checks before and after these changes compare as follows.
      - 30 of 30
      - 17 of 20
      - ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``, ``bdu_seq.sv:456``
+   * - Our check of ``bdu_narrow`` without ``restart`` (load 5 to 9, 866 s) and of ``bdu`` with
+       it (load 6 to 13, 986 s)
+     - 30 of 30
+     - 17 of 20
+     - ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``, ``bdu_seq.sv:456``
 
 The draw follows the text of the RTL, so the mutants judged change only when one is replaced. A
 mutant that no run catches is judged by a proof whose limit is a fixed CPU time, 20 s for the
@@ -651,6 +689,84 @@ its limit. Of the eight mutant checks whose logs we had before these two, two de
 went on to replacements, and six left it a survivor, so the count can differ by that one mutant,
 which passes the bars either way. Our two checks gave the same verdict for each of the 54 mutants
 judged, but for ``bdu_mbist.sv:82``, which the new check catches.
+
+Proof of ``bdu_stream.sv:100``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant's verdict comes from one CPU-limited query, not from the runs. The first method (``dsat``
+after ``&lcorr``, 20 s) never proves it: seven of the kept checks logged it satisfiable, and one of
+them and ours were stopped at the limit. The runs then all pass, whatever the load, because
+Verilator plays each one from the same start and seed. The second method asks ``pdr`` whether the
+difference dies within the registers one step from the mutant, with 27 s of CPU time for the whole
+ABC process. Every check that we have the log of proved it with the same invariant, 285 clauses at
+frame 27, and the same log apart from the times, so only the time of the query varies. If it is
+stopped, wider queries follow, and then ``dprove`` with 20 s, which we ran alone on the same model
+and which was stopped at its limit without an answer. The mutant is then a survivor and is not
+replaced, which takes 30 of 30 down to 29 of 30 (96.7%). The two levels of one sign-off run side by
+side, each with its own check, so one of them can lose the query and the other keep it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or measurement
+     - Load
+     - ``pdr`` time
+     - ABC process CPU time
+     - Verdict
+   * - Runs 023, 024 and 025, both levels side by side (mutant check 1,931 to 2,673 s)
+     - two sign-offs
+     - 13.4 to 17.5 s
+     - not logged
+     - replaced, all six
+   * - Two other checks of ``bdu`` kept on this machine (CI among them)
+     - not logged
+     - 14.1 and 16.2 s
+     - not logged
+     - replaced
+   * - Our check of ``bdu_narrow``, ``-j 4``, 866 s
+     - 5 to 9
+     - 18.1 s
+     - 20.7 s
+     - replaced
+   * - Our check of ``bdu`` with ``restart``, ``-j 4``, 986 s
+     - 6 to 13
+     - 15.5 s
+     - 18.3 s
+     - replaced
+   * - The query alone on the model of our ``bdu_narrow`` check, twice
+     - about 2
+     - 17.2 and 20.0 s
+     - 21.4 and 24.4 s
+     -
+   * - Four copies of the query at once, twice
+     - 4 to 6
+     - 17.0 to 21.4 s
+     - 20.7 to 25.9 s
+     -
+
+The query used 68 to 96% of its limit in our measurements, at loads of 2 to 13, so a rise of 4 to
+48% in its CPU time takes it past the limit. The bench's ``full`` run took about twice its CPU time
+at a load of about 20 (above). We have no log of a check that left the mutant a survivor, so the
+stopped query itself was not seen. The runs pass with the mutant whatever the load, so its outcome
+does not depend on the scheduling of the runs, and it can survive only by a proof time-out under
+load.
+
+``make mutant-proof`` proves the mutant equal on the tracker stream's unit (``bdu_stream`` with
+``SLOT`` = 6). It makes a copy of ``bdu_stream.sv`` without the reset of ``next_words`` and compares
+the copy's netlist with the RTL after a reset of two ``clk`` ticks. A register that the copy leaves
+out of the reset may then hold any value, which takes in the state after a reset in mid-run. The
+check proved the copy equal in 1.5 s (2.4 s of CPU time). A second copy that also leaves
+``next_valid`` out of the reset was found to differ at ``message_valid`` in the first frame after
+the reset, in 0.7 s, and the target fails unless both verdicts are as expected. The settings of the
+check, and why each is needed, are in tools/README.rst.
+
+Sign-off plays each run from a start of all ones before it falls back to zeros, so that a lost reset
+shows. On the RTL every run fails that start in its first cycles (``report or self-test output
+active in reset`` and ``cfg_out is ff in ring reset``), because Verilator acts on the asynchronous
+reset only at the first clock edge and the testbench checks the outputs at that edge. The mutant
+check therefore plays the runs from zeros, and a register left out of a reset to zero differs only
+after a reset in mid-run, as in ``resets`` and ``restart``. The netlists pass from all ones, because
+sign-off's flattened netlist gives every register a power-on event on which the reset acts at once.
 
 A first build of the new ``workload``, with the strong burst at 2,010, left
 ``bdu_cancel_align.sv:56`` alive. That compare goes wrong only for the last sample of a word when
