@@ -6,11 +6,13 @@ outline, and ``bdu_narrow``, whose east edge stands 2.5% of the width further we
 for the message processor. The block takes samples from the channelizer on its west edge and sends
 reports to the message processor on its east edge. The configuration ring is on the north edge,
 and scan and the SRAM self-test are on the south edge. The ports are specified in the interface
-note (doc/interface.rst), and the flow that builds the block in the floorplan and flow note
-(doc/flow.rst).
+note (Interface of the BDU), and the flow that builds the block in the floorplan and flow note
+(Floorplan and layout flow).
 
-Neither revision is signed off yet. Figures below are taken from the run records and name their
-run. Where no record gives a figure, we say so.
+Both revisions are signed off. Release 1.2 is run 025, which ran the sign-off command with its
+release bars and the project's checks on the layouts of run 024 and gave SIGNOFF PASS on both
+levels. The figures below are read from those layouts, their hand-off views and sign-off reports,
+and each names its run. Where no run gives a figure, we say so.
 
 Outline
 -------
@@ -20,7 +22,7 @@ macros, the core's west, south and north margins and every pin except the east o
 coordinates in both. Both are written under the cell name ``bdu``, so the revision is told by the
 folder that it comes from.
 
-.. list-table:: Outline (run 009)
+.. list-table:: Outline (final layouts of run 024)
    :header-rows: 1
 
    * - Revision
@@ -30,55 +32,63 @@ folder that it comes from.
    * - ``bdu``
      - 3,616.32 x 2,411.64
      - (4.80, 3.78) to (3,611.52, 2,407.86)
-     - 47.01%
+     - 47.00%
    * - ``bdu_narrow``
      - 3,525.91 x 2,411.64
-     - (4.80, 3.78) to (3,521.11, 2,407.86)
-     - 51.03%
+     - (4.80, 3.78) to (3,520.80, 2,407.86)
+     - 51.01%
 
-The floorplan sizes the die from the cell area of the netlist, so the outline can still change
-until the RTL is frozen.
+The core of ``bdu_narrow`` ends on the last whole site, 5.11 um inside its east edge. The floorplan
+sizes the die from the cell area of the netlist. The outline is the same as in run 009.
 
 Pins
 ----
 
 Each edge holds its interface in order, with buses from the highest bit. West and east pins are on
 Metal3 and north and south pins on Metal4, at the die edge. The pins of an edge are spread over
-their span on a pitch of whole tracks, at most ten, and centred in it. With the channel heights and
-gutter width of run 009 this gives the pitches below.
+their span on a pitch of whole tracks, at most ten, and centred in it. Each pin is 0.20 um wide
+and reaches 0.72 um into the die. The table gives the pin centres of the final layouts of run 024,
+as the DEF and the abstract give them. Centres along the west and east edges are heights (y), and
+along the north and south edges distances from the west edge (x).
 
-.. list-table::
+.. list-table:: Pins (final layouts of run 024)
    :header-rows: 1
 
    * - Edge
      - Order
      - Layer
      - Span
+     - First and last pin centre (um)
      - Pitch (um)
    * - West
      - from north to south: ``clk``, ``rst_n``, ``smp_valid``, ``smp_data[31:0]``, ``epoch``
      - Metal3
      - channel A
+     - y = 891.24 to 744.24
      - 4.20
    * - East
      - from north to south: ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
      - Metal3
      - channel B
+     - y = 1,773.24 to 1,636.74
      - 2.10
    * - North
      - from west to east: ``ring_clk``, ``ring_rst_n``, ``cfg_in[7:0]``, ``cfg_out[7:0]``,
        ``cfg_shift``, ``cfg_update``, ``cfg_capture``
      - Metal4
      - central gutter
+     - x = 1,715.04 to 1,811.04
      - 4.80
    * - South
      - from west to east: ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
        ``mbist_start``, ``mbist_done``, ``mbist_fail``
      - Metal4
      - central gutter
+     - x = 1,715.04 to 1,811.04
      - 4.80
 
-In ``bdu_narrow`` the east pins move west with the edge, by 90.41 um, and keep their heights. The
+The west edge holds 36 pins, the east edge 66 and the north and south edges 21 each. In
+``bdu_narrow`` the east pins move west with the edge, by 90.41 um, and keep their heights. The
 north, south and west pins keep their coordinates. This is the narrow revision's acceptance
 condition, and the abstract comparison checks it (section Hand-off views).
 
@@ -88,10 +98,10 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply (``VDDARRAY!``) is
 joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 straps, 3 um wide,
 which run north to south over the full core height. Each supply has a strap every 38.76 um, ``VSS``
-from x = 13.92 um and ``VDD`` 19.38 um east of each ``VSS`` strap. That gives 93 straps of each
-supply in ``bdu``, and 90 of ``VDD`` and 91 of ``VSS`` in ``bdu_narrow``. Inside the block, Metal1
-rails reach the straps through stacked vias, and Metal5 straps over each macro join its Metal4
-supply pins to them.
+from x = 13.92 um and ``VDD`` 19.38 um east of each ``VSS`` strap. In the final layouts of run 024
+that gives 93 straps of each supply in ``bdu``, and 90 of ``VDD`` and 91 of ``VSS`` in
+``bdu_narrow``. Inside the block, Metal1 rails reach the straps through stacked vias, and Metal5
+straps over each macro join its Metal4 supply pins to them.
 
 The top connects with TopMetal2 straps that run east to west across ours, with a via to each
 TopMetal1 strap of their own net where they cross. The block's IR drop is computed from these
@@ -106,6 +116,10 @@ scripts/feed_points.py writes them from the routed DEF into the power configurat
 A top whose straps of a net are farther apart than 200 um, or stand at other heights, must have the
 block's drop computed again from its own crossings.
 
+Sign-off computes power on the testbench's sustained workload at the typical corner: 41.8 mW in
+``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024). The activity comes from a simulation without cell
+delays, so glitch power is not counted.
+
 IR drop
 -------
 
@@ -113,7 +127,21 @@ Static IR drop is held to 3% of the supply on each rail, from the crossings to t
 of the block. This is the block's own share. The drop of the top's grid from its supplies down to
 the crossings adds to it and is the top's budget.
 
-In run 010 the IR check passed in both revisions. The record does not give the drop itself.
+The sign-off of release 1.2 (run 025, on the layouts of run 024) gives the worst static drop of each
+rail below. Run 024 gave the same worst figures, 0.53 mV in ``bdu`` and 2.06 mV in ``bdu_narrow``.
+
+.. list-table:: Static IR drop, run 025 on the layouts of run 024
+   :header-rows: 1
+
+   * - Rail
+     - ``bdu``
+     - ``bdu_narrow``
+   * - ``VDD``
+     - 0.532 mV (0.044%)
+     - 0.581 mV (0.048%)
+   * - ``VSS``
+     - 0.386 mV (0.032%)
+     - 2.059 mV (0.172%)
 
 Clocks
 ------
@@ -172,32 +200,32 @@ The twelve SRAM clock pins are on a branch of their own. It starts at a buffer b
 pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk's delay and their
 clock arrives ahead of the bank registers that face them. Design review case R10 asks for about
 0.4 ns, which covers the SRAMs' input hold at the fast corner and gives the read path as much more
-time. The branch gives more than that, since it takes the whole trunk.
+time. The advance below is the mean late arrival at the bank interfaces' 1,788 registers less the
+mean at the twelve SRAM clock pins, with the 5% derate. At the tree stage it comes from placement
+estimates, and on the final layouts from the extracted arrivals of ``make insertion-check``.
 
-.. list-table:: SRAM clock advance over the bank registers
+.. list-table:: SRAM clock advance over the bank registers, run 024
    :header-rows: 1
 
    * - Corner
-     - ``bdu``, run 010
-     - ``bdu_narrow``, run 010
-     - ``bdu``, run 012
-     - ``bdu_narrow``, run 012
+     - ``bdu``, tree stage
+     - ``bdu``, final layout
+     - ``bdu_narrow``, tree stage
+     - ``bdu_narrow``, final layout
    * - slow
-     - 1.81 ns
-     - 1.70 ns
-     - 1.78 ns
-     - 1.56 ns
+     - 1.011 ns
+     - 0.976 ns
+     - 1.048 ns
+     - 0.963 ns
    * - fast
-     - 0.77 ns
-     - 0.72 ns
-     - 0.68 ns
-     - 0.64 ns
+     - 0.375 ns
+     - 0.343 ns
+     - 0.433 ns
+     - 0.356 ns
 
-Run 012's figures are placement estimates after the clock tree stage, with a buffer at each SRAM
-clock pin. In run 017 the register tree is about 0.6 ns earlier, so the advance at the tree stage
-fell to 1.17 ns (slow) and 0.42 ns (fast) in ``bdu`` and 0.98 and 0.37 ns in ``bdu_narrow``; hold
-repair covers the rest at the SRAM inputs. Run 017's narrow revision missed hold by 1.7 ps at one
-SRAM input; from run 020 the ECO repairs hold to 15 ps there.
+At the slow corner the branch gives more than the review asks for. At the fast corner it gives a
+little less, and the ECO's hold repair, with its margin of 15 ps, covers the rest at the SRAM
+inputs.
 
 The SRAMs' address, write data and read data are registered beside their pins inside the block,
 so no port path meets an SRAM and the top has nothing to balance against this branch.
@@ -210,15 +238,38 @@ therefore balances its own interface registers to that mean, not to the block's 
 timing models include the block's clock tree in their arcs at each corner. In run 024 the mean at
 the slow corner was 2.283 ns in ``bdu`` and 2.242 ns in ``bdu_narrow`` (``make insertion-check``).
 
-Sign-off holds the registers on port paths to 0.5 ns of the mean at every corner. Run 010 measured
-0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
-``bdu_narrow``, on the report unit's ``rpt_data`` registers. In runs 017, 020, 022 and 024 the
-clock checks pass in both revisions; in run 024 the skew is 0.354 ns in ``bdu`` and 0.323 ns in
-``bdu_narrow`` (0.262 and 0.497 ns in run 022).
+Sign-off holds the ``clk`` registers on port paths in ``func`` to 0.5 ns of the mean at every
+corner, and the ring's port registers and every port register in ``shift`` to 1.2 ns. Run 010
+measured 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
+``bdu_narrow``, on the report unit's ``rpt_data`` registers. From run 017 on the clock checks pass
+in both revisions. The figures below are those of the sign-off of release 1.2 (run 025, on the
+layouts of run 024). The port skew that the run records and the sign-off figures give, 0.354 and
+0.323 ns, is the largest over both modes and lies in ``shift``.
 
-``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit and
-has not been measured in a recorded run. The top balances its ring registers to the mean arrival
-of ``ring_clk`` in the same way.
+.. list-table:: Port registers' largest distance from the mean arrival, run 025 (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Limit
+     - ``bdu``
+     - ``bdu_narrow``
+   * - ``clk``, ``func``, slow / typical / fast
+     - 0.5
+     - 0.238 / 0.176 / 0.128
+     - 0.284 / 0.248 / 0.220
+   * - ``ring_clk``, ``func``, slow
+     - 1.2
+     - 0.176
+     - 0.105
+   * - every port register, ``shift``, slow
+     - 1.2
+     - 0.354
+     - 0.323
+
+``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit. In
+the same sign-off its mean arrival at the slow corner is 1.298 ns in ``bdu`` and 1.438 ns in
+``bdu_narrow``, with the ``sg13g2_buf_4`` that the constraints put at the pin. The top balances
+its ring registers to that mean in the same way.
 
 Port timing
 -----------
@@ -300,9 +351,10 @@ both are high and both clocks run at 25 MHz.
 
 Scan is full. The registers are stitched in the layout into seven chains on ``clk``, from
 ``scan_in[6:0]`` to ``scan_out[6:0]``, and one on ``ring_clk``, from ``scan_in[7]`` to
-``scan_out[7]``, so no chain mixes the clocks. In run 009 the ``clk`` chains held about 1,831
-registers each and the ring chain 264. The chains exist only in the layout. The RTL ties
-``scan_out`` low, and the netlist of the views holds the chains.
+``scan_out[7]``, so no chain mixes the clocks. In the final layouts of run 024 the ``clk`` chains
+hold 1,835 to 1,837 registers each in ``bdu`` and 1,834 to 1,837 in ``bdu_narrow``, and the ring
+chain 264, and the shift simulation of run 024 passed through all eight. The chains exist only in
+the layout. The RTL ties ``scan_out`` low, and the netlist of the views holds the chains.
 
 Either ``scan_en`` or ``test_mode`` opens every clock gate. ``test_mode`` also bypasses both reset
 synchronizers, so in ``shift`` the reset pins reach the registers directly and must be held high.
@@ -351,19 +403,60 @@ Layers
      - Use by the top over the block
    * - Metal1
      - cell wiring and supply rails
-     - none
+     - fill only
    * - Metal2 to Metal5
      - signals and clocks, Metal5 straps over the macros, pins on Metal3 and Metal4
-     - none, pins joined at the die edge
+     - fill only, pins joined at the die edge
    * - TopMetal1
      - supply straps, which are the supply pins
-     - vias from the top's straps
+     - vias from the top's straps, fill
    * - TopMetal2
      - unused
-     - the top's supply straps and signals
+     - the top's supply straps and signals, fill
 
 The abstract is written with every layer that holds a shape obstructed over the whole outline, so
 the top can route over the block only on TopMetal2.
+
+Metal fill and density
+----------------------
+
+The block is delivered without fill. The flow's finishing step places the kit's filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. In run
+025 sign-off's DRC found no shape on any of the kit's filler layers, and none on its no-fill layers,
+from Activ to TopMetal2, in the GDS of run 024. The SRAM's layout in the kit has none either, so no
+part of the block is closed to fill.
+
+Sign-off's DRC did not check density. It ran the kit's main deck with the SRAMs as black boxes,
+and its report states that density was not checked and that the kit's extra rules were not run.
+The rules on the size and spacing of fill shapes (in the groups AFil, GFil, M1Fil to M5Fil, TM1Fil
+and TM2Fil) did run, but with no fill in the layout they had nothing to judge.
+
+The top must therefore do the following at chip level:
+
+- Run the kit's KLayout fill for Activ and GatPoly, Metal1 to Metal5, and TopMetal1 and TopMetal2
+  over the whole chip, the block's area included. It fills inside the chip's seal ring, so it
+  cannot be run on the block alone.
+- Fill the merged GDS with the block's layout in place. A fill step that reads the abstract sees
+  Metal1 to TopMetal1 obstructed over the whole outline and would leave the block's area empty on
+  those layers.
+- Check density with the kit's density deck over the whole chip. Its rules are AFil.g and AFil.g1
+  (Activ over the chip), AFil.g2 and AFil.g3 (Activ in any 800 x 800 um window), GFil.g (GatPoly
+  over the chip), M1.j and M1.k to M5.j and M5.k (each of Metal1 to Metal5 over the chip), M1Fil.h
+  and M1Fil.k to M5Fil.h and M5Fil.k (each of Metal1 to Metal5 in any 800 x 800 um window), and
+  TM1.c, TM1.d, TM2.c and TM2.d (TopMetal1 and TopMetal2 over the chip). No recorded run has held
+  the block to these rules.
+- Extract the block again with the fill in place and time it at chip level, since the views and
+  the block's sign-off hold no fill.
+
+The block sets no keep-out against fill. Its placement blockages around the SRAMs exist only in the
+database, and the abstract's obstructions are routing obstructions, so neither reaches the GDS.
+Fill can therefore go over the SRAMs on Metal5 and the top metals, and on Metal1 to Metal4 wherever
+the kit's fill finds room inside them. The SRAM's datasheet in the kit says nothing about fill. Each
+SRAM (784.48 x 626.70 um) nearly fills an 800 um window, so a top that draws no-fill shapes over
+the SRAMs must still meet the window rules with the SRAMs' own layers and the block's wiring. Two
+layers need fill over the block in any case. The SRAMs have no Metal5, so over them that layer
+holds only our straps and routes. The block's TopMetal1 straps cover 15.5% of its area (two 3 um
+straps every 38.76 um), under the kit's minimum of 25% (TM1.c).
 
 Hand-off views
 --------------
@@ -429,8 +522,9 @@ Sign-off extracts the layout once with the kit's nominal rules (IHP_rcx_patterns
 one SPEF for each corner. Its three files differ only in the capacitance unit, scaled as the table
 gives, and resistance stays nominal. The hand-off SPEFs are scaled in the same way from the flow's
 own extraction with the same rules, so the models show the parasitics that the block is signed off
-with. On the routed ``bdu`` of run 012 the flow's extraction has 1.9% more capacitance in all than
-sign-off's, 6% more on the median net, and 0.5% less resistance.
+with. On the routed layouts of run 024 the flow's extraction (the typical hand-off SPEF) has 2.0%
+more capacitance in all than sign-off's (run 025), 6.2% more in ``bdu`` and 6.5% more in
+``bdu_narrow`` on the median net, and 0.5% less resistance.
 The kit also has min, nom and max rules for the extractor (ihp-sg13g2.*.magic.rules), which move
 capacitance by about 15% and resistance by about 17%. Neither sign-off nor the flow uses them, so a
 top that wants resistance corners must extract the block again.
@@ -442,15 +536,20 @@ note the following:
 - The setup and hold checks at the inputs hold the block's 5% derates. The delay arcs, which are
   the clock-to-output and the clock tree paths, hold none, and the top's cell derate applies to
   them as to its own cells. A top that also derates check arcs counts the block's derate twice.
-- Each output's capacitance in a model is the block's own net on that pin (3.5 fF on
-  ``rpt_data[3]`` and 14.1 fF on ``rpt_data[26]`` in ``bdu``). The delay tables count it into the
-  load, as OpenSTA does when it adds the pin's capacitance to the top's load.
+- Each output's capacitance in a model is the block's own net on that pin. In the slow models of
+  run 024 it is 0.7 to 13.4 fF on ``rpt_data`` in ``bdu`` and 10.3 to 36.2 fF in ``bdu_narrow``,
+  and on ``cfg_out`` 88 to 162 fF in ``bdu`` and 74 to 130 fF in ``bdu_narrow``. The delay tables
+  count it into the load, as OpenSTA does when it adds the pin's capacitance to the top's load.
+- The ring's inputs are heavier than the others. In the slow models of run 024 ``cfg_in``,
+  ``cfg_shift``, ``cfg_update``, ``cfg_capture``, ``ring_clk`` and ``ring_rst_n`` present 84 to
+  150 fF, ``clk`` 39 fF in ``bdu`` and 46 fF in ``bdu_narrow``, and every other input at most
+  28 fF.
 - The constraints bound ``rst_n`` and ``ring_rst_n`` by 11.111 ns without clock latency, which a
   Liberty arc cannot express. The models give a recovery arc against the clock pin instead.
 - The clock-to-output arcs contain the block's tree, and the clock tree paths give its earliest
   and latest arrival. With ideal clocks OpenSTA takes the latest clock tree path off every
-  clock-to-output (``rpt_data[26]`` at slow: 0.594 ns in place of 4.086 ns), so the top is timed
-  with propagated clocks.
+  clock-to-output (``rpt_data[26]`` in the slow model of ``bdu`` from run 024: 0.947 ns in place of
+  3.564 ns), so the top is timed with propagated clocks.
 
 Liberty check
 ~~~~~~~~~~~~~
@@ -471,11 +570,12 @@ Every arc must agree with the routed database within 20 ps, and an arc on one si
 The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
-``make signoff`` built the views from the final layouts of run 024, and every check passed, on
-250 arcs at each corner of each revision. The clock tree path is the latest arrival at a register or
-SRAM clock pin without derate; with the 5% late derate it is the insertion delay of the section Main
-clock. The clock-to-output column gives the report output whose arc differed most from the routed
-database.
+The views of the final layouts of run 024 passed every check in runs 024 and 025, on 250 arcs at
+each corner of each revision. The clock tree path is the latest arrival at a register or SRAM clock
+pin, without derate and with no driver at the clock pin. The insertion delay of the section Main
+clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at the pin, and
+is 0.212 and 0.229 ns later at the slow corner. The clock-to-output column gives the report output
+whose arc differed most from the routed database.
 
 .. list-table:: Model figures and the largest difference from the routed database, run 024 (ns)
    :header-rows: 1
@@ -483,36 +583,43 @@ database.
    * - Revision
      - Corner
      - ``clk`` latest clock tree path
+     - ``ring_clk`` latest clock tree path
      - ``rpt_data`` clock-to-output, late
      - Largest difference
    * - ``bdu``
      - slow
      - 2.618
+     - 1.277
      - 4.402 (``rpt_data[14]``)
      - -0.002
    * - ``bdu``
      - typ
      - 1.691
+     - 0.805
      - 2.001 (``rpt_data[13]``)
      - +0.002
    * - ``bdu``
      - fast
      - 1.155
+     - 0.536
      - 1.448 (``rpt_data[22]``)
      - +0.002
    * - ``bdu_narrow``
      - slow
      - 2.539
+     - 1.329
      - 4.932 (``rpt_data[60]``)
      - +0.005
    * - ``bdu_narrow``
      - typ
      - 1.634
+     - 0.839
      - 3.042 (``rpt_data[60]``)
      - +0.003
    * - ``bdu_narrow``
      - fast
      - 1.163
+     - 0.566
      - 1.356 (``rpt_data[38]``)
      - -0.001
 
@@ -536,18 +643,32 @@ the narrow width is that width less the share, rounded to 5 nm. For 3,616.32 um 
 
 The script prints each difference and exits with 1, or with 2 when a file or setting cannot be
 read. ``make compare-abstracts`` runs it on the two abstracts, as part of ``make handoff``, and
-``make compare-placed-pins`` on the placed layouts (6_detail.def), in ``make ci``. On run 012 it
-passes on the abstracts and on both the placed and the routed DEFs, with 36 west, 66 east, 21 north
-and 21 south pins of 146 and a cut of 90.41 um. A narrow abstract with ``smp_data[5]`` one track
-(0.42 um) north, or a placed DEF with ``rpt_data[17]`` one track north, fails.
+``make compare-placed-pins`` on the placed layouts (6_detail.def), in ``make ci``. In runs 024 and
+025 it passes on the abstracts, with 36 west, 66 east, 21 north and 21 south pins of 146 and a cut
+of 90.410 um. A narrow abstract with ``smp_data[5]`` one track (0.42 um) north, or a placed DEF
+with ``rpt_data[17]`` one track north, fails.
 
 Status
 ------
 
-In run 024 both revisions pass sign-off (SIGNOFF PASS, runs/024_trees_by_band.rst), with the
-insertion delay at 2.830 and 2.768 ns, and the project's checks of these notes pass: the Liberty
-check, the abstract comparison, scan shift through every chain and the insertion delay. Hold at the
-fast corner inside the block is 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``. The top must leave
-the block's hold as the models give it, with no margin taken from inside the block. Release 1.1
-(tag v1.1, run 023) carries the layouts of run 022, with 10 and 11 ps of hold at the fast corner
+Release 1.2 is run 025. It ran the sign-off command with its release bars on the layouts of run 024
+and gave SIGNOFF PASS on both levels, and the project's checks of these notes passed in the same
+run: the Liberty check, the abstract comparison, scan shift through every chain and the insertion
+delay (2.830 and 2.768 ns). Run 024, which built those layouts, passed sign-off on both levels too.
+Hold at the fast corner inside the block is 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``. The top
+must leave the block's hold as the models give it, with no margin taken from inside the block.
+
+One target of the flow stays open. The global router still finds 29 and 64 gcell-edge tracks over
+capacity before detailed routing (run 024), and the detailed router routes them clean. The flow's
+timer warns of crosstalk on the reset tree's root net, which sign-off does not judge. Sign-off's
+DRC did not check density (section Metal fill and density).
+
+Release 1.1 (run 023) carries the layouts of run 022, with 10 and 11 ps of hold at the fast corner
 and a narrow port-register skew of 0.497 ns against 0.5 ns.
+
+ECO revisions
+-------------
+
+The ECO revisions ``bdu_si`` and ``bdu_narrow_si``, which fix crosstalk on the reset, test-control
+and clock nets by a script on the released databases, will be described here with their figures
+once their sign-off run is recorded.
