@@ -1,5 +1,7 @@
 TOP := bdu
 BLOCKS := bdu bdu_narrow
+# The revisions after the crosstalk ECO, each on the final database of the revision it names.
+ECO_BLOCKS := bdu_si bdu_narrow_si
 BUILD := build
 SYNTH_DIR := $(BUILD)/flow/$(TOP)/synth
 # Every tool run takes the same fixed thread count, so that runs repeat.
@@ -116,8 +118,8 @@ early: place
 # CI
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
-# both, the floorplan check, the comparison of the two outlines' pins and the self-test on a faulty
-# SRAM model (a few seconds). The mutants take most of
+# both, the floorplan check, the comparison of the two outlines' pins, the self-test on a faulty
+# SRAM model and the unit proof of a mutant that no run can catch (a few seconds each). The mutants take most of
 # the time: 21 minutes at four cores. The goals stay with the whole sign-off run: since the limits
 # carry the outline's die area as a goal, a run without a layout measures no figure for it and
 # fails the check.
@@ -130,11 +132,13 @@ ci:
 	$(MAKE) check_floorplan
 	$(MAKE) compare-placed-pins
 	$(MAKE) mbist-fault-check
+	$(MAKE) mutant-proof
 
 # BACK END AND NETLIST CHECKS
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # MODEL CHECKING
 # The sample buffer's Murphi models, outside CI.
@@ -143,31 +147,35 @@ model:
 	model/murphi/run
 
 # SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command on both levels side by side with
-# --record and, beside them, the project's own netlist, floorplan, insertion delay and overflow
-# checks, the equivalence of the final netlists, and the hand-off views with their checks, which
-# only read the final layouts. Every part runs even when one before it fails, and the target fails if any did. A
-# whole sign-off run takes about two hours a level. The release run ('make release') is another
-# whole run with the release bars, which compares its figures with the record that this one wrote
-# and committed; the sign-off command refuses --release and --record in one run.
-SIGNOFF_CORES := 6
-# $(call signoff_both,options)
-define signoff_both
-$(MAKE) gds
+# Every level from the checkout to GDS, the ECO revisions included, then the sign-off command on the
+# four levels side by side with --record and, beside them, the project's own netlist, floorplan,
+# insertion delay, overflow and crosstalk checks, the equivalence of the final netlists and of the
+# ECO netlists with the released ones, and the hand-off views with their checks, which only read
+# the final layouts. Every part runs even when one before it fails, and the target fails if any
+# did. The release run ('make release') is another whole run with the release bars, which compares
+# its figures with the record that this one wrote and committed; the sign-off command refuses
+# --release and --record in one run.
+SIGNOFF_LEVELS := $(BLOCKS) $(ECO_BLOCKS)
+SIGNOFF_CORES := 4
+PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check mutant-proof insertion-check overflow-check \
+    crosstalk-check eq-final eq-eco eco-floorplan-check eco-overflow-check handoff
+# $(call signoff_all,options)
+define signoff_all
+$(MAKE) gds eco
 status=0; pids=""; \
-for block in $(BLOCKS); do \
-    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$block.log 2>&1 & \
+for level in $(SIGNOFF_LEVELS); do \
+    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$level.log 2>&1 & \
     pids="$$pids $$!"; \
 done; \
-$(MAKE) -k check_floorplan scan-check x-check mbist-fault-check insertion-check overflow-check eq-final handoff || status=1; \
+$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 for pid in $$pids; do wait $$pid || status=1; done; \
-for block in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$block.log; done; \
+for level in $(SIGNOFF_LEVELS); do tail -40 $(BUILD)/signoff_$$level.log; done; \
 exit $$status
 endef
 
 .PHONY: release
 signoff:
-	$(call signoff_both,--record)
+	$(call signoff_all,--record)
 
 release:
-	$(call signoff_both,--release)
+	$(call signoff_all,--release)

@@ -778,6 +778,90 @@ on the late paths, keeps a size only where it fits in place and gains, and locks
 while it legalizes (section ECO). On the final layouts of run 022 the check gives 2.887 ns in the
 full outline and 2.948 ns in the narrow one.
 
+Crosstalk
+~~~~~~~~~
+
+Sign-off times the layout with couplings grounded at their nominal value and has no noise check.
+Two hazards are left for the project. A glitch on a net that should stay quiet in operation (a
+reset tree, ``scan_en`` or ``test_mode``) clears registers, opens a clock gate or selects the scan
+input of a register, and the delay that switching neighbours add to or take from a clock edge is
+not in the timing. ``make crosstalk-check`` measures both on every final layout with
+scripts/crosstalk.tcl and scripts/crosstalk.py.
+
+The nets of each class are found by structure. Clock nets run forward from ``clk`` and
+``ring_clk`` through buffers, inverters and the clock gates' clock pins to register, SRAM and gate
+pins. Reset nets run back from every set and reset pin through combinational cells, and belong to a
+synchronized reset's tree when they reach ``rst_n`` or ``ring_rst_n``. The ties of registers
+without a reset are left out. Test-control nets run forward from ``scan_en`` and ``test_mode`` to
+the clock gates' test enables, the scan multiplexers and the synchronizers' bypass. A master that
+the trace does not know stops the check. The layout is extracted as sign-off extracts it, with the
+couplings kept, and the capacitance is scaled for each corner as sign-off scales it.
+
+**Peak glitch.** Each quiet net is taken as its extracted RC network, held at its driver by the
+driving cell's output resistance, with every coupling to a switching neighbour driven by a ramp of
+that neighbour's fastest edge at the corner. All neighbours switch at once and in the same
+direction, and the network is solved in time for the peak at each receiver. The driver's
+resistance comes from the slope of its Liberty transition table at the largest loads, divided by
+ln 4 for the 20 to 80% slews of the kit, and each receiver adds its pin capacitance. Reset and
+test-control nets do not switch in operation, so as neighbours they only load. We hold the peak
+glitch at every receiver to 20% of the corner's supply. The kit's gates switch near half the
+supply, so this leaves more than 30% of the supply for the receiver's own noise margin, and the
+budget is the same share at 1.08, 1.2 and 1.32 V.
+
+**Clock delta delay.** The clock arrivals are timed three times on the same extraction: with the
+couplings grounded at their value, as sign-off times, and with each clock net's couplings to
+switching nets scaled for a neighbour switching against the edge and with it. Within the clock
+edge a slower neighbour moves by only the ratio of the two slews, so the scale runs from 1 (a
+neighbour much slower than the clock edge) to 2 or 0 (one at least as fast). The clock's own
+slew at its driver is taken at its greatest, and the neighbour's at its least. The differences
+give each clock pin's late and early delta.
+
+The specification's 0.33 ns of setup uncertainty is what the timing leaves to the source clock's
+jitter once the tree is built and its skew is timed. Crosstalk on the tree is not in the timing
+either, so it must fit in the same 0.33 ns. We give each half: 0.165 ns for the source's period
+jitter and 0.165 ns for crosstalk. A setup check sees the launching edge late and the capturing
+edge early, so the check holds the sum of the worst late delta and the worst early delta over all
+clock pins to 0.165 ns, which bounds any pair of pins. The latest ``clk`` arrival at the slow
+corner with its own late delta must also stay within the specification's 3.0 ns of insertion
+delay.
+
+The budgets stand in the ECO revisions' sign-off configurations (``crosstalk_glitch_share``,
+``crosstalk_clock_delta_ns`` and ``crosstalk_insertion_limit_ns`` under ``[vars]``), and the check
+of a released revision reads those of its ECO revision. The report (build/checks/crosstalk/BLOCK/
+report.txt) lists each class's worst nets with their length, total and coupling capacitance,
+worst switching neighbour and peak glitch, the receivers over the budget, and the worst clock
+pins. A miss that the project carries stands in signoff/pending as ``crosstalk.BLOCK``.
+
+The model leaves out timing windows, so every neighbour switches at the worst moment, and the
+receivers' noise immunity, for which the kit's Liberty has no tables. It is a bound, not a
+simulation of the cells.
+
+Crosstalk ECO
+~~~~~~~~~~~~~
+
+The released revisions are changed by ECO only. Their RTL and flow stay as released, so that make
+rebuilds their final databases, and eco/crosstalk.tcl works on a copy of each in
+build/flow/bdu_si/ and build/flow/bdu_narrow_si/. The crosstalk check of the released layout
+chooses the nets: every quiet net whose peak glitch passes 80% of the budget at any corner. The
+clock nets are within their budget on the released layouts and are not changed (runs/026).
+
+- A quiet net whose routed path to its farthest receiver is over 2 mm gets a repeater halfway along
+  that path for the receivers nearer to it than to the driver (``sg13g2_buf_16`` on a reset tree,
+  ``sg13g2_buf_8`` on a test-control tree). Its far receivers were held through the wire's
+  resistance, not by the driver.
+- A test-control net driven by a buffer or inverter of drive 1 to 4 gets the drive-8 cell of the
+  same function, or drive 4 where the larger cell finds no room within 15 um. Every other cell is
+  locked while these are legalized.
+- The other chosen nets are routed again under a rule of their own: double width and spacing on
+  the test-control nets, whose timing does not count since both modes hold them constant, and
+  double spacing alone on the reset nets, which are timed to the registers' reset pins.
+- The touched nets lose their wires and are routed incrementally with the nets around them.
+- Ends whose hold or removal slack falls under the released database's worst slack are repaired
+  back to it with every placed cell locked, and no other end is padded.
+- Antennas, fill and the finish's checks follow as in the flow, and the ECO writes final/ with the
+  database, DEF and netlists. A fresh global route of the final placement, for its overflow figures
+  only, closes the script.
+
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

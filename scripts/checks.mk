@@ -7,8 +7,12 @@ $(foreach block,$(BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)
 $(foreach block,$(BLOCKS),$(eval SCAN_REPORT_$(block) := $(BUILD)/flow/$(block)/scan_chains.rpt))
 $(foreach block,$(BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/6_detail.v))
 X_NETLIST_synth := $(SYNTH_DIR)/$(TOP).v
-SCAN_CHECKS := $(addprefix scan-check-,$(BLOCKS))
-X_CHECKS := x-check-synth $(addprefix x-check-,$(BLOCKS))
+# An ECO revision is checked on its final netlist, whose chains are those of the revision it changes.
+$(foreach block,$(ECO_BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
+$(foreach block,$(ECO_BLOCKS),$(eval SCAN_REPORT_$(block) := $(BUILD)/flow/$(patsubst %_si,%,$(block))/scan_chains.rpt))
+$(foreach block,$(ECO_BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
+SCAN_CHECKS := $(addprefix scan-check-,$(BLOCKS) $(ECO_BLOCKS))
+X_CHECKS := x-check-synth $(addprefix x-check-,$(BLOCKS) $(ECO_BLOCKS))
 
 include tools/checks.mk
 
@@ -16,7 +20,10 @@ include tools/checks.mk
 
 scan-check: $(SCAN_CHECKS)
 
-$(SCAN_CHECKS): scan-check-%: place
+$(addprefix scan-check-,$(BLOCKS)): place
+$(foreach block,$(ECO_BLOCKS),$(eval scan-check-$(block): $(SCAN_NETLIST_$(block)) place))
+
+$(SCAN_CHECKS): scan-check-%:
 	@rm -rf $(CHECKS)/scan/$* && mkdir -p $(CHECKS)/scan/$*
 	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST_$*) $(SCAN_REPORT_$*) $(CHECKS)/scan/$*
 	@$(call run_netlist_simulation,$(SCAN_NETLIST_$*),scripts/scan_shift.sv,$(CHECKS)/scan/$*,\
@@ -27,6 +34,7 @@ x-check: $(X_CHECKS)
 
 x-check-synth: synth
 $(addprefix x-check-,$(BLOCKS)): place
+$(foreach block,$(ECO_BLOCKS),$(eval x-check-$(block): $(X_NETLIST_$(block))))
 
 $(X_CHECKS): x-check-%:
 	@rm -rf $(CHECKS)/x/$* && mkdir -p $(CHECKS)/x/$*
@@ -91,8 +99,8 @@ $(PROOF_CHECKS): mutant-proof-%:
 # wires, in one timer session for each corner. Only the slow corner is held to the limit.
 INSERTION_LIMIT_NS := 3.0
 INSERTION_CORNERS := fast typ slow
-$(foreach block,$(BLOCKS),$(eval INSERTION_DEF_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).def))
-INSERTION_CHECKS := $(addprefix insertion-check-,$(BLOCKS))
+$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval INSERTION_DEF_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).def))
+INSERTION_CHECKS := $(addprefix insertion-check-,$(BLOCKS) $(ECO_BLOCKS))
 
 .PHONY: insertion-check $(INSERTION_CHECKS)
 
@@ -110,7 +118,7 @@ insertion-check-$(1): $(INSERTION_DEF_$(1))
 	done; \
 	exit $$$$status
 endef
-$(foreach block,$(BLOCKS),$(eval $(call insertion_rule,$(block))))
+$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call insertion_rule,$(block))))
 
 # GLOBAL-ROUTE OVERFLOW
 # Overflow at the layers' full capacity on the last global route before detailed routing, as the
