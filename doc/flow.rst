@@ -845,22 +845,35 @@ build/flow/bdu_si/ and build/flow/bdu_narrow_si/. The crosstalk check of the rel
 chooses the nets: every quiet net whose peak glitch passes 80% of the budget at any corner. The
 clock nets are within their budget on the released layouts and are not changed (runs/026).
 
-- A quiet net whose routed path to its farthest receiver is over 2 mm gets a repeater halfway along
-  that path for the receivers nearer to it than to the driver (``sg13g2_buf_16`` on a reset tree,
-  ``sg13g2_buf_8`` on a test-control tree). Its far receivers were held through the wire's
-  resistance, not by the driver.
 - A test-control net driven by a buffer or inverter of drive 1 to 4 gets the drive-8 cell of the
   same function, or drive 4 where the larger cell finds no room within 15 um. Every other cell is
-  locked while these are legalized.
-- The other chosen nets are routed again under a rule of their own: double width and spacing on
-  the test-control nets, whose timing does not count since both modes hold them constant, and
-  double spacing alone on the reset nets, which are timed to the registers' reset pins.
-- The touched nets lose their wires and are routed incrementally with the nets around them.
-- Ends whose hold or removal slack falls under the released database's worst slack are repaired
-  back to it with every placed cell locked, and no other end is padded.
+  locked while these are legalized. Reset drivers are not sized, since the reset trees are timed.
+- Every chosen net is routed again under a rule of double width and spacing. The wider wire halves
+  the resistance through which the far receivers are held, and the spacing cuts the coupling. A
+  net whose driver stays at drive 1 or 2 gets double spacing alone, since the wider wire's load is
+  more than such a driver may carry. The touched nets lose their wires and are routed
+  incrementally with the nets around them. The global router gives up a rule where it would
+  overflow a gcell, and then routes the net like any other.
+- A rerouted net with a receiver over 2.2 ns of slew at the slow corner gets an ``sg13g2_buf_16``
+  halfway along its routed path to its farthest receiver, for the receivers nearer to it than to
+  the driver, and both halves are routed again under the rule. The flow's timer reads these long
+  nets more kindly than sign-off, hence the aim well under the kit's 2.51 ns.
+- Hold is repaired at the ends under the released worst slack plus the flow's lead over sign-off's
+  recorded hold on the released layout (``2 x flow - sign-off``, 66 ps in ``bdu`` and 92 ps in
+  ``bdu_narrow``), with every placed cell locked, no padding of other ends, and no delay cells,
+  whose slow edges broke the SRAM inputs' 0.6 ns slew limit in a trial.
 - Antennas, fill and the finish's checks follow as in the flow, and the ECO writes final/ with the
-  database, DEF and netlists. A fresh global route of the final placement, for its overflow figures
-  only, closes the script.
+  database, DEF and netlists, and eco.changes with every sized cell, rule and repeater. A fresh
+  global route of the final placement, for its overflow figures only, closes the script.
+
+The ECO revisions are checked as the released ones: the crosstalk check, insertion delay at three
+corners, scan shift and the four-state reset check on the final netlist (the chains are those of
+the released revision), the floorplan check (on the released stage layouts, which the ECO leaves as
+they are, while sign-off's frozen check holds the final layout to the released one), the overflow
+of the fresh global route, the equivalence of each ECO netlist with its released final netlist
+(``make eq-eco``), the hand-off views with the Liberty check, and the comparison of the abstracts
+(``make eco-compare-abstracts``: the two ECO revisions against each other, and each against its
+released revision with every pin unchanged).
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -886,9 +899,11 @@ alone by naming its database, such as ``make build/flow/bdu/10_eco.odb``.
 
 ``make cts`` builds both outlines through the clock tree, ``make detailed-route`` through detailed
 routing, ``make final`` through the finish, ``make gds`` to GDS and ``make views`` to the timing
-views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make signoff`` runs
-``make gds``, then sign-off on both outlines and the floorplan, scan-shift, reset and insertion delay
-checks, the final netlists' equivalence and the hand-off views with their checks.
+views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make eco`` builds the ECO
+revisions from the released final databases. ``make signoff`` runs ``make gds`` and ``make eco``,
+then sign-off on the four levels (``bdu``, ``bdu_narrow``, ``bdu_si``, ``bdu_narrow_si``) and the
+project's checks on all of them, the final netlists' equivalence and the hand-off views with their
+checks.
 
 Everything lands in build/flow/BLOCK/. Each stage writes its log (STAGE.log), whose last lines are
 printed when it fails, and its reports under its own name.

@@ -33,10 +33,13 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "ECO nets: [llength $quiet_nets]"
 
-# RULE
+# RULES
 # Double width and spacing: the wider wire halves the resistance between the driver and the far
-# receivers, which is what holds them, and the spacing cuts the coupling.
+# receivers, which is what holds them, and the spacing cuts the coupling. A net whose driver stays
+# at drive 1 or 2 gets double spacing alone, since the wider wire's load is more than such a driver
+# may carry (in a first run, 302 fF on an inv_2 whose limit is 300 fF).
 create_ndr -name crosstalk_wide -width *2 -spacing *2
+create_ndr -name crosstalk_spaced -spacing *2
 
 remove_fillers
 global_route -start_incremental
@@ -101,10 +104,21 @@ puts "ECO drivers sized up: [llength $resized]"
 # REROUTE
 # The chosen nets, and the nets of the sized-up drivers' inputs, lose their wires and are routed
 # again under their rules.
+proc net_rule {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [regexp {_(1|2)$} [[[$term getInst] getMaster] getName]]} {
+            return crosstalk_spaced
+        }
+    }
+    return crosstalk_wide
+}
 set rerouted {}
+set rules {}
 foreach item $quiet_nets {
-    assign_ndr -ndr crosstalk_wide -net [[lindex $item 0] getName]
-    lappend rerouted [lindex $item 0]
+    set net [lindex $item 0]
+    dict set rules [$net getName] [net_rule $net]
+    assign_ndr -ndr [dict get $rules [$net getName]] -net [$net getName]
+    lappend rerouted $net
 }
 foreach name $resized_names {
     foreach term [[[block_object] findInst $name] getITerms] {
@@ -123,6 +137,92 @@ set eco_route_seconds 1800
 detailed_route -output_drc [report_file eco.drc.rpt] -droute_end_iter 64 -droute_time_limit $eco_route_seconds
 puts "ECO rerouted [llength $rerouted] nets: [detailed_route_num_drvs] violations"
 
+# SLEW ON LONG NETS
+# The router gives up the rule of a net where the rule would overflow a gcell, and routes it like any
+# other, so a long tree net can come out longer than before. In a first run the test-enable tree's
+# root net of bdu read 2.63 ns of slew at a band buffer at sign-off against a limit of 2.51 ns, while
+# the flow's timer read it under the limit. A rerouted net with a receiver over 2.2 ns at the slow
+# corner gets a repeater of drive 16 halfway along its routed path to its farthest receiver, for the
+# receivers nearer to the repeater than to the driver, and both halves are routed again under the
+# rule.
+read_extracted eco.rerouted
+set slew_aim 2.2
+set repeaters {}
+foreach net $rerouted {
+    set driver_term ""
+    set slowest ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver_term $term; continue }
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $slew_aim && ($slowest eq "" || $slew > $slowest_slew)} { set slowest $term; set slowest_slew $slew }
+    }
+    if {$slowest eq "" || $driver_term eq ""} continue
+    lassign [$driver_term getAvgXY] found driver_x driver_y
+    set farthest ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] found x y
+        set way [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$farthest eq "" || $way > $farthest_way} { set farthest $term; set farthest_way $way }
+    }
+    set middle [routed_midpoint $net $driver_term $farthest]
+    if {$middle eq ""} { error "ECO net [$net getName] has no routed path to [$farthest getName]" }
+    lassign $middle middle_x middle_y length
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] found x y
+        if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+            lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        }
+    }
+    # The trees are held against repair: the hold is lifted for the edit and laid on the repeater.
+    set held [$net isDoNotTouch]
+    set held_cells [lmap term [$net getITerms] { expr {[[$term getInst] isDoNotTouch] ? [$term getInst] : [continue]} }]
+    $net setDoNotTouch 0
+    foreach inst $held_cells { $inst setDoNotTouch 0 }
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+        -location [list [microns $middle_x] [microns $middle_y]] -buffer_name crosstalk_repeater \
+        -net_name crosstalk_net]
+    set repeater [[block_object] findInst [get_full_name $repeater]]
+    foreach inst $held_cells { $inst setDoNotTouch 1 }
+    set far_net ""
+    foreach term [$repeater getITerms] { if {[$term isOutputSignal]} { set far_net [$term getNet] } }
+    if {$held} {
+        $net setDoNotTouch 1
+        $repeater setDoNotTouch 1
+        $far_net setDoNotTouch 1
+    }
+    dict set rules [$far_net getName] crosstalk_wide
+    assign_ndr -ndr crosstalk_wide -net [$far_net getName]
+    lappend repeaters [list $repeater $net $far_net]
+    puts "ECO: repeater [$repeater getName] on [$net getName] for [llength $loads] receivers,\
+        [format %.2f $slowest_slew] ns at [$slowest getName], [format %.0f [microns $length]] um of routed path"
+}
+if {[llength $repeaters]} {
+    global_route -start_incremental
+    set locked {}
+    set new_cells [lmap item $repeaters { lindex $item 0 }]
+    foreach inst [[block_object] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    release_cells $locked
+    foreach item $repeaters {
+        foreach net [lrange $item 1 2] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [report_file eco.drc_repeaters.rpt] -droute_end_iter 64 \
+        -droute_time_limit $eco_route_seconds
+    read_extracted eco.repeated
+}
+
 # HOLD
 # The wider reset nets are quicker, and the router moves neighbours of the rerouted nets, the SRAM
 # clock branch among them. Sign-off reads hold below the flow's timer, by an amount that differs
@@ -136,7 +236,6 @@ set released_hold [string trim [read $channel]]
 close $channel
 set hold_aim [expr {2 * $start_hold - $released_hold}]
 puts "hold aim [format %.4f $hold_aim] ns: flow [format %.4f $start_hold] ns and sign-off $released_hold ns on the released database"
-read_extracted eco.rerouted
 set hold [worst_hold_slack]
 puts "after rerouting: worst hold [format %.4f $hold] ns against [format %.4f $start_hold] ns released"
 global_route -start_incremental
@@ -146,7 +245,11 @@ foreach inst [[block_object] getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# Delay cells are kept out: in a first run, those that the repair put at bank 5's SRAM inputs in
+# bdu_narrow gave up to 0.72 ns of slew there, against the SRAM's 0.6 ns.
+set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_hold_misses $hold_aim
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
 detailed_placement
 release_cells $locked
 global_route -end_incremental
@@ -183,7 +286,8 @@ puts $out "wiring_faults $wiring"
 close $out
 set out [open [report_file eco.changes] w]
 foreach item $resized { puts $out "resized $item" }
-foreach item $quiet_nets { puts $out "rule crosstalk_wide [[lindex $item 0] getName]" }
+dict for {name rule} $rules { puts $out "rule $rule $name" }
+foreach item $repeaters { puts $out "repeater [[lindex $item 0] getName] [[lindex $item 1] getName]" }
 close $out
 puts "ECO finish: $violations router violations, $antennas antenna violations, $wiring wiring faults"
 

@@ -24,15 +24,13 @@ keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outli
 except = [
     "rebuffer24759",
     "rebuffer6716",
-    "rebuffer8664",
-    "rebuffer8807",
     "rebuffer8825",
     "rebuffer8829",
     "rebuffer16890",
     "fanout21824",
     "rebuffer24708",
 ]
-reason = "These drivers of scan-enable and test-mode nets are sized up by the ECO (eco/crosstalk.tcl, section DRIVERS) to hold their nets against switching neighbours, and the larger cells are legalized up to 15 um from where the smaller ones stood; run 026 lists each with its old and new cell."
+reason = "These drivers of scan-enable and test-mode nets are sized up by the ECO (eco/crosstalk.tcl, section DRIVERS) to hold their nets against switching neighbours, and the larger cells are legalized up to 15 um from where the smaller ones stood; run 026 lists each with its old and new cell (rebuffer8664 and rebuffer8807 are sized where they stand and need no entry)."
 
 # The ECO keeps hold at the fast corner and the mean clock arrival at least as good as released.
 [[goal]]
