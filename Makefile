@@ -158,7 +158,7 @@ model:
 SIGNOFF_LEVELS := $(BLOCKS) $(ECO_BLOCKS)
 SIGNOFF_CORES := 4
 PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check mutant-proof insertion-check overflow-check \
-    crosstalk-check eq-final eq-eco eco-floorplan-check eco-overflow-check handoff
+    crosstalk-check eq-final eq-eco eco-floorplan-check handoff
 # $(call signoff_all,options)
 define signoff_all
 $(MAKE) gds eco

@@ -860,8 +860,9 @@ clock nets are within their budget on the released layouts and are not changed (
   nets more kindly than sign-off, hence the aim well under the kit's 2.51 ns.
 - Hold is repaired at the ends under the released worst slack plus the flow's lead over sign-off's
   recorded hold on the released layout (``2 x flow - sign-off``, 66 ps in ``bdu`` and 92 ps in
-  ``bdu_narrow``), with every placed cell locked, no padding of other ends, and no delay cells,
-  whose slow edges broke the SRAM inputs' 0.6 ns slew limit in a trial.
+  ``bdu_narrow``), with every placed cell locked, no padding of other ends, and neither delay cells
+  nor ``sg13g2_buf_1``. The new cells find room only where the fill was, and in a trial the
+  weakest buffers broke the SRAM inputs' 0.6 ns slew limit from there.
 - Antennas, fill and the finish's checks follow as in the flow, and the ECO writes final/ with the
   database, DEF and netlists, and eco.changes with every sized cell, rule and repeater. A fresh
   global route of the final placement, for its overflow figures only, closes the script.

@@ -245,11 +245,14 @@ foreach inst [[block_object] getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# Delay cells are kept out: in a first run, those that the repair put at bank 5's SRAM inputs in
-# bdu_narrow gave up to 0.72 ns of slew there, against the SRAM's 0.6 ns.
-set_dont_use [get_lib_cells sg13g2_dlygate*]
+# The new cells find room only where the fill was, which can be some way from their loads, so
+# delay cells and the weakest buffer are kept out: in a first run, buf_1 cells that the repair put
+# before bank 5's SRAM inputs in bdu_narrow gave up to 0.71 ns of slew there, against the SRAM's
+# 0.6 ns.
+set weak_cells [get_lib_cells {sg13g2_dlygate* sg13g2_buf_1}]
+set_dont_use $weak_cells
 repair_hold_misses $hold_aim
-unset_dont_use [get_lib_cells sg13g2_dlygate*]
+unset_dont_use $weak_cells
 detailed_placement
 release_cells $locked
 global_route -end_incremental

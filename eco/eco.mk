@@ -108,11 +108,6 @@ $(foreach block,$(ECO_BLOCKS),$(eval $(call eco_floorplan_rule,$(block))))
 eco-floorplan-check: $(foreach block,$(ECO_BLOCKS),$(ECO_FLOORPLAN)/$(block)/6_detail.def)
 	python3 scripts/check_floorplan.py $(foreach block,$(ECO_BLOCKS),$(ECO_FLOORPLAN)/$(block))
 
-# OVERFLOW OF THE ECO REVISIONS
-.PHONY: eco-overflow-check
-eco-overflow-check: $(foreach block,$(ECO_BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).odb)
-	python3 scripts/check_overflow.py $(foreach block,$(ECO_BLOCKS),$(block) $(BUILD)/flow/$(block)/eco.global.timing)
-
 # ABSTRACTS OF THE ECO REVISIONS
 # The two ECO revisions against each other as the released ones are compared, and each against its
 # released revision, where every pin must be unchanged.

@@ -125,5 +125,8 @@ $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call insertion_rule,$(block))))
 # routing stage writes it into 9_route.global.timing.
 .PHONY: overflow-check
 
-overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
-	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing)
+# An ECO revision's figures come from the fresh global route that closes the ECO.
+overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb) \
+    $(foreach block,$(ECO_BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).odb)
+	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing) \
+	    $(foreach block,$(ECO_BLOCKS),$(block) $(BUILD)/flow/$(block)/eco.global.timing)
