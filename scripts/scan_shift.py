@@ -54,9 +54,10 @@ def connectivity(instances, aliases):
 # CHAIN TRACING
 
 def buffered(net, instances, loads):
-    """The net and every net that buffers or inverters repeat it, each with its number of
-    inversions modulo 2. Repair may move a scan data pin behind an inverter that the logic
-    already has and a second one of its own."""
+    """The net and every net that buffers, delay cells or inverters repeat it, each with its
+    number of inversions modulo 2. Repair may move a scan data pin behind an inverter that the
+    logic already has and a second one of its own, and hold repair puts delay cells before scan
+    data pins in the final netlist."""
     reached = [(net, 0)]
     seen = {net}
     for current, parity in reached:
@@ -64,7 +65,7 @@ def buffered(net, instances, loads):
             master, pins = instances[name]
             if pin != "A":
                 continue
-            if re.fullmatch(r"sg13g2_buf_\d+", master):
+            if re.fullmatch(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)", master):
                 following = (pins["X"], parity)
             elif re.fullmatch(r"sg13g2_inv_\d+", master):
                 following = (pins["Y"], 1 - parity)
