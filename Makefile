@@ -148,28 +148,33 @@ model:
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the ECO revisions included, then the sign-off command on the
-# four levels side by side with --record and, beside them, the project's own netlist, floorplan,
-# insertion delay, overflow and crosstalk checks, the equivalence of the final netlists and of the
-# ECO netlists with the released ones, and the hand-off views with their checks, which only read
-# the final layouts. Every part runs even when one before it fails, and the target fails if any
-# did. The release run ('make release') is another whole run with the release bars, which compares
-# its figures with the record that this one wrote and committed; the sign-off command refuses
-# --release and --record in one run.
-SIGNOFF_LEVELS := $(BLOCKS) $(ECO_BLOCKS)
-SIGNOFF_CORES := 4
+# four levels with --record and, beside them, the project's own netlist, floorplan, insertion delay,
+# overflow and crosstalk checks, the equivalence of the final netlists and of the ECO netlists with
+# the released ones, and the hand-off views with their checks, which only read the final layouts.
+# The levels run two at a time, the released pair first: four side by side ran out of memory in run
+# 026, where the sign-off command's own processes took 9 GB each. Every part runs even when one
+# before it fails, and the target fails if any did. The release run ('make release') is another
+# whole run with the release bars, which compares its figures with the record that this one wrote
+# and committed; the sign-off command refuses --release and --record in one run.
+SIGNOFF_WAVES := "$(BLOCKS)" "$(ECO_BLOCKS)"
+SIGNOFF_CORES := 6
 PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check mutant-proof insertion-check overflow-check \
     crosstalk-check eq-final eq-eco eco-floorplan-check handoff
 # $(call signoff_all,options)
 define signoff_all
 $(MAKE) gds eco
-status=0; pids=""; \
-for level in $(SIGNOFF_LEVELS); do \
-    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$level.log 2>&1 & \
-    pids="$$pids $$!"; \
+status=0; \
+$(MAKE) -k $(PROJECT_CHECKS) > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
+for wave in $(SIGNOFF_WAVES); do \
+    pids=""; \
+    for level in $$wave; do \
+        signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > $(BUILD)/signoff_$$level.log 2>&1 & \
+        pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
 done; \
-$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
-for pid in $$pids; do wait $$pid || status=1; done; \
-for level in $(SIGNOFF_LEVELS); do tail -40 $(BUILD)/signoff_$$level.log; done; \
+wait $$checks || { status=1; echo "project checks failed:"; grep -E '^(FAIL|make.*Error)' $(BUILD)/project_checks.log; }; \
+for level in $(BLOCKS) $(ECO_BLOCKS); do tail -40 $(BUILD)/signoff_$$level.log; done; \
 exit $$status
 endef
 
