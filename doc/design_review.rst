@@ -129,3 +129,20 @@ each row.
        one is at or before the oldest buffered sample.
      - bench run ``epochs``
      - closed
+   * - X1
+     - A switching neighbour couples a glitch onto a net that must stay quiet in operation. On the
+       released ``bdu`` the reset tree's root net runs 6,760 um across the block and could reach
+       0.26 of the supply at the fast corner, and the test-enable tree's root net 0.42, ahead of
+       buffers that feed set and reset pins and the clock gates' test enables. A glitch there
+       clears registers or opens a clock gate in operation. Sign-off has no noise check, and the
+       clock's delta delay was not measured.
+     - high
+     - The crosstalk ECO (revisions ``bdu_si`` and ``bdu_narrow_si``): double width and spacing
+       on every quiet net whose peak glitch passes 80% of the budget, larger drivers where they fit,
+       and hold repaired back to the released figure. The clock nets' delta delay is within its
+       budget on the released layouts.
+     - ``make crosstalk-check`` (peak glitch 20% of the supply, clock delta 0.165 ns), run 026
+     - closed in the ECO revisions: worst peak glitch 0.105 (reset) and 0.166 (test control) of the
+       supply in ``bdu_si``, 0.110 and 0.171 in ``bdu_narrow_si``, clock delta 0.102 and 0.098 ns,
+       SIGNOFF PASS on both (run 026); open in the released revisions, which stand in
+       signoff/pending and are not delivered

@@ -9,10 +9,15 @@ and scan and the SRAM self-test are on the south edge. The ports are specified i
 note (Interface of the BDU), and the flow that builds the block in the floorplan and flow note
 (Floorplan and layout flow).
 
-Both revisions are signed off. Release 1.2 is run 025, which ran the sign-off command with its
-release bars and the project's checks on the layouts of run 024 and gave SIGNOFF PASS on both
+The top should take the ECO revisions, ``bdu_si`` for the full outline and ``bdu_narrow_si`` for
+the narrow one (section ECO revisions). They are the released layouts after a crosstalk ECO that
+sizes or adds 48 and 20 cells and routes 36 and 26 reset and test-control nets again, and they have the
+released revisions' outline, pins and timing views to within a few picoseconds. All four levels
+are signed off (run 026). Release 1.2 is run 025, which ran the sign-off command with its release
+bars and the project's checks on the layouts of run 024 and gave SIGNOFF PASS on both released
 levels. The figures below are read from those layouts, their hand-off views and sign-off reports,
-and each names its run. Where no run gives a figure, we say so.
+and each names its run; they hold for the ECO revisions unless that section says otherwise. Where
+no run gives a figure, we say so.
 
 Outline
 -------
@@ -659,9 +664,9 @@ Hold at the fast corner inside the block is 33 ps in ``bdu`` and 85 ps in ``bdu_
 must leave the block's hold as the models give it, with no margin taken from inside the block.
 
 One target of the flow stays open. The global router still finds 29 and 64 gcell-edge tracks over
-capacity before detailed routing (run 024), and the detailed router routes them clean. The flow's
-timer warns of crosstalk on the reset tree's root net, which sign-off does not judge. Sign-off's
-DRC did not check density (section Metal fill and density).
+capacity before detailed routing (run 024), and the detailed router routes them clean. The released
+revisions carry the crosstalk hazard that the ECO revisions fix, and are not the ones to take.
+Sign-off's DRC did not check density (section Metal fill and density).
 
 Release 1.1 (run 023) carries the layouts of run 022, with 10 and 11 ps of hold at the fast corner
 and a narrow port-register skew of 0.497 ns against 0.5 ns.
@@ -669,6 +674,60 @@ and a narrow port-register skew of 0.497 ns against 0.5 ns.
 ECO revisions
 -------------
 
-The ECO revisions ``bdu_si`` and ``bdu_narrow_si``, which fix crosstalk on the reset, test-control
-and clock nets by a script on the released databases, will be described here with their figures
-once their sign-off run is recorded.
+``bdu_si`` and ``bdu_narrow_si`` are the delivered revisions. A glitch that a switching neighbour
+couples onto a reset or test-control net clears registers or opens a clock gate in operation, and
+sign-off does not judge it. On the released layouts the project's crosstalk check (Floorplan and
+layout flow, section Crosstalk) found peak glitches of up to 0.26 of the supply on the reset tree's
+root net and 0.42 on the test-enable tree's root net of ``bdu``, and 0.21 and 0.33 in
+``bdu_narrow``, against a budget of 0.20. The ECO (section Crosstalk ECO of the same note) works on a
+copy of each released final database:
+
+- 36 and 26 reset and test-control nets are routed again under double width and spacing, or
+  double spacing behind drivers that stay at drive 1 or 2,
+- 12 and 9 drivers of scan-enable and test-mode nets are sized up (listed in run 026),
+- 36 and 11 ``sg13g2_buf_2`` hold buffers are added, and fill is put in again.
+
+The netlist is proved equal to the released final netlist of the revision, the RTL, outline, pins,
+macros, scan chains and clock tree cells are unchanged, and the abstracts' pins equal the released
+ones. The figures of run 026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bdu_si``
+     - ``bdu_narrow_si``
+   * - Peak glitch, reset / test-control nets, worst corner
+     - 0.105 / 0.166 of the supply
+     - 0.110 / 0.171 of the supply
+   * - Clock delta delay, late plus early, slow corner
+     - 0.102 ns (budget 0.165)
+     - 0.098 ns
+   * - Setup, func, slow / fast
+     - 0.572 / 3.476 ns
+     - 0.974 / 3.648 ns
+   * - Hold, func, slow / fast
+     - 0.291 / 0.048 ns
+     - 0.266 / 0.088 ns
+   * - Insertion delay, slow / typical / fast
+     - 2.839 / 1.831 / 1.238 ns
+     - 2.767 / 1.775 / 1.256 ns
+   * - SRAM branch's advance, slow / fast
+     - 0.975 / 0.343 ns
+     - 0.949 / 0.350 ns
+   * - Register clock slew, port skew
+     - 116 ps, 0.350 ns
+     - 125 ps, 0.323 ns
+   * - IR drop, worst rail
+     - 0.53 mV (0.04%)
+     - 2.14 mV (0.18%)
+   * - Power on the workload
+     - 41.8 mW
+     - 41.5 mW
+
+Against the released revisions the insertion delay of ``bdu_si`` is 9 ps later and the SRAM
+branch's advance of ``bdu_narrow_si`` is 14 ps smaller at the slow corner, because the router moved
+wires beside the clock nets; hold at the fast corner is better in both. The top should time the
+ECO revisions from their own views (``make handoff`` writes them into build/handoff/bdu_si/ and
+build/handoff/bdu_narrow_si/, with a manifest that names the ECO), not from the released ones. They
+come with the same fill and density terms as the released revisions.

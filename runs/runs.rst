@@ -308,3 +308,15 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - SIGNOFF PASS on both levels, mutants 100% / 85%; release 1.2, overflow at full capacity
        pending
+   * - 026
+     - all four
+     - crosstalk check on the released layouts, crosstalk ECO, whole sign-off runs of the four
+       levels
+     - 0.591 / 0.975 released, 0.572 / 0.974 ECO (sign-off)
+     - 0
+     - 0.222 / 0.033 and 0.240 / 0.085 released, 0.291 / 0.048 and 0.266 / 0.088 ECO (sign-off)
+     - 4,279 / 29 and 6,886 / 64 released, 5,343 / 47 and 7,660 / 86 ECO (fresh global route)
+     - 0
+     - 1,302,438
+     - ECO revisions bdu_si and bdu_narrow_si (peak glitch at most 0.17 of the supply), SIGNOFF PASS
+       on all four levels; the released revisions' crosstalk stays pending

@@ -7,7 +7,7 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Routed block, run 024](doc/bdu_routed.png)
+![Routed block, run 024 (the ECO revision differs in 48 cells and the wiring of 36 nets)](doc/bdu_routed.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
 floorplan and flow in doc/flow.rst, the integration notes in doc/integration.rst, the test plan in
@@ -15,72 +15,87 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 
 ## Status
 
-**Release 1.2** (tag v1.2, run 025, runs/025_release.rst): SIGNOFF PASS on both levels with the
-release bars, on the layouts of run 024 (runs/024_trees_by_band.rst), and every project check of
-that run passed, so both revisions are signed off against the specification's targets. One target
-of the flow is open: no global-route overflow at full capacity before detailed routing. It is
-missed by 29 and 64 gcell-edge tracks, which the detailed router routes clean, and stands in
-signoff/pending (`make overflow-check`) after the attempts of run 024.
+**Release 1.3** (tag v1.3, runs/027_release.rst): SIGNOFF PASS on all four levels with the
+release bars. The delivered revisions are `bdu_si` and `bdu_narrow_si`, the released layouts of
+run 024 after a crosstalk ECO (runs/026_crosstalk_eco.rst): a switching neighbour could couple a
+glitch of up to 0.42 of the supply onto the test-enable tree and 0.26 onto the reset tree of the
+released `bdu`, which sign-off does not judge. The ECO routes 36 and 26 reset and test-control nets
+again under a wider rule, sizes up 12 and 9 of their drivers and adds 36 and 11 hold buffers; the
+project's crosstalk check (`make crosstalk-check`) then finds at most 0.17 of the supply against a
+budget of 0.20. The released revisions `bdu` and `bdu_narrow` still sign off and still rebuild from
+the flow exactly, but carry that hazard, which stands in signoff/pending; they are not delivered.
 
-The figures below are those of run 024 (`make signoff` at commit b6c5e3d, exit 0, with --record):
-the flow of commit b6c5e3d, the bench of commit 27aa0c4 and the RTL of commit 5be116e; run 025
-repeated them exactly with the bench of commit 31c5612. Release 1.1 (tag v1.1, run 023) is `make
-release` at commit 4fe4add on the layouts of run 022, with the hand-off views rebuilt after a fix to
-their script (commit 8ee7657); release 1.0 (tag v1.0, run 021) was made on the layouts of run 020.
+The figures below are those of run 026 (`make signoff` at commit 9600785, with the ECO levels'
+sign-off run again alone at commit 2733587 after they ran out of memory beside the released ones):
+the RTL of commit 5be116e, the bench of commit 65512a3, the flow of commit b6c5e3d for the released
+layouts and the ECO of commit 9600785. Release 1.2 (tag v1.2, run 025) and release 1.1 (tag v1.1, run 023) delivered the
+released revisions; release 1.0 (tag v1.0, run 021) the layouts of run 020.
 
-| Target | Limit | bdu | bdu_narrow |
-|---|---|---|---|
-| Setup and hold, func and shift, slow, typical and fast | met | met (slack, 42 of 42) | met (slack, 42 of 42) |
-| Worst setup / hold slack at sign-off | >= 0 | 0.591 / 0.033 ns | 0.975 / 0.085 ns |
-| Main-clock insertion delay, latest register, slow corner, extracted (`make insertion-check`) | 3.0 ns | 2.830 ns (pass) | 2.768 ns (pass) |
-| Insertion delay at the typical / fast corner | | 1.824 / 1.238 ns | 1.774 / 1.255 ns |
-| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | pass: 116 ps, 0.354 ns | pass: 125 ps, 0.323 ns |
-| Slew, capacitance, fanout | Liberty and SDC | pass (19 of 19) | pass (19 of 19) |
-| Antenna | ratio 200 | pass | pass |
-| DRC, LVS | clean | 0 violations (3 of 3) / pass (10 of 10) | 0 violations (3 of 3) / pass (10 of 10) |
-| Static IR drop, each rail | 3% | 0.53 mV (0.04%) | 2.06 mV (0.17%) |
-| Router violations | 0 | 0 | 0 |
-| Global-route overflow before detailed routing, adjusted / full tracks (`make overflow-check`) | none at full capacity | 4,279 / 29 (miss, pending) | 6,886 / 64 (miss, pending) |
-| RTL register comparison (sign-off `rtl`) | all | pass (7 of 7) | pass (7 of 7) |
-| Equivalence of the final netlist with the synthesized one (sign-off `equiv`) | proved | pass (6 of 6) | pass (6 of 6) |
-| Final netlist against the RTL, through the placed netlist (`make eq-final`) | proved | EQUIVALENT in both steps | EQUIVALENT in both steps |
-| test_cycles / burst_cycles | 128 / 50,000 | 128 / 29,346 | same |
-| Mutants caught | 85% | 100% of all, 85% of control mutants (run 025; 96.7% in run 024) | same bench |
-| Coverage, lines and branches | 90% | 98.9% / 97.7% | same |
-| Start utilization | 47% / at most 56% | 47.00% | 51.01% |
-| Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | 8,721,262 um2 | 8,503,226 um2 |
-| Signals through the gutter beside strip M | 511 (40% of the built gutter's free tracks) | 233 (pass) | 230 (pass) |
-| North, south and west pins unchanged, east pins moved by the cut | exact | pass (abstracts of run 024, cut 90.410 um) | |
-| Power on the workload (sign-off `power`) | | 41.8 mW | 41.5 mW |
+| Target | Limit | bdu_si | bdu_narrow_si | bdu (released) | bdu_narrow (released) |
+|---|---|---|---|---|---|
+| Sign-off verdict (run 026) | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks |
+| Worst setup / hold slack at sign-off | >= 0 | 0.572 / 0.048 ns | 0.974 / 0.088 ns | 0.591 / 0.033 ns | 0.975 / 0.085 ns |
+| Setup and hold, func and shift, slow, typical and fast | met | met (42 of 42) | met (42 of 42) | met (42 of 42) | met (42 of 42) |
+| Peak glitch on reset / test-control nets (`make crosstalk-check`) | 0.20 of the supply | 0.105 / 0.166 | 0.110 / 0.171 | 0.264 / 0.416 (miss, pending) | 0.209 / 0.333 (miss, pending) |
+| Clock delta delay, late plus early, slow | 0.165 ns | 0.102 ns | 0.098 ns | 0.101 ns | 0.086 ns |
+| Main-clock insertion delay, latest register, slow, extracted (`make insertion-check`) | 3.0 ns | 2.839 ns | 2.767 ns | 2.830 ns | 2.768 ns |
+| Insertion delay at the typical / fast corner | | 1.831 / 1.238 ns | 1.775 / 1.256 ns | 1.824 / 1.238 ns | 1.774 / 1.255 ns |
+| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | 116 ps, 0.350 ns | 125 ps, 0.323 ns | 116 ps, 0.354 ns | 125 ps, 0.323 ns |
+| Slew, capacitance, fanout | Liberty and SDC | pass (19 of 19) | pass (19 of 19) | pass (19 of 19) | pass (19 of 19) |
+| Antenna, DRC, LVS | clean | pass, 0, pass | pass, 0, pass | pass, 0, pass | pass, 0, pass |
+| Static IR drop, worst rail | 3% | 0.53 mV (0.04%) | 2.14 mV (0.18%) | 0.53 mV (0.04%) | 2.06 mV (0.17%) |
+| Router violations | 0 | 0 | 0 | 0 | 0 |
+| Global-route overflow at full capacity (`make overflow-check`) | none | 47 (miss, pending) | 86 (miss, pending) | 29 (miss, pending) | 64 (miss, pending) |
+| ECO against the released layout (sign-off `frozen`) | only what the ECO changes | pass (8 of 8) | pass (8 of 8) | | |
+| ECO netlist against the released final netlist (`make eq-eco`) | proved | EQUIVALENT | EQUIVALENT | | |
+| RTL register comparison, equivalence with synthesis (sign-off `rtl`, `equiv`) | all, proved | pass | pass | pass | pass |
+| Final netlist against the RTL through the placed one (`make eq-final`) | proved | | | EQUIVALENT | EQUIVALENT |
+| test_cycles / burst_cycles | 128 / 50,000 | 128 / 29,346 | same | same | same |
+| Mutants caught, all / control | 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% |
+| Coverage, lines and branches | 90% | 98.9% / 97.7% | same | same | same |
+| Start utilization | 47% / at most 56% | 47.00% | 51.01% | 47.00% | 51.01% |
+| Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | 8,721,262 um2 | 8,503,226 um2 | 8,721,262 um2 | 8,503,226 um2 |
+| Pins: north, south and west unchanged, east moved by the cut; ECO pins as released | exact | pass | pass (cut 90.410 um) | pass | pass (cut 90.410 um) |
+| Power on the workload (sign-off `power`) | | 41.8 mW | 41.5 mW | 41.8 mW | 41.5 mW |
 
-Still open, in signoff/pending: global-route overflow at full capacity, 29 and 64 gcell-edge tracks, along the
-strips' edges beside the gutter's mouths on channel B, which the detailed router routes clean.
-Run 024 took it from 37 and 803 with reset and test-enable trees built by band and repeaters on
-the nets that cross strip M far from the gutter; what remains needs more horizontal room in
-channel B at the gutter's mouth, a floorplan change not tried. The flow's timer warns of crosstalk
-on the reset tree's root net, which sign-off does not judge. Three mutants survive
+Still open, in signoff/pending: global-route overflow at full capacity on every level, along the
+strips' edges beside the gutter's mouths on channel B, which the detailed router routes clean; the
+cure left is more room in channel B, a floorplan change not tried. The ECO revisions' figures come
+from a fresh global route of their final placement, the released ones' from the flow before
+detailed routing. Against the released layouts the ECO leaves the insertion delay of `bdu_si` 9 ps
+later and the SRAM branch's advance of `bdu_narrow_si` 14 ps smaller at the slow corner (the
+router moved wires beside clock nets), both well inside their limits. Three mutants survive
 (`bdu_acq.sv:890`, `bdu_cancel.sv:216`, `bdu_seq.sv:456`), which doc/verification.rst gives as
-equal at the ports in functional operation; only the second is proved so.
+equal at the ports in functional operation; only the second is proved so. Mutant
+`bdu_stream.sv:100` is equal too, and `make mutant-proof` proves it on its unit; the sign-off
+command's own proof of it stops at a CPU-time limit under load, so a loaded run can count it as a
+survivor (96.7%), as a clean-checkout run of commit 7d6c654 did on `bdu_narrow`.
 
 ## Hand-off views
 
-`make handoff` writes, for each revision, into build/handoff/BLOCK/: GDS, the LEF abstract, Liberty
-and SPEF at the slow, typical and fast corners, the netlist, the SDC of both modes and a manifest
-with checksums and the commit, from the final database alone. `make compare-abstracts` holds the
-narrow revision's pins to the full one's, and `make liberty-check` compares each Liberty with
-timing on the routed database (doc/integration.rst). Release 1.2 (tag v1.2) is run 025, on the
-layouts of run 024; release 1.1 (tag v1.1) is run 023, on those of run 022.
+`make handoff` writes, for each of the four levels, into build/handoff/LEVEL/: GDS, the LEF abstract,
+Liberty and SPEF at the slow, typical and fast corners, the netlist, the SDC of both modes and a
+manifest with checksums and the commit (for `bdu_si` and `bdu_narrow_si` it names the ECO), from
+the final database alone. The top takes build/handoff/bdu_si/ and build/handoff/bdu_narrow_si/.
+`make compare-abstracts` holds the narrow revision's pins to the full one's, `make
+eco-compare-abstracts` does the same for the ECO revisions and holds each to its released revision,
+and `make liberty-check` compares each Liberty with timing on the routed database
+(doc/integration.rst). Release 1.3 (tag v1.3) is run 027, on the layouts of runs 024 and 026;
+release 1.2 (tag v1.2) is run 025, on the layouts of run 024; release 1.1 (tag v1.1) is run 023.
 
 ## Use
 
     make ci          # the checks that CI runs (the test command)
     make place       # synthesis and placement of both outlines
     make gds         # both outlines to GDS
+    make eco         # the crosstalk ECO revisions from the released final databases
+    make crosstalk-check  # peak glitch and clock delta delay on all four levels
     make signoff     # everything from the checkout, then the sign-off command (--record) and own checks
     make release     # the same with the sign-off command's release bars, against the committed record
-    make handoff     # the hand-off views of both revisions from their final databases
+    make handoff     # the hand-off views of the four levels from their final databases
     make model       # the Murphi models of the sample buffer
     make mbist-fault-check  # the self-test on our own SRAM model, fault-free and with a coupling fault
+    make mutant-proof  # the unit proof that mutant bdu_stream.sv:100 is equal
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, with their versions and the steps
