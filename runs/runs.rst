@@ -320,3 +320,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - ECO revisions bdu_si and bdu_narrow_si (peak glitch at most 0.17 of the supply), SIGNOFF PASS
        on all four levels; the released revisions' crosstalk stays pending
+   * - 027
+     - all four
+     - release bars (``--release``) and the project's checks on the layouts of runs 024 and 026
+     - 0.591 / 0.975 released, 0.572 / 0.974 ECO (sign-off)
+     - 0
+     - as run 026
+     - as run 026
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on all four levels, record equal, mutants 100% / 85% on each; release 1.3,
+       the ECO revisions delivered
