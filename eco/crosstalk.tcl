@@ -8,6 +8,19 @@ read_shift_mode
 set_routing_layers -signal $routing_layers -clock $routing_layers
 file mkdir $::env(FLOW_DIR)
 
+# Every placed cell but those named is locked, so that legalizing moves only the named ones and the
+# cells that have no place yet; returns the locked cells for release_cells.
+proc lock_placed_cells {free} {
+    set free_names [dict create {*}[concat {*}[lmap name $free { list $name 1 }]]]
+    set locked {}
+    foreach inst [[block_object] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free_names [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+
 # START
 # Timing of the released database on the flow's extraction, so that the ECO can be held to it.
 read_extracted eco.start
@@ -65,12 +78,7 @@ foreach item $quiet_nets {
     if {[[$inst getMaster] getName] ne $master} continue
     dict set sizing [$inst getName] [list $inst $master [$inst getLocation] [dict get $stronger $master]]
 }
-set locked {}
-foreach inst [[block_object] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $sizing [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+set locked [lock_placed_cells [dict keys $sizing]]
 set resized {}
 while {[dict size $sizing]} {
     dict for {name item} $sizing {
@@ -202,13 +210,7 @@ foreach net $rerouted {
 }
 if {[llength $repeaters]} {
     global_route -start_incremental
-    set locked {}
-    set new_cells [lmap item $repeaters { lindex $item 0 }]
-    foreach inst [[block_object] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    set locked [lock_placed_cells [lmap item $repeaters { [lindex $item 0] getName }]]
     detailed_placement
     release_cells $locked
     foreach item $repeaters {
@@ -239,12 +241,7 @@ puts "hold aim [format %.4f $hold_aim] ns: flow [format %.4f $start_hold] ns and
 set hold [worst_hold_slack]
 puts "after rerouting: worst hold [format %.4f $hold] ns against [format %.4f $start_hold] ns released"
 global_route -start_incremental
-set locked {}
-foreach inst [[block_object] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+set locked [lock_placed_cells {}]
 # The new cells find room only where the fill was, which can be some way from their loads, so
 # delay cells and the weakest buffer are kept out: in a first run, buf_1 cells that the repair put
 # before bank 5's SRAM inputs in bdu_narrow gave up to 0.71 ns of slew there, against the SRAM's
