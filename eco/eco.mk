@@ -116,3 +116,11 @@ eco-compare-abstracts: $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(HANDOFF)/$(bloc
 	python3 scripts/compare_abstracts.py --blocks $(BLOCKS) $(foreach block,$(ECO_BLOCKS),$(HANDOFF)/$(block)/$(TOP).lef)
 	$(foreach block,$(ECO_BLOCKS),python3 scripts/compare_abstracts.py --blocks $(call eco_base,$(block)) $(call eco_base,$(block)) \
 	    $(HANDOFF)/$(call eco_base,$(block))/$(TOP).lef $(HANDOFF)/$(block)/$(TOP).lef &&) true
+
+# ROUTED PICTURE OF THE DELIVERED FULL REVISION
+$(BUILD)/flow/bdu_si/routed.png: $(BUILD)/flow/bdu_si/final/$(TOP).def flow/lib/routed_picture.tcl
+	@$(call run_picture,bdu_si,flow/lib/routed_picture.tcl,$(BUILD)/flow/bdu_si/routed_picture.log)
+
+.PHONY: eco-routed-picture
+eco-routed-picture: $(BUILD)/flow/bdu_si/routed.png
+	python3 flow/lib/shrink_png.py $< doc/bdu_si_routed.png

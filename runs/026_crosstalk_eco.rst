@@ -199,6 +199,9 @@ four-state reset check, the floorplan check and the insertion delay check passed
 levels. The mutant check caught 30 of 30 and 17 of 20 on every level, with the survivors
 ``bdu_acq.sv:890``, ``bdu_cancel.sv:216`` and ``bdu_seq.sv:456``.
 
+``make eco-routed-picture`` draws the routed ``bdu_si`` (doc/bdu_si_routed.png). At that scale
+it looks as run 024's layout does: the ECO's wires are a few dozen nets among 74,000.
+
 Before and after
 ----------------
 

@@ -7,7 +7,7 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Routed block, run 024 (the ECO revision differs in 48 cells and the wiring of 36 nets)](doc/bdu_routed.png)
+![Routed bdu_si, the delivered full revision, run 026](doc/bdu_si_routed.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
 floorplan and flow in doc/flow.rst, the integration notes in doc/integration.rst, the test plan in
