@@ -331,3 +331,16 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - SIGNOFF PASS on all four levels, record equal, mutants 100% / 85% on each; release 1.3,
        the ECO revisions delivered
+   * - 028
+     - all four
+     - ``make signoff`` from a clean checkout of 1cafc8a, layouts to GDS and sign-off of all four
+       levels with the project's checks; trial of the ECO with clock wires held
+     - as run 026
+     - 0
+     - as run 026
+     - as run 026
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on all four levels, record equal, every project check passed, layouts byte for
+       byte those of runs 026 and 027; held clock wires made the insertion delay 41 and 11 ps later
+       and were rejected

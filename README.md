@@ -25,8 +25,14 @@ project's crosstalk check (`make crosstalk-check`) then finds at most 0.17 of th
 budget of 0.20. The released revisions `bdu` and `bdu_narrow` still sign off and still rebuild from
 the flow exactly, but carry that hazard, which stands in signoff/pending; they are not delivered.
 
+One `make -j2 signoff THREADS=8` from a clean checkout of commit 1cafc8a (run 028,
+runs/028_clean_checkout.rst) built all four levels to GDS, byte for byte the layouts of runs 026
+and 027, gave SIGNOFF PASS on each with `--record`, wrote a record equal to the committed one, and
+every project check passed, the crosstalk check of the ECO revisions included.
+
 The figures below are those of run 026 (`make signoff` at commit 9600785, with the ECO levels'
-sign-off run again alone at commit 2733587 after they ran out of memory beside the released ones):
+sign-off run again alone at commit 2733587 after they ran out of memory beside the released ones),
+which run 028 reproduced:
 the RTL of commit 5be116e, the bench of commit 65512a3, the flow of commit b6c5e3d for the released
 layouts and the ECO of commit 9600785. Release 1.2 (tag v1.2, run 025) and release 1.1 (tag v1.1, run 023) delivered the
 released revisions; release 1.0 (tag v1.0, run 021) the layouts of run 020.
@@ -64,12 +70,16 @@ cure left is more room in channel B, a floorplan change not tried. The ECO revis
 from a fresh global route of their final placement, the released ones' from the flow before
 detailed routing. Against the released layouts the ECO leaves the insertion delay of `bdu_si` 9 ps
 later and the SRAM branch's advance of `bdu_narrow_si` 14 ps smaller at the slow corner (the
-router moved wires beside clock nets), both well inside their limits. Three mutants survive
+router moved wires beside clock nets), both well inside their limits. Holding the clock nets'
+wires in place during the ECO was tried in run 028 and made the insertion delay later still (41 and
+11 ps against released), since the router then laid the rerouted neighbours against the clock
+trunks; it was not kept. Three mutants survive
 (`bdu_acq.sv:890`, `bdu_cancel.sv:216`, `bdu_seq.sv:456`), which doc/verification.rst gives as
 equal at the ports in functional operation; only the second is proved so. Mutant
 `bdu_stream.sv:100` is equal too, and `make mutant-proof` proves it on its unit; the sign-off
 command's own proof of it stops at a CPU-time limit under load, so a loaded run can count it as a
-survivor (96.7%), as a clean-checkout run of commit 7d6c654 did on `bdu_narrow`.
+survivor (96.7%), as a clean-checkout run of commit 7d6c654 did on `bdu_narrow`. In runs 026, 027
+and 028 the command proved it equal on all four levels (100% / 85% on each).
 
 ## Hand-off views
 
