@@ -689,7 +689,8 @@ Insertion delay
 
 The specification caps the insertion delay of ``clk`` at 3.0 ns at the slow corner, SRAM clock
 pins included. ``make insertion-check`` measures it on each final layout with
-scripts/insertion_delay.tcl, in one timer session for each corner. A session reads the final DEF,
+scripts/insertion_delay.tcl, in one timer session for each corner. A session (its first part,
+scripts/corner_session.tcl, is shared with the crosstalk check) reads the final DEF,
 extracts it with the kit's rules and the cut resistances that sign-off sets, scales the
 capacitance for its corner as sign-off does, and reads the functional constraints with the tree
 marked as built, so that their 5% derates apply. It takes the late arrival of the rising edge at

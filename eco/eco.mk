@@ -15,7 +15,7 @@ crosstalk_config = signoff/$(call eco_base,$(1))_si.toml
 # $(call crosstalk_rules,block)
 define crosstalk_rules
 $(CROSSTALK)/$(1)/data.hash: $(BUILD)/flow/$(1)/final/$(TOP).def FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) scripts/crosstalk.tcl scripts/crosstalk.py $(FUNC_SDC))
+	$$(call stamp,$$(filter-out FORCE,$$^) scripts/crosstalk.tcl scripts/corner_session.tcl scripts/crosstalk.py $(FUNC_SDC))
 
 $(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt &: $(CROSSTALK)/$(1)/data.hash $(call crosstalk_config,$(1))
 	@echo "$(1): crosstalk figures"

@@ -1,49 +1,10 @@
-set repository [file normalize [file dirname [info script]]/..]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 set layout $::env(CROSSTALK_DEF)
 set corner $::env(CROSSTALK_CORNER)
 set folder $::env(CROSSTALK_DIR)
-file mkdir $folder
-
-# CORNER
-# Cell view, SRAM view and the factor on the extracted capacitance that sign-off applies to the
-# kit's nominal rules.
-set corner_views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
-    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1.0}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
-}
-if {![dict exists $corner_views $corner]} {
-    error "corner $corner is none of [dict keys $corner_views]"
-}
-lassign [dict get $corner_views $corner] cell_view sram_view capacitance_scale
-
-# LIBRARIES
-read_liberty $platform/lib/$cell_view.lib
+source [file dirname [info script]]/corner_session.tcl
 set channel [open $folder/$corner.liberty w]
-puts $channel $platform/lib/$cell_view.lib
+puts $channel $cell_liberty
 close $channel
-
-# The SRAM view gives the read data's capacitance limit in farads under a pF unit, so a copy with
-# the kit's 0.064 pF is read, as in the flow.
-set channel [open $platform/lib/${sram_master}_$sram_view.lib]
-set text [read $channel]
-close $channel
-regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} text
-set sram_liberty $folder/${sram_master}_$sram_view.lib
-set channel [open $sram_liberty w]
-puts -nonewline $channel $text
-close $channel
-read_liberty $sram_liberty
-
-# LAYOUT
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/$sram_master.lef
-if {![file exists $layout]} { error "no layout at $layout" }
-read_def $layout
-set block [ord::get_db_block]
 
 # NET CLASSES
 # Registers, clock gates and SRAMs end a trace. Every other master must be one that the trace knows
@@ -233,38 +194,14 @@ if {[llength $other_sources]} {
 }
 
 # EXTRACTION
-# Cut resistances as sign-off sets them, and the couplings kept.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set nominal $folder/$corner.nominal.spef
-write_spef $nominal
-set channel [open $nominal]
-set text [read $channel]
-close $channel
-if {[string first "*C_UNIT 1 PF" $text] < 0} { error "$nominal gives no capacitance unit of 1 PF to scale" }
-set scaled $folder/$corner.spef
-set channel [open $scaled w]
-puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale PF"] $text]
-close $channel
-unset text
-file delete $nominal
+set scaled [extract_corner]
 
 # AGGRESSORS
 # The nets that couple to the listed ones, found in their SPEF sections.
 set aggressors [exec python3 $repository/scripts/crosstalk.py aggressors $scaled $folder/$corner.nets]
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-tee -variable messages "read_sdc $repository/constraints/bdu_func.sdc"
-foreach line [split $messages \n] {
-    if {[regexp {^\[WARNING STA-\d+\].*(not found|does nothing)} $line]} {
-        error "a constraint matches nothing: $line"
-    }
-}
-set_propagated_clock [all_clocks]
+read_built_constraints
 
 # Edges of the aggressors and of the clock nets: each driver's least and greatest slew over both
 # edges.
