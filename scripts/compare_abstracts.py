@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import decimal
 import math
 import os
 import re
@@ -26,7 +27,20 @@ class Layout:
 
 # ABSTRACT READERS
 
-def read_lef(path):
+def lef_dbu(layout, word, where):
+    if layout.units is None:
+        raise ValueError(f"{where}: a coordinate before the database units")
+    try:
+        value = decimal.Decimal(word) * layout.units
+    except decimal.InvalidOperation:
+        raise ValueError(f"{where}: {word} is not a number") from None
+    if value != value.to_integral_value():
+        raise ValueError(f"{where}: {word} is off the grid of {layout.units} units a micron")
+    return int(value)
+
+
+# Supply pins may hold shapes that the comparisons skip, unless every_pin is set.
+def read_lef(path, every_pin=False):
     layout = Layout()
     macro = None
     pin = None
@@ -49,8 +63,8 @@ def read_lef(path):
                 if float(words[1]) or float(words[2]):
                     raise ValueError(f"{path}:{number}: an origin off (0, 0) is not handled")
             elif key == "SIZE" and pin is None:
-                layout.width = layout.dbu(words[1])
-                layout.height = layout.dbu(words[3])
+                layout.width = lef_dbu(layout, words[1], f"{path}:{number}")
+                layout.height = lef_dbu(layout, words[3], f"{path}:{number}")
             elif key == "PIN":
                 pin = words[1]
                 layout.pins[pin] = {"use": "SIGNAL", "direction": None, "shapes": []}
@@ -66,9 +80,9 @@ def read_lef(path):
                 values = [word for word in words[1:] if word not in (";", "MASK")]
                 if len(values) != 4:
                     raise ValueError(f"{path}:{number}: cannot read the rectangle")
-                x1, y1, x2, y2 = (layout.dbu(value) for value in values)
+                x1, y1, x2, y2 = (lef_dbu(layout, value, f"{path}:{number}") for value in values)
                 layout.add_shape(pin, layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-            elif key in ("POLYGON", "VIA") and layout.pins[pin]["use"] == "SIGNAL":
+            elif key in ("POLYGON", "VIA") and (every_pin or layout.pins[pin]["use"] == "SIGNAL"):
                 raise ValueError(f"{path}:{number}: a {key} in pin {pin} is not handled")
             elif key == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
@@ -291,19 +305,181 @@ def compare(full, narrow, full_share, narrow_share):
     return differences, (cut, counts)
 
 
+# PIN TABLES
+# A table holds one abstract's SIZE and, for each pin, its direction, use, edge and every shape
+# in microns as the LEF gives them. Numbers are compared as decimals, so 2745 equals 2745.000.
+
+def exact_microns(layout, value):
+    return format((decimal.Decimal(value) / layout.units).normalize(), "f")
+
+
+def table_shape(shape):
+    layer, x1, y1, x2, y2 = shape
+    return f"{layer} ({x1}, {y1}) to ({x2}, {y2})"
+
+
+def shape_key(shape):
+    return (shape[0],) + tuple(decimal.Decimal(value) for value in shape[1:])
+
+
+def table_of(layout):
+    """The SIZE and the pins of a layout, in microns."""
+    size = (exact_microns(layout, layout.width), exact_microns(layout, layout.height))
+    pins = {}
+    for name, pin in layout.pins.items():
+        shapes = [(layer,) + tuple(exact_microns(layout, value) for value in box) for layer, *box in pin["shapes"]]
+        pins[name] = {"direction": pin["direction"] or "-", "use": pin["use"],
+                      "edge": edge_of(layout, pin["shapes"]) or "-", "shapes": sorted(shapes, key=shape_key)}
+    return size, pins
+
+
+def write_table(layout, path, header):
+    size, pins = table_of(layout)
+    lines = [header, "# pin, direction, use, edge, then layer and rectangle (x1 y1 x2 y2, um) of each shape",
+             f"SIZE {size[0]} BY {size[1]}"]
+    for name in sorted(pins):
+        pin = pins[name]
+        shapes = " ".join("RECT " + " ".join(shape) for shape in pin["shapes"])
+        lines.append(f"PIN {name} {pin['direction']} {pin['use']} {pin['edge']} {shapes}".rstrip())
+    with open(path, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    return len(pins)
+
+
+def number(word, where):
+    try:
+        value = decimal.Decimal(word)
+    except decimal.InvalidOperation:
+        raise ValueError(f"{where}: {word} is not a number") from None
+    if not value.is_finite():
+        raise ValueError(f"{where}: {word} is not a number")
+    return format(value.normalize(), "f")
+
+
+def read_table(path):
+    size = None
+    pins = {}
+    with open(path) as table:
+        for line_number, line in enumerate(table, 1):
+            where = f"{path}:{line_number}"
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "SIZE" and len(words) == 4 and words[2] == "BY" and size is None:
+                size = (number(words[1], where), number(words[3], where))
+                continue
+            if words[0] != "PIN" or len(words) < 5 or (len(words) - 5) % 6 \
+                    or words[4] not in EDGES + ("-",) or words[1] in pins:
+                raise ValueError(f"{where}: cannot read the line")
+            shapes = []
+            for index in range(5, len(words), 6):
+                if words[index] != "RECT":
+                    raise ValueError(f"{where}: cannot read the line")
+                shapes.append((words[index + 1],) + tuple(number(word, where) for word in words[index + 2:index + 6]))
+            pins[words[1]] = {"direction": words[2], "use": words[3], "edge": words[4],
+                              "shapes": sorted(shapes, key=shape_key)}
+    if size is None or not pins:
+        raise ValueError(f"{path}: no SIZE or no pins")
+    return size, pins
+
+
+def compare_with_table(layout, table):
+    differences = []
+    size, pins = table_of(layout)
+    table_size, table_pins = table
+    if [decimal.Decimal(value) for value in size] != [decimal.Decimal(value) for value in table_size]:
+        differences.append(f"SIZE {size[0]} BY {size[1]}, table {table_size[0]} BY {table_size[1]}")
+    for name in sorted(set(table_pins) - set(pins)):
+        differences.append(f"{name}: missing, table has {table_pins[name]['edge']} edge "
+                           + ", ".join(table_shape(shape) for shape in table_pins[name]["shapes"]))
+    for name in sorted(set(pins) - set(table_pins)):
+        differences.append(f"{name}: not in the table")
+    for name in sorted(set(pins) & set(table_pins)):
+        pin, expected = pins[name], table_pins[name]
+        for key in ("direction", "use"):
+            if pin[key] != expected[key]:
+                differences.append(f"{name}: {key} {pin[key]}, table {expected[key]}")
+        placed = [shape_key(shape) for shape in pin["shapes"]]
+        wanted = [shape_key(shape) for shape in expected["shapes"]]
+        if placed == wanted:
+            continue
+        if len(placed) == 1 and len(wanted) == 1:
+            offset = ""
+            if placed[0][0] == wanted[0][0]:
+                dx = placed[0][1] - wanted[0][1]
+                dy = placed[0][2] - wanted[0][2]
+                offset = f" (off by {dx.normalize():f}, {dy.normalize():f} um)"
+            differences.append(f"{name} ({expected['edge']}): {table_shape(pin['shapes'][0])}, table "
+                               f"{table_shape(expected['shapes'][0])}{offset}")
+            continue
+        for shape in pin["shapes"]:
+            if shape_key(shape) not in wanted:
+                differences.append(f"{name}: {table_shape(shape)} not in the table")
+        for shape in expected["shapes"]:
+            if shape_key(shape) not in placed:
+                differences.append(f"{name}: table {table_shape(shape)} missing")
+        if len(placed) != len(wanted):
+            differences.append(f"{name}: {len(placed)} shapes, table {len(wanted)}")
+    return differences
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compares the pins and outline of the full and the narrow revision.")
+    parser = argparse.ArgumentParser(description="Compares the pins and outline of the full and the narrow revision, "
+                                     "or holds one abstract to a pin table.")
     parser.add_argument("--def", dest="def_files", action="store_true", help="read DEF files instead of LEF abstracts")
     parser.add_argument("--blocks", nargs=2, default=["bdu", "bdu_narrow"], metavar=("FULL", "NARROW"),
                         help="the revisions whose settings give the cut")
-    parser.add_argument("full")
-    parser.add_argument("narrow")
+    parser.add_argument("--table", metavar="TABLE", help="hold the one abstract given to this pin table")
+    parser.add_argument("--write-table", metavar="TABLE", help="write the pin table of the one abstract given")
+    parser.add_argument("--source", help="the release, tag and revision of the abstract, for the table's first line")
+    parser.add_argument("abstracts", nargs="+", metavar="ABSTRACT", help="FULL NARROW, or one LEF with a table option")
     arguments = parser.parse_args()
+
+    tables = arguments.table or arguments.write_table
+    if arguments.table and arguments.write_table:
+        parser.error("--table and --write-table exclude each other")
+    if tables and (arguments.def_files or len(arguments.abstracts) != 1):
+        parser.error("a pin table goes with exactly one LEF abstract")
+    if arguments.write_table and not arguments.source:
+        parser.error("--write-table needs --source")
+    if not tables and len(arguments.abstracts) != 2:
+        parser.error("the comparison of two revisions takes FULL and NARROW")
+
+    if arguments.write_table:
+        try:
+            layout = read_lef(arguments.abstracts[0], every_pin=True)
+            command = ["python3", "scripts/compare_abstracts.py", "--write-table",
+                       os.path.relpath(os.path.abspath(arguments.write_table), ROOT),
+                       "--source", f"'{arguments.source}'", arguments.abstracts[0]]
+            count = write_table(layout, arguments.write_table,
+                                f"# Generated by scripts/compare_abstracts.py from the abstract of "
+                                f"{arguments.source}: {' '.join(command)}")
+        except (OSError, ValueError, IndexError, TypeError) as error:
+            print(f"pin table cannot be written: {error}")
+            return 2
+        print(f"{arguments.write_table}: {count} pins")
+        return 0
+
+    if arguments.table:
+        try:
+            layout = read_lef(arguments.abstracts[0], every_pin=True)
+            table = read_table(arguments.table)
+        except (OSError, ValueError, IndexError, TypeError) as error:
+            print(f"pin table comparison cannot run: {error}")
+            return 2
+        differences = compare_with_table(layout, table)
+        for line in differences:
+            print(f"{arguments.abstracts[0]}: {line}")
+        if differences:
+            print(f"{arguments.abstracts[0]} differs from {arguments.table}: {len(differences)} differences")
+            return 1
+        print(f"{arguments.abstracts[0]} agrees with {arguments.table}: {len(layout.pins)} pins and SIZE")
+        return 0
 
     reader = read_def if arguments.def_files else read_lef
     try:
-        full = reader(arguments.full)
-        narrow = reader(arguments.narrow)
+        full = reader(arguments.abstracts[0])
+        narrow = reader(arguments.abstracts[1])
         full_share = cut_share(arguments.blocks[0])
         narrow_share = cut_share(arguments.blocks[1])
     except (OSError, ValueError, IndexError, TypeError) as error:
