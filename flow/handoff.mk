@@ -78,9 +78,17 @@ liberty-check: $(addprefix liberty-check-,$(BLOCKS) $(ECO_BLOCKS))
 
 # ABSTRACT COMPARISON
 # The narrow revision's pins against the full one's, on the abstracts and, in CI, on the placed
-# layouts. The cut that they must show comes from each revision's east_cut_share.
-compare-abstracts: $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(TOP).lef)
-	python3 scripts/compare_abstracts.py --blocks $(BLOCKS) $^
+# layouts. The cut that they must show comes from each revision's east_cut_share. Each revision's
+# abstract is also held to the pin table of the abstract that release 1.3 delivered for it (bdu_si
+# and bdu_narrow_si), and every comparison runs before the rule fails.
+PIN_TABLES := tests/cases/pins
+pin_table = $(PIN_TABLES)/release_1.3_$(1).txt
+
+compare-abstracts: $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(TOP).lef $(call pin_table,$(block)))
+	@status=0; \
+	python3 scripts/compare_abstracts.py --blocks $(BLOCKS) $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(TOP).lef) || status=1; \
+	$(foreach block,$(BLOCKS),python3 scripts/compare_abstracts.py --table $(call pin_table,$(block)) $(HANDOFF)/$(block)/$(TOP).lef || status=1;) \
+	exit $$status
 
 compare-placed-pins: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/6_detail.def)
 	python3 scripts/compare_abstracts.py --def --blocks $(BLOCKS) $^
