@@ -826,12 +826,14 @@ clock pins to 0.165 ns, which bounds any pair of pins. The latest ``clk`` arriva
 corner with its own late delta must also stay within the specification's 3.0 ns of insertion
 delay.
 
-The budgets stand in the ECO revisions' sign-off configurations (``crosstalk_glitch_share``,
-``crosstalk_clock_delta_ns`` and ``crosstalk_insertion_limit_ns`` under ``[vars]``), and the check
-of a released revision reads those of its ECO revision. The report (build/checks/crosstalk/BLOCK/
-report.txt) lists each class's worst nets with their length, total and coupling capacitance,
-worst switching neighbour and peak glitch, the receivers over the budget, and the worst clock
-pins. A miss that the project carries stands in signoff/pending as ``crosstalk.BLOCK``.
+The budgets stand in the released revisions' sign-off configurations, signoff/bdu.toml and
+signoff/bdu_narrow.toml (``crosstalk_glitch_share``, ``crosstalk_clock_delta_ns`` and
+``crosstalk_insertion_limit_ns`` under ``[vars]``), and the check of an ECO revision reads those of
+its released revision. A configuration without one of them stops the check. The report
+(build/checks/crosstalk/BLOCK/report.txt) lists each class's worst nets with their length, total
+and coupling capacitance, worst switching neighbour and peak glitch, the receivers over the
+budget, and the worst clock pins. A miss that the project carries stands in signoff/pending as
+``crosstalk.BLOCK``.
 
 The model leaves out timing windows, so every neighbour switches at the worst moment, and the
 receivers' noise immunity, for which the kit's Liberty has no tables. It is a bound, not a

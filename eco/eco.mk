@@ -1,40 +1,9 @@
 # CROSSTALK ECO
 # bdu_si and bdu_narrow_si are the released revisions after the crosstalk ECO. The RTL and the flow
 # stay as released, so that make rebuilds the released databases; eco/crosstalk.tcl then works on a
-# copy of each released final database and writes build/flow/REVISION/final/. The crosstalk figures
-# of the released database choose the nets that the ECO treats.
+# copy of each released final database and writes build/flow/REVISION/final/. The crosstalk check's
+# figures of the released database (scripts/checks.mk) choose the nets that the ECO treats.
 eco_base = $(patsubst %_si,%,$(1))
-
-# CROSSTALK FIGURES
-# For every layout: the reset, test-control and clock nets with their couplings at three corners,
-# then the peak glitch and delta delay against the budgets in the ECO's sign-off configuration.
-CROSSTALK := $(BUILD)/checks/crosstalk
-CROSSTALK_CORNERS := slow typ fast
-crosstalk_config = signoff/$(call eco_base,$(1))_si.toml
-
-# $(call crosstalk_rules,block)
-define crosstalk_rules
-$(CROSSTALK)/$(1)/data.hash: $(BUILD)/flow/$(1)/final/$(TOP).def FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) scripts/crosstalk.tcl scripts/corner_session.tcl scripts/crosstalk.py $(FUNC_SDC))
-
-$(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt &: $(CROSSTALK)/$(1)/data.hash $(call crosstalk_config,$(1))
-	@echo "$(1): crosstalk figures"
-	@rm -f $(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt
-	@status=0; pids=""; \
-	for corner in $(CROSSTALK_CORNERS); do \
-	    CROSSTALK_DEF=$(BUILD)/flow/$(1)/final/$(TOP).def CROSSTALK_CORNER=$$$$corner CROSSTALK_DIR=$(CROSSTALK)/$(1) \
-	    openroad -exit -no_splash -threads 2 scripts/crosstalk.tcl > $(CROSSTALK)/$(1)/$$$$corner.log 2>&1 & \
-	    pids="$$$$pids $$$$!"; \
-	done; \
-	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
-	if [ $$$$status != 0 ]; then grep -h '^Error' $(CROSSTALK)/$(1)/*.log; echo "crosstalk data of $(1) failed"; exit 1; fi
-	python3 scripts/crosstalk.py judge --block $(1) --config $(call crosstalk_config,$(1)) --dir $(CROSSTALK)/$(1) \
-	    --def $(BUILD)/flow/$(1)/final/$(TOP).def --corners $(CROSSTALK_CORNERS) > $(CROSSTALK)/$(1)/judge.log
-	@rm -f $(CROSSTALK)/$(1)/*.spef
-
-crosstalk-check-$(1): $(CROSSTALK)/$(1)/report.txt
-	@python3 scripts/crosstalk.py verdict --block $(1) $(CROSSTALK)/$(1)/report.txt
-endef
 
 # THE ECO
 # $(call eco_rules,revision)
@@ -68,14 +37,11 @@ $(BUILD)/flow/$(1)/final/$(TOP).gds: $(BUILD)/flow/$(1)/final/gds.hash
 	@$$(call run_layout,$(1),flow/lib/gds.tcl,$(BUILD)/flow/$(1)/final/gds.log)
 endef
 
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call crosstalk_rules,$(block))))
 $(foreach block,$(ECO_BLOCKS),$(eval $(call eco_rules,$(block))))
 
-.PHONY: eco crosstalk-check $(addprefix crosstalk-check-,$(BLOCKS) $(ECO_BLOCKS))
+.PHONY: eco
 
 eco: $(foreach block,$(ECO_BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).gds)
-
-crosstalk-check: $(addprefix crosstalk-check-,$(BLOCKS) $(ECO_BLOCKS))
 
 # EQUIVALENCE OF THE ECO NETLISTS
 # Each ECO netlist against the released final netlist of its revision.

@@ -120,6 +120,44 @@ insertion-check-$(1): $(INSERTION_DEF_$(1))
 endef
 $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call insertion_rule,$(block))))
 
+# CROSSTALK
+# The reset, test-control and clock nets of each final layout with their couplings at three corners,
+# then the peak glitch and delta delay against the budgets under [vars] of the released revision's
+# sign-off configuration, which its ECO revision reads too.
+CROSSTALK := $(CHECKS)/crosstalk
+CROSSTALK_CORNERS := slow typ fast
+crosstalk_config = signoff/$(patsubst %_si,%,$(1)).toml
+CROSSTALK_CHECKS := $(addprefix crosstalk-check-,$(BLOCKS) $(ECO_BLOCKS))
+
+.PHONY: crosstalk-check $(CROSSTALK_CHECKS)
+
+crosstalk-check: $(CROSSTALK_CHECKS)
+
+# $(call crosstalk_rules,block)
+define crosstalk_rules
+$(CROSSTALK)/$(1)/data.hash: $(BUILD)/flow/$(1)/final/$(TOP).def FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) scripts/crosstalk.tcl scripts/corner_session.tcl scripts/crosstalk.py $(FUNC_SDC))
+
+$(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt &: $(CROSSTALK)/$(1)/data.hash $(call crosstalk_config,$(1))
+	@echo "$(1): crosstalk figures"
+	@rm -f $(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt
+	@status=0; pids=""; \
+	for corner in $(CROSSTALK_CORNERS); do \
+	    CROSSTALK_DEF=$(BUILD)/flow/$(1)/final/$(TOP).def CROSSTALK_CORNER=$$$$corner CROSSTALK_DIR=$(CROSSTALK)/$(1) \
+	    openroad -exit -no_splash -threads 2 scripts/crosstalk.tcl > $(CROSSTALK)/$(1)/$$$$corner.log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
+	done; \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	if [ $$$$status != 0 ]; then grep -h '^Error' $(CROSSTALK)/$(1)/*.log; echo "crosstalk data of $(1) failed"; exit 1; fi
+	python3 scripts/crosstalk.py judge --block $(1) --config $(call crosstalk_config,$(1)) --dir $(CROSSTALK)/$(1) \
+	    --def $(BUILD)/flow/$(1)/final/$(TOP).def --corners $(CROSSTALK_CORNERS) > $(CROSSTALK)/$(1)/judge.log
+	@rm -f $(CROSSTALK)/$(1)/*.spef
+
+crosstalk-check-$(1): $(CROSSTALK)/$(1)/report.txt
+	@python3 scripts/crosstalk.py verdict --block $(1) $(CROSSTALK)/$(1)/report.txt
+endef
+$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call crosstalk_rules,$(block))))
+
 # GLOBAL-ROUTE OVERFLOW
 # Overflow at the layers' full capacity on the last global route before detailed routing, as the
 # routing stage writes it into 9_route.global.timing.

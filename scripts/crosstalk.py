@@ -455,15 +455,25 @@ def aggressors(args):
     print(" ".join("{" + n + "}" for n in sorted(found)))
 
 
+BUDGETS = ("crosstalk_glitch_share", "crosstalk_clock_delta_ns", "crosstalk_insertion_limit_ns")
+
+
+def read_budgets(path):
+    """The check's budgets from [vars] of a sign-off configuration; a missing one stops the check."""
+    budgets = tomllib.loads(Path(path).read_text()).get("vars", {})
+    figures = []
+    for name in BUDGETS:
+        if name not in budgets:
+            raise SystemExit(f"{path}: no budget {name} under [vars]")
+        try:
+            figures.append(float(budgets[name]))
+        except ValueError:
+            raise SystemExit(f"{path}: budget {name} = {budgets[name]!r} is not a number")
+    return figures
+
+
 def judge(args):
-    config = tomllib.loads(Path(args.config).read_text())
-    budgets = config.get("vars", {})
-    try:
-        glitch_budget = float(budgets["crosstalk_glitch_share"])
-        delta_budget = float(budgets["crosstalk_clock_delta_ns"])
-        insertion_limit = float(budgets["crosstalk_insertion_limit_ns"])
-    except KeyError as missing:
-        raise SystemExit(f"{args.config}: no budget {missing} under [vars]")
+    glitch_budget, delta_budget, insertion_limit = read_budgets(args.config)
     folder = Path(args.dir)
     report = []
     failures = []
@@ -606,8 +616,7 @@ def verdict(args):
 
 def candidates(args):
     """Nets for the ECO: quiet nets whose peak glitch passes a share of the budget at any corner."""
-    config = tomllib.loads(Path(args.config).read_text())
-    budget = float(config["vars"]["crosstalk_glitch_share"])
+    budget = read_budgets(args.config)[0]
     figures = json.loads(Path(args.figures).read_text())["nets"]
     chosen = {}
     for corner, nets in figures.items():

@@ -4,6 +4,10 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+# Crosstalk check budgets (flow notes, section Crosstalk), read for the ECO revision too
+crosstalk_glitch_share = "0.20"
+crosstalk_clock_delta_ns = "0.165"
+crosstalk_insertion_limit_ns = "3.0"
 
 [files]
 synth = "$flow/bdu/synth/bdu.v"

@@ -4,11 +4,6 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-# Budgets of the crosstalk check, derived in the flow notes (section Crosstalk); the check of the
-# released revision reads them from here too.
-crosstalk_glitch_share = "0.20"
-crosstalk_clock_delta_ns = "0.165"
-crosstalk_insertion_limit_ns = "3.0"
 
 [files]
 synth = "$flow/bdu/synth/bdu.v"
