@@ -78,3 +78,11 @@ SYNTH_SDC=$(6) SYNTH_FILES="$(5)" gatesyn tools/synth.tcl > $(1)/synth/synth.log
     case $$? in 0) echo equal;; 1) echo differ;; *) echo open;; esac > verdict; }
 @tail -1 $(1)/eqcheck.log
 endef
+
+# OVERFLOW MAP
+# $(call run_overflow_map,block,database,folder)
+define run_overflow_map
+FLOW_BLOCK=$(1) FLOW_DIR=$(3)/scratch FLOW_THREADS=$(CHECK_THREADS) OVERFLOW_DB=$(2) OVERFLOW_DIR=$(3) \
+laypnr -exit -no_splash -threads $(CHECK_THREADS) scripts/overflow_map.tcl > $(3)/overflow_map.log 2>&1 \
+    || { grep -v '^read ' $(3)/overflow_map.log | tail -20; exit 1; }
+endef
