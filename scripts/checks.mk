@@ -168,3 +168,19 @@ overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb) \
     $(foreach block,$(ECO_BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).odb)
 	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing) \
 	    $(foreach block,$(ECO_BLOCKS),$(block) $(BUILD)/flow/$(block)/eco.global.timing)
+
+# CHANNEL B OVERFLOW MAP
+# Full-capacity global route on the routed database, and the cut table, edges and nets of channel B
+# from it; OVERFLOW_PICTURE names a PNG of the mouth to draw as well.
+OVERFLOW_MAPS := $(addprefix overflow-map-,$(BLOCKS))
+
+.PHONY: overflow-map $(OVERFLOW_MAPS)
+
+overflow-map: $(OVERFLOW_MAPS)
+
+$(OVERFLOW_MAPS): overflow-map-%:
+	@test -f $(BUILD)/flow/$*/9_route.odb || { echo "missing $(BUILD)/flow/$*/9_route.odb"; exit 1; }
+	@rm -rf $(CHECKS)/overflow/$* && mkdir -p $(CHECKS)/overflow/$*/scratch
+	@$(call run_overflow_map,$*,$(BUILD)/flow/$*/9_route.odb,$(CHECKS)/overflow/$*)
+	python3 scripts/overflow_map.py $(CHECKS)/overflow/$*
+	$(if $(OVERFLOW_PICTURE),$(PYTHON_EXE) scripts/overflow_map.py $(CHECKS)/overflow/$* --picture $(OVERFLOW_PICTURE))
