@@ -42,3 +42,16 @@ proc count_wiring_faults {} {
 proc write_layout_gds {tech cells empty_parts file} {
     write_gds -tech $tech -cells $cells -allow_empty $empty_parts $file
 }
+
+# ROUTING PRIORITY
+# Nets that the global router routes first and gives way last, through an upper bound on their
+# length; returns how many.
+proc route_first {nets stretch} {
+    set count 0
+    foreach net $nets {
+        set length [expr {$stretch * [microns [net_span $net]] + 100.0}]
+        set_net_routing -max_length [format %.0f $length] [get_nets [$net getName]]
+        incr count
+    }
+    return $count
+}
