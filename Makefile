@@ -22,6 +22,10 @@ endif
 
 include tools/tools.mk
 
+# A block's settings, which every layout stage reads, and its ECO file, which only the ECO stage reads.
+block_settings = $(filter-out %/eco.tcl,$(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl))
+block_eco = $(wildcard flow/$(1)/eco.tcl flow/bdu/eco.tcl)
+
 .PHONY: all synth floorplan place route flow picture check_floorplan eq $(foreach block,$(BLOCKS),eq_$(block)) eq-final $(foreach block,$(BLOCKS),eq_final_$(block)) early ci FORCE
 .DELETE_ON_ERROR:
 
@@ -69,7 +73,7 @@ before_7_route := 6_detail
 # $(call stage_rules,block,stage)
 define stage_rules
 $(BUILD)/flow/$(1)/$(2).hash: $(if $(filter 1_floorplan,$(2)),$(before_1_floorplan),$(BUILD)/flow/$(1)/$(before_$(2)).odb) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl $(script_$(2)) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl $(script_$(2)) $(call block_settings,$(1)) $(FUNC_SDC))
 
 $(BUILD)/flow/$(1)/$(2).odb: $(BUILD)/flow/$(1)/$(2).hash
 	@echo "$(1): $(2)"

@@ -14,17 +14,22 @@ backend_before_9_route := 8_cts
 backend_before_10_eco := 9_route
 backend_before_11_finish := 10_eco
 
+# The ECO stage also reads the reset and test-control nets of the routed database that come near the
+# crosstalk budget (scripts/checks.mk, routed database).
+backend_extra_10_eco = $(BUILD)/checks/crosstalk/$(1)_route/candidates.txt $(call block_eco,$(1))
+backend_env_10_eco = FLOW_CROSSTALK_NETS=$(BUILD)/checks/crosstalk/$(1)_route/candidates.txt
+
 # $(call backend_inputs,block)
-backend_inputs = $(BACKEND_LIBRARY) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl) $(FUNC_SDC) constraints/bdu_shift.sdc
+backend_inputs = $(BACKEND_LIBRARY) $(call block_settings,$(1)) $(FUNC_SDC) constraints/bdu_shift.sdc
 
 # $(call backend_stage_rules,block,stage)
 define backend_stage_rules
-$(BUILD)/flow/$(1)/$(2).hash: $(BUILD)/flow/$(1)/$(backend_before_$(2)).odb FORCE
+$(BUILD)/flow/$(1)/$(2).hash: $(BUILD)/flow/$(1)/$(backend_before_$(2)).odb $(call backend_extra_$(2),$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(backend_script_$(2)) $(call backend_inputs,$(1)))
 
 $(BUILD)/flow/$(1)/$(2).odb: $(BUILD)/flow/$(1)/$(2).hash
 	@echo "$(1): $(2)"
-	@$$(call run_layout,$(1),$(backend_script_$(2)),$(BUILD)/flow/$(1)/$(2).log)
+	@$(call backend_env_$(2),$(1)) $$(call run_layout,$(1),$(backend_script_$(2)),$(BUILD)/flow/$(1)/$(2).log)
 endef
 
 # $(call final_rules,block)
@@ -34,7 +39,7 @@ $(BUILD)/flow/$(1)/final/$(TOP).odb $(BUILD)/flow/$(1)/final/$(TOP).def $(BUILD)
 	@test -f $$@ || { echo "$$@ was not written by the finish"; exit 1; }
 
 $(BUILD)/flow/$(1)/final/gds.hash: $(BUILD)/flow/$(1)/final/$(TOP).odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl flow/lib/gds.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard flow/bdu/*.tcl))
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/lib/common.tcl tools/layout.tcl flow/lib/gds.tcl $(call block_settings,$(1)))
 
 $(BUILD)/flow/$(1)/final/$(TOP).gds: $(BUILD)/flow/$(1)/final/gds.hash
 	@echo "$(1): gds"

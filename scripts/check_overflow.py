@@ -4,7 +4,8 @@ import sys
 from pending import pending_keys
 
 # A miss that the project carries stands in signoff/pending as overflow.BLOCK; the check then
-# prints its figure and passes, and a row whose block has no overflow fails.
+# prints its figure and passes, and a row whose block has no overflow fails. A block named
+# NAME_final is the fresh global route of NAME's final placement.
 FIGURES = ("overflow", "overflow_edges", "full_capacity_overflow", "full_capacity_overflow_edges")
 
 
@@ -47,7 +48,9 @@ def main(arguments):
             state = "FAIL" if full else "pass"
         if state == "FAIL":
             failed += 1
-        print(f"{state}  {block}  global-route overflow before detailed routing: {detail}")
+        where = ("fresh global route of the final placement" if block.endswith("_final")
+                 else "global-route overflow before detailed routing")
+        print(f"{state}  {block}  {where}: {detail}")
     for key in sorted(pending):
         print(f"FAIL  pending row {key} names no block of this check")
         failed += 1

@@ -133,29 +133,47 @@ CROSSTALK_CHECKS := $(addprefix crosstalk-check-,$(BLOCKS) $(ECO_BLOCKS))
 
 crosstalk-check: $(CROSSTALK_CHECKS)
 
-# $(call crosstalk_rules,block)
-define crosstalk_rules
-$(CROSSTALK)/$(1)/data.hash: $(BUILD)/flow/$(1)/final/$(TOP).def FORCE
+# $(call crosstalk_figure_rules,folder,layout database,DEF,block)
+define crosstalk_figure_rules
+$(CROSSTALK)/$(1)/data.hash: $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) scripts/crosstalk.tcl scripts/corner_session.tcl scripts/crosstalk.py $(FUNC_SDC))
 
-$(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt &: $(CROSSTALK)/$(1)/data.hash $(call crosstalk_config,$(1))
+$(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt &: $(CROSSTALK)/$(1)/data.hash $(call crosstalk_config,$(4))
 	@echo "$(1): crosstalk figures"
 	@rm -f $(CROSSTALK)/$(1)/figures.json $(CROSSTALK)/$(1)/report.txt
 	@status=0; pids=""; \
 	for corner in $(CROSSTALK_CORNERS); do \
-	    CROSSTALK_DEF=$(BUILD)/flow/$(1)/final/$(TOP).def CROSSTALK_CORNER=$$$$corner CROSSTALK_DIR=$(CROSSTALK)/$(1) \
+	    CROSSTALK_DEF=$(3) CROSSTALK_CORNER=$$$$corner CROSSTALK_DIR=$(CROSSTALK)/$(1) \
 	    openroad -exit -no_splash -threads 2 scripts/crosstalk.tcl > $(CROSSTALK)/$(1)/$$$$corner.log 2>&1 & \
 	    pids="$$$$pids $$$$!"; \
 	done; \
 	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
 	if [ $$$$status != 0 ]; then grep -h '^Error' $(CROSSTALK)/$(1)/*.log; echo "crosstalk data of $(1) failed"; exit 1; fi
-	python3 scripts/crosstalk.py judge --block $(1) --config $(call crosstalk_config,$(1)) --dir $(CROSSTALK)/$(1) \
-	    --def $(BUILD)/flow/$(1)/final/$(TOP).def --corners $(CROSSTALK_CORNERS) > $(CROSSTALK)/$(1)/judge.log
+	python3 scripts/crosstalk.py judge --block $(4) --config $(call crosstalk_config,$(4)) --dir $(CROSSTALK)/$(1) \
+	    --def $(3) --corners $(CROSSTALK_CORNERS) > $(CROSSTALK)/$(1)/judge.log
 	@rm -f $(CROSSTALK)/$(1)/*.spef
+endef
+
+# $(call crosstalk_rules,block)
+define crosstalk_rules
+$(call crosstalk_figure_rules,$(1),$(BUILD)/flow/$(1)/final/$(TOP).def,$(BUILD)/flow/$(1)/final/$(TOP).def,$(1))
 
 crosstalk-check-$(1): $(CROSSTALK)/$(1)/report.txt
 	@python3 scripts/crosstalk.py verdict --block $(1) $(CROSSTALK)/$(1)/report.txt
 endef
+
+# ROUTED DATABASE
+# The same figures of each block's routed database, whose quiet nets over 0.8 of the glitch budget
+# the ECO stage mends (flow/lib/eco.tcl, crosstalk nets left over).
+# $(call crosstalk_route_rules,block)
+define crosstalk_route_rules
+$(call crosstalk_figure_rules,$(1)_route,$(BUILD)/flow/$(1)/9_route.odb,$(BUILD)/flow/$(1)/9_route.def,$(1))
+
+$(CROSSTALK)/$(1)_route/candidates.txt: $(CROSSTALK)/$(1)_route/figures.json $(call crosstalk_config,$(1))
+	python3 scripts/crosstalk.py candidates --config $(call crosstalk_config,$(1)) \
+	    --figures $(CROSSTALK)/$(1)_route/figures.json --out $$@
+endef
+$(foreach block,$(BLOCKS),$(eval $(call crosstalk_route_rules,$(block))))
 $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call crosstalk_rules,$(block))))
 
 # GLOBAL-ROUTE OVERFLOW

@@ -64,10 +64,24 @@ set gutter_left [expr {[lindex $column_x 1] + $macro_width}]
 set gutter_right [lindex $column_x 2]
 
 # STRIPS
-# Channel A runs between the pin edges of strips S and M, channel B between the back of strip M and
-# the pin edge of strip N. Their heights share what the strips leave in proportion to the cells
-# planned for each, with the cells outside any region counted into channel A.
-set channels_height [expr {$core_top - $core_bottom - 3 * $macro_height}]
+# Strip S stands on the core's foot. Strip N stands as high in the core as lets its lower edge lie
+# the inset below a gcell line, and channel B spans a whole number of gcells with strip M's upper
+# edge the inset above one, so that channel B's outer gcell rows keep their vertical tracks and the
+# nets that run on Metal5 over an SRAM's edge can step down inside them. Channel A takes the rest. Planned densities, with the banks' interfaces counted
+# into the channel in front of their pins and cells outside any region into channel A, are reported.
+set gcell [dbu $gcell_size]
+set inset [dbu $gcell_edge_inset]
+set n_bottom_dbu [expr {(([dbu $core_top] - [dbu $macro_height] + $inset) / $gcell) * $gcell - $inset}]
+set m_top_dbu [expr {$n_bottom_dbu - $channel_b_gcells * $gcell + 2 * $inset}]
+set strip_y [dict create \
+    s $core_bottom \
+    m [microns [expr {$m_top_dbu - [dbu $macro_height]}]] \
+    n [microns $n_bottom_dbu]]
+set channel_a_height [expr {[dict get $strip_y m] - $core_bottom - $macro_height}]
+set channel_b_height [microns [expr {$n_bottom_dbu - $m_top_dbu}]]
+if {$channel_a_height < 2 * $keepout_pin_edge + 50.0} {
+    error "channel A keeps [format %.1f $channel_a_height] um"
+}
 set channel_a_cells [expr {[dict get $region_area channel_a] + [dict get $region_area free]}]
 set channel_b_cells [dict get $region_area channel_b]
 for {set bank 0} {$bank < 12} {incr bank} {
@@ -77,18 +91,6 @@ for {set bank 0} {$bank < 12} {incr bank} {
         set channel_a_cells [expr {$channel_a_cells + [dict get $region_area bank_$bank]}]
     }
 }
-set channel_a_keepouts [expr {2 * $keepout_pin_edge}]
-set channel_b_keepouts [expr {$keepout_other + $keepout_pin_edge}]
-set usable [expr {$channels_height - $channel_a_keepouts - $channel_b_keepouts - $channel_b_free_height}]
-set channel_a_height [expr {$channel_a_keepouts + $usable * $channel_a_cells / ($channel_a_cells + $channel_b_cells)}]
-set channel_a_height [expr {min($channel_a_height, $channels_height - $channel_b_least_height)}]
-set channel_a_height [expr {max($channel_a_height, $channel_a_least_height)}]
-set channel_a_height [expr {round($channel_a_height / $row_height) * $row_height}]
-set strip_y [dict create \
-    s $core_bottom \
-    m [expr {$core_bottom + $macro_height + $channel_a_height}] \
-    n [expr {$core_top - $macro_height}]]
-set channel_b_height [expr {[dict get $strip_y n] - [dict get $strip_y m] - $macro_height}]
 
 # Strip S is flipped so that its pins, on the lower edge in R0, face north into channel A.
 set strip_orient {s MX m R0 n R0}
@@ -233,25 +235,31 @@ set east_pins [list rpt_valid {*}[bus rpt_data 63] rpt_ready]
 set north_pins [list ring_clk ring_rst_n {*}[bus cfg_in 7] {*}[bus cfg_out 7] cfg_shift cfg_update cfg_capture]
 set south_pins [list scan_en test_mode {*}[bus scan_in 7] {*}[bus scan_out 7] mbist_start mbist_done mbist_fail]
 
-# Pins spread evenly over the span, on a pitch of whole tracks, and centred in it.
+# North and south pins spread evenly over the gutter, on a pitch of whole tracks, and centred in it;
+# west and east pins from their first place on their pitch.
+proc pin_location {edge position} {
+    set die [[block_object] getDieArea]
+    switch $edge {
+        west { return [list [microns [$die xMin]] $position] }
+        east { return [list [microns [$die xMax]] $position] }
+        south { return [list $position [microns [$die yMin]]] }
+        north { return [list $position [microns [$die yMax]]] }
+    }
+}
 proc place_edge {pins edge layer from to track} {
     set count [llength $pins]
     set pitch [expr {floor(($to - $from) / ($count + 1) / $track) * $track}]
     set pitch [expr {min($pitch, 10 * $track)}]
     set first [expr {round((($from + $to) / 2.0 - $pitch * ($count - 1) / 2.0) / $track) * $track}]
-    set die [[block_object] getDieArea]
+    place_row $pins $edge $layer $first $pitch
+}
+proc place_row {pins edge layer first pitch} {
     foreach pin $pins {
-        switch $edge {
-            west { set location [list [microns [$die xMin]] $first] }
-            east { set location [list [microns [$die xMax]] $first] }
-            south { set location [list $first [microns [$die yMin]]] }
-            north { set location [list $first [microns [$die yMax]]] }
-        }
-        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location [pin_location $edge $first] -force_to_die_boundary
         set first [expr {$first + $pitch}]
     }
 }
-place_edge [lreverse $west_pins] west Metal3 [expr {$s_top + $keepout_pin_edge}] [expr {$m_bottom - $keepout_pin_edge}] 0.42
-place_edge [lreverse $east_pins] east Metal3 [expr {$m_top + $keepout_other}] [expr {$n_bottom - $keepout_pin_edge}] 0.42
+place_row [lreverse $west_pins] west Metal3 $west_pin_start $west_pin_pitch
+place_row [lreverse $east_pins] east Metal3 $east_pin_start $east_pin_pitch
 place_edge $north_pins north Metal4 $gutter_x1 $gutter_x2 0.48
 place_edge $south_pins south Metal4 $gutter_x1 $gutter_x2 0.48

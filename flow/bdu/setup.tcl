@@ -13,10 +13,17 @@ set east_cut_share 0.0
 set keepout_pin_edge 5.0
 set keepout_other 2.0
 set column_gap 4.0
-# Channel B carries the wiring of strip N's pins and of the east pins along the block, beside its
-# cells; below 150 um its horizontal layers overflowed at global route.
-set channel_a_least_height 60.0
-set channel_b_least_height 150.0
+# Channel B carries the wiring of strip N's pins, of the east pins and of the link's north end
+# along the block, beside its cells. At 149.76 um it was full across its height at the gutter's
+# east mouth, and nets spilt onto Metal5 over the SRAMs' edge rows, whence they step back through
+# gcell edges with no vertical track (release 1.3: 29 and 64 edges over full capacity). It now spans
+# a whole number of the global router's gcells, with both SRAM edges 1.5 um inside its outer gcell
+# rows: with an edge on a gcell line, the nets over the SRAM's edge row still stepped down through
+# edges with no track (13 in the first trial); with 4.2 um inside, as in release 1.3, the row lost its
+# vertical tracks. Channel A takes what is left.
+set gcell_size 7.2
+set channel_b_gcells 28
+set gcell_edge_inset 1.5
 # Rows of channel B outside its fence, for the clock and repair buffers of its registers.
 set channel_b_free_height 11.34
 set fence_least_width 20.0
@@ -36,8 +43,23 @@ set grid_macro_strap_width 2.0
 set grid_macro_strap_pitch 40.0
 set grid_macro_strap_offset 10.0
 
+# PINS
+# The west and east pins keep the places of release 1.3 whatever the channels' heights: the first
+# pin from the south and the pitch. North and south pins are centred on the gutter.
+set west_pin_start 744.24
+set west_pin_pitch 4.20
+set east_pin_start 1636.74
+set east_pin_pitch 2.10
+
 # SCAN
 set scan_band_height 60.0
+
+# CROSSTALK RULES
+# Tree nets that the builder drives at drive 16, and clock nets as long, get a routing rule before the
+# first global route. In release 1.3 the designed trees' nets over the budget were all of this kind;
+# with a rule on every net over 150 um (690 nets), the router gave up 80 to 120 of them.
+set quiet_rule_span 600.0
+set clock_trunk_span 600.0
 
 # RESET AND TEST TREES
 # The kit's fanout limit, and the buffer for a group of loads by the group's width plus height.

@@ -456,10 +456,11 @@ proc hold_tree {prefix} {
 
 # Buffers, from the leaves up, for the given loads, until at most the given number of input pins is
 # left for the level above; returns those pins.
-proc build_tree_levels {points prefix limit} {
+proc build_tree_levels {points prefix limit {passage {}}} {
     set top [block_object]
     set level 0
     while {[llength $points] > $limit} {
+        set last [expr {$limit == 1 && [llength $points] <= $::tree_fanout}]
         set next {}
         set index 0
         foreach group [split_points $points $::tree_fanout] {
@@ -492,6 +493,13 @@ proc build_tree_levels {points prefix limit} {
                 }
             }
             lassign $place x y
+            # A band's last buffer stands in the gutter, level with its load, so that the root net
+            # runs up the gutter and not across the block.
+            if {$last && [llength $passage]} {
+                lassign $passage x1 x2
+                set x [expr {min(max($x, $x1), $x2)}]
+                if {$fence ne "NULL" && ![inside_fence $fence $x $y]} { set fence NULL }
+            }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             if {$fence ne "NULL"} { $fence addInst $buffer }
@@ -506,7 +514,9 @@ proc build_tree_levels {points prefix limit} {
 }
 
 # Bands of rows between and beside the SRAM strips, counted from the bottom: even for the rows
-# between strips, odd for those level with a strip (the gutter).
+# between strips, odd for those level with a strip in the gutter. Rows level with a strip outside
+# the gutter, the east column of the full outline, join the nearer channel, which they reach without
+# crossing an SRAM.
 proc strip_spans {} {
     set spans {}
     foreach {bank inst} [find_banks] {
@@ -517,17 +527,50 @@ proc strip_spans {} {
     return [lsort -integer -index 0 $spans]
 }
 
-proc band_of {y spans} {
+proc band_of {x y spans gutter} {
     set band 0
+    set last [expr {2 * [llength $spans] - 1}]
     foreach span $spans {
         lassign $span bottom top
         if {$y >= $top} {
             incr band 2
         } elseif {$y >= $bottom} {
-            return [expr {$band + 1}]
+            incr band
+            lassign $gutter x1 x2
+            if {$x >= $x1 && $x <= $x2} { return $band }
+            if {$band == 1 || ($band < $last && $y - $bottom > $top - $y)} { return [expr {$band + 1}] }
+            return [expr {$band - 1}]
         }
     }
     return $band
+}
+
+# The gutter: the widest gap between SRAM columns, less the keep-outs and a margin for the cells.
+proc gutter_span {} {
+    set edges {}
+    foreach {bank inst} [find_banks] {
+        set box [$inst getBBox]
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+    set edges [lsort -integer -index 0 -unique $edges]
+    set widest {}
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+        set left [lindex $edges $i-1 1]
+        set right [lindex $edges $i 0]
+        if {![llength $widest] || $right - $left > [lindex $widest 1] - [lindex $widest 0]} {
+            set widest [list $left $right]
+        }
+    }
+    lassign $widest left right
+    set margin [dbu [expr {$::keepout_other + 10.0}]]
+    return [list [expr {$left + $margin}] [expr {$right - $margin}]]
+}
+
+proc inside_fence {group x y} {
+    foreach box [[$group getRegion] getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
 }
 
 # Repair may have put inverter pairs on such a net as well as buffers, so the loads are collected
@@ -587,16 +630,17 @@ proc build_distribution_tree {root_net prefix} {
         if {![llength $terms]} continue
         incr loads [llength $terms]
         set spans [strip_spans]
+        set gutter [gutter_span]
         set bands {}
         foreach term $terms {
             lassign [$term getAvgXY] found x y
-            dict lappend bands [band_of $y $spans] [list $x $y $term]
+            dict lappend bands [band_of $x $y $spans $gutter] [list $x $y $term]
         }
         set name ${prefix}_tree[expr {$polarity ? "_inverted" : ""}]
         set limit [expr {[dict size $bands] > 1 ? 1 : $::tree_fanout}]
         set points {}
         dict for {band band_points} $bands {
-            lappend points {*}[build_tree_levels $band_points ${name}_band${band} $limit]
+            lappend points {*}[build_tree_levels $band_points ${name}_band${band} $limit $gutter]
         }
         if {[llength $points] > $::tree_fanout} { error "$name: [llength $points] band roots" }
         set root_cell [lindex $::tree_buffer_cells end]
@@ -1098,7 +1142,7 @@ proc repeat_across_strips {repeater_cell} {
         set passages [strip_passages $span]
         if {![llength $passages]} continue
         foreach net [$top getNets] {
-            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
             set driver ""
             set below {}
             set above {}
@@ -1145,4 +1189,118 @@ proc repeat_across_strips {repeater_cell} {
         }
     }
     return $added
+}
+
+# CROSSTALK RULES
+# The nets that must stay quiet, the reset and test-control trees' nets above their leaves, get double
+# width and spacing before the first global route, so that the router plans their room: the wider
+# wire halves the resistance that holds the far receivers, and the spacing cuts the coupling. Leaf
+# nets are short and driven at drive 4 or more by the tree builder. A net whose driver is below
+# drive 4 gets double spacing alone, since the wider wire's load is more than such a driver may carry.
+# The clock tree builder gives its trunks double spacing; a long clock net that it left without a
+# rule gets the same, so that the clock keeps its insertion delay and loses coupling.
+proc crosstalk_rule {name} {
+    set rule [[block_object] findNonDefaultRule $name]
+    if {$rule ne "NULL"} { return $rule }
+    switch $name {
+        crosstalk_wide { create_ndr -name crosstalk_wide -width *2 -spacing *2 }
+        crosstalk_spaced { create_ndr -name crosstalk_spaced -spacing *2 }
+    }
+    return [[block_object] findNonDefaultRule $name]
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return ""
+}
+
+proc net_span {net} {
+    set points {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+    }
+    if {[llength $points] < 2} { return 0 }
+    return [span_of $points]
+}
+
+proc is_tree_net {net} {
+    return [regexp {^(clk_reset|ring_reset|gate_enable\d+|scan_enable)_tree} [$net getName]]
+}
+
+# Returns the nets that took a rule, as name and rule.
+proc assign_crosstalk_rules {} {
+    set assigned {}
+    foreach net [[block_object] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        if {!$clock && ![is_tree_net $net]} continue
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        set span [microns [net_span $net]]
+        if {$span < ($clock ? $::clock_trunk_span : $::quiet_rule_span)} continue
+        set driver [net_driver $net]
+        set rule crosstalk_wide
+        if {$clock || ($driver ne "" && [regexp {_(1|2)$} [[[$driver getInst] getMaster] getName]])} {
+            set rule crosstalk_spaced
+        }
+        $net setNonDefaultRule [crosstalk_rule $rule]
+        lappend assigned [list [$net getName] $rule]
+    }
+    return $assigned
+}
+
+proc crosstalk_rule_nets {} {
+    set nets {}
+    foreach net [[block_object] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+# The router gives up a net's rule where the rule would overflow a gcell, and says so. Each global
+# route runs through this, which keeps the nets whose rule it gave up.
+set rules_given_up {}
+# A route that finds no congestion writes the markers of an earlier one into its report, so the
+# markers are dropped first, and the message that says so stops the flow.
+proc route_globally {label args} {
+    set markers [[block_object] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    tee -variable ::router_messages "global_route $args"
+    if {[regexp {GRT-1279} $::router_messages]} { error "the global route's report holds an earlier route's markers" }
+    if {"-end_incremental" ni $args && ![regexp {GRT-\d+} $::router_messages]} {
+        error "no message of the global router was read back"
+    }
+    set given_up {}
+    foreach line [split $::router_messages \n] {
+        if {[regexp {GRT-0273\].*net: (\S+)} $line -> name]} { lappend given_up $name }
+    }
+    dict set ::rules_given_up $label [lsort -unique $given_up]
+    return [llength $given_up]
+}
+
+# Written beside the stage's reports; a rule given up in the route that the detailed router follows
+# stops the flow.
+proc report_rules_given_up {name finals} {
+    set out [open [report_file $name] w]
+    puts $out "nets with a rule: [llength [crosstalk_rule_nets]]"
+    dict for {label nets} $::rules_given_up {
+        puts $out "$label: [llength $nets] rules given up[expr {[llength $nets] ? ": [join $nets]" : ""}]"
+    }
+    close $out
+    set lost {}
+    foreach final $finals {
+        if {[dict exists $::rules_given_up $final]} { lappend lost {*}[dict get $::rules_given_up $final] }
+    }
+    if {[llength $lost]} {
+        error "a global route that the detailed router follows gave up the rules of [join [lsort -unique $lost]];\
+            see [report_file $name]"
+    }
 }

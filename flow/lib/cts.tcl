@@ -97,12 +97,13 @@ detailed_placement
 puts "clock gate copies by region: $gate_copies"
 
 # RESET AND TEST TREES
-# The synchronized resets and the clock gates' test enables, each as a tree of its own; the gate
-# copies above are among the latter's loads. scan_en keeps the tree that repair built at scan
-# stitching, and the repair below holds it to the limits: rebuilt here as a tree of 1,876 buffers
-# in place of 2,827, it pushed the tie cells at the SRAM pins of the narrow outline aside, 172 SRAM
-# inputs then had their driver over 300 um away against 7 without it, and the first global route
-# overflowed by 10,534 against 7,495 in the full outline.
+# The synchronized resets, the clock gates' test enables and scan_en, each as a tree of its own; the
+# gate copies above are among the test enables' loads. Until release 1.3 scan_en kept the tree that
+# repair built at scan stitching, of buf_1 and inv_1 cells, and its worst nets peaked at 0.34 of the
+# supply beside switching neighbours. Rebuilt as a tree before the fences and bands, it had pushed
+# the tie cells at the narrow outline's SRAM pins aside (172 SRAM inputs with their driver over
+# 300 um away) and raised the first global route's overflow; its buffers now join their loads'
+# fences and bands.
 build_distribution_tree [net_after {u_clk_reset.stage2*} Q sg13g2_mux2_*] clk_reset
 build_distribution_tree [net_after {u_ring_reset.stage2*} Q sg13g2_mux2_*] ring_reset
 set index 0
@@ -110,6 +111,7 @@ foreach net [gate_enable_roots $clock_gate_cell] {
     build_distribution_tree $net gate_enable$index
     incr index
 }
+build_distribution_tree [[$top findBTerm scan_en] getNet] scan_enable
 global_connect
 detailed_placement
 
@@ -242,6 +244,9 @@ incr slow_gates [buffer_slow_gates]
 detailed_placement
 check_placement -verbose -report_file_name [report_file 8_cts.placement.rpt]
 puts "clock drivers sized up: $resized, [llength [slow_clock_drivers $clock_slew_aim]] still over $clock_slew_aim ns, $slow_gates slow clock gates buffered"
+
+set rules [assign_crosstalk_rules]
+puts "crosstalk rules: [llength $rules] nets, [llength [crosstalk_rule_nets]] with a rule in all"
 
 estimate_parasitics -placement
 report_clock_arrivals 8_cts.clock

@@ -5,60 +5,169 @@ read_corners {slow fast}
 read_built_constraints
 read_shift_mode
 
-# The routed database is written as it was read, and again only if a repair changes it, since
-# extraction drops the router's patches.
+# ECO STAGE
+# The shared steps of the ECO on the routed database, as procedures; each block's eco.tcl calls them
+# with its settings, in its order. The routed database is written as it was read, and again only if
+# a step changes it, since extraction drops the router's patches.
 write_stage 10_eco
 set changed 0
 
-# CHECK ON EXTRACTED WIRES
-read_extracted 10_eco.before
-set before [count_violations]
-set out [open [report_file 10_eco.before] w]
-dict for {check count} $before { puts $out "$check $count" }
-close $out
-puts "before the ECO: $before"
+proc routed_again {name} {
+    set ::changed 1
+    write_stage 10_eco
+    read_extracted $name
+}
 
-# REPAIR
+# CHECK ON EXTRACTED WIRES
+proc eco_check {} {
+    read_extracted 10_eco.before
+    set before [count_violations]
+    set out [open [report_file 10_eco.before] w]
+    dict for {check count} $before { puts $out "$check $count" }
+    close $out
+    puts "before the ECO: $before"
+    return $before
+}
+
+# CROSSTALK NETS LEFT OVER
+# The crosstalk check of the routed database lists the reset and test-control nets whose peak glitch
+# passes 0.8 of the budget at any corner (make, from 9_route). Each such net's driver, a buffer or
+# inverter under drive 8, takes the drive-8 cell of its function, or drive 4 where the larger cell
+# finds no room within a few um; the net takes double width and spacing, or double spacing behind a
+# driver of drive 1 or 2, and is routed again with the sized drivers' input nets. Every other placed
+# cell is locked while the new sizes are legalized.
+proc lock_placed_cells {free} {
+    set free_names [dict create {*}[concat {*}[lmap name $free { list $name 1 }]]]
+    set locked {}
+    foreach inst [[block_object] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free_names [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+
+proc read_crosstalk_nets {path} {
+    set nets {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} continue
+        lassign $line kind name driver master
+        set net [[block_object] findNet $name]
+        if {$net eq "NULL"} { error "crosstalk net $name is not in the database" }
+        lappend nets [list $net $driver $master $kind]
+    }
+    close $channel
+    return $nets
+}
+
+proc eco_crosstalk_nets {path largest_move route_seconds} {
+    set stronger {
+        sg13g2_buf_1 {sg13g2_buf_8 sg13g2_buf_4} sg13g2_buf_2 {sg13g2_buf_8 sg13g2_buf_4}
+        sg13g2_buf_4 {sg13g2_buf_8} sg13g2_inv_1 {sg13g2_inv_8 sg13g2_inv_4}
+        sg13g2_inv_2 {sg13g2_inv_8 sg13g2_inv_4} sg13g2_inv_4 {sg13g2_inv_8}
+    }
+    set nets [read_crosstalk_nets $path]
+    puts "ECO: [llength $nets] crosstalk nets left over"
+    set out [open [report_file 10_eco.crosstalk] w]
+    if {![llength $nets]} {
+        close $out
+        return
+    }
+    global_route -start_incremental
+    set sizing {}
+    foreach item $nets {
+        lassign $item net driver master kind
+        set inst [[block_object] findInst [join [lrange [split $driver /] 0 end-1] /]]
+        if {$inst eq "NULL" || ![dict exists $stronger $master] || [[$inst getMaster] getName] ne $master} continue
+        dict set sizing [$inst getName] [list $inst $master [$inst getLocation] [dict get $stronger $master]]
+    }
+    set locked [lock_placed_cells [dict keys $sizing]]
+    set resized {}
+    while {[dict size $sizing]} {
+        dict for {name item} $sizing {
+            lassign $item inst master origin choices
+            $inst setLocation {*}$origin
+            $inst swapMaster [$::db findMaster [lindex $choices 0]]
+        }
+        detailed_placement
+        set left {}
+        dict for {name item} $sizing {
+            lassign $item inst master origin choices
+            lassign [$inst getLocation] x y
+            set move [microns [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]]
+            if {$move <= $largest_move} {
+                lappend resized [list $name $master [lindex $choices 0]]
+            } elseif {[llength $choices] > 1} {
+                dict set left $name [list $inst $master $origin [lrange $choices 1 end]]
+            } else {
+                $inst setLocation {*}$origin
+                $inst swapMaster [$::db findMaster $master]
+                puts "ECO: $name keeps $master, since no larger cell fits within $largest_move um"
+            }
+        }
+        set sizing $left
+    }
+    detailed_placement
+    release_cells $locked
+    set rerouted {}
+    foreach item $nets {
+        set net [lindex $item 0]
+        set driver [net_driver $net]
+        set rule crosstalk_wide
+        if {$driver ne "" && [regexp {_(1|2)$} [[[$driver getInst] getMaster] getName]]} { set rule crosstalk_spaced }
+        $net setNonDefaultRule [crosstalk_rule $rule]
+        lappend rerouted $net
+        puts $out "rule $rule [$net getName]"
+    }
+    foreach item $resized {
+        puts $out "resized $item"
+        foreach term [[[block_object] findInst [lindex $item 0]] getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend rerouted [$term getNet] }
+        }
+    }
+    close $out
+    foreach net [lsort -unique $rerouted] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    route_globally eco_crosstalk -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_crosstalk.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
+    puts "ECO: [llength $resized] drivers sized up, [llength [lsort -unique $rerouted]] nets routed again"
+    routed_again 10_eco.crosstalk
+}
+
+# REPAIR ROUNDS
 # Rounds of repair on extracted wires, each routed again and undone if it loses. Hold keeps the
 # flow's margin. The rounds' routing shares a time limit, so that a round that cannot close is
 # given up rather than left running.
-set eco_rounds 3
-set eco_route_seconds 1200
-set detour_repeater_cell sg13g2_buf_8
-if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
-    repair_on_extracted_wires $eco_rounds $hold_margin [list -ext_model_file $extraction_rules] \
-        $design_margins [list -droute_time_limit $eco_route_seconds]
-    set changed 1
-    write_stage 10_eco
-    read_extracted 10_eco.after
+proc eco_repair_rounds {before rounds route_seconds} {
+    if {[tcl::mathop::+ {*}[dict values $before]] == 0} return
+    repair_on_extracted_wires $rounds $::hold_margin [list -ext_model_file $::extraction_rules] \
+        $::design_margins [list -droute_time_limit $route_seconds]
+    routed_again 10_eco.after
 }
-
-# LATE CLOCK BRANCHES
-# Clock pins later than the aim at the slow corner, with derates, get larger drivers on their paths in
-# the pass below, whose hold repair follows. The aim leaves the specification's insertion delay limit
-# 0.15 ns for the routes that the later passes change.
-set late_clock_aim [expr {$clock_insertion_limit - 0.15}]
 
 # LIMITS AT SIGN-OFF'S SPREAD, TEST CONTROLS AND CLOCK LEAVES
 # The rounds above repair slew and load only where the nominal extraction breaks a limit. What the
 # slow corner's extra capacitance still breaks is repaired here on the spread parasitics, with the
 # test controls free, since repair skips nets that case analysis holds constant although sign-off
-# holds them to the slew limit. Sign-off holds register clock pins to 150 ps at the typical corner,
-# so each clock driver with a load over the slow corner's aim is sized up, a step a round, and hold
-# is repaired after it. A port whose net reaches logic without its buffer gets one. In run 012 this
-# pass strung chains of slew buffers on the narrow outline's reset net and broke recovery by up to
-# 4.2 ns; the resets are now built as trees at the clock tree stage.
-set leaf_slew_aim 0.2
-set eco_hold_margin 0.015
-set limits [count_violations]
-set misses [expr {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout]}]
-set slow_leaves [llength [slow_clock_drivers $leaf_slew_aim]]
-set late [late_clock_pins $late_clock_aim]
-puts "ECO: $misses slew, load and fanout misses, $slow_leaves slow clock drivers and [dict size $late] late clock pins at the spread"
-if {$misses + $slow_leaves + [dict size $late] + [dict get $limits hold] + [llength [unbuffered_ports]] > 0} {
+# holds them to the slew limit; the trees are held, so repair adds no cell on a reset or
+# test-control net. Sign-off holds register clock pins to 150 ps at the typical corner, so each clock
+# driver with a load over the slow corner's aim is sized up, a step a round, and hold is repaired
+# after it. Clock pins later than the late aim get larger drivers on their paths. A port whose net
+# reaches logic without its buffer gets one. In run 012 this pass strung chains of slew buffers on
+# the narrow outline's reset net and broke recovery by up to 4.2 ns; the resets are now trees.
+proc eco_spread_pass {leaf_slew_aim late_clock_aim hold_margin route_seconds} {
+    set limits [count_violations]
+    set misses [expr {[dict get $limits slew] + [dict get $limits capacitance] + [dict get $limits fanout]}]
+    set slow_leaves [llength [slow_clock_drivers $leaf_slew_aim]]
+    set late [late_clock_pins $late_clock_aim]
+    puts "ECO: $misses slew, load and fanout misses, $slow_leaves slow clock drivers and [dict size $late] late clock pins at the spread"
+    if {$misses + $slow_leaves + [dict size $late] + [dict get $limits hold] + [llength [unbuffered_ports]] == 0} return
     global_route -start_incremental
     free_test_controls
-    repair_design {*}$design_margins
+    repair_design {*}$::design_margins
     hold_test_controls
     set resized [size_up_clock_drivers $leaf_slew_aim 3]
     set late [late_clock_pins $late_clock_aim]
@@ -66,63 +175,56 @@ if {$misses + $slow_leaves + [dict size $late] + [dict get $limits hold] + [llen
     set sized_late [lsort -unique [size_late_clock_drivers $late $watch 2]]
     puts "ECO: [llength $sized_late] drivers on late clock paths sized up, [dict size [late_clock_pins $late_clock_aim]] pins still over $late_clock_aim ns"
     set locked_clock_cells [lock_clock_cells]
-    # Hold is repaired here with a small margin: with the flow's margin, the first run of this pass
-    # put 2,014 hold buffers on the full outline, and the router then left 187 violations; with none,
-    # the narrow outline's A_DIN[8] of bank 11 read 5 ps here and -1.7 ps at sign-off (run 017).
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
     puts "ECO: cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
     detailed_placement
     release_cells $locked_clock_cells
-    global_route -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc_spread.rpt] -droute_end_iter 64 \
-        -droute_time_limit $eco_route_seconds
-    set changed 1
-    write_stage 10_eco
-    read_extracted 10_eco.final
+    route_globally eco_spread -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_spread.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
+    routed_again 10_eco.final
 }
 
 # DETOURED NETS AND HOLD AT THE END
 # Pins still over the slew or capacitance limit get a repeater halfway along their routed path, or a
-# larger driver on a held tree (repeat_detoured_nets). Each pass routes again, and hold into the
-# SRAMs at the fast corner, which sign-off reads a few picoseconds below the flow, can end under the
-# spread pass's margin: in the first run with the late clock sizing, bank 8's A_DIN[18] of the full
-# outline read 4 ps here and -1.5 ps at sign-off. Ends under the margin are then repaired again, with
-# the clock cells locked. Slew that the hold cells break goes to the next round's repeaters:
-# repair_design in this place strung 22 more buffers on the chain from ring_rst_n and broke its setup
-# by 0.28 ns.
-for {set round 1} {$round <= 3} {incr round} {
-    set mended 0
-    if {[llength [limit_violators]]} {
-        global_route -start_incremental
-        puts "ECO: detoured nets mended in round $round: [repeat_detoured_nets $detour_repeater_cell]"
-        detailed_placement
-        global_route -end_incremental
-        detailed_route -output_drc [report_file 10_eco.drc_detour$round.rpt] -droute_end_iter 64 \
-            -droute_time_limit $eco_route_seconds
-        write_stage 10_eco
-        read_extracted 10_eco.detour$round
-        incr mended
+# larger driver on a held tree (repeat_detoured_nets). Each pass routes again, and ends that the
+# routing leaves under the hold margin are repaired again, with the clock cells locked. Slew that the
+# hold cells break goes to the next round's repeaters: repair_design in this place strung 22 more
+# buffers on the chain from ring_rst_n and broke its setup by 0.28 ns.
+proc eco_end_rounds {rounds repeater_cell hold_margin route_seconds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set mended 0
+        if {[llength [limit_violators]]} {
+            global_route -start_incremental
+            puts "ECO: detoured nets mended in round $round: [repeat_detoured_nets $repeater_cell]"
+            detailed_placement
+            route_globally eco_detour$round -end_incremental
+            detailed_route -output_drc [report_file 10_eco.drc_detour$round.rpt] -droute_end_iter 64 \
+                -droute_time_limit $route_seconds
+            routed_again 10_eco.detour$round
+            incr mended
+        }
+        if {[worst_hold_slack] < $hold_margin - 0.005} {
+            global_route -start_incremental
+            set locked_clock_cells [lock_clock_cells]
+            repair_timing -hold -hold_margin $hold_margin
+            detailed_placement
+            release_cells $locked_clock_cells
+            route_globally eco_hold$round -end_incremental
+            detailed_route -output_drc [report_file 10_eco.drc_hold$round.rpt] -droute_end_iter 64 \
+                -droute_time_limit $route_seconds
+            routed_again 10_eco.hold$round
+            incr mended
+        }
+        if {!$mended} break
     }
-    if {[worst_hold_slack] < $eco_hold_margin - 0.005} {
-        global_route -start_incremental
-        set locked_clock_cells [lock_clock_cells]
-        repair_timing -hold -hold_margin $eco_hold_margin
-        detailed_placement
-        release_cells $locked_clock_cells
-        global_route -end_incremental
-        detailed_route -output_drc [report_file 10_eco.drc_hold$round.rpt] -droute_end_iter 64 \
-            -droute_time_limit $eco_route_seconds
-        write_stage 10_eco
-        read_extracted 10_eco.hold$round
-        incr mended
-    }
-    if {!$mended} break
-    set changed 1
 }
 
+source $flow_root/flow/$block/eco.tcl
+
+report_rules_given_up 10_eco.rules [dict keys $rules_given_up]
 set after [count_violations]
 set out [open [report_file 10_eco.timing] w]
 dict for {check count} $after { puts $out "$check $count" }

@@ -51,3 +51,36 @@ foreach chain {0 1 2 3 4 5 6 7} {
     odb::dbBTerm_destroy [[block_object] findBTerm "scan_out\[$chain\]"]
 }
 write_verilog $final/$design_top.functional.v
+
+# FRESH GLOBAL ROUTE
+# The final placement routed globally afresh, as the routing stage measures it before detailed
+# routing, at the layers' full capacity and with their adjustments, since the ECO stage routes again
+# what it changes, with the nets that have a rule routed first. The rules that this route gives up
+# are listed, not followed by any router.
+# Nothing is written after this.
+foreach net [[block_object] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set_routing_layers -signal $routing_layers -clock $routing_layers
+route_first [lmap name [crosstalk_rule_nets] { [block_object] findNet $name }] 1.5
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer 0 }
+set full_congestion [report_file 11_finish.full_congestion.rpt]
+file delete -force $full_congestion
+route_globally fresh_full_capacity -allow_congestion -congestion_report_file $full_congestion
+lassign [global_route_overflow $full_congestion] full_overflow full_edges
+foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+set congestion [report_file 11_finish.congestion.rpt]
+file delete -force $congestion
+route_globally fresh -allow_congestion -congestion_report_file $congestion
+lassign [global_route_overflow $congestion] overflow edges
+set out [open [report_file 11_finish.global.timing] w]
+puts $out "overflow $overflow"
+puts $out "overflow_edges $edges"
+puts $out "full_capacity_overflow $full_overflow"
+puts $out "full_capacity_overflow_edges $full_edges"
+close $out
+report_rules_given_up 11_finish.rules {}
+puts "fresh global route of the final placement: overflow $overflow on $edges gcell edges, $full_overflow on $full_edges at full capacity"

@@ -31,9 +31,14 @@ puts "repeaters across strips: [repeat_across_strips sg13g2_buf_8]"
 detailed_placement
 
 # GLOBAL ROUTE
+set rules [assign_crosstalk_rules]
+puts "crosstalk rules: [llength $rules] nets more, [llength [crosstalk_rule_nets]] with a rule in all"
+# The nets with a rule are routed first, so that the router plans their room before the rest.
+set ruled [lmap name [crosstalk_rule_nets] { [block_object] findNet $name }]
+puts "nets routed first: [route_first $ruled 1.5]"
 set congestion [report_file 9_route.congestion.rpt]
 file delete -force $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+route_globally first -allow_congestion -congestion_report_file $congestion
 lassign [global_route_overflow $congestion] overflow edges
 puts "first global route: overflow $overflow on $edges gcell edges"
 
@@ -53,7 +58,7 @@ check_placement -verbose -report_file_name [report_file 9_route.placement.rpt]
 # margin below the rule's ratios for the detours that detailed routing adds.
 set antenna_margin 20
 file delete -force $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+route_globally antennas -allow_congestion -congestion_report_file $congestion
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 detailed_placement
 
@@ -64,11 +69,11 @@ detailed_placement
 set full_congestion [report_file 9_route.full_congestion.rpt]
 file delete -force $full_congestion
 adjust_layers {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-global_route -allow_congestion -congestion_report_file $full_congestion
+route_globally full_capacity -allow_congestion -congestion_report_file $full_congestion
 lassign [global_route_overflow $full_congestion] full_overflow full_edges
 adjust_layers $layer_adjustments
 file delete -force $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+route_globally guides -allow_congestion -congestion_report_file $congestion
 lassign [global_route_overflow $congestion] overflow edges
 estimate_parasitics -global_routing
 report_timing_summary 9_route.global.timing
@@ -80,6 +85,7 @@ puts $out "full_capacity_overflow $full_overflow"
 puts $out "full_capacity_overflow_edges $full_edges"
 close $out
 puts "global route overflow $overflow on $edges gcell edges, $full_overflow on $full_edges at full capacity"
+report_rules_given_up 9_route.rules guides
 
 # DETAILED ROUTE
 # The router has a time limit. A route that leaves violations at its end stops the flow here, with
