@@ -49,7 +49,7 @@ endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(block),$(stage)))))
 $(foreach block,$(BLOCKS),$(eval $(call final_rules,$(block))))
 
-.PHONY: cts detailed-route final gds signoff-files routed-picture
+.PHONY: cts detailed-route final gds signoff-files routed-picture floorplan-picture
 
 cts: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/8_cts.odb)
 detailed-route: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb)
@@ -65,3 +65,9 @@ $(BUILD)/flow/bdu/routed.png: $(BUILD)/flow/bdu/final/$(TOP).def flow/lib/routed
 
 routed-picture: $(BUILD)/flow/bdu/routed.png
 	python3 flow/lib/shrink_png.py $< doc/bdu_routed.png
+
+# FLOORPLAN PICTURE
+# Strips, channels, gutter and fences of the placed block, drawn from its DEF with the klayout module.
+floorplan-picture: $(BUILD)/flow/bdu/6_detail.def scripts/floorplan_picture.py
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py $< doc/bdu_floorplan.png \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
