@@ -11,12 +11,12 @@ endef
 
 # LAYOUT
 # laypnr runs the flow's OpenROAD scripts; FLOW_* variables name the block's settings, its stage
-# folder and the netlist. An ECO revision (NAME_si) takes the settings of the revision it changes.
+# folder and the netlist.
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # $(call run_layout,block,script,log)
 define run_layout
-FLOW_BLOCK=$(patsubst %_si,%,$(1)) FLOW_DIR=$(BUILD)/flow/$(1) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
+FLOW_BLOCK=$(1) FLOW_DIR=$(BUILD)/flow/$(1) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
 laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || { grep -v '^read ' $(3) | tail -30; exit 1; }
 endef
 
