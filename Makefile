@@ -1,7 +1,5 @@
 TOP := bdu
 BLOCKS := bdu bdu_narrow
-# The revisions after the crosstalk ECO, each on the final database of the revision it names.
-ECO_BLOCKS := bdu_si bdu_narrow_si
 BUILD := build
 SYNTH_DIR := $(BUILD)/flow/$(TOP)/synth
 # Every tool run takes the same fixed thread count, so that runs repeat.
@@ -142,7 +140,6 @@ ci:
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # MODEL CHECKING
 # The sample buffer's Murphi models, outside CI.
@@ -151,22 +148,20 @@ model:
 	model/murphi/run
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the ECO revisions included, then the sign-off command on the
-# four levels with --record and, beside them, the project's own netlist, floorplan, insertion delay,
-# overflow and crosstalk checks, the equivalence of the final netlists and of the ECO netlists with
-# the released ones, and the hand-off views with their checks, which only read the final layouts.
-# The levels run two at a time, the released pair first: four side by side ran out of memory in run
-# 026, where the sign-off command's own processes took 9 GB each. Every part runs even when one
-# before it fails, and the target fails if any did. The release run ('make release') is another
-# whole run with the release bars, which compares its figures with the record that this one wrote
-# and committed; the sign-off command refuses --release and --record in one run.
-SIGNOFF_WAVES := "$(BLOCKS)" "$(ECO_BLOCKS)"
+# Every level from the checkout to GDS, then the sign-off command on both revisions with --record
+# and, beside them, the project's own netlist, floorplan, insertion delay, overflow and crosstalk
+# checks, the equivalence of the final netlists, and the hand-off views with their checks, which
+# only read the final layouts. Every part runs even when one before it fails, and the target fails
+# if any did. The release run ('make release') is another whole run with the release bars, which
+# compares its figures with the record that this one wrote and committed; the sign-off command
+# refuses --release and --record in one run.
+SIGNOFF_WAVES := "$(BLOCKS)"
 SIGNOFF_CORES := 6
 PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check mutant-proof insertion-check overflow-check \
-    crosstalk-check eq-final eq-eco eco-floorplan-check handoff
+    crosstalk-check eq-final handoff
 # $(call signoff_all,options)
 define signoff_all
-$(MAKE) gds eco
+$(MAKE) gds
 status=0; \
 $(MAKE) -k $(PROJECT_CHECKS) > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
 for wave in $(SIGNOFF_WAVES); do \
@@ -178,7 +173,7 @@ for wave in $(SIGNOFF_WAVES); do \
     for pid in $$pids; do wait $$pid || status=1; done; \
 done; \
 wait $$checks || { status=1; echo "project checks failed:"; grep -E '^(FAIL|make.*Error)' $(BUILD)/project_checks.log; }; \
-for level in $(BLOCKS) $(ECO_BLOCKS); do tail -40 $(BUILD)/signoff_$$level.log; done; \
+for level in $(BLOCKS); do tail -40 $(BUILD)/signoff_$$level.log; done; \
 exit $$status
 endef
 

@@ -24,7 +24,7 @@ endef
 define corner_view_rules
 $(HANDOFF)/$(1)/work/$(2).hash: FORCE
 	@$(call require_final,$(1))
-	$$(call stamp,$(call final_file,$(1),$(TOP).odb) flow/lib/views.tcl $(call backend_inputs,$(patsubst %_si,%,$(1))))
+	$$(call stamp,$(call final_file,$(1),$(TOP).odb) flow/lib/views.tcl $(call backend_inputs,$(1)))
 
 $(addprefix $(HANDOFF)/$(1)/,$(call CORNER_VIEWS,$(2)) $(if $(filter slow,$(2)),$(views_written_at_slow))) &: $(HANDOFF)/$(1)/work/$(2).hash
 	@echo "$(1): views at $(2)"
@@ -51,7 +51,6 @@ $(HANDOFF)/$(1)/$(TOP).gds: $(HANDOFF)/$(1)/work/gds.hash
 
 $(HANDOFF)/$(1)/manifest.txt: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) FORCE
 	@{ echo "# revision $(1)"; \
-	   $(if $(filter %_si,$(1)),echo "# crosstalk ECO (eco/crosstalk.tcl) on the released final database of $(patsubst %_si,%,$(1))";) \
 	   echo "# commit $$$$(git rev-parse HEAD)$$$$(test -z "$$$$(git status --porcelain --untracked-files=no)" || echo ' with local changes')"; \
 	   cd $(HANDOFF)/$(1) && sha256sum $(HANDOFF_FILES); } > $$@.new
 	@mv $$@.new $$@
@@ -67,14 +66,14 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/work/ports.
 	exit $$$$status
 endef
 
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view_rules,$(block),$(corner)))))
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call handoff_rules,$(block))))
+$(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view_rules,$(block),$(corner)))))
+$(foreach block,$(BLOCKS),$(eval $(call handoff_rules,$(block))))
 
-.PHONY: views handoff liberty-check compare-abstracts compare-placed-pins $(addprefix liberty-check-,$(BLOCKS) $(ECO_BLOCKS))
+.PHONY: views handoff liberty-check compare-abstracts compare-placed-pins $(addprefix liberty-check-,$(BLOCKS))
 
-views: $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(addprefix $(HANDOFF)/$(block)/,$(HANDOFF_FILES)))
+views: $(foreach block,$(BLOCKS),$(addprefix $(HANDOFF)/$(block)/,$(HANDOFF_FILES)))
 
-liberty-check: $(addprefix liberty-check-,$(BLOCKS) $(ECO_BLOCKS))
+liberty-check: $(addprefix liberty-check-,$(BLOCKS))
 
 # ABSTRACT COMPARISON
 # The narrow revision's pins against the full one's, on the abstracts and, in CI, on the placed
@@ -93,5 +92,4 @@ compare-abstracts: $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(TOP).lef $(ca
 compare-placed-pins: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/6_detail.def)
 	python3 scripts/compare_abstracts.py --def --blocks $(BLOCKS) $^
 
-handoff: $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(HANDOFF)/$(block)/manifest.txt) liberty-check compare-abstracts \
-    eco-compare-abstracts
+handoff: $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/manifest.txt) liberty-check compare-abstracts

@@ -7,12 +7,8 @@ $(foreach block,$(BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)
 $(foreach block,$(BLOCKS),$(eval SCAN_REPORT_$(block) := $(BUILD)/flow/$(block)/scan_chains.rpt))
 $(foreach block,$(BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/6_detail.v))
 X_NETLIST_synth := $(SYNTH_DIR)/$(TOP).v
-# An ECO revision is checked on its final netlist, whose chains are those of the revision it changes.
-$(foreach block,$(ECO_BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
-$(foreach block,$(ECO_BLOCKS),$(eval SCAN_REPORT_$(block) := $(BUILD)/flow/$(patsubst %_si,%,$(block))/scan_chains.rpt))
-$(foreach block,$(ECO_BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
-SCAN_CHECKS := $(addprefix scan-check-,$(BLOCKS) $(ECO_BLOCKS))
-X_CHECKS := x-check-synth $(addprefix x-check-,$(BLOCKS) $(ECO_BLOCKS))
+SCAN_CHECKS := $(addprefix scan-check-,$(BLOCKS))
+X_CHECKS := x-check-synth $(addprefix x-check-,$(BLOCKS))
 
 include tools/checks.mk
 
@@ -21,7 +17,6 @@ include tools/checks.mk
 scan-check: $(SCAN_CHECKS)
 
 $(addprefix scan-check-,$(BLOCKS)): place
-$(foreach block,$(ECO_BLOCKS),$(eval scan-check-$(block): $(SCAN_NETLIST_$(block)) place))
 
 $(SCAN_CHECKS): scan-check-%:
 	@rm -rf $(CHECKS)/scan/$* && mkdir -p $(CHECKS)/scan/$*
@@ -34,7 +29,6 @@ x-check: $(X_CHECKS)
 
 x-check-synth: synth
 $(addprefix x-check-,$(BLOCKS)): place
-$(foreach block,$(ECO_BLOCKS),$(eval x-check-$(block): $(X_NETLIST_$(block))))
 
 $(X_CHECKS): x-check-%:
 	@rm -rf $(CHECKS)/x/$* && mkdir -p $(CHECKS)/x/$*
@@ -99,8 +93,8 @@ $(PROOF_CHECKS): mutant-proof-%:
 # wires, in one timer session for each corner. Only the slow corner is held to the limit.
 INSERTION_LIMIT_NS := 3.0
 INSERTION_CORNERS := fast typ slow
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval INSERTION_DEF_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).def))
-INSERTION_CHECKS := $(addprefix insertion-check-,$(BLOCKS) $(ECO_BLOCKS))
+$(foreach block,$(BLOCKS),$(eval INSERTION_DEF_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).def))
+INSERTION_CHECKS := $(addprefix insertion-check-,$(BLOCKS))
 
 .PHONY: insertion-check $(INSERTION_CHECKS)
 
@@ -118,7 +112,7 @@ insertion-check-$(1): $(INSERTION_DEF_$(1))
 	done; \
 	exit $$$$status
 endef
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call insertion_rule,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call insertion_rule,$(block))))
 
 # CROSSTALK
 # The reset, test-control and clock nets of each final layout with their couplings at three corners,
@@ -126,8 +120,8 @@ $(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call insertion_rule,$(block))))
 # sign-off configuration, which its ECO revision reads too.
 CROSSTALK := $(CHECKS)/crosstalk
 CROSSTALK_CORNERS := slow typ fast
-crosstalk_config = signoff/$(patsubst %_si,%,$(1)).toml
-CROSSTALK_CHECKS := $(addprefix crosstalk-check-,$(BLOCKS) $(ECO_BLOCKS))
+crosstalk_config = signoff/$(1).toml
+CROSSTALK_CHECKS := $(addprefix crosstalk-check-,$(BLOCKS))
 
 .PHONY: crosstalk-check $(CROSSTALK_CHECKS)
 
@@ -174,18 +168,18 @@ $(CROSSTALK)/$(1)_route/candidates.txt: $(CROSSTALK)/$(1)_route/figures.json $(c
 	    --figures $(CROSSTALK)/$(1)_route/figures.json --out $$@
 endef
 $(foreach block,$(BLOCKS),$(eval $(call crosstalk_route_rules,$(block))))
-$(foreach block,$(BLOCKS) $(ECO_BLOCKS),$(eval $(call crosstalk_rules,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call crosstalk_rules,$(block))))
 
 # GLOBAL-ROUTE OVERFLOW
 # Overflow at the layers' full capacity on the last global route before detailed routing, as the
-# routing stage writes it into 9_route.global.timing.
+# routing stage writes it into 9_route.global.timing, and on a fresh global route of the final
+# placement, which the finish writes into 11_finish.global.timing, since the ECO stage routes again
+# what it changes.
 .PHONY: overflow-check
 
-# An ECO revision's figures come from the fresh global route that closes the ECO.
-overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb) \
-    $(foreach block,$(ECO_BLOCKS),$(BUILD)/flow/$(block)/final/$(TOP).odb)
-	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing) \
-	    $(foreach block,$(ECO_BLOCKS),$(block) $(BUILD)/flow/$(block)/eco.global.timing)
+overflow-check: $(foreach block,$(BLOCKS),$(BUILD)/flow/$(block)/9_route.odb $(BUILD)/flow/$(block)/final/$(TOP).odb)
+	python3 scripts/check_overflow.py $(foreach block,$(BLOCKS),$(block) $(BUILD)/flow/$(block)/9_route.global.timing \
+	    $(block)_final $(BUILD)/flow/$(block)/11_finish.global.timing)
 
 # CHANNEL B OVERFLOW MAP
 # Full-capacity global route on the routed database, and the cut table, edges and nets of channel B

@@ -1,86 +1,0 @@
-include = ["signoff/bdu_narrow.limits.toml", "signoff/bdu_narrow.power.toml"]
-design = "design.json"
-patience = 4
-
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/bdu/synth/bdu.v"
-def = "$flow/bdu_narrow_si/final/bdu.def"
-gds = "$flow/bdu_narrow_si/final/bdu.gds"
-
-# THE ECO
-# The crosstalk ECO changes only drivers' sizes, the routing of the nets that it names, hold
-# buffers and fill. The released final layout is its start.
-[frozen]
-start = "$flow/bdu_narrow/final/bdu.def"
-keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-    "rebuffer24759",
-    "rebuffer6716",
-    "rebuffer8825",
-    "rebuffer8829",
-    "rebuffer16890",
-    "fanout21824",
-    "rebuffer24708",
-]
-reason = "These drivers of scan-enable and test-mode nets are sized up by the ECO (eco/crosstalk.tcl, section DRIVERS) to hold their nets against switching neighbours, and the larger cells are legalized up to 15 um from where the smaller ones stood; run 026 lists each with its old and new cell (rebuffer8664 and rebuffer8807 are sized where they stand and need no entry)."
-
-# The ECO keeps hold at the fast corner at least as good as released (run 024).
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.0850
-
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bdu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bdu_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "The scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low."
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "In scan shift test_mode bypasses the reset synchronizers, so the pins drive the resets directly and stay inactive."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_request", "u_ring.capture_request"]
-reason = "Requests of the ring's update and capture handshakes, each a ring_clk register held until its acknowledge is seen, into its own two-flop synchronizer on clk."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_acknowledge", "u_ring.capture_acknowledge"]
-reason = "Acknowledges of the two handshakes, each a clk register that follows its synchronized request, into its own two-flop synchronizer on ring_clk."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.chain_config"]
-to = ["u_ring.cfg"]
-reason = "Configuration bytes of the chain, unchanged from the update request until the handshake is idle; cfg is written through a clock gate whose enable is the synchronized update request."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_hold", "u_ring.status_hold"]
-to = ["u_ring.chain_config", "u_ring.chain_status"]
-reason = "Snapshot written in one clk cycle when the capture acknowledge rises and unchanged until the next capture request; the chain loads it through a select driven by the synchronized acknowledge."
