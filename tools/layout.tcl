@@ -62,3 +62,18 @@ proc route_first {nets stretch} {
 proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
 }
+
+# GLOBAL ROUTE MESSAGES
+# What a global route printed, as the caller captured it: whether the tool's closing line of the
+# command is there (else the capture failed), the nets whose rule the router gave up to ease
+# congestion, and whether the congestion report holds an earlier route's markers.
+proc read_global_route_messages {text} {
+    set given_up {}
+    foreach line [split $text \n] {
+        if {[regexp {GRT-0273\].*net: (\S+)} $line -> name]} { lappend given_up $name }
+    }
+    return [dict create \
+        read [regexp {LPN-0001\] global_route} $text] \
+        given_up [lsort -unique $given_up] \
+        stale_markers [regexp {GRT-1279} $text]]
+}
