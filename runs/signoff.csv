@@ -29,33 +29,3 @@ bdu_narrow,setup_slack_ns,0.974961
 bdu_narrow,synth_cells,57620
 bdu_narrow,timed_endpoints,68567
 bdu_narrow,wire_length_um,7.1985e+06
-bdu_narrow_si,bench_burst_cycles,29346
-bdu_narrow_si,bench_test_cycles,128
-bdu_narrow_si,cell_area_um2,1.39888e+06
-bdu_narrow_si,core_area_um2,8.45275e+06
-bdu_narrow_si,die_area_um2,8.50323e+06
-bdu_narrow_si,excepted_endpoints,1262
-bdu_narrow_si,exceptions,14
-bdu_narrow_si,hold_slack_ns,0.087734
-bdu_narrow_si,max_delays_ns,11.111
-bdu_narrow_si,period_ns,11.111
-bdu_narrow_si,power_mw,41.5198
-bdu_narrow_si,setup_slack_ns,0.974403
-bdu_narrow_si,synth_cells,57620
-bdu_narrow_si,timed_endpoints,68567
-bdu_narrow_si,wire_length_um,7.20954e+06
-bdu_si,bench_burst_cycles,29346
-bdu_si,bench_test_cycles,128
-bdu_si,cell_area_um2,1.40285e+06
-bdu_si,core_area_um2,8.67084e+06
-bdu_si,die_area_um2,8.72126e+06
-bdu_si,excepted_endpoints,1260
-bdu_si,exceptions,14
-bdu_si,hold_slack_ns,0.04834
-bdu_si,max_delays_ns,11.111
-bdu_si,period_ns,11.111
-bdu_si,power_mw,41.8076
-bdu_si,setup_slack_ns,0.571743
-bdu_si,synth_cells,57620
-bdu_si,timed_endpoints,68706
-bdu_si,wire_length_um,7.72479e+06

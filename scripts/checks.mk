@@ -116,8 +116,8 @@ $(foreach block,$(BLOCKS),$(eval $(call insertion_rule,$(block))))
 
 # CROSSTALK
 # The reset, test-control and clock nets of each final layout with their couplings at three corners,
-# then the peak glitch and delta delay against the budgets under [vars] of the released revision's
-# sign-off configuration, which its ECO revision reads too.
+# then the peak glitch and delta delay against the budgets under [vars] of the block's sign-off
+# configuration.
 CROSSTALK := $(CHECKS)/crosstalk
 CROSSTALK_CORNERS := slow typ fast
 crosstalk_config = signoff/$(1).toml

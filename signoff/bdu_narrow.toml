@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-# Crosstalk check budgets (flow notes, section Crosstalk), read for the ECO revision too
+# Budgets of the crosstalk check, derived in the flow notes (section Crosstalk)
 crosstalk_glitch_share = "0.20"
 crosstalk_clock_delta_ns = "0.165"
 crosstalk_insertion_limit_ns = "3.0"
@@ -13,6 +13,12 @@ crosstalk_insertion_limit_ns = "3.0"
 synth = "$flow/bdu/synth/bdu.v"
 def = "$flow/bdu_narrow/final/bdu.def"
 gds = "$flow/bdu_narrow/final/bdu.gds"
+
+
+# Hold at the fast corner at least what the flow built in release 1.2 (85 ps, run 024).
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.085
 
 [[mode]]
 name = "func"

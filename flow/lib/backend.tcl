@@ -542,7 +542,8 @@ proc band_of {x y spans gutter} {
             return [expr {$band - 1}]
         }
     }
-    return $band
+    # The gutter's rows above the highest strip are the gutter beside it.
+    return [expr {min($band, $last)}]
 }
 
 # The gutter: the widest gap between SRAM columns, less the keep-outs and a margin for the cells.
@@ -644,6 +645,29 @@ proc build_distribution_tree {root_net prefix} {
         }
         if {[llength $points] > $::tree_fanout} { error "$name: [llength $points] band roots" }
         set root_cell [lindex $::tree_buffer_cells end]
+        # The band roots stand in the gutter from its foot to its head. A trunk buffer in the gutter,
+        # midway between the lowest and the highest, drives them, so that the root's net runs only
+        # from the driver to the gutter: driven from the driver's side, the root net of the first
+        # layout with bands in the gutter ran 2,900 um and reached 2.52 ns of slew at sign-off's
+        # slow corner, over the 2.51 ns limit.
+        if {[dict size $bands] > 1} {
+            set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+            lassign $gutter x1 x2
+            set trunk_x [expr {min(max($root_x, $x1), $x2)}]
+            set trunk_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+            set trunk [odb::dbInst_create $top [$::db findMaster $root_cell] ${name}_trunk]
+            set trunk_net [odb::dbNet_create $top ${name}_trunk_net]
+            [$trunk findITerm X] connect $trunk_net
+            foreach point $points {
+                set term [lindex $point 2]
+                $term disconnect
+                $term connect $trunk_net
+            }
+            $trunk setLocation $trunk_x $trunk_y
+            $trunk setPlacementStatus PLACED
+            set points [list [list $trunk_x $trunk_y [$trunk findITerm A]]]
+            incr ::tree_cells_added
+        }
         set output X
         if {$polarity} {
             regsub {_buf_} $root_cell {_inv_} root_cell
@@ -1274,14 +1298,10 @@ proc route_globally {label args} {
     set markers [[block_object] findMarkerCategory "Global route"]
     if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
     tee -variable ::router_messages "global_route $args"
-    if {[regexp {GRT-1279} $::router_messages]} { error "the global route's report holds an earlier route's markers" }
-    if {"-end_incremental" ni $args && ![regexp {GRT-\d+} $::router_messages]} {
-        error "no message of the global router was read back"
-    }
-    set given_up {}
-    foreach line [split $::router_messages \n] {
-        if {[regexp {GRT-0273\].*net: (\S+)} $line -> name]} { lappend given_up $name }
-    }
+    set messages [read_global_route_messages $::router_messages]
+    if {![dict get $messages read]} { error "the global route's messages were not read back" }
+    if {[dict get $messages stale_markers]} { error "the global route's report holds an earlier route's markers" }
+    set given_up [dict get $messages given_up]
     dict set ::rules_given_up $label [lsort -unique $given_up]
     return [llength $given_up]
 }

@@ -222,6 +222,29 @@ proc eco_end_rounds {rounds repeater_cell hold_margin route_seconds} {
     }
 }
 
+# HOLD MISSES AT THE END
+# Ends under the aim at either corner get hold cells, and no other end is padded, with every placed
+# cell locked so that only the new cells are legalized. Delay cells and the weakest buffer are kept
+# out: where the new cells find room only some way from their loads, buf_1 cells before bank 5's
+# SRAM inputs of the narrow outline gave up to 0.71 ns of slew, against the SRAM's 0.6 ns (run 026).
+proc eco_hold_misses {aim route_seconds} {
+    set worst [worst_hold_slack]
+    puts "ECO: worst hold [format %.4f $worst] ns against an aim of $aim ns"
+    if {$worst >= $aim} return
+    global_route -start_incremental
+    set locked [lock_placed_cells {}]
+    set weak_cells [get_lib_cells {sg13g2_dlygate* sg13g2_buf_1}]
+    set_dont_use $weak_cells
+    repair_hold_misses $aim
+    unset_dont_use $weak_cells
+    detailed_placement
+    release_cells $locked
+    route_globally eco_hold_misses -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_hold_misses.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
+    routed_again 10_eco.hold_misses
+    puts "ECO: worst hold [format %.4f [worst_hold_slack]] ns after the hold cells"
+}
+
 source $flow_root/flow/$block/eco.tcl
 
 report_rules_given_up 10_eco.rules [dict keys $rules_given_up]
