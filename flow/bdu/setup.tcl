@@ -15,12 +15,16 @@ set keepout_other 2.0
 set column_gap 4.0
 # Channel B carries the wiring of strip N's pins, of the east pins and of the link's north end
 # along the block, beside its cells. At 149.76 um it was full across its height at the gutter's
-# east mouth, and nets spilt onto Metal5 over the SRAMs' edge rows, whence they step back through
-# gcell edges with no vertical track (release 1.3: 29 and 64 edges over full capacity). It now spans
-# a whole number of the global router's gcells, with both SRAM edges 1.5 um inside its outer gcell
-# rows: with an edge on a gcell line, the nets over the SRAM's edge row still stepped down through
-# edges with no track (13 in the first trial); with 4.2 um inside, as in release 1.3, the row lost its
-# vertical tracks. Channel A takes what is left.
+# east mouth, and nets spilt onto Metal5 over the SRAMs' edge rows, whence they stepped back through
+# gcell edges with no vertical track (release 1.3: 29 and 64 edges over full capacity). It spans 28
+# of the global router's gcells, 198.6 um, with both SRAM edges 1.5 um inside its outer gcell rows:
+# with the edges on gcell lines, nets over an SRAM's edge row still stepped down through edges with
+# no track (13 in the first trial, at 27 gcells); with 4.2 um inside, as in release 1.3, the row lost
+# its vertical tracks. Channel A takes what is left, and in the narrow outline its cells spill into
+# the gutter beside strip S, which starts placement at 69.0% against the floorplan's 65% (pending).
+# 26, 25 and 24 gcells left it at 65.9, 66.1 and 65.2%; 23 gcells (63.2%) left 22 and 56 gcell edges
+# over full capacity, and the router gave up the rules of 42 and 35 nets; with rules on the tree
+# roots alone it still gave up 13 and 14, clock trunks and the reset root among them.
 set gcell_size 7.2
 set channel_b_gcells 28
 set gcell_edge_inset 1.5
