@@ -59,29 +59,112 @@ Channels
 --------
 
 The three strips take 1,880.1 um of the 2,404.08 um core height, which leaves 523.98 um for the
-two channels. The split first follows the planned cells of each channel, with every unit not fenced
-elsewhere counted into channel A. That gave channel B 89 um, whose horizontal layers overflowed at
-global route (run 005): strip N's pins, the east pins and the link's end all meet there. Channel B
-therefore gets at least 150 um, and channel A takes the rest.
+two channels. The first split followed the planned cells of each channel, with every unit not
+fenced elsewhere counted into channel A. That gave channel B 89 um, whose horizontal layers
+overflowed at global route (run 005): strip N's pins, the east pins and the link's end all meet
+there. Releases 1.0 to 1.3 gave channel B 150 um (149.76) and channel A the rest.
 
-.. list-table:: Channel heights
+At 149.76 um channel B was full. The global route of release 1.3 left 29 (``bdu``) and 64
+(``bdu_narrow``) gcell-edge tracks over the layers' full capacity after repair, and 3,843 of the
+4,279 tracks over the adjusted capacity in ``bdu`` were horizontal ones in channel B.
+scripts/overflow_map.tcl and scripts/overflow_map.py (``make overflow-map``) route a stage database
+globally at full capacity and map it against the macros, keep-outs, fences and the 7.2 um gcell
+grid. On release 1.3's routed database of ``bdu`` they show:
+
+- The cut across channel B at the gutter's east mouth (x = 1,951.2 um) carried 661 horizontal
+  wires against 657 tracks on Metal3 and Metal5. A TopMetal1 supply strap at x = 1,951.92 um drops
+  its vias to the rails in every row on that cut, which costs about four tracks a gcell row. The
+  nets there join u_bch and u_report (34), bank 8's interface and its neighbours (26), the read
+  data of strip N's banks on their way to u_buffer.u_north (32), bank 8 and the link's north end
+  (18), u_report, u_seq and u_acq, and arrive on Metal3 and Metal5 alike.
+- The nets that found no room spilt onto Metal5 over the SRAMs' edge rows and stepped back into the
+  channel through gcell edges without a vertical track: 22 such edges in ``bdu``, 61 in
+  ``bdu_narrow``, all of capacity 0 and use 1, along strip M's top and strip N's bottom.
+- Strip M's top edge lay 4.2 um above a gcell line and strip N's bottom edge 2.76 um above one. A
+  gcell row whose centre lies over an SRAM keeps no vertical track towards the channel, so the rows
+  on both edges were lost to channel B's vertical wiring.
+
+.. image:: channel_b_mouth.png
+   :alt: Channel B at the gutter's east mouth in release 1.3, horizontal use of each gcell at full
+         capacity, overflowing edges marked
+
+The demand at the worst cut, with the spilt nets, was 685 wires: one more gcell row for full
+capacity, four for 90% of it and seven for the adjusted capacity by which the detailed router's
+guides are made. From release 1.4 channel B spans 28 gcells, 198.6 um between the SRAM edges, with
+each edge 1.5 um inside channel B's outer gcell row (flow/bdu/setup.tcl: ``channel_b_gcells``,
+``gcell_edge_inset``). That adds seven rows of horizontal tracks, and the outer rows keep their
+vertical tracks, so a net that runs on Metal5 over an SRAM's edge can step down inside them. Strip
+N stands as high as that allows, 4.26 um below the core's top, and channel A takes the rest. The
+first trial with both edges on gcell lines and 27 gcells left 13 edges over full capacity in
+``bdu``, all of them the step down from an SRAM's edge row; with the inset and 28 gcells none was
+left in either outline.
+
+.. list-table:: Channel heights and planned densities (floorplan.rpt; the banks' interfaces
+   counted into the channel in front of their pins)
    :header-rows: 1
 
    * - Channel
+     - Release 1.3 height (um)
      - Height (um)
      - Planned cells (um2)
-     - Planned density
+     - Planned density, bdu / bdu_narrow
    * - A, between strips S and M
      - 374.22
-     - 822,384
-     - 62.6%
+     - 321.12
+     - 821,874
+     - 73.2% / 75.1% (release 1.3: 62.6% / 64.2%)
    * - B, between strips M and N
      - 149.76
-     - 149,577
-     - 29.1%
+     - 198.60
+     - 149,612
+     - 21.7% / 22.2% (release 1.3: 29.1% / 29.8%)
 
 Channel A's planned density is above the 50% that placement aims at, so part of its logic spreads
 into the gutter beside strips S and M, which is the plan's reason for the gutter holding cells.
+Channel A carried almost none of the overflow (14 tracks over the adjusted capacity in release
+1.3). The floorplan check holds each region's density at the start of placement to 65%.
+
+That budget and the route pull against each other in the narrow outline, which has no east column
+to take channel A's spill. With channel B at 28 gcells its gutter beside strip S starts placement
+at 69.0% (release 1.3: 57.8%), while the full outline's starts at 57.3%. Each trial below was judged
+at placement and global route:
+
+.. list-table:: Channel B's height against the narrow outline's gutter beside strip S
+   :header-rows: 1
+
+   * - Channel B
+     - Gutter beside strip S, bdu_narrow
+     - Global route at full capacity, bdu / bdu_narrow
+     - Rules given up in the guides' route
+   * - 28 gcells, 198.6 um
+     - 69.0%
+     - 0 / 0 edges
+     - none
+   * - 28 gcells, global placement aimed at 0.55
+     - 69.1%
+     - not routed
+     -
+   * - 26, 25, 24 gcells
+     - 65.9, 66.1, 65.2%
+     - not routed
+     -
+   * - 23 gcells, 162.6 um
+     - 63.2%
+     - 22 / 56 edges
+     - 42 / 35 nets
+   * - 23 gcells, rules on tree nets over 1,000 um
+     - 63.2%
+     - 14 / 61 edges
+     - band nets along the channels (count not kept)
+   * - 23 gcells, rules on tree roots alone
+     - 63.2%
+     - 10 / 39 edges
+     - 13 / 14 nets, clock trunks and the reset root among them
+
+No height meets both. Channel B keeps 28 gcells, which routes with no edge over full capacity and
+keeps every rule, and the narrow outline's gutter beside strip S stands in signoff/pending under
+``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``. Its cells route and time (run
+029).
 
 Regions
 -------
@@ -272,9 +355,16 @@ Pins
 
 West pins lie on channel A, east pins on channel B, and north and south pins on the gutter, each
 edge in interface order: west and east from north to south, north and south from west to east, and
-buses from the highest bit. West and east pins are on Metal3, north and south pins on Metal4, on a
-pitch of whole tracks centred in their span. In the narrow revision the east pins move with the
-edge and keep their heights, and the north, south and west pins keep their coordinates.
+buses from the highest bit. West and east pins are on Metal3, north and south pins on Metal4. North
+and south pins stand on a pitch of whole tracks centred in the gutter. West and east pins keep the
+places of release 1.3 whatever the channels' heights: the first pin from the south and the pitch
+(flow/bdu/setup.tcl, ``west_pin_start`` 744.24 um and 4.20 um, ``east_pin_start`` 1,636.74 um and
+2.10 um). In the narrow revision the east pins move with the edge and keep their heights, and the
+north, south and west pins keep their coordinates. ``make compare-abstracts`` holds each
+revision's abstract to the pin table of release 1.3's delivered abstract
+(tests/cases/pins/release_1.3_bdu.txt and release_1.3_bdu_narrow.txt, written by
+scripts/compare_abstracts.py from the abstracts of revisions ``bdu_si`` and ``bdu_narrow_si``):
+every pin, supplies included, with its layer, shapes and coordinates, and the outline.
 
 Power grid
 ----------
@@ -293,8 +383,9 @@ placement the registers are stitched into seven chains on ``clk`` and one on ``r
 serpentine over 60 um bands of the core. A register whose output feeds only the data pin of one
 register of the same clock under the same parent instance is chained straight into it, so a
 synchronizer's first stage is always followed by its second and no chain ends on it. The clk
-chains hold about 1,831 registers each and the ring chain 264. ``scan_en`` gets its buffer tree from the
-design repair after stitching.
+chains hold about 1,831 registers each and the ring chain 264. ``scan_en`` gets a buffer tree from the
+design repair after stitching, which the clock tree stage replaces with a designed tree (section
+Crosstalk in the flow).
 
 Timing and routing
 ------------------
@@ -494,11 +585,14 @@ outside the 5 um keep-out of the pin edge, so that the branch's long wires end a
 not at the SRAMs' pins. In run 010, before these buffers, one leaf of the branch drove a long wire
 to bank 1 of ``bdu_narrow``, whose clock slew reached 0.963 ns against a limit of 0.595 ns.
 
-The synchronized resets and the clock gates' test enables are built as buffer trees of their own,
-before the clock trees. Their loads are split by band first: the rows between two strips and the
-gutter beside each strip are bands of their own. Each band gets a tree up to one buffer, and the
-root beside the driver drives those buffers, so that only the root's net leaves a band. A buffer
-stands at the load nearest the middle of its group and joins that load's fence. In run 022 the trees
+The synchronized resets, the clock gates' test enables and, from release 1.4, ``scan_en`` are built
+as buffer trees of their own, before the clock trees. Their loads are split by band first: the
+rows between two strips and the gutter beside each strip are bands of their own, and loads level
+with a strip outside the gutter join the nearer channel's band. Each band gets a tree up to one
+buffer, which stands in the gutter; a trunk buffer in the gutter, midway between the lowest and the
+highest band root, drives them, and the root beside the driver drives the trunk buffer, so that
+only the root's and the trunk's nets leave a band. A buffer stands at the load nearest the middle
+of its group and joins that load's fence. In run 022 the trees
 were split by position alone, and legalizing moved channel B's buffers, which belonged to no
 fence, across strip M into channel A. Their nets then crossed the SRAMs, where the vertical layers
 have no tracks, and the tree nets took 368 of the narrow outline's 803 overflowed gcell edges at
@@ -538,7 +632,22 @@ such a net was routed straight over them. In run 022, 744 of the narrow outline'
 gcell edges at full capacity lay over strip M, 527 of them under seven nets that each crossed it
 outright, three of those signal nets. In run 024, 16 nets of the narrow outline and 11 of the full
 one got a repeater. The same pass runs again after repair on the global routes. A repeater for every such net
-that misses the gutter, however near, gave more overflow in both outlines.
+that misses the gutter, however near, gave more overflow in both outlines. Held nets, the reset
+and test-control trees, are left to their builder.
+
+Before the first global route the stage gives the crosstalk rules to the nets that the tree stage
+did not reach (section Crosstalk in the flow), and the nets that have a rule are routed first: the
+global router plans their room before the rest and gives way with them last (``route_first`` in
+tools/layout.tcl, a bound of 1.5 times the net's span plus 100 um on its length). Where a rule would
+overflow a gcell the router gives it up and routes the net like any other (GRT-0273). Every global
+route of the stage goes through ``route_globally``, which keeps the nets whose rule it gave up, and
+9_route.rules lists them for each route; a rule given up in the route whose guides the detailed
+router follows stops the flow. In the first trial of release 1.4, with a rule on every tree net
+over 150 um (690 nets), the router gave up 88 to 122 of them, root nets among them; with the rule
+on the nets driven at drive 16 (120 and 125 nets) it still gave up about 20 in each outline, all of
+them long nets across the congested channels; routed first, it gave up none. A route that finds
+no congestion writes an earlier route's markers into its report (GRT-1279): the markers are dropped
+before each route, and the message stops the flow.
 
 The first global route allows congestion. Repair runs on its routes in the same order as at the
 clock tree, and detailed placement legalizes what it added. The stage then routes globally again
@@ -552,11 +661,12 @@ routing finished both with no violation.
 
 The specification asks for no overflow at full capacity before detailed routing.
 ``make overflow-check`` (scripts/check_overflow.py, part of ``make signoff``) reads both figures from
-each outline's 9_route.global.timing and fails on any overflow at full capacity, unless the outline
-stands in signoff/pending as ``overflow.BLOCK``; such a row fails once its outline has none. A
-report without the figures fails too. On run 024's reports it fails on 29 and 64 without the rows,
-and with them prints both as pending. A report that lacks ``full_capacity_overflow_edges`` failed,
-and so did a row for an outline whose report gave none.
+each outline's 9_route.global.timing, and from the finish's fresh global route of the final
+placement (11_finish.global.timing, shown as ``BLOCK_final``), and fails on any overflow at full
+capacity, unless the outline stands in signoff/pending as ``overflow.BLOCK``; such a row fails once
+its outline has none. A report without the figures fails too. On run 024's reports it fails on 29
+and 64 without the rows, and with them prints both as pending. A report that lacks
+``full_capacity_overflow_edges`` failed, and so did a row for an outline whose report gave none.
 
 The detailed router runs up to 64 passes within a limit of 30 minutes. A route that leaves
 violations stops the flow, and the unfinished database is written as 9_route_unfinished for a look
@@ -567,7 +677,12 @@ ECO
 
 The ECO stage checks and repairs the routed block on extracted wires. It writes the routed database
 as it read it before it extracts, and again only after a repair changes it, because extraction
-drops the router's patches.
+drops the router's patches. flow/lib/eco.tcl holds the steps as procedures, and each block's ECO
+file (flow/bdu/eco.tcl; flow/bdu_narrow/eco.tcl takes it and adds a step) calls them with its
+settings, in its order: the crosstalk nets left over (section Crosstalk in the flow), the check and
+the repair rounds, the pass on the spread parasitics, the end rounds, and in the narrow outline the
+hold misses. A block's ECO file is an input of the ECO stage alone, so a change in it reruns the
+ECO and the finish only.
 
 The check extracts with the kit's rules, scales a copy for each corner and counts the ends and pins
 that break a check in either mode: setup and recovery at the slow corner, hold and removal at both
@@ -626,6 +741,13 @@ and -1.5 ps at sign-off. Slew that the hold cells break goes to the next round's
 repair_design in that place strung 22 more buffers on the chain from ``ring_rst_n`` and broke its
 setup by 0.28 ns. The counts left after the stage are recorded and do not stop it.
 
+The narrow outline's ECO file ends with the hold misses. Its first layout with channel B at
+198.6 um held 72 ps at sign-off's fast corner, on bank 11's and bank 8's SRAM inputs, against the
+85 ps that its release 1.2 layout held and that signoff/bdu_narrow.toml now asks as a goal. Every
+end under 100 ps at either corner on the flow's timer gets hold cells, no other end is padded, the
+placed cells are locked while the new ones are legalized, and neither delay cells nor
+``sg13g2_buf_1`` are used (``repair_hold_misses`` in tools/layout.tcl).
+
 Finish
 ~~~~~~
 
@@ -638,6 +760,11 @@ they stand), an antenna check, a count of open, shorted and dangling wires, and 
 macro checks of placement. A cell off the supplies, a supply cut from the grid or an illegal macro
 stops the stage. The router, antenna and wiring counts are recorded and do not stop it, and
 sign-off's DRC, LVS and antenna checks judge the result.
+
+After its outputs the finish routes the final placement globally afresh, at the layers' full
+capacity and with their adjustments, the nets with a rule first, for the overflow figures alone
+(11_finish.global.timing, 11_finish.rules), since the ECO stage routes again what it changes. The
+rules that this route gives up are listed and stop nothing, since no router follows it.
 
 The finish writes 11_finish and the block's final database, DEF and netlist in final/, named
 ``bdu`` in both outlines.
@@ -826,58 +953,57 @@ clock pins to 0.165 ns, which bounds any pair of pins. The latest ``clk`` arriva
 corner with its own late delta must also stay within the specification's 3.0 ns of insertion
 delay.
 
-The budgets stand in the released revisions' sign-off configurations, signoff/bdu.toml and
+The budgets stand in the blocks' sign-off configurations, signoff/bdu.toml and
 signoff/bdu_narrow.toml (``crosstalk_glitch_share``, ``crosstalk_clock_delta_ns`` and
-``crosstalk_insertion_limit_ns`` under ``[vars]``), and the check of an ECO revision reads those of
-its released revision. A configuration without one of them stops the check. The report
+``crosstalk_insertion_limit_ns`` under ``[vars]``), and the check's make rules in scripts/checks.mk
+beside the other project checks. A configuration without one of them stops the check. The report
 (build/checks/crosstalk/BLOCK/report.txt) lists each class's worst nets with their length, total
 and coupling capacitance, worst switching neighbour and peak glitch, the receivers over the
 budget, and the worst clock pins. A miss that the project carries stands in signoff/pending as
-``crosstalk.BLOCK``.
+``crosstalk.BLOCK``. From there the check failed on release 1.3's ``bdu`` layout (peak glitch 0.264
+of the supply on the reset root and 0.416 on the test-enable root, 23 nets over the budget) with
+that row taken out, and passed on release 1.3's ``bdu_si``.
 
 The model leaves out timing windows, so every neighbour switches at the worst moment, and the
 receivers' noise immunity, for which the kit's Liberty has no tables. It is a bound, not a
 simulation of the cells.
 
-Crosstalk ECO
-~~~~~~~~~~~~~
+Crosstalk in the flow
+~~~~~~~~~~~~~~~~~~~~~
 
-The released revisions are changed by ECO only. Their RTL and flow stay as released, so that make
-rebuilds their final databases, and eco/crosstalk.tcl works on a copy of each in
-build/flow/bdu_si/ and build/flow/bdu_narrow_si/. The crosstalk check of the released layout
-chooses the nets: every quiet net whose peak glitch passes 80% of the budget at any corner. The
-clock nets are within their budget on the released layouts and are not changed (runs/026).
+Release 1.3 met the budgets only in the ECO revisions ``bdu_si`` and ``bdu_narrow_si``, which a
+post-route ECO made from the flow's layouts (runs/026). The worst test-control nets there were made
+by repair (``net8145`` behind an ``sg13g2_buf_2`` at 0.34 of the supply, ``net25912`` behind an
+``sg13g2_inv_1`` at 0.33), since ``scan_en`` kept the tree that repair built at scan stitching, and
+the reset and test-enable roots crossed the block (6,760 and 4,061 um). From release 1.4 the flow
+builds the rules in where the nets are made, and the ECO revisions are retired.
 
-- A test-control net driven by a buffer or inverter of drive 1 to 4 gets the drive-8 cell of the
-  same function, or drive 4 where the larger cell finds no room within 15 um. Every other cell is
-  locked while these are legalized. Reset drivers are not sized, since the reset trees are timed.
-- Every chosen net is routed again under a rule of double width and spacing. The wider wire halves
-  the resistance through which the far receivers are held, and the spacing cuts the coupling. A
-  net whose driver stays at drive 1 or 2 gets double spacing alone, since the wider wire's load is
-  more than such a driver may carry. The touched nets lose their wires and are routed
-  incrementally with the nets around them. The global router gives up a rule where it would
-  overflow a gcell, and then routes the net like any other.
-- A rerouted net with a receiver over 2.2 ns of slew at the slow corner gets an ``sg13g2_buf_16``
-  halfway along its routed path to its farthest receiver, for the receivers nearer to it than to
-  the driver, and both halves are routed again under the rule. The flow's timer reads these long
-  nets more kindly than sign-off, hence the aim well under the kit's 2.51 ns.
-- Hold is repaired at the ends under the released worst slack plus the flow's lead over sign-off's
-  recorded hold on the released layout (``2 x flow - sign-off``, 66 ps in ``bdu`` and 92 ps in
-  ``bdu_narrow``), with every placed cell locked, no padding of other ends, and neither delay cells
-  nor ``sg13g2_buf_1``. The new cells find room only where the fill was, and in a trial the
-  weakest buffers broke the SRAM inputs' 0.6 ns slew limit from there.
-- Antennas, fill and the finish's checks follow as in the flow, and the ECO writes final/ with the
-  database, DEF and netlists, and eco.changes with every sized cell, rule and repeater. A fresh
-  global route of the final placement, for its overflow figures only, closes the script.
+- **Trees.** ``scan_en`` is built as a designed tree at the clock tree stage, as the resets and the
+  clock gates' test enables are: at most 8 loads a buffer, each buffer of drive 4, 8 or 16 by its
+  group's span, joining its load's fence, and held against repair, so that no repair adds a cell on
+  a reset or test-control net. Loads level with a strip but outside the gutter (the full outline's
+  east column) join the nearer channel's band. Each band's last buffer stands in the gutter, level
+  with its loads, and a trunk buffer in the gutter midway between the lowest and the highest band
+  roots drives them, so that the root's own net runs only from its driver to the gutter.
+- **Rules.** Tree nets driven at drive 16, and clock nets as long that the clock tree builder left
+  without its own rule (it gives its trunks double spacing), get double width and spacing, or
+  double spacing behind a driver of drive 1 or 2, before the first global route
+  (``quiet_rule_span``, ``clock_trunk_span``: 600 um). The routing stage routes them first and
+  stops if the router gives up one of their rules (section Routing).
+- **Nets left over.** ``make`` measures the crosstalk of each routed database (9_route) as of a final
+  layout, and the quiet nets whose peak glitch passes 80% of the budget at any corner go to the ECO
+  stage (build/checks/crosstalk/BLOCK_route/candidates.txt). There each driver of drive 1 to 4
+  takes the drive-8 cell of its function, or drive 4 where the larger cell finds no room within
+  15 um, with every other placed cell locked; each net takes the rule and is routed again with the
+  sized drivers' inputs (10_eco.crosstalk lists what changed). This runs first, so that the repairs
+  after it see the new sizes and wires.
 
-The ECO revisions are checked as the released ones: the crosstalk check, insertion delay at three
-corners, scan shift and the four-state reset check on the final netlist (the chains are those of
-the released revision), the floorplan check (on the released stage layouts, which the ECO leaves as
-they are, while sign-off's frozen check holds the final layout to the released one), the overflow
-of the fresh global route, the equivalence of each ECO netlist with its released final netlist
-(``make eq-eco``), the hand-off views with the Liberty check, and the comparison of the abstracts
-(``make eco-compare-abstracts``: the two ECO revisions against each other, and each against its
-released revision with every pin unchanged).
+The first layout with the rules and trees (before the trunk buffer) read at most 0.201 of the supply,
+on one ``scan_en`` leaf net of 239 um in channel B at the slow corner; its routed database listed
+three nets over 80% of the budget, which the ECO stage routed again under the rule. The final
+layout of that trial then read 0.116 (reset) and 0.146 (test) in ``bdu`` and 0.160 and 0.139 in
+``bdu_narrow``, with a clock delta of 0.081 and 0.076 ns late plus early at the slow corner. The
+run record gives the figures of the released layouts.
 
 Stamps, reruns and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,11 +1029,11 @@ alone by naming its database, such as ``make build/flow/bdu/10_eco.odb``.
 
 ``make cts`` builds both outlines through the clock tree, ``make detailed-route`` through detailed
 routing, ``make final`` through the finish, ``make gds`` to GDS and ``make views`` to the timing
-views. ``make routed-picture`` draws the routed ``bdu`` for the README. ``make eco`` builds the ECO
-revisions from the released final databases. ``make signoff`` runs ``make gds`` and ``make eco``,
-then sign-off on the four levels (``bdu``, ``bdu_narrow``, ``bdu_si``, ``bdu_narrow_si``) and the
-project's checks on all of them, the final netlists' equivalence and the hand-off views with their
-checks.
+views. ``make routed-picture`` draws the routed ``bdu``, and ``make floorplan-picture`` its placed
+floorplan with the strips, channels, gutter and fences, for the README. ``make signoff`` runs
+``make gds``, then sign-off on ``bdu`` and ``bdu_narrow`` and the project's checks on both, the
+final netlists' equivalence and the hand-off views with their checks. Release 1.3's ECO revisions
+are rebuilt from tag v1.3.
 
 Everything lands in build/flow/BLOCK/. Each stage writes its log (STAGE.log), whose last lines are
 printed when it fails, and its reports under its own name.

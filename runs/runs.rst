@@ -344,3 +344,17 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - SIGNOFF PASS on all four levels, record equal, every project check passed, layouts byte for
        byte those of runs 026 and 027; held clock wires made the insertion delay 41 and 11 ps later
        and were rejected
+   * - 029
+     - both
+     - Layout revision (channel B 198.6 um on the gcell grid, crosstalk rules and a ``scan_en`` tree
+       in the flow, an ECO file per block), 12 trials; then ``make signoff`` from a clean checkout of
+       4886897
+     - +1.396 / +1.343
+     - 0
+     - 0.273 / 0.089, 0.278 / 0.101
+     - 4,104 / 3,594 (0 / 0 at full capacity, and in the finish's fresh route)
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on ``bdu`` and ``bdu_narrow`` with --record, every project check passed, crosstalk
+       within budget as built; the ECO revisions retired; the narrow outline's gutter beside strip S
+       at 69.0% at the start of placement, pending
