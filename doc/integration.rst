@@ -9,15 +9,71 @@ and scan and the SRAM self-test are on the south edge. The ports are specified i
 note (Interface of the BDU), and the flow that builds the block in the floorplan and flow note
 (Floorplan and layout flow).
 
-The top should take the ECO revisions, ``bdu_si`` for the full outline and ``bdu_narrow_si`` for
-the narrow one (section ECO revisions). They are the released layouts after a crosstalk ECO that
-sizes or adds 48 and 20 cells and routes 36 and 26 reset and test-control nets again, and they have the
-released revisions' outline, pins and timing views to within a few picoseconds. All four levels
-are signed off (run 026). Release 1.2 is run 025, which ran the sign-off command with its release
-bars and the project's checks on the layouts of run 024 and gave SIGNOFF PASS on both released
-levels. The figures below are read from those layouts, their hand-off views and sign-off reports,
-and each names its run; they hold for the ECO revisions unless that section says otherwise. Where
-no run gives a figure, we say so.
+The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow
+builds them. ``make handoff`` writes their views into build/handoff/bdu/ and
+build/handoff/bdu_narrow/ (section Hand-off views). Release 1.4 is run 030, which ran the sign-off
+command with its release bars on the layouts of run 029:
+FIGURE(run 030 verdicts of bdu and bdu_narrow with the release bars).
+It keeps release 1.3's outline and every pin, and changes the block's inside (section Changes
+against release 1.3).
+
+Release 1.3 (tag v1.3) delivered the ECO revisions ``bdu_si`` and ``bdu_narrow_si`` (section
+Release 1.3's ECO revisions). Figures named by run 024 or 025 are those of release 1.2's layouts,
+which release 1.3's ECO revisions kept to within a few picoseconds (run 026), so they describe the
+block that release 1.3 delivered and not release 1.4's. Each figure names its run, and where no run
+gives a figure, we say so.
+
+Changes against release 1.3
+---------------------------
+
+Release 1.4 makes channel B taller, so that the global route no longer overflows at the gutter's
+east mouth, and builds the crosstalk rules into the flow in place of release 1.3's ECO (Floorplan
+and layout flow, sections Channels and Crosstalk in the flow). The top sees these changes:
+
+- **Macro positions.** Strips M and N stand lower. The columns (x = 4.80, 793.28, 1,947.84 and
+  2,736.32 um), the gutter (370.08 um) and the orientations are unchanged.
+- **Channel heights.** Channel B is 198.60 um between the SRAM edges (149.76 um in release 1.3),
+  28 of the global router's 7.2 um gcells with each SRAM edge 1.5 um inside the outer gcell row.
+  Channel A takes the rest, 321.12 um (374.22 um).
+- **Trees and rules.** ``scan_en`` has a designed tree like the resets and the clock gates' test
+  enables, and a trunk buffer in the gutter drives each tree's band roots. Tree nets driven at
+  drive 16 and clock nets as long get double width and spacing, or double spacing, and are routed
+  first. The ECO stage then mends the quiet nets that the routed database's crosstalk check lists
+  near the budget. These change the timing inside the block, the clocks' mean arrivals (section What
+  the top balances) and the timing views, not the ports.
+- **Fill and density.** The cells per region and the SRAMs' place in each density window change
+  with the channels (section Metal fill and density).
+
+.. list-table:: Lower edge of each strip (um)
+   :header-rows: 1
+
+   * - Strip
+     - Banks
+     - Release 1.3
+     - Release 1.4
+     - Move
+   * - S (MX)
+     - 0, 3, 6, 9
+     - 3.78
+     - 3.78
+     - none
+   * - M
+     - 1, 4, 7, 10
+     - 1,004.70
+     - 951.60
+     - 53.10 south
+   * - N
+     - 2, 5, 8, 11
+     - 1,781.16
+     - 1,776.90
+     - 4.26 south
+
+No pin changed. The outline, the die and every pin, supplies included, are release 1.3's. The west
+and east pins keep their places through a first pin and pitch fixed in flow/bdu/setup.tcl, and the
+north and south pins stay centred in the unchanged gutter. ``make compare-abstracts`` holds each
+revision's abstract to the pin table of release 1.3's delivered abstract (section Abstract
+comparison). Inside the block the top sees in the GDS no change but the macros' positions and the
+channels' heights, beside the cells and wires that every layout changes.
 
 Outline
 -------
@@ -44,19 +100,24 @@ folder that it comes from.
      - 51.01%
 
 The core of ``bdu_narrow`` ends on the last whole site, 5.11 um inside its east edge. The floorplan
-sizes the die from the cell area of the netlist. The outline is the same as in run 009.
+sizes the die from the cell area of the netlist. The outline is the same as in run 009, and release
+1.4 keeps it.
 
 Pins
 ----
 
 Each edge holds its interface in order, with buses from the highest bit. West and east pins are on
-Metal3 and north and south pins on Metal4, at the die edge. The pins of an edge are spread over
-their span on a pitch of whole tracks, at most ten, and centred in it. Each pin is 0.20 um wide
-and reaches 0.72 um into the die. The table gives the pin centres of the final layouts of run 024,
-as the DEF and the abstract give them. Centres along the west and east edges are heights (y), and
+Metal3 and north and south pins on Metal4, at the die edge. The north and south pins are spread
+over the gutter on a pitch of whole tracks, at most ten, and centred in it. Up to release 1.3 the
+west and east pins were centred on their channel in the same way. From release 1.4 they start
+from release 1.3's first pin and pitch (flow/bdu/setup.tcl: ``west_pin_start``, ``east_pin_start``
+and their pitches), so that they stay in place when the channels' heights change. Each pin is
+0.20 um wide and reaches 0.72 um into the die. The table gives the pin centres of the final layouts
+of run 024, as the DEF and the abstract give them, which release 1.3 delivered and release 1.4
+keeps. Centres along the west and east edges are heights (y), and
 along the north and south edges distances from the west edge (x).
 
-.. list-table:: Pins (final layouts of run 024)
+.. list-table:: Pins (final layouts of run 024, releases 1.2 to 1.4)
    :header-rows: 1
 
    * - Edge
@@ -95,7 +156,8 @@ along the north and south edges distances from the west edge (x).
 The west edge holds 36 pins, the east edge 66 and the north and south edges 21 each. In
 ``bdu_narrow`` the east pins move west with the edge, by 90.41 um, and keep their heights. The
 north, south and west pins keep their coordinates. This is the narrow revision's acceptance
-condition, and the abstract comparison checks it (section Hand-off views).
+condition, and the abstract comparison checks it (section Hand-off views). The same comparison holds
+each revision's pins to release 1.3's.
 
 Supplies
 --------
@@ -105,8 +167,9 @@ joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 st
 which run north to south over the full core height. Each supply has a strap every 38.76 um, ``VSS``
 from x = 13.92 um and ``VDD`` 19.38 um east of each ``VSS`` strap. In the final layouts of run 024
 that gives 93 straps of each supply in ``bdu``, and 90 of ``VDD`` and 91 of ``VSS`` in
-``bdu_narrow``. Inside the block, Metal1 rails reach the straps through stacked vias, and Metal5
-straps over each macro join its Metal4 supply pins to them.
+``bdu_narrow``. Release 1.4 has the same straps, since the pin tables that ``make
+compare-abstracts`` holds it to include the supply pins. Inside the block, Metal1 rails reach the
+straps through stacked vias, and Metal5 straps over each macro join its Metal4 supply pins to them.
 
 The top connects with TopMetal2 straps that run east to west across ours, with a via to each
 TopMetal1 strap of their own net where they cross. The block's IR drop is computed from these
@@ -122,8 +185,10 @@ A top whose straps of a net are farther apart than 200 um, or stand at other hei
 block's drop computed again from its own crossings.
 
 Sign-off computes power on the testbench's sustained workload at the typical corner: 41.8 mW in
-``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024). The activity comes from a simulation without cell
-delays, so glitch power is not counted.
+``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024), the same in ``bdu_si`` and ``bdu_narrow_si``
+(run 026). In release 1.4 it is FIGURE(bdu power on the workload mW, run 029) and
+FIGURE(bdu_narrow power on the workload mW, run 029). The activity comes from a simulation without
+cell delays, so glitch power is not counted.
 
 IR drop
 -------
@@ -134,19 +199,26 @@ the crossings adds to it and is the top's budget.
 
 The sign-off of release 1.2 (run 025, on the layouts of run 024) gives the worst static drop of each
 rail below. Run 024 gave the same worst figures, 0.53 mV in ``bdu`` and 2.06 mV in ``bdu_narrow``.
+Release 1.3's ECO revisions gave 0.53 mV and 2.14 mV on their worst rail (run 026).
 
-.. list-table:: Static IR drop, run 025 on the layouts of run 024
+.. list-table:: Static IR drop, run 025 on the layouts of run 024, and release 1.4 (run 029)
    :header-rows: 1
 
    * - Rail
-     - ``bdu``
-     - ``bdu_narrow``
+     - ``bdu``, run 025
+     - ``bdu_narrow``, run 025
+     - ``bdu``, release 1.4
+     - ``bdu_narrow``, release 1.4
    * - ``VDD``
      - 0.532 mV (0.044%)
      - 0.581 mV (0.048%)
+     - FIGURE(bdu static IR drop VDD mV and %, run 029)
+     - FIGURE(bdu_narrow static IR drop VDD mV and %, run 029)
    * - ``VSS``
      - 0.386 mV (0.032%)
      - 2.059 mV (0.172%)
+     - FIGURE(bdu static IR drop VSS mV and %, run 029)
+     - FIGURE(bdu_narrow static IR drop VSS mV and %, run 029)
 
 Clocks
 ------
@@ -197,9 +269,30 @@ blocks. ``make insertion-check`` measures it on the final layouts at each corner
      - 1.362 ns
      - 1.383 ns
 
-Both revisions meet the limit, with 0.170 and 0.232 ns to spare. A top that balances its trees to
-3.0 ns therefore needs no allowance for the block. Run 012 measured 3.731 and 3.821 ns, run 020
-3.138 and 2.964 ns, run 022 2.887 and 2.948 ns.
+In run 024 both revisions met the limit, with 0.170 and 0.232 ns to spare. Run 012 measured 3.731
+and 3.821 ns, run 020 3.138 and 2.964 ns, run 022 2.887 and 2.948 ns. The table below sets release
+1.4 beside release 1.3's ECO revisions.
+
+.. list-table:: ``clk`` insertion delay, release 1.3 (run 026) and release 1.4 (run 029)
+   :header-rows: 1
+
+   * - Figure
+     - ``bdu_si``
+     - ``bdu_narrow_si``
+     - ``bdu``, release 1.4
+     - ``bdu_narrow``, release 1.4
+   * - Latest arrival, slow / typical / fast
+     - 2.839 / 1.831 / 1.238 ns
+     - 2.767 / 1.775 / 1.256 ns
+     - FIGURE(bdu clk latest arrival slow / typ / fast ns, make insertion-check, run 029)
+     - FIGURE(bdu_narrow clk latest arrival slow / typ / fast ns, make insertion-check, run 029)
+   * - Register mean, slow
+     - 2.283 ns
+     - 2.243 ns
+     - FIGURE(bdu clk register mean slow ns, make insertion-check, run 029)
+     - FIGURE(bdu_narrow clk register mean slow ns, make insertion-check, run 029)
+
+A top that balances its trees to 3.0 ns needs no allowance for a block that meets the limit.
 
 The twelve SRAM clock pins are on a branch of their own. It starts at a buffer beside the ``clk``
 pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk's delay and their
@@ -230,7 +323,14 @@ estimates, and on the final layouts from the extracted arrivals of ``make insert
 
 At the slow corner the branch gives more than the review asks for. At the fast corner it gives a
 little less, and the ECO's hold repair, with its margin of 15 ps, covers the rest at the SRAM
-inputs.
+inputs. In release 1.3's ECO revisions the advance on the final layouts was 0.975 / 0.343 ns and
+0.949 / 0.350 ns at the slow / fast corner (run 026). In release 1.4 it is
+FIGURE(bdu SRAM clock advance slow / fast ns on the final layout, run 029) in ``bdu`` and
+FIGURE(bdu_narrow SRAM clock advance slow / fast ns on the final layout, run 029) in ``bdu_narrow``.
+The narrow outline's ECO file also pads every end under 100 ps of hold on the flow's timer, because
+its first layout with the taller channel B held only 72 ps at sign-off's fast corner on bank 11's
+and bank 8's SRAM inputs. Sign-off's goals ask for at least release 1.2's hold at the fast corner,
+33 ps in ``bdu`` and 85 ps in ``bdu_narrow`` (signoff/bdu.toml and signoff/bdu_narrow.toml).
 
 The SRAMs' address, write data and read data are registered beside their pins inside the block,
 so no port path meets an SRAM and the top has nothing to balance against this branch.
@@ -240,41 +340,104 @@ What the top balances
 
 The port budgets count from the mean arrival of each clock at the block's registers (below). The top
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
-timing models include the block's clock tree in their arcs at each corner. In run 024 the mean at
-the slow corner was 2.283 ns in ``bdu`` and 2.242 ns in ``bdu_narrow`` (``make insertion-check``).
+timing models include the block's clock tree in their arcs at each corner. Sign-off reports the
+means as ``clock_arrival_CLOCK_func_CORNER_ns`` (``shift`` gives the same), and
+``make insertion-check`` agrees with it to the picosecond (run 012). In run 024 the ``clk`` mean
+at the slow corner was 2.283 ns in ``bdu`` and 2.242 ns in ``bdu_narrow``.
+
+``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit. Its
+mean includes the ``sg13g2_buf_4`` that the constraints put at the pin, and the top balances its
+ring registers to it in the same way. In the sign-off of release 1.2 (run 025) its mean at the slow
+corner was 1.298 ns in ``bdu`` and 1.438 ns in ``bdu_narrow``.
+
+The means move in release 1.4, and the top must take the change up. Strip M stands 53.10 um lower
+and the clock trees are built on the new placement, beside the new reset, test-enable and
+``scan_en`` trees, so the registers' clocks arrive at other times. In the trial layouts of the
+revision the latest ``clk`` arrival at the slow corner with its crosstalk delta came to about
+2.54 ns, against 2.8645 ns in ``bdu_si`` (run 028). A top balanced to release 1.3's means must be
+balanced again to release 1.4's, and its boundary timed again with release 1.4's views.
+
+.. list-table:: Mean arrival at the registers, sign-off's ``clock_arrival`` figures (ns)
+   :header-rows: 1
+
+   * - Clock, corner
+     - ``bdu_si``, run 028
+     - ``bdu_narrow_si``, run 028
+     - ``bdu``, release 1.4
+     - ``bdu_narrow``, release 1.4
+   * - ``clk``, slow
+     - 2.2828
+     - 2.2431
+     - FIGURE(bdu clock_arrival_clk_func_slow_1p08V_125C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_clk_func_slow_1p08V_125C_ns, run 029)
+   * - ``clk``, typical
+     - 1.4632
+     - 1.4403
+     - FIGURE(bdu clock_arrival_clk_func_typ_1p20V_25C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_clk_func_typ_1p20V_25C_ns, run 029)
+   * - ``clk``, fast
+     - 0.9876
+     - 0.9749
+     - FIGURE(bdu clock_arrival_clk_func_fast_1p32V_m40C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_clk_func_fast_1p32V_m40C_ns, run 029)
+   * - ``ring_clk``, slow
+     - 1.3062
+     - 1.4396
+     - FIGURE(bdu clock_arrival_ring_clk_func_slow_1p08V_125C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_slow_1p08V_125C_ns, run 029)
+   * - ``ring_clk``, typical
+     - 0.8108
+     - 0.8957
+     - FIGURE(bdu clock_arrival_ring_clk_func_typ_1p20V_25C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_typ_1p20V_25C_ns, run 029)
+   * - ``ring_clk``, fast
+     - 0.5321
+     - 0.5911
+     - FIGURE(bdu clock_arrival_ring_clk_func_fast_1p32V_m40C_ns, run 029)
+     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_fast_1p32V_m40C_ns, run 029)
+
+At the slow corner the ``clk`` mean moves by
+FIGURE(bdu clk mean at slow less bdu_si's 2.2828 ns, run 029) in ``bdu`` and by
+FIGURE(bdu_narrow clk mean at slow less bdu_narrow_si's 2.2431 ns, run 029) in ``bdu_narrow``.
+With the top balanced to the new means, the port timing of release 1.4 is that of the table below
+and of its models (section Liberty check).
 
 Sign-off holds the ``clk`` registers on port paths in ``func`` to 0.5 ns of the mean at every
 corner, and the ring's port registers and every port register in ``shift`` to 1.2 ns. Run 010
 measured 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
 ``bdu_narrow``, on the report unit's ``rpt_data`` registers. From run 017 on the clock checks pass
-in both revisions. The figures below are those of the sign-off of release 1.2 (run 025, on the
+in both revisions. The figures of release 1.2 below are those of its sign-off (run 025, on the
 layouts of run 024). The port skew that the run records and the sign-off figures give, 0.354 and
-0.323 ns, is the largest over both modes and lies in ``shift``.
+0.323 ns, is the largest over both modes and lies in ``shift``. Release 1.3's ECO revisions gave
+0.350 and 0.323 ns (run 026), and release 1.4 gives FIGURE(bdu and bdu_narrow port_skew_ns, run 029).
 
-.. list-table:: Port registers' largest distance from the mean arrival, run 025 (ns)
+.. list-table:: Port registers' largest distance from the mean arrival, run 025 and release 1.4 (ns)
    :header-rows: 1
 
    * - Registers
      - Limit
-     - ``bdu``
-     - ``bdu_narrow``
+     - ``bdu``, run 025
+     - ``bdu_narrow``, run 025
+     - ``bdu``, release 1.4
+     - ``bdu_narrow``, release 1.4
    * - ``clk``, ``func``, slow / typical / fast
      - 0.5
      - 0.238 / 0.176 / 0.128
      - 0.284 / 0.248 / 0.220
+     - FIGURE(bdu clk port registers' distance from the mean, func, slow / typ / fast ns, run 029)
+     - FIGURE(bdu_narrow clk port registers' distance from the mean, func, slow / typ / fast ns, run 029)
    * - ``ring_clk``, ``func``, slow
      - 1.2
      - 0.176
      - 0.105
+     - FIGURE(bdu ring_clk port registers' distance from the mean, func, slow ns, run 029)
+     - FIGURE(bdu_narrow ring_clk port registers' distance from the mean, func, slow ns, run 029)
    * - every port register, ``shift``, slow
      - 1.2
      - 0.354
      - 0.323
-
-``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit. In
-the same sign-off its mean arrival at the slow corner is 1.298 ns in ``bdu`` and 1.438 ns in
-``bdu_narrow``, with the ``sg13g2_buf_4`` that the constraints put at the pin. The top balances
-its ring registers to that mean in the same way.
+     - FIGURE(bdu port registers' distance from the mean, shift, slow ns, run 029)
+     - FIGURE(bdu_narrow port registers' distance from the mean, shift, slow ns, run 029)
 
 Port timing
 -----------
@@ -358,8 +521,11 @@ Scan is full. The registers are stitched in the layout into seven chains on ``cl
 ``scan_in[6:0]`` to ``scan_out[6:0]``, and one on ``ring_clk``, from ``scan_in[7]`` to
 ``scan_out[7]``, so no chain mixes the clocks. In the final layouts of run 024 the ``clk`` chains
 hold 1,835 to 1,837 registers each in ``bdu`` and 1,834 to 1,837 in ``bdu_narrow``, and the ring
-chain 264, and the shift simulation of run 024 passed through all eight. The chains exist only in
-the layout. The RTL ties ``scan_out`` low, and the netlist of the views holds the chains.
+chain 264, and the shift simulation of run 024 passed through all eight. The chains are stitched
+by location, so release 1.4's follow its placement:
+FIGURE(bdu and bdu_narrow clk chain lengths, ring chain length and scan shift result, run 029).
+The chains exist only in the layout. The RTL ties ``scan_out`` low, and the netlist of the views
+holds the chains.
 
 Either ``scan_en`` or ``test_mode`` opens every clock gate. ``test_mode`` also bypasses both reset
 synchronizers, so in ``shift`` the reset pins reach the registers directly and must be held high.
@@ -429,7 +595,8 @@ The block is delivered without fill. The flow's finishing step places the kit's 
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. In run
 025 sign-off's DRC found no shape on any of the kit's filler layers, and none on its no-fill layers,
 from Activ to TopMetal2, in the GDS of run 024. The SRAM's layout in the kit has none either, so no
-part of the block is closed to fill.
+part of the block is closed to fill. Release 1.4's finish is the same:
+FIGURE(run 029 sign-off DRC: shapes on the kit's filler and no-fill layers in the GDS of bdu and bdu_narrow).
 
 Sign-off's DRC did not check density. It ran the kit's main deck with the SRAMs as black boxes,
 and its report states that density was not checked and that the kit's extra rules were not run.
@@ -463,10 +630,20 @@ layers need fill over the block in any case. The SRAMs have no Metal5, so over t
 holds only our straps and routes. The block's TopMetal1 straps cover 15.5% of its area (two 3 um
 straps every 38.76 um), under the kit's minimum of 25% (TM1.c).
 
+Release 1.4 changes what the chip's fill and density check meet over the block, though not the
+straps. Strip M's SRAMs stand 53.10 um lower and strip N's 4.26 um lower, so each 800 x 800 um
+window over them holds another share of SRAM. The cells move with the channels. The planned
+density at the start of placement is 73.2% in channel A and 21.7% in channel B of ``bdu``, and
+75.1% and 22.2% in ``bdu_narrow``, against 62.6% and 29.1%, and 64.2% and 29.8%, in release 1.3
+(Floorplan and layout flow, section Channels), so the cells' Activ, GatPoly and Metal1 and the
+filler cells of each region change too. A top that filled and checked density with release 1.3's
+GDS must do both again with release 1.4's.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions into build/handoff/REVISION/ and checks them.
+The top takes build/handoff/bdu/ and build/handoff/bdu_narrow/.
 It reads only the routed database and GDS in build/flow/REVISION/final/ and never starts a layout
 stage, so ``make gds`` must have built those first. The GDS is copied only when final/gds.hash names
 the database that stands beside it. ``make signoff`` runs ``make handoff`` after the sign-off
@@ -541,7 +718,8 @@ note the following:
 - The setup and hold checks at the inputs hold the block's 5% derates. The delay arcs, which are
   the clock-to-output and the clock tree paths, hold none, and the top's cell derate applies to
   them as to its own cells. A top that also derates check arcs counts the block's derate twice.
-- Each output's capacitance in a model is the block's own net on that pin. In the slow models of
+- Each output's capacitance in a model is the block's own net on that pin, which follows the
+  layout, so release 1.4's models give their own. In the slow models of
   run 024 it is 0.7 to 13.4 fF on ``rpt_data`` in ``bdu`` and 10.3 to 36.2 fF in ``bdu_narrow``,
   and on ``cfg_out`` 88 to 162 fF in ``bdu`` and 74 to 130 fF in ``bdu_narrow``. The delay tables
   count it into the load, as OpenSTA does when it adds the pin's capacitance to the top's load.
@@ -576,7 +754,8 @@ The late clock-to-output tables stand up to 10 ps above the routed database's la
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
 The views of the final layouts of run 024 passed every check in runs 024 and 025, on 250 arcs at
-each corner of each revision. The clock tree path is the latest arrival at a register or SRAM clock
+each corner of each revision. Those of release 1.4:
+FIGURE(run 029 Liberty check of bdu and bdu_narrow: result, arcs per corner, largest difference ns). The clock tree path is the latest arrival at a register or SRAM clock
 pin, without derate and with no driver at the clock pin. The insertion delay of the section Main
 clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at the pin, and
 is 0.212 and 0.229 ns later at the slow corner. The clock-to-output column gives the report output
@@ -628,6 +807,13 @@ whose arc differed most from the routed database.
      - 1.356 (``rpt_data[38]``)
      - -0.001
 
+The clock tree paths and clock-to-output arcs move with the trees in release 1.4 (section What the
+top balances). In its slow models the latest ``clk`` clock tree path is
+FIGURE(bdu and bdu_narrow latest clk clock tree path in the slow model ns, run 029), the latest
+``ring_clk`` clock tree path FIGURE(bdu and bdu_narrow latest ring_clk clock tree path in the slow model ns, run 029),
+and the latest ``rpt_data`` clock-to-output
+FIGURE(bdu and bdu_narrow latest rpt_data clock-to-output in the slow model ns with its pin, run 029).
+
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
 
@@ -653,81 +839,64 @@ read. ``make compare-abstracts`` runs it on the two abstracts, as part of ``make
 of 90.410 um. A narrow abstract with ``smp_data[5]`` one track (0.42 um) north, or a placed DEF
 with ``rpt_data[17]`` one track north, fails.
 
+From release 1.4 ``make compare-abstracts`` also holds each revision's abstract to the pin table of
+the abstract that release 1.3 delivered for it: ``bdu`` to tests/cases/pins/release_1.3_bdu.txt
+(from ``bdu_si``) and ``bdu_narrow`` to release_1.3_bdu_narrow.txt (from ``bdu_narrow_si``). A
+table holds the abstract's SIZE and every pin, supplies included, with its direction, use, edge
+and each shape's layer and rectangle in microns. The script's ``--table`` mode fails on a
+different SIZE, a pin missing or added, another direction or use, or any shape that differs, and
+it refuses a coordinate off the database grid. Every comparison runs before the rule fails. The
+tables were written from release 1.3's abstracts by ``--write-table``. On the abstracts of run 028
+(release 1.3) the mode passes for ``bdu_si``, ``bdu_narrow_si`` and ``bdu``, with 146 pins and the
+SIZE, and it fails on a copy of ``bdu_si``'s abstract with ``rpt_data[17]`` one track (0.42 um)
+north. On release 1.4's abstracts:
+FIGURE(run 029 make compare-abstracts on bdu and bdu_narrow: revision comparison and both pin-table comparisons).
+
 Status
 ------
+
+Release 1.4 is run 030, which ran the sign-off command with its release bars on the layouts of run
+029: FIGURE(run 030 verdicts of bdu and bdu_narrow with the release bars). Run 029, a
+``make signoff`` from a clean checkout, built those layouts and gave
+FIGURE(run 029 sign-off verdicts of bdu and bdu_narrow with --record), and the project's checks of
+these notes gave FIGURE(run 029 Liberty check, abstract comparisons, scan shift, insertion delay, overflow and crosstalk checks).
+Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in ``bdu`` and
+85 ps in ``bdu_narrow``, and release 1.4 holds
+FIGURE(bdu and bdu_narrow hold_slack_func_fast_1p32V_m40C_ns, run 029). The top must leave the
+block's hold as the models give it, with no margin taken from inside the block.
+
+signoff/pending is empty: the global-route overflow and the crosstalk hazard that release 1.3
+carried are met by the flow's layouts in the trials of the revision, and run 029 gives
+FIGURE(run 029 overflow at full capacity, before detailed routing and in the finish's fresh route, bdu and bdu_narrow)
+and FIGURE(run 029 worst peak glitch reset / test-control and clock delta, bdu and bdu_narrow).
+Sign-off's DRC did not check density (section Metal fill and density).
+
+Release 1.3 (tag v1.3) is run 027, on the layouts of runs 024 and 026. Run 028 rebuilt all four
+of its levels from a clean checkout of commit 1cafc8a, byte for byte the same layouts, and signed
+them off again. It delivered the ECO revisions (section
+Release 1.3's ECO revisions). To rebuild it, check out tag v1.3 and run ``make signoff``, which
+there builds and signs off all four levels.
 
 Release 1.2 is run 025. It ran the sign-off command with its release bars on the layouts of run 024
 and gave SIGNOFF PASS on both levels, and the project's checks of these notes passed in the same
 run: the Liberty check, the abstract comparison, scan shift through every chain and the insertion
 delay (2.830 and 2.768 ns). Run 024, which built those layouts, passed sign-off on both levels too.
-Hold at the fast corner inside the block is 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``. The top
-must leave the block's hold as the models give it, with no margin taken from inside the block.
-
-One target of the flow stays open. The global router still finds 29 and 64 gcell-edge tracks over
-capacity before detailed routing (run 024), and the detailed router routes them clean. The released
-revisions carry the crosstalk hazard that the ECO revisions fix, and are not the ones to take.
-Sign-off's DRC did not check density (section Metal fill and density).
+Hold at the fast corner inside the block was 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``. The
+global router still found 29 and 64 gcell-edge tracks over capacity before detailed routing, and
+the detailed router routed them clean.
 
 Release 1.1 (run 023) carries the layouts of run 022, with 10 and 11 ps of hold at the fast corner
 and a narrow port-register skew of 0.497 ns against 0.5 ns.
 
-ECO revisions
--------------
+Release 1.3's ECO revisions
+---------------------------
 
-``bdu_si`` and ``bdu_narrow_si`` are the delivered revisions. A glitch that a switching neighbour
-couples onto a reset or test-control net clears registers or opens a clock gate in operation, and
-sign-off does not judge it. On the released layouts the project's crosstalk check (Floorplan and
-layout flow, section Crosstalk) found peak glitches of up to 0.26 of the supply on the reset tree's
-root net and 0.42 on the test-enable tree's root net of ``bdu``, and 0.21 and 0.33 in
-``bdu_narrow``, against a budget of 0.20. The ECO (section Crosstalk ECO of the same note) works on a
-copy of each released final database:
-
-- 36 and 26 reset and test-control nets are routed again under double width and spacing, or
-  double spacing behind drivers that stay at drive 1 or 2,
-- 12 and 9 drivers of scan-enable and test-mode nets are sized up (listed in run 026),
-- 36 and 11 ``sg13g2_buf_2`` hold buffers are added, and fill is put in again.
-
-The netlist is proved equal to the released final netlist of the revision, the RTL, outline, pins,
-macros, scan chains and clock tree cells are unchanged, and the abstracts' pins equal the released
-ones. The figures of run 026:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``bdu_si``
-     - ``bdu_narrow_si``
-   * - Peak glitch, reset / test-control nets, worst corner
-     - 0.105 / 0.166 of the supply
-     - 0.110 / 0.171 of the supply
-   * - Clock delta delay, late plus early, slow corner
-     - 0.102 ns (budget 0.165)
-     - 0.098 ns
-   * - Setup, func, slow / fast
-     - 0.572 / 3.476 ns
-     - 0.974 / 3.648 ns
-   * - Hold, func, slow / fast
-     - 0.291 / 0.048 ns
-     - 0.266 / 0.088 ns
-   * - Insertion delay, slow / typical / fast
-     - 2.839 / 1.831 / 1.238 ns
-     - 2.767 / 1.775 / 1.256 ns
-   * - SRAM branch's advance, slow / fast
-     - 0.975 / 0.343 ns
-     - 0.949 / 0.350 ns
-   * - Register clock slew, port skew
-     - 116 ps, 0.350 ns
-     - 125 ps, 0.323 ns
-   * - IR drop, worst rail
-     - 0.53 mV (0.04%)
-     - 2.14 mV (0.18%)
-   * - Power on the workload
-     - 41.8 mW
-     - 41.5 mW
-
-Against the released revisions the insertion delay of ``bdu_si`` is 9 ps later and the SRAM
-branch's advance of ``bdu_narrow_si`` is 14 ps smaller at the slow corner, because the router moved
-wires beside the clock nets; hold at the fast corner is better in both. The top should time the
-ECO revisions from their own views (``make handoff`` writes them into build/handoff/bdu_si/ and
-build/handoff/bdu_narrow_si/, with a manifest that names the ECO), not from the released ones. They
-come with the same fill and density terms as the released revisions.
+Release 1.3 delivered ``bdu_si`` and ``bdu_narrow_si``, release 1.2's layouts after a post-route
+crosstalk ECO (run 026), because the crosstalk check found peak glitches of up to 0.26 of the
+supply on the reset tree's root net and 0.42 on the test-enable tree's root net of ``bdu``,
+against a budget of 0.20. The ECO routed 36 and 26 reset and test-control nets again under a wider
+rule, sized up 12 and 9 drivers and added 36 and 11 hold buffers. Outline and pins stayed the
+released ones and the timing moved by a few picoseconds (peak glitch at most 0.171 of the supply,
+insertion delay 2.839 and 2.767 ns, hold at the fast corner 48 and 88 ps). Release 1.4 retires
+these revisions and their configurations, since the flow now builds crosstalk rules in where the
+nets are made (Floorplan and layout flow, section Crosstalk in the flow).
