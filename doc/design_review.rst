@@ -8,7 +8,9 @@ test or run that covers it, and its state. A row stays open until that test or r
 passes. States are those of run 024, the closing sign-off (runs/024_trees_by_band.rst): the
 bench rows are closed by the bench of commit 27aa0c4, whose runs all passed under that run's
 ``bench`` check (12 of 12 items, both levels), and the layout rows by that run's checks named in
-each row.
+each row. Row X1 came from run 026. Rows X2 to X6 came from the layout revision of release 1.4
+(channel B at 198.60 um, crosstalk rules in the flow, the ECO revisions retired), and their states
+are those of the release run of release 1.4, run 030.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,79 @@ each row.
        and hold repaired back to the released figure. The clock nets' delta delay is within its
        budget on the released layouts.
      - ``make crosstalk-check`` (peak glitch 20% of the supply, clock delta 0.165 ns), run 026
-     - closed in the ECO revisions: worst peak glitch 0.105 (reset) and 0.166 (test control) of the
-       supply in ``bdu_si``, 0.110 and 0.171 in ``bdu_narrow_si``, clock delta 0.102 and 0.098 ns,
-       SIGNOFF PASS on both (run 026); open in the released revisions, which stand in
-       signoff/pending and are not delivered
+     - closed in release 1.3's ECO revisions: worst peak glitch 0.105 (reset) and 0.166 (test
+       control) of the supply in ``bdu_si``, 0.110 and 0.171 in ``bdu_narrow_si``, clock delta
+       0.102 and 0.098 ns, SIGNOFF PASS on both (run 026); open then in the released revisions.
+       From release 1.4 the flow builds the fix in (rows X3 and X4) and the ECO revisions are
+       retired: FIGURE(run 030 crosstalk check of bdu and bdu_narrow: worst peak glitch reset / test control, clock delta)
+   * - X2
+     - Channel B at 149.76 um is full at the gutter's east mouth. At full capacity the cut at
+       x = 1,951.2 um carries 661 horizontal wires against 657 tracks on Metal3 and Metal5, where a
+       TopMetal1 strap's vias take about four tracks a gcell row. The nets that find no room spill
+       onto Metal5 over the SRAMs' edge rows and step back through gcell edges without a vertical
+       track, because strip M's top and strip N's bottom edge lie 4.2 and 2.76 um above a gcell
+       line. Release 1.3 left 29 (``bdu``) and 64 (``bdu_narrow``) gcell-edge tracks over full
+       capacity before detailed routing, and its ECO revisions 47 and 86 in a fresh route, against
+       the specification's none.
+     - medium
+     - Channel B spans 28 gcells, 198.60 um, with each SRAM edge 1.5 um inside its outer gcell
+       row, and channel A takes the rest (321.12 um). With 27 gcells and the edges on gcell lines,
+       13 edges of ``bdu`` stayed over, all steps down from an SRAM's edge row. With 28 and the
+       inset, none was left in either outline, before detailed routing and in the finish's fresh
+       route.
+     - ``make overflow-check`` on 9_route.global.timing and on the finish's fresh global route of
+       the final placement (11_finish.global.timing), in ``make signoff``; ``make overflow-map``
+       for the cause (doc/channel_b_mouth.png)
+     - FIGURE(run 030 overflow-check: full-capacity overflow of bdu and bdu_narrow before detailed routing and in the fresh route)
+   * - X3
+     - A routing rule that would overflow a gcell is given up by the global router, which then
+       routes the net like any other, so a crosstalk rule can lapse unseen. With a rule on every
+       tree net over 150 um (690 nets) it gave up 88 to 122 rules, root nets among them, and with
+       the rule on the nets driven at drive 16 about 20 in each outline, all of them long nets
+       across the congested channels.
+     - high
+     - The nets with a rule are routed first and give way last. Every global route of the routing
+       stage lists the rules that it gave up (9_route.rules), and a rule given up in the route
+       whose guides the detailed router follows stops the flow. Routed first, the trial gave up
+       none.
+     - routing stage of every build (9_route.rules, the stop), ``make signoff``
+     - FIGURE(run 030 rules given up in 9_route.rules of bdu and bdu_narrow)
+   * - X4
+     - Repair makes the test-control nets. ``scan_en`` kept the buffer tree that repair built at
+       scan stitching, so its worst nets were driven at drive 1 or 2 and ran hundreds of microns
+       beside data nets: ``net8145`` behind an ``sg13g2_buf_2`` read 0.34 of the supply and
+       ``net25912`` behind an ``sg13g2_inv_1`` 0.33 on release 1.3's ``bdu`` (run 026).
+     - high
+     - ``scan_en`` gets a designed tree at the clock tree stage like the resets and test enables,
+       held against repair, with each band's last buffer in the gutter and a trunk buffer there
+       driving the band roots. The long tree and clock nets get the rule (row X3), and the ECO
+       stage mends the quiet nets that the routed database's crosstalk check lists over 80% of the
+       budget.
+     - ``make crosstalk-check`` on the final layouts (peak glitch 20% of the supply, clock delta
+       0.165 ns), with the same figures of the routed database feeding the ECO stage
+     - FIGURE(run 030 crosstalk check of bdu and bdu_narrow: worst peak glitch on test-control nets and its net)
+   * - X5
+     - The crosstalk check's budgets stood in the ECO revisions' sign-off configurations, so
+       retiring those levels would leave the check of the delivered revisions without its budgets.
+     - medium
+     - The budgets stand in signoff/bdu.toml and signoff/bdu_narrow.toml under ``[vars]`` and the
+       check's make rules in scripts/checks.mk. A configuration without one of the budgets stops
+       the check.
+     - ``make crosstalk-check``, seen failing from the new place on release 1.3's ``bdu`` layout
+       (0.264 of the supply on the reset root and 0.416 on the test-enable root, 23 nets over the
+       budget) with its pending row taken out, and passing on ``bdu_si``
+     - FIGURE(run 030 crosstalk check verdicts of bdu and bdu_narrow)
+   * - X6
+     - The port budgets count from each clock's mean arrival at the block's registers, to which
+       the top balances its interface registers. Strip M and the trees moved, so the means move
+       (latest ``clk`` arrival with its delta at the slow corner about 2.54 ns in the trial
+       layouts, 2.8645 ns in ``bdu_si``). A top balanced to release 1.3's means times its
+       boundary against the wrong edge.
+     - medium
+     - None in the block. The integration notes (section What the top balances) give release 1.3's
+       and release 1.4's means of ``clk`` and ``ring_clk`` at every corner, and the top balances
+       again to the new ones.
+     - sign-off figures ``clock_arrival_clk_func_CORNER_ns`` and
+       ``clock_arrival_ring_clk_func_CORNER_ns``, sign-off ``clocks`` (port registers within 0.5
+       and 1.2 ns of the mean), doc/integration.rst
+     - FIGURE(run 030 clock_arrival_clk_func_slow_1p08V_125C_ns of bdu and bdu_narrow and clocks check state)
