@@ -7,7 +7,7 @@ configuration ring on `ring_clk`, twelve 2048x64 SRAMs in four columns by three 
 correlator lanes, an eight-entry burst table and a BCH(250,202) decoder. A narrow revision,
 `bdu_narrow`, is the same netlist in an outline 2.5% narrower.
 
-![Routed bdu_si, the delivered full revision, run 026](doc/bdu_si_routed.png)
+![Floorplan of bdu in release 1.4: strips, channels, gutter, fences and pins (make floorplan-picture)](doc/bdu_floorplan.png)
 
 The plan and specification are in doc/plan.rst, the ports and registers in doc/interface.rst, the
 floorplan and flow in doc/flow.rst, the integration notes in doc/integration.rst, the test plan in
@@ -15,94 +15,95 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 
 ## Status
 
-**Release 1.3** (tag v1.3, runs/027_release.rst): SIGNOFF PASS on all four levels with the
-release bars. The delivered revisions are `bdu_si` and `bdu_narrow_si`, the released layouts of
-run 024 after a crosstalk ECO (runs/026_crosstalk_eco.rst): a switching neighbour could couple a
-glitch of up to 0.42 of the supply onto the test-enable tree and 0.26 onto the reset tree of the
-released `bdu`, which sign-off does not judge. The ECO routes 36 and 26 reset and test-control nets
-again under a wider rule, sizes up 12 and 9 of their drivers and adds 36 and 11 hold buffers; the
-project's crosstalk check (`make crosstalk-check`) then finds at most 0.17 of the supply against a
-budget of 0.20. The released revisions `bdu` and `bdu_narrow` still sign off and still rebuild from
-the flow exactly, but carry that hazard, which stands in signoff/pending; they are not delivered.
+**Release 1.4** (tag v1.4, run 030): FIGURE(run 030 verdicts of bdu and bdu_narrow with the release bars).
+The delivered revisions are `bdu` and `bdu_narrow` again, as the flow builds them, and
+`make handoff` writes their views. Channel B is 198.60 um tall (149.76 um in release 1.3), 28 gcells of
+the global router with the SRAM edges 1.5 um inside its outer rows, so that global routing leaves
+no overflow at the gutter's east mouth. The flow builds the crosstalk rules in where the nets are
+made: a designed `scan_en` tree, a rule on the long tree and clock nets, which are routed first, a
+stop when the router gives up a rule, and an ECO step for the nets left near the budget
+(doc/flow.rst, sections Channels and Crosstalk in the flow). The outline and every pin are release
+1.3's. Strips M and N stand 53.10 and 4.26 um lower, and the clocks' mean arrivals, to which the
+top balances its interface registers, move with the trees (doc/integration.rst). signoff/pending
+is empty.
 
-One `make -j2 signoff THREADS=8` from a clean checkout of commit 1cafc8a (run 028,
-runs/028_clean_checkout.rst) built all four levels to GDS, byte for byte the layouts of runs 026
-and 027, gave SIGNOFF PASS on each with `--record`, wrote a record equal to the committed one, and
-every project check passed, the crosstalk check of the ECO revisions included.
+One `make signoff` from a clean checkout of commit FIGURE(commit of run 029) (run 029) built both
+levels to GDS and gave FIGURE(run 029 sign-off verdicts of bdu and bdu_narrow with --record),
+and FIGURE(run 029 project checks: result and any that failed).
+The figures below are those of run 029: the RTL of commit 5be116e and the bench of commit 65512a3,
+both as in release 1.3, and the flow of commit FIGURE(commit of the flow of run 029). Release 1.3's
+column gives the delivered ECO revisions of run 026, which run 028 reproduced.
 
-The figures below are those of run 026 (`make signoff` at commit 9600785, with the ECO levels'
-sign-off run again alone at commit 2733587 after they ran out of memory beside the released ones),
-which run 028 reproduced:
-the RTL of commit 5be116e, the bench of commit 65512a3, the flow of commit b6c5e3d for the released
-layouts and the ECO of commit 9600785. Release 1.2 (tag v1.2, run 025) and release 1.1 (tag v1.1, run 023) delivered the
-released revisions; release 1.0 (tag v1.0, run 021) the layouts of run 020.
+Release 1.3 (tag v1.3, runs/027_release.rst) delivered `bdu_si` and `bdu_narrow_si`, release 1.2's
+layouts after a crosstalk ECO (runs/026_crosstalk_eco.rst). To rebuild it, `git checkout v1.3`
+and `make signoff`, which there builds and signs off all four levels. Release 1.2 (tag v1.2, run
+025) and release 1.1 (tag v1.1, run 023) delivered the flow's layouts; release 1.0 (tag v1.0, run
+021) the layouts of run 020.
 
-| Target | Limit | bdu_si | bdu_narrow_si | bdu (released) | bdu_narrow (released) |
-|---|---|---|---|---|---|
-| Sign-off verdict (run 026) | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks |
-| Worst setup / hold slack at sign-off | >= 0 | 0.572 / 0.048 ns | 0.974 / 0.088 ns | 0.591 / 0.033 ns | 0.975 / 0.085 ns |
-| Setup and hold, func and shift, slow, typical and fast | met | met (42 of 42) | met (42 of 42) | met (42 of 42) | met (42 of 42) |
-| Peak glitch on reset / test-control nets (`make crosstalk-check`) | 0.20 of the supply | 0.105 / 0.166 | 0.110 / 0.171 | 0.264 / 0.416 (miss, pending) | 0.209 / 0.333 (miss, pending) |
-| Clock delta delay, late plus early, slow | 0.165 ns | 0.102 ns | 0.098 ns | 0.101 ns | 0.086 ns |
-| Main-clock insertion delay, latest register, slow, extracted (`make insertion-check`) | 3.0 ns | 2.839 ns | 2.767 ns | 2.830 ns | 2.768 ns |
-| Insertion delay at the typical / fast corner | | 1.831 / 1.238 ns | 1.775 / 1.256 ns | 1.824 / 1.238 ns | 1.774 / 1.255 ns |
-| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | 116 ps, 0.350 ns | 125 ps, 0.323 ns | 116 ps, 0.354 ns | 125 ps, 0.323 ns |
-| Slew, capacitance, fanout | Liberty and SDC | pass (19 of 19) | pass (19 of 19) | pass (19 of 19) | pass (19 of 19) |
-| Antenna, DRC, LVS | clean | pass, 0, pass | pass, 0, pass | pass, 0, pass | pass, 0, pass |
-| Static IR drop, worst rail | 3% | 0.53 mV (0.04%) | 2.14 mV (0.18%) | 0.53 mV (0.04%) | 2.06 mV (0.17%) |
-| Router violations | 0 | 0 | 0 | 0 | 0 |
-| Global-route overflow at full capacity (`make overflow-check`) | none | 47 (miss, pending) | 86 (miss, pending) | 29 (miss, pending) | 64 (miss, pending) |
-| ECO against the released layout (sign-off `frozen`) | only what the ECO changes | pass (8 of 8) | pass (8 of 8) | | |
-| ECO netlist against the released final netlist (`make eq-eco`) | proved | EQUIVALENT | EQUIVALENT | | |
-| RTL register comparison, equivalence with synthesis (sign-off `rtl`, `equiv`) | all, proved | pass | pass | pass | pass |
-| Final netlist against the RTL through the placed one (`make eq-final`) | proved | | | EQUIVALENT | EQUIVALENT |
-| test_cycles / burst_cycles | 128 / 50,000 | 128 / 29,346 | same | same | same |
-| Mutants caught, all / control | 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% |
-| Coverage, lines and branches | 90% | 98.9% / 97.7% | same | same | same |
-| Start utilization | 47% / at most 56% | 47.00% | 51.01% | 47.00% | 51.01% |
-| Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | 8,721,262 um2 | 8,503,226 um2 | 8,721,262 um2 | 8,503,226 um2 |
-| Pins: north, south and west unchanged, east moved by the cut; ECO pins as released | exact | pass | pass (cut 90.410 um) | pass | pass (cut 90.410 um) |
-| Power on the workload (sign-off `power`) | | 41.8 mW | 41.5 mW | 41.8 mW | 41.5 mW |
+| Target | Limit | bdu | bdu_narrow | Release 1.3: bdu_si / bdu_narrow_si (run 026) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FIGURE(bdu sign-off verdict and checks passed, run 029) | FIGURE(bdu_narrow sign-off verdict and checks passed, run 029) | PASS, 30 checks / PASS, 30 checks |
+| Worst setup / hold slack at sign-off | >= 0; hold at fast at least 0.033 / 0.085 ns (goal, release 1.2) | FIGURE(bdu setup_slack_ns / hold_slack_ns, run 029) | FIGURE(bdu_narrow setup_slack_ns / hold_slack_ns, run 029) | 0.572 / 0.048 ns, 0.974 / 0.088 ns |
+| Setup and hold, func and shift, slow, typical and fast | met | FIGURE(bdu slack check items, run 029) | FIGURE(bdu_narrow slack check items, run 029) | met (42 of 42) on both |
+| Peak glitch on reset / test-control nets (`make crosstalk-check`) | 0.20 of the supply | FIGURE(bdu worst peak glitch reset / test control, run 029) | FIGURE(bdu_narrow worst peak glitch reset / test control, run 029) | 0.105 / 0.166, 0.110 / 0.171 |
+| Clock delta delay, late plus early, slow | 0.165 ns | FIGURE(bdu clock delta late plus early ns, run 029) | FIGURE(bdu_narrow clock delta late plus early ns, run 029) | 0.102 ns, 0.098 ns |
+| Main-clock insertion delay, latest register, slow, extracted (`make insertion-check`) | 3.0 ns | FIGURE(bdu insertion delay slow ns, run 029) | FIGURE(bdu_narrow insertion delay slow ns, run 029) | 2.839 ns, 2.767 ns |
+| Insertion delay at the typical / fast corner | | FIGURE(bdu insertion delay typ / fast ns, run 029) | FIGURE(bdu_narrow insertion delay typ / fast ns, run 029) | 1.831 / 1.238 ns, 1.775 / 1.256 ns |
+| Clock checks (register clock slew, port skew) | 150 ps, 0.5 ns | FIGURE(bdu clock_slew_ps and port_skew_ns, run 029) | FIGURE(bdu_narrow clock_slew_ps and port_skew_ns, run 029) | 116 ps, 0.350 ns; 125 ps, 0.323 ns |
+| Slew, capacitance, fanout | Liberty and SDC | FIGURE(bdu electrical check items, run 029) | FIGURE(bdu_narrow electrical check items, run 029) | pass (19 of 19) on both |
+| Antenna, DRC, LVS | clean | FIGURE(bdu antenna, DRC count, LVS, run 029) | FIGURE(bdu_narrow antenna, DRC count, LVS, run 029) | pass, 0, pass on both |
+| Static IR drop, worst rail | 3% | FIGURE(bdu ir_drop_mv and ir_drop_pct, run 029) | FIGURE(bdu_narrow ir_drop_mv and ir_drop_pct, run 029) | 0.53 mV (0.04%), 2.14 mV (0.18%) |
+| Router violations | 0 | FIGURE(bdu router_violations, run 029) | FIGURE(bdu_narrow router_violations, run 029) | 0, 0 |
+| Global-route overflow at full capacity, before detailed routing / fresh route of the final placement (`make overflow-check`) | none | FIGURE(bdu full-capacity overflow before detailed routing / fresh route, run 029) | FIGURE(bdu_narrow full-capacity overflow before detailed routing / fresh route, run 029) | 29 / 47, 64 / 86 (miss, pending) |
+| RTL register comparison, equivalence with synthesis (sign-off `rtl`, `equiv`) | all, proved | FIGURE(bdu rtl and equiv checks, run 029) | FIGURE(bdu_narrow rtl and equiv checks, run 029) | pass on both |
+| Final netlist against the RTL through the placed one (`make eq-final`) | proved | FIGURE(bdu eq-final verdict, run 029) | FIGURE(bdu_narrow eq-final verdict, run 029) | EQUIVALENT on the released layouts, and each ECO netlist to its released one |
+| test_cycles / burst_cycles | 128 / 50,000 | FIGURE(bdu bench_test_cycles / bench_burst_cycles, run 029) | FIGURE(bdu_narrow bench_test_cycles / bench_burst_cycles, run 029) | 128 / 29,346 on both |
+| Mutants caught, all / control | 85% | FIGURE(bdu mutants_percent / control_mutants_percent, run 029) | FIGURE(bdu_narrow mutants_percent / control_mutants_percent, run 029) | 100% / 85% on both |
+| Coverage, lines and branches | 90% | FIGURE(bdu lines_percent / branches_percent, run 029) | FIGURE(bdu_narrow lines_percent / branches_percent, run 029) | 98.9% / 97.7% on both |
+| Start utilization | 47% / at most 56% | FIGURE(bdu start utilization from floorplan.rpt, run 029) | FIGURE(bdu_narrow start utilization from floorplan.rpt, run 029) | 47.00%, 51.01% |
+| Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | FIGURE(bdu die_area_um2, run 029) | FIGURE(bdu_narrow die_area_um2, run 029) | 8,721,262 um2, 8,503,226 um2 |
+| Pins: north, south and west unchanged, east moved by the cut; every pin as in release 1.3 (`make compare-abstracts`) | exact | FIGURE(bdu pin table comparison, run 029) | FIGURE(bdu_narrow revision cut and pin table comparison, run 029) | pass, pass (cut 90.410 um) |
+| Power on the workload (sign-off `power`) | | FIGURE(bdu power_mw, run 029) | FIGURE(bdu_narrow power_mw, run 029) | 41.8 mW, 41.5 mW |
 
-Still open, in signoff/pending: global-route overflow at full capacity on every level, along the
-strips' edges beside the gutter's mouths on channel B, which the detailed router routes clean; the
-cure left is more room in channel B, a floorplan change not tried. The ECO revisions' figures come
-from a fresh global route of their final placement, the released ones' from the flow before
-detailed routing. Against the released layouts the ECO leaves the insertion delay of `bdu_si` 9 ps
-later and the SRAM branch's advance of `bdu_narrow_si` 14 ps smaller at the slow corner (the
-router moved wires beside clock nets), both well inside their limits. Holding the clock nets'
-wires in place during the ECO was tried in run 028 and made the insertion delay later still (41 and
-11 ps against released), since the router then laid the rerouted neighbours against the clock
-trunks; it was not kept. Three mutants survive
-(`bdu_acq.sv:890`, `bdu_cancel.sv:216`, `bdu_seq.sv:456`), which doc/verification.rst gives as
-equal at the ports in functional operation; only the second is proved so. Mutant
-`bdu_stream.sv:100` is equal too, and `make mutant-proof` proves it on its unit; the sign-off
-command's own proof of it stops at a CPU-time limit under load, so a loaded run can count it as a
-survivor (96.7%), as a clean-checkout run of commit 7d6c654 did on `bdu_narrow`. In runs 026, 027
-and 028 the command proved it equal on all four levels (100% / 85% on each).
+Still open: sign-off's DRC does not check density, so the top fills the chip and checks density
+with the block in place, again for release 1.4, whose strips and channels moved
+(doc/integration.rst, section Metal fill and density). The crosstalk check is a bound, not a
+simulation: every neighbour switches at the worst moment, and the receivers' noise immunity is left
+out (doc/flow.rst, section Crosstalk). Three mutants survive (`bdu_acq.sv:890`,
+`bdu_cancel.sv:216`, `bdu_seq.sv:456`), which doc/verification.rst gives as equal at the ports in
+functional operation; only the second is proved so. Mutant `bdu_stream.sv:100` is equal too, and
+`make mutant-proof` proves it on its unit; the sign-off command's own proof of it stops at a
+CPU-time limit under load, so a loaded run can count it as a survivor (96.7%), as a
+clean-checkout run of commit 7d6c654 did on `bdu_narrow`. In runs 026, 027 and 028 the command
+proved it equal on all four levels (100% / 85% on each), and in run 029
+FIGURE(run 029 mutant result of bdu_stream.sv:100 on bdu and bdu_narrow).
 
 ## Hand-off views
 
-`make handoff` writes, for each of the four levels, into build/handoff/LEVEL/: GDS, the LEF abstract,
-Liberty and SPEF at the slow, typical and fast corners, the netlist, the SDC of both modes and a
-manifest with checksums and the commit (for `bdu_si` and `bdu_narrow_si` it names the ECO), from
-the final database alone. The top takes build/handoff/bdu_si/ and build/handoff/bdu_narrow_si/.
-`make compare-abstracts` holds the narrow revision's pins to the full one's, `make
-eco-compare-abstracts` does the same for the ECO revisions and holds each to its released revision,
-and `make liberty-check` compares each Liberty with timing on the routed database
-(doc/integration.rst). Release 1.3 (tag v1.3) is run 027, on the layouts of runs 024 and 026;
-release 1.2 (tag v1.2) is run 025, on the layouts of run 024; release 1.1 (tag v1.1) is run 023.
+`make handoff` writes, for each of the two revisions, into build/handoff/REVISION/: GDS, the LEF
+abstract, Liberty and SPEF at the slow, typical and fast corners, the netlist, the SDC of both
+modes and a manifest with checksums and the commit, from the final database alone. The top takes
+build/handoff/bdu/ and build/handoff/bdu_narrow/, and balances its interface registers to the
+clocks' mean arrivals of release 1.4 (doc/integration.rst, section What the top balances).
+`make compare-abstracts` holds the narrow revision's pins to the full one's and each revision's abstract
+to the pin table of release 1.3's delivered abstract (tests/cases/pins/), and `make liberty-check`
+compares each Liberty with timing on the routed database (doc/integration.rst). Release 1.4 (tag
+v1.4) is run 030, on the layouts of run 029; release 1.3 (tag v1.3) is run 027, on the layouts of
+runs 024 and 026; release 1.2 (tag v1.2) is run 025, on the layouts of run 024; release 1.1 (tag
+v1.1) is run 023.
 
 ## Use
 
     make ci          # the checks that CI runs (the test command)
     make place       # synthesis and placement of both outlines
     make gds         # both outlines to GDS
-    make eco         # the crosstalk ECO revisions from the released final databases
-    make crosstalk-check  # peak glitch and clock delta delay on all four levels
+    make crosstalk-check  # peak glitch and clock delta delay on both revisions
+    make overflow-check  # global-route overflow at full capacity, routing stage and finish
+    make overflow-map  # channel B's cut table and overflowing edges on the routed database
+    make floorplan-picture  # the picture above, from the placed bdu
     make signoff     # everything from the checkout, then the sign-off command (--record) and own checks
     make release     # the same with the sign-off command's release bars, against the committed record
-    make handoff     # the hand-off views of the four levels from their final databases
+    make handoff     # the hand-off views of both revisions from their final databases
     make model       # the Murphi models of the sample buffer
     make mbist-fault-check  # the self-test on our own SRAM model, fault-free and with a coupling fault
     make mutant-proof  # the unit proof that mutant bdu_stream.sv:100 is equal
