@@ -8,9 +8,11 @@ test or run that covers it, and its state. A row stays open until that test or r
 passes. States are those of run 024, the closing sign-off (runs/024_trees_by_band.rst): the
 bench rows are closed by the bench of commit 27aa0c4, whose runs all passed under that run's
 ``bench`` check (12 of 12 items, both levels), and the layout rows by that run's checks named in
-each row. Row X1 came from run 026. Rows X2 to X6 came from the layout revision of release 1.4
+each row. Row X1 came from run 026. Rows X2 to X7 came from the layout revision of release 1.4
 (channel B at 198.60 um, crosstalk rules in the flow, the ECO revisions retired), and their states
-are those of the release run of release 1.4, run 030.
+are those of run 029, the sign-off run of that revision from a clean checkout with ``--record``
+(runs/029_layout_revision.rst).
+Release 1.4 is not yet tagged, and its release run is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +74,8 @@ are those of the release run of release 1.4, run 030.
      - Keep-outs of 5 and 2 um, the decoder, link registers, ring and self-test in the gutter, and
        region sizes from measured areas so that none starts above 65%.
      - floorplan check in CI (region densities), runs 006 and 009
-     - closed
+     - closed up to release 1.3; in release 1.4 the narrow outline's gutter beside strip S starts
+       over the limit (row X7)
    * - R8
      - The narrow revision's gutter shrinks with the lane count until 200 signals fill 91% of its
        tracks.
@@ -148,7 +151,9 @@ are those of the release run of release 1.4, run 030.
        control) of the supply in ``bdu_si``, 0.110 and 0.171 in ``bdu_narrow_si``, clock delta
        0.102 and 0.098 ns, SIGNOFF PASS on both (run 026); open then in the released revisions.
        From release 1.4 the flow builds the fix in (rows X3 and X4) and the ECO revisions are
-       retired: FIGURE(run 030 crosstalk check of bdu and bdu_narrow: worst peak glitch reset / test control, clock delta)
+       retired. In run 029 the check passes on ``bdu`` and ``bdu_narrow``, with a worst peak
+       glitch of 0.086 (reset) and 0.146 (test control) of the supply in ``bdu`` and 0.150 and
+       0.101 in ``bdu_narrow``, and a clock delta of 0.056 and 0.050 ns.
    * - X2
      - Channel B at 149.76 um is full at the gutter's east mouth. At full capacity the cut at
        x = 1,951.2 um carries 661 horizontal wires against 657 tracks on Metal3 and Metal5, where a
@@ -167,7 +172,8 @@ are those of the release run of release 1.4, run 030.
      - ``make overflow-check`` on 9_route.global.timing and on the finish's fresh global route of
        the final placement (11_finish.global.timing), in ``make signoff``; ``make overflow-map``
        for the cause (doc/channel_b_mouth.png)
-     - FIGURE(run 030 overflow-check: full-capacity overflow of bdu and bdu_narrow before detailed routing and in the fresh route)
+     - closed: no gcell edge over full capacity in either outline, before detailed routing and in
+       the fresh route (run 029)
    * - X3
      - A routing rule that would overflow a gcell is given up by the global router, which then
        routes the net like any other, so a crosstalk rule can lapse unseen. With a rule on every
@@ -180,7 +186,8 @@ are those of the release run of release 1.4, run 030.
        whose guides the detailed router follows stops the flow. Routed first, the trial gave up
        none.
      - routing stage of every build (9_route.rules, the stop), ``make signoff``
-     - FIGURE(run 030 rules given up in 9_route.rules of bdu and bdu_narrow)
+     - closed: no rule given up in any global route of the routing stage, with 114 nets under a
+       rule in ``bdu`` and 112 in ``bdu_narrow`` (run 029)
    * - X4
      - Repair makes the test-control nets. ``scan_en`` kept the buffer tree that repair built at
        scan stitching, so its worst nets were driven at drive 1 or 2 and ran hundreds of microns
@@ -194,7 +201,9 @@ are those of the release run of release 1.4, run 030.
        budget.
      - ``make crosstalk-check`` on the final layouts (peak glitch 20% of the supply, clock delta
        0.165 ns), with the same figures of the routed database feeding the ECO stage
-     - FIGURE(run 030 crosstalk check of bdu and bdu_narrow: worst peak glitch on test-control nets and its net)
+     - closed: worst peak glitch on a test-control net 0.146 of the supply in ``bdu``
+       (``scan_enable_tree_band4_1_37_net``, slow) and 0.101 in ``bdu_narrow``
+       (``gate_enable0_tree_band2_0_11_net``, fast), run 029
    * - X5
      - The crosstalk check's budgets stood in the ECO revisions' sign-off configurations, so
        retiring those levels would leave the check of the delivered revisions without its budgets.
@@ -205,7 +214,8 @@ are those of the release run of release 1.4, run 030.
      - ``make crosstalk-check``, seen failing from the new place on release 1.3's ``bdu`` layout
        (0.264 of the supply on the reset root and 0.416 on the test-enable root, 23 nets over the
        budget) with its pending row taken out, and passing on ``bdu_si``
-     - FIGURE(run 030 crosstalk check verdicts of bdu and bdu_narrow)
+     - closed: the check passes on ``bdu`` and ``bdu_narrow`` with the budgets of signoff/bdu.toml
+       and signoff/bdu_narrow.toml (run 029)
    * - X6
      - The port budgets count from each clock's mean arrival at the block's registers, to which
        the top balances its interface registers. Strip M and the trees moved, so the means move
@@ -219,4 +229,21 @@ are those of the release run of release 1.4, run 030.
      - sign-off figures ``clock_arrival_clk_func_CORNER_ns`` and
        ``clock_arrival_ring_clk_func_CORNER_ns``, sign-off ``clocks`` (port registers within 0.5
        and 1.2 ns of the mean), doc/integration.rst
-     - FIGURE(run 030 clock_arrival_clk_func_slow_1p08V_125C_ns of bdu and bdu_narrow and clocks check state)
+     - closed in the block: ``clk`` mean at the slow corner 2.166 ns in ``bdu`` and 2.110 ns in
+       ``bdu_narrow`` (2.2828 and 2.2431 ns in release 1.3's ECO revisions, run 028), given in the
+       integration notes, and sign-off ``clocks`` passes on both (run 029)
+   * - X7
+     - Channel B's added height comes out of channel A (53.10 um), whose planned density rises to
+       73.2% in ``bdu`` and 75.1% in ``bdu_narrow``, so more of its logic spreads into the gutter.
+       The narrow outline has no east column to take that spill, and its gutter beside strip S
+       starts placement over the floorplan's 65% (57.8% in release 1.3).
+     - medium
+     - None that keeps channel B's route. With channel B at 26, 25 and 24 gcells that gutter still
+       started at 65.9, 66.1 and 65.2%, and at 23 gcells (63.2%) the global route left 22 and 56
+       gcell edges over full capacity and gave up the rules of 42 and 35 nets (doc/flow.rst, section
+       Channels). Channel B keeps 28 gcells, and the miss stands in signoff/pending under
+       ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``.
+     - floorplan check (region densities at the start of placement, ``make check_floorplan``), in
+       CI and in ``make signoff``
+     - open, pending: 69.0% against 65% in run 029 (floorplan check state ``pend``). Its cells
+       route and time in the same run.

@@ -9,13 +9,13 @@ and scan and the SRAM self-test are on the south edge. The ports are specified i
 note (Interface of the BDU), and the flow that builds the block in the floorplan and flow note
 (Floorplan and layout flow).
 
-The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow
-builds them. ``make handoff`` writes their views into build/handoff/bdu/ and
-build/handoff/bdu_narrow/ (section Hand-off views). Release 1.4 is run 030, which ran the sign-off
-command with its release bars on the layouts of run 029:
-FIGURE(run 030 verdicts of bdu and bdu_narrow with the release bars).
-It keeps release 1.3's outline and every pin, and changes the block's inside (section Changes
-against release 1.3).
+The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow builds
+them. ``make handoff`` writes their views into build/handoff/bdu/ and build/handoff/bdu_narrow/
+(section Hand-off views). Release 1.4 is built by run 029, a ``make signoff`` from a clean checkout,
+which gave SIGNOFF PASS on both revisions with ``--record``. Release 1.4 is not yet tagged, and its
+release run, which runs the sign-off command with its release bars, is still to come. It keeps
+release 1.3's outline and every pin, and changes the block's inside (section Changes against release
+1.3).
 
 Release 1.3 (tag v1.3) delivered the ECO revisions ``bdu_si`` and ``bdu_narrow_si`` (section
 Release 1.3's ECO revisions). Figures named by run 024 or 025 are those of release 1.2's layouts,
@@ -185,10 +185,9 @@ A top whose straps of a net are farther apart than 200 um, or stand at other hei
 block's drop computed again from its own crossings.
 
 Sign-off computes power on the testbench's sustained workload at the typical corner: 41.8 mW in
-``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024), the same in ``bdu_si`` and ``bdu_narrow_si``
-(run 026). In release 1.4 it is FIGURE(bdu power on the workload mW, run 029) and
-FIGURE(bdu_narrow power on the workload mW, run 029). The activity comes from a simulation without
-cell delays, so glitch power is not counted.
+``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024), the same in ``bdu_si`` and ``bdu_narrow_si`` (run
+026). In release 1.4 it is 41.3 mW in ``bdu`` and 41.1 mW in ``bdu_narrow`` (run 029). The activity
+comes from a simulation without cell delays, so glitch power is not counted.
 
 IR drop
 -------
@@ -201,24 +200,21 @@ The sign-off of release 1.2 (run 025, on the layouts of run 024) gives the worst
 rail below. Run 024 gave the same worst figures, 0.53 mV in ``bdu`` and 2.06 mV in ``bdu_narrow``.
 Release 1.3's ECO revisions gave 0.53 mV and 2.14 mV on their worst rail (run 026).
 
-.. list-table:: Static IR drop, run 025 on the layouts of run 024, and release 1.4 (run 029)
+.. list-table:: Static IR drop, run 025 on the layouts of run 024
    :header-rows: 1
 
    * - Rail
-     - ``bdu``, run 025
-     - ``bdu_narrow``, run 025
-     - ``bdu``, release 1.4
-     - ``bdu_narrow``, release 1.4
+     - ``bdu``
+     - ``bdu_narrow``
    * - ``VDD``
      - 0.532 mV (0.044%)
      - 0.581 mV (0.048%)
-     - FIGURE(bdu static IR drop VDD mV and %, run 029)
-     - FIGURE(bdu_narrow static IR drop VDD mV and %, run 029)
    * - ``VSS``
      - 0.386 mV (0.032%)
      - 2.059 mV (0.172%)
-     - FIGURE(bdu static IR drop VSS mV and %, run 029)
-     - FIGURE(bdu_narrow static IR drop VSS mV and %, run 029)
+
+In release 1.4 the drop on the worst rail is 0.526 mV (0.044%) in ``bdu`` and 0.583 mV (0.049%)
+in ``bdu_narrow`` (run 029). The record of that run keeps the worst rail only.
 
 Clocks
 ------
@@ -284,13 +280,13 @@ and 3.821 ns, run 020 3.138 and 2.964 ns, run 022 2.887 and 2.948 ns. The table 
    * - Latest arrival, slow / typical / fast
      - 2.839 / 1.831 / 1.238 ns
      - 2.767 / 1.775 / 1.256 ns
-     - FIGURE(bdu clk latest arrival slow / typ / fast ns, make insertion-check, run 029)
-     - FIGURE(bdu_narrow clk latest arrival slow / typ / fast ns, make insertion-check, run 029)
+     - 2.527 / 1.641 / 1.121 ns
+     - 2.530 / 1.633 / 1.111 ns
    * - Register mean, slow
      - 2.283 ns
      - 2.243 ns
-     - FIGURE(bdu clk register mean slow ns, make insertion-check, run 029)
-     - FIGURE(bdu_narrow clk register mean slow ns, make insertion-check, run 029)
+     - 2.166 ns
+     - 2.110 ns
 
 A top that balances its trees to 3.0 ns needs no allowance for a block that meets the limit.
 
@@ -324,9 +320,9 @@ estimates, and on the final layouts from the extracted arrivals of ``make insert
 At the slow corner the branch gives more than the review asks for. At the fast corner it gives a
 little less, and the ECO's hold repair, with its margin of 15 ps, covers the rest at the SRAM
 inputs. In release 1.3's ECO revisions the advance on the final layouts was 0.975 / 0.343 ns and
-0.949 / 0.350 ns at the slow / fast corner (run 026). In release 1.4 it is
-FIGURE(bdu SRAM clock advance slow / fast ns on the final layout, run 029) in ``bdu`` and
-FIGURE(bdu_narrow SRAM clock advance slow / fast ns on the final layout, run 029) in ``bdu_narrow``.
+0.949 / 0.350 ns at the slow / fast corner (run 026). In release 1.4 it is 1.061 / 0.426 ns in
+``bdu`` and 0.809 / 0.264 ns in ``bdu_narrow``, from the extracted arrivals of ``make
+insertion-check`` in run 029.
 The narrow outline's ECO file also pads every end under 100 ps of hold on the flow's timer, because
 its first layout with the taller channel B held only 72 ps at sign-off's fast corner on bank 11's
 and bank 8's SRAM inputs. Sign-off's goals ask for at least release 1.2's hold at the fast corner,
@@ -352,10 +348,10 @@ corner was 1.298 ns in ``bdu`` and 1.438 ns in ``bdu_narrow``.
 
 The means move in release 1.4, and the top must take the change up. Strip M stands 53.10 um lower
 and the clock trees are built on the new placement, beside the new reset, test-enable and
-``scan_en`` trees, so the registers' clocks arrive at other times. In the trial layouts of the
-revision the latest ``clk`` arrival at the slow corner with its crosstalk delta came to about
-2.54 ns, against 2.8645 ns in ``bdu_si`` (run 028). A top balanced to release 1.3's means must be
-balanced again to release 1.4's, and its boundary timed again with release 1.4's views.
+``scan_en`` trees, so the registers' clocks arrive at other times. In run 029 the latest ``clk``
+arrival at the slow corner with its crosstalk delta came to 2.532 ns in ``bdu`` and 2.531 ns in
+``bdu_narrow``, against 2.8645 ns in ``bdu_si`` (run 028). A top balanced to release 1.3's means
+must be balanced again to release 1.4's, and its boundary timed again with release 1.4's views.
 
 .. list-table:: Mean arrival at the registers, sign-off's ``clock_arrival`` figures (ns)
    :header-rows: 1
@@ -363,42 +359,41 @@ balanced again to release 1.4's, and its boundary timed again with release 1.4's
    * - Clock, corner
      - ``bdu_si``, run 028
      - ``bdu_narrow_si``, run 028
-     - ``bdu``, release 1.4
-     - ``bdu_narrow``, release 1.4
+     - ``bdu``, run 029
+     - ``bdu_narrow``, run 029
    * - ``clk``, slow
      - 2.2828
      - 2.2431
-     - FIGURE(bdu clock_arrival_clk_func_slow_1p08V_125C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_clk_func_slow_1p08V_125C_ns, run 029)
+     - 2.166
+     - 2.110
    * - ``clk``, typical
      - 1.4632
      - 1.4403
-     - FIGURE(bdu clock_arrival_clk_func_typ_1p20V_25C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_clk_func_typ_1p20V_25C_ns, run 029)
+     - 1.393
+     - 1.352
    * - ``clk``, fast
      - 0.9876
      - 0.9749
-     - FIGURE(bdu clock_arrival_clk_func_fast_1p32V_m40C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_clk_func_fast_1p32V_m40C_ns, run 029)
+     - 0.946
+     - 0.912
    * - ``ring_clk``, slow
      - 1.3062
      - 1.4396
-     - FIGURE(bdu clock_arrival_ring_clk_func_slow_1p08V_125C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_slow_1p08V_125C_ns, run 029)
+     - 1.448
+     - 1.232
    * - ``ring_clk``, typical
      - 0.8108
      - 0.8957
-     - FIGURE(bdu clock_arrival_ring_clk_func_typ_1p20V_25C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_typ_1p20V_25C_ns, run 029)
+     - 0.899
+     - 0.765
    * - ``ring_clk``, fast
      - 0.5321
      - 0.5911
-     - FIGURE(bdu clock_arrival_ring_clk_func_fast_1p32V_m40C_ns, run 029)
-     - FIGURE(bdu_narrow clock_arrival_ring_clk_func_fast_1p32V_m40C_ns, run 029)
+     - 0.585
+     - 0.500
 
-At the slow corner the ``clk`` mean moves by
-FIGURE(bdu clk mean at slow less bdu_si's 2.2828 ns, run 029) in ``bdu`` and by
-FIGURE(bdu_narrow clk mean at slow less bdu_narrow_si's 2.2431 ns, run 029) in ``bdu_narrow``.
+At the slow corner the ``clk`` mean moves 0.117 ns earlier in ``bdu`` and 0.133 ns earlier in
+``bdu_narrow``.
 With the top balanced to the new means, the port timing of release 1.4 is that of the table below
 and of its models (section Liberty check).
 
@@ -409,35 +404,29 @@ measured 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and r
 in both revisions. The figures of release 1.2 below are those of its sign-off (run 025, on the
 layouts of run 024). The port skew that the run records and the sign-off figures give, 0.354 and
 0.323 ns, is the largest over both modes and lies in ``shift``. Release 1.3's ECO revisions gave
-0.350 and 0.323 ns (run 026), and release 1.4 gives FIGURE(bdu and bdu_narrow port_skew_ns, run 029).
+0.350 and 0.323 ns (run 026), and release 1.4 gives 0.255 and 0.250 ns (run 029), with the clock
+checks passing in both revisions. The record of run 029 keeps only that largest figure, so the
+table below gives release 1.2's alone.
 
-.. list-table:: Port registers' largest distance from the mean arrival, run 025 and release 1.4 (ns)
+.. list-table:: Port registers' largest distance from the mean arrival, run 025 (ns)
    :header-rows: 1
 
    * - Registers
      - Limit
-     - ``bdu``, run 025
-     - ``bdu_narrow``, run 025
-     - ``bdu``, release 1.4
-     - ``bdu_narrow``, release 1.4
+     - ``bdu``
+     - ``bdu_narrow``
    * - ``clk``, ``func``, slow / typical / fast
      - 0.5
      - 0.238 / 0.176 / 0.128
      - 0.284 / 0.248 / 0.220
-     - FIGURE(bdu clk port registers' distance from the mean, func, slow / typ / fast ns, run 029)
-     - FIGURE(bdu_narrow clk port registers' distance from the mean, func, slow / typ / fast ns, run 029)
    * - ``ring_clk``, ``func``, slow
      - 1.2
      - 0.176
      - 0.105
-     - FIGURE(bdu ring_clk port registers' distance from the mean, func, slow ns, run 029)
-     - FIGURE(bdu_narrow ring_clk port registers' distance from the mean, func, slow ns, run 029)
    * - every port register, ``shift``, slow
      - 1.2
      - 0.354
      - 0.323
-     - FIGURE(bdu port registers' distance from the mean, shift, slow ns, run 029)
-     - FIGURE(bdu_narrow port registers' distance from the mean, shift, slow ns, run 029)
 
 Port timing
 -----------
@@ -522,8 +511,9 @@ Scan is full. The registers are stitched in the layout into seven chains on ``cl
 ``scan_out[7]``, so no chain mixes the clocks. In the final layouts of run 024 the ``clk`` chains
 hold 1,835 to 1,837 registers each in ``bdu`` and 1,834 to 1,837 in ``bdu_narrow``, and the ring
 chain 264, and the shift simulation of run 024 passed through all eight. The chains are stitched
-by location, so release 1.4's follow its placement:
-FIGURE(bdu and bdu_narrow clk chain lengths, ring chain length and scan shift result, run 029).
+by location, so release 1.4's follow its placement. In run 029 the ``clk`` chains hold 1,835 to
+1,837 registers each in ``bdu`` and 1,835 to 1,836 in ``bdu_narrow``, the ring chain 264 in both,
+and the shift simulation passed through all eight chains of both revisions.
 The chains exist only in the layout. The RTL ties ``scan_out`` low, and the netlist of the views
 holds the chains.
 
@@ -595,8 +585,10 @@ The block is delivered without fill. The flow's finishing step places the kit's 
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. In run
 025 sign-off's DRC found no shape on any of the kit's filler layers, and none on its no-fill layers,
 from Activ to TopMetal2, in the GDS of run 024. The SRAM's layout in the kit has none either, so no
-part of the block is closed to fill. Release 1.4's finish is the same:
-FIGURE(run 029 sign-off DRC: shapes on the kit's filler and no-fill layers in the GDS of bdu and bdu_narrow).
+part of the block is closed to fill. Release 1.4's finish is the same. In the GDS of ``bdu`` and
+``bdu_narrow`` of run 029 no shape stands on any of the 28 filler and no-fill layers that the kit's
+DRC deck defines. They were counted with KLayout on the GDS, because that run's DRC logs were not
+kept.
 
 Sign-off's DRC did not check density. It ran the kit's main deck with the SRAMs as black boxes,
 and its report states that density was not checked and that the kit's extra rules were not run.
@@ -754,12 +746,14 @@ The late clock-to-output tables stand up to 10 ps above the routed database's la
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
 The views of the final layouts of run 024 passed every check in runs 024 and 025, on 250 arcs at
-each corner of each revision. Those of release 1.4:
-FIGURE(run 029 Liberty check of bdu and bdu_narrow: result, arcs per corner, largest difference ns). The clock tree path is the latest arrival at a register or SRAM clock
-pin, without derate and with no driver at the clock pin. The insertion delay of the section Main
-clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at the pin, and
-is 0.212 and 0.229 ns later at the slow corner. The clock-to-output column gives the report output
-whose arc differed most from the routed database.
+each corner of each revision. Those of release 1.4 passed every check in run 029, on 250 arcs at
+each corner of each revision, with a largest difference of +0.009 ns in ``bdu`` (``rpt_data[33]``,
+slow) and -0.003 ns in ``bdu_narrow`` (``rpt_data[10]``, slow). The clock tree path is the latest
+arrival at a register or SRAM clock pin, without derate and with no driver at the clock pin. The
+insertion delay of the section Main clock carries the 5% late derate and the ``sg13g2_buf_4`` that
+the constraints put at the pin, and is 0.212 and 0.229 ns later at the slow corner in run 024, and
+0.185 and 0.215 ns later in run 029. The clock-to-output column gives the report output whose arc
+differed most from the routed database.
 
 .. list-table:: Model figures and the largest difference from the routed database, run 024 (ns)
    :header-rows: 1
@@ -808,11 +802,10 @@ whose arc differed most from the routed database.
      - -0.001
 
 The clock tree paths and clock-to-output arcs move with the trees in release 1.4 (section What the
-top balances). In its slow models the latest ``clk`` clock tree path is
-FIGURE(bdu and bdu_narrow latest clk clock tree path in the slow model ns, run 029), the latest
-``ring_clk`` clock tree path FIGURE(bdu and bdu_narrow latest ring_clk clock tree path in the slow model ns, run 029),
-and the latest ``rpt_data`` clock-to-output
-FIGURE(bdu and bdu_narrow latest rpt_data clock-to-output in the slow model ns with its pin, run 029).
+top balances). In its slow models of run 029 the latest ``clk`` clock tree path is 2.342 ns in
+``bdu`` and 2.315 ns in ``bdu_narrow``, the latest ``ring_clk`` clock tree path 1.404 and 1.173 ns,
+and the latest ``rpt_data`` clock-to-output at the constraints' 20 fF 4.946 ns (``rpt_data[35]``)
+and 4.188 ns (``rpt_data[43]``).
 
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -849,27 +842,36 @@ it refuses a coordinate off the database grid. Every comparison runs before the 
 tables were written from release 1.3's abstracts by ``--write-table``. On the abstracts of run 028
 (release 1.3) the mode passes for ``bdu_si``, ``bdu_narrow_si`` and ``bdu``, with 146 pins and the
 SIZE, and it fails on a copy of ``bdu_si``'s abstract with ``rpt_data[17]`` one track (0.42 um)
-north. On release 1.4's abstracts:
-FIGURE(run 029 make compare-abstracts on bdu and bdu_narrow: revision comparison and both pin-table comparisons).
+north. On release 1.4's abstracts in run 029 the revision comparison passes, with the same 146
+pins and a cut of 90.410 um, and the abstract of ``bdu`` and that of ``bdu_narrow`` each agree with
+their release 1.3 table in all 146 pins and the SIZE.
 
 Status
 ------
 
-Release 1.4 is run 030, which ran the sign-off command with its release bars on the layouts of run
-029: FIGURE(run 030 verdicts of bdu and bdu_narrow with the release bars). Run 029, a
-``make signoff`` from a clean checkout, built those layouts and gave
-FIGURE(run 029 sign-off verdicts of bdu and bdu_narrow with --record), and the project's checks of
-these notes gave FIGURE(run 029 Liberty check, abstract comparisons, scan shift, insertion delay, overflow and crosstalk checks).
-Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in ``bdu`` and
-85 ps in ``bdu_narrow``, and release 1.4 holds
-FIGURE(bdu and bdu_narrow hold_slack_func_fast_1p32V_m40C_ns, run 029). The top must leave the
-block's hold as the models give it, with no margin taken from inside the block.
+Release 1.4 is not yet tagged. Its release run (``make release``), which runs the sign-off command
+with its release bars and compares its figures with the record of run 029, is still to come. Run
+029, a ``make signoff`` from a clean checkout of commit 4886897, built the layouts of release 1.4
+and gave SIGNOFF PASS on both revisions with ``--record``. The project's checks of these notes
+passed in the same run: the Liberty check, both abstract comparisons, scan shift through every
+chain, the insertion delay (2.527 and 2.530 ns), the overflow check and the crosstalk check.
+Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in ``bdu`` and 85 ps
+in ``bdu_narrow``, and release 1.4 holds 89 and 95 ps (run 029). The top must leave the block's hold
+as the models give it, with no margin taken from inside the block.
 
-signoff/pending is empty: the global-route overflow and the crosstalk hazard that release 1.3
-carried are met by the flow's layouts in the trials of the revision, and run 029 gives
-FIGURE(run 029 overflow at full capacity, before detailed routing and in the finish's fresh route, bdu and bdu_narrow)
-and FIGURE(run 029 worst peak glitch reset / test-control and clock delta, bdu and bdu_narrow).
-Sign-off's DRC did not check density (section Metal fill and density).
+The global-route overflow and the crosstalk hazard that release 1.3 carried are met by the flow's
+layouts. In run 029 no gcell edge is over full capacity in either revision, before detailed routing
+and in the finish's fresh route. The worst peak glitch is 0.086 (reset) and 0.146 (test control) of
+the supply in ``bdu`` and 0.150 and 0.101 in ``bdu_narrow``, and the clock's delta delay, late plus
+early at the slow corner, is 0.056 and 0.050 ns.
+
+signoff/pending holds one row. Channel B's added height comes out of channel A, and the narrow
+outline has no east column to take channel A's spill, so its gutter beside strip S starts placement
+at 69.0% in run 029 against the floorplan's 65% (57.8% in release 1.3). No height of channel B in
+the trials met both that budget and a global route with no overflow and no rule given up
+(Floorplan and layout flow, section Channels), so channel B keeps 28 gcells and the item stands
+under ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``, which the floorplan check
+reports as pending. Sign-off's DRC did not check density (section Metal fill and density).
 
 Release 1.3 (tag v1.3) is run 027, on the layouts of runs 024 and 026. Run 028 rebuilt all four
 of its levels from a clean checkout of commit 1cafc8a, byte for byte the same layouts, and signed
