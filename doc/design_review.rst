@@ -12,7 +12,8 @@ each row. Row X1 came from run 026. Rows X2 to X7 came from the layout revision 
 (channel B at 198.60 um, crosstalk rules in the flow, the ECO revisions retired), and their states
 are those of run 029, the sign-off run of that revision from a clean checkout with ``--record``
 (runs/029_layout_revision.rst).
-Release 1.4 is not yet tagged, and its release run is still to come.
+The release run on the same layouts (run 030, tag v1.4) gave SIGNOFF PASS on both with the release
+bars and left every state as run 029 gave it.
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ note (Interface of the BDU), and the flow that builds the block in the floorplan
 The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow builds
 them. ``make handoff`` writes their views into build/handoff/bdu/ and build/handoff/bdu_narrow/
 (section Hand-off views). Release 1.4 is built by run 029, a ``make signoff`` from a clean checkout,
-which gave SIGNOFF PASS on both revisions with ``--record``. Release 1.4 is not yet tagged, and its
-release run, which runs the sign-off command with its release bars, is still to come. It keeps
+which gave SIGNOFF PASS on both revisions with ``--record``. Run 030, ``make release`` on the same
+layouts, gave SIGNOFF PASS on both with the release bars: that is release 1.4 (tag v1.4). It keeps
 release 1.3's outline and every pin, and changes the block's inside (section Changes against release
 1.3).
 
@@ -849,8 +849,9 @@ their release 1.3 table in all 146 pins and the SIZE.
 Status
 ------
 
-Release 1.4 is not yet tagged. Its release run (``make release``), which runs the sign-off command
-with its release bars and compares its figures with the record of run 029, is still to come. Run
+Release 1.4 is tag v1.4. Its release run (run 030, ``make release``), which runs the sign-off command
+with its release bars and compares its figures with the record of run 029, gave SIGNOFF PASS on both
+revisions, the record check 17 of 17 on each, with the project's checks passing beside it. Run
 029, a ``make signoff`` from a clean checkout of commit 4886897, built the layouts of release 1.4
 and gave SIGNOFF PASS on both revisions with ``--record``. The project's checks of these notes
 passed in the same run: the Liberty check, both abstract comparisons, scan shift through every

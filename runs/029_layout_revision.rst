@@ -366,4 +366,4 @@ Still open
 
 - ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``: 69.0% against 65%, the trade
   above; the narrow outline's cells there route and time in this run.
-- ``make release`` on these layouts and the tag v1.4 are still to come.
+- ``make release`` on these layouts is run 030 (release 1.4, tag v1.4).

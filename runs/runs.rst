@@ -358,3 +358,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - SIGNOFF PASS on ``bdu`` and ``bdu_narrow`` with --record, every project check passed, crosstalk
        within budget as built; the ECO revisions retired; the narrow outline's gutter beside strip S
        at 69.0% at the start of placement, pending
+   * - 030
+     - both
+     - ``make release`` on the layouts of run 029 (release 1.4, tag v1.4)
+     - as run 029
+     - 0
+     - as run 029
+     - as run 029
+     - 0
+     - 1,302,438
+     - SIGNOFF PASS on both with the release bars, record 17 of 17, project checks passed with the
+       one pending item

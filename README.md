@@ -15,8 +15,9 @@ doc/verification.rst and the review table in doc/design_review.rst. Run records 
 
 ## Status
 
-**Release 1.4** is not yet tagged. The layouts of run 029 are signed off with `--record`, and
-`make release` with the sign-off command's release bars and the tag v1.4 come next.
+**Release 1.4** (tag v1.4, run 030, runs/030_release.rst): `make release` on the layouts of run 029
+gave SIGNOFF PASS on `bdu` and `bdu_narrow` with the release bars (29 passed each, the record check
+17 of 17), with every project check passing, the floorplan check with its one pending item.
 The delivered revisions are `bdu` and `bdu_narrow` again, as the flow builds them, and
 `make handoff` writes their views. Channel B is 198.60 um tall (149.76 um in release 1.3), 28 gcells of
 the global router with the SRAM edges 1.5 um inside its outer rows, so that global routing leaves
@@ -62,7 +63,7 @@ and `make signoff`, which there builds and signs off all four levels. Release 1.
 | Final netlist against the RTL through the placed one (`make eq-final`) | proved | EQUIVALENT | EQUIVALENT | EQUIVALENT on the released layouts, and each ECO netlist to its released one |
 | test_cycles / burst_cycles | 128 / 50,000 | 128 / 29,346 | 128 / 29,346 | 128 / 29,346 on both |
 | Mutants caught, all / control | 85% | 100% / 85% | 100% / 85% | 100% / 85% on both |
-| Coverage, lines and branches | 90% | pass (3 of 3), percentages not kept | pass (3 of 3), percentages not kept | 98.9% / 97.7% on both |
+| Coverage, lines and branches | 90% | 98.9% / 97.7% (run 030) | 98.9% / 97.7% (run 030) | 98.9% / 97.7% on both |
 | Region density at the start of placement, worst region (`make check_floorplan`) | 65% (floorplan) | 64.1% (east side beside strip S), pass | 69.0% (gutter beside strip S), pending | 56.6% (east side beside strip S), 57.8% (gutter beside strip S), run 028 |
 | Start utilization | 47% / at most 56% | 47.00% | 51.01% | 47.00%, 51.01% |
 | Die area (outline goal) | 8,677,000 to 8,765,000 / 8,460,000 to 8,546,000 um2 | 8,721,262 um2 | 8,503,226 um2 | 8,721,262 um2, 8,503,226 um2 |
@@ -96,8 +97,8 @@ build/handoff/bdu/ and build/handoff/bdu_narrow/, and balances its interface reg
 clocks' mean arrivals of release 1.4 (doc/integration.rst, section What the top balances).
 `make compare-abstracts` holds the narrow revision's pins to the full one's and each revision's abstract
 to the pin table of release 1.3's delivered abstract (tests/cases/pins/), and `make liberty-check`
-compares each Liberty with timing on the routed database (doc/integration.rst). Release 1.4 is not
-yet tagged, and its release run is still to come. Release 1.3 (tag v1.3) is run 027, on the layouts
+compares each Liberty with timing on the routed database (doc/integration.rst). Release 1.4 (tag v1.4)
+is run 030, on the layouts of run 029. Release 1.3 (tag v1.3) is run 027, on the layouts
 of runs 024 and 026; release 1.2 (tag v1.2) is run 025, on the layouts of run 024; release 1.1 (tag
 v1.1) is run 023.
 
