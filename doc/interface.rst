@@ -230,7 +230,8 @@ that the ``clk`` domain is using.
      - ``skipped``
      - RO
      - 0
-     - Windows skipped because capture would overwrite them before they are searched.
+     - Windows and peaks given up because capture would overwrite them before their search ends or
+       their tracking starts.
    * - 16
      - ``table_full``
      - RO
@@ -295,8 +296,9 @@ are complete in the buffer and reports them in the order in which they are selec
 - The search runs in *windows*. Window ``w`` tests the ``N = groups x LANES`` starts from
   ``B = search_start + w N`` to ``B + N - 1`` in every bin from ``bin_first`` to ``bin_last``.
 - A window is searched once the committed count has reached ``B + N - 1 + 76,800``. A window whose
-  first start ``B`` lies more than 131,072 samples behind the committed count when its turn comes
-  is skipped and counted in ``skipped``.
+  first start ``B`` lies more than 131,072 samples behind the committed count when its turn comes,
+  or in any cycle while it is searched or its peak is offered, is given up: its search ends, no
+  peak of it is selected, ``skipped`` counts it, and the search moves to the next window.
 - The correlation magnitude of each start and bin is defined in the plan. A start is a candidate if
   its magnitude is at least ``threshold`` and no entry that suppresses peaks lies within two
   samples and one bin of it. The window's peak is its candidate of largest magnitude, the first in
@@ -304,10 +306,13 @@ are complete in the buffer and reports them in the order in which they are selec
 - With a peak, the search pauses and the sequencer selects the burst. With none, the search moves
   to the next window.
 
-The burst table has eight entries. A selected burst takes the lowest free entry, unless it lies
-within two samples and one bin of a failed entry marked for retry, which it then takes over. If
-every entry is live and none is taken over, the peak is dropped, ``table_full`` counts it, and the
-search moves to the next window. Otherwise the burst is tracked and decoded.
+The burst table has eight entries. A selected burst whose start lies more than 131,072 samples
+behind the committed count when it would take an entry is given up instead: it takes no entry and
+gets no report, ``skipped`` counts it, and the search moves to the next window. Otherwise it takes
+the lowest free entry, unless it lies within two samples and one bin of a failed entry marked for
+retry, which it then takes over. If every entry is live and none is taken over, the peak is
+dropped, ``table_full`` counts it, and the search moves to the next window. Otherwise the burst is
+tracked and decoded.
 
 - A burst that decodes is reported as decoded. It is then cancelled if ``cancel_en`` is set and
   its last write-back will land before capture reaches its first word, and counted in

@@ -132,8 +132,13 @@ Ordering rules, each checked by the Murphi models in the model-checking note (do
   never write a word between its read and its write-back. The tracker's read in that gap returns the
   word before the write-back.
 - The search and the tracker read only words that capture has committed. The search trails the
-  committed count by at least one burst and skips windows that lie more than 131,072 samples
-  behind it, so capture cannot overwrite a burst while it is tracked.
+  committed count by at least one burst. A window whose first start lies more than 131,072 samples
+  behind it at its turn or in any cycle of its search or offer is given up, and so is a peak whose
+  start lies that far behind when the sequencer would take an entry. Tracking therefore starts
+  on a burst at most 131,072 samples behind the committed count of a few cycles before, and ends
+  within ``burst_cycles`` (29,346 in the testbench, 50,000 at most), while capture, at one sample
+  a cycle, needs 65,536 more samples to reach the burst's first word. So capture cannot overwrite
+  a burst while it is searched or tracked.
 - The sequencer starts a cancellation only if the burst's first sample lies at most 180,224 samples
   behind the committed count. Capture writes at most a word every eight cycles, so in the 9,602
   cycles of a cancellation it writes at most 9,608 samples and cannot reach the burst.
@@ -399,14 +404,21 @@ The window control runs the sequence below. Each state lasts one cycle unless it
      - Starts the window if ``committed - s >= 76,800``, and otherwise returns to turn, so that
        the values are latched again while the window waits for samples.
    * - Search
-     - Issues the window's passes, groups ``g`` outer and bins ``k`` inner.
+     - Issues the window's passes, groups ``g`` outer and bins ``k`` inner. In any cycle of
+       search, drain or offer with ``committed - B > 131,072`` (as in check) the window is given
+       up: ``skipped`` counts it once and ``B`` grows by ``N``.
    * - Drain
-     - Waits until the last pass is scanned and every requested word has arrived.
+     - Waits until the last pass is scanned and every requested word has arrived. A window given
+       up in search or drain ends here: the words of its open runs are taken and dropped, the pass
+       pipeline is held cleared, and the control returns to turn once no run is open.
    * - Offer
-     - Holds ``peak_valid`` with the best candidate until ``peak_ready``. ``paused`` is high.
+     - Holds ``peak_valid`` with the best candidate until ``peak_ready``. In a cycle in which the
+       window is given up ``peak_valid`` is low, so its peak is never handed over, and the control
+       returns to turn. ``paused`` is high.
    * - Pause
-     - Waits for ``resume_valid``. ``resume_again`` = 1 keeps ``B``, 0 adds ``N``. ``paused`` is
-       high.
+     - Waits for ``resume_valid``. ``resume_again`` = 1 keeps ``B``, 0 adds ``N``. With
+       ``resume_skipped`` = 1 the sequencer gave the peak up, and ``skipped`` counts it.
+       ``paused`` is high.
 
 A skipped window takes two cycles. A window without a candidate adds ``N`` to ``B`` at the end
 of the drain. When ``run`` falls the
@@ -951,10 +963,12 @@ Cycle ``t0`` is the cycle in which ``peak_valid`` and ``peak_ready`` are both hi
        samples and one bin).
    * - TAKE
      - ``t0+11``
-     - The lowest retry entry that matches is taken, else the lowest free entry. The entry goes in
-       progress, and ``trk_start_valid`` and ``look_valid`` rise in ``t0+12`` and each falls after its
-       ready. With no entry, ``table_full`` counts (saturating), ``resume_again`` is 0 and the state
-       goes to RESUME.
+     - A peak with ``committed - start > 131,072`` (committed three cycles old) is given up: no
+       entry is taken, ``resume_again`` is 0, ``resume_skipped`` is 1 and the state goes to RESUME.
+       Otherwise the lowest retry entry that matches is taken, else the lowest free entry. The
+       entry goes in progress, and ``trk_start_valid`` and ``look_valid`` rise in ``t0+12`` and
+       each falls after its ready. With no entry, ``table_full`` counts (saturating),
+       ``resume_again`` is 0 and the state goes to RESUME.
    * - TRACK
      - until ``trk_done``
      - The lookup runs alongside and its result is latched on ``look_done``. The decoder's
@@ -1145,7 +1159,7 @@ Self-test to buffer
 Peak, acquisition to sequencer
    ``peak_valid``, ``peak_ready``, ``peak_start``, ``peak_bin[5:0]``, ``peak_mag[15:0]``. The
    search then waits for ``resume_valid`` with ``resume_again`` (1: search the same window again,
-   0: move to the next).
+   0: move to the next) and ``resume_skipped`` (1: the sequencer gave the peak up).
 
 Table copy, sequencer to acquisition
    ``supp_valid``, ``supp_entry[2:0]``, ``supp_on``, ``supp_start``, ``supp_bin[5:0]``. Entry

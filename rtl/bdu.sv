@@ -221,6 +221,7 @@ module bdu
   logic [15:0] peak_mag;
   logic        resume_valid;
   logic        resume_again;
+  logic        resume_skipped;
   logic        supp_valid;
   logic [2:0]  supp_entry;
   logic        supp_on;
@@ -252,6 +253,7 @@ module bdu
     .peak_mag      (peak_mag),
     .resume_valid  (resume_valid),
     .resume_again  (resume_again),
+    .resume_skipped (resume_skipped),
     .supp_valid    (supp_valid),
     .supp_entry    (supp_entry),
     .supp_on       (supp_on),
@@ -379,6 +381,7 @@ module bdu
     .peak_mag         (peak_mag),
     .resume_valid     (resume_valid),
     .resume_again     (resume_again),
+    .resume_skipped   (resume_skipped),
     .supp_valid       (supp_valid),
     .supp_entry       (supp_entry),
     .supp_on          (supp_on),

@@ -27,6 +27,7 @@ module bdu_acq
   output logic [15:0] peak_mag,
   input  logic        resume_valid,
   input  logic        resume_again,
+  input  logic        resume_skipped,
 
   input  logic        supp_valid,
   input  logic [2:0]  supp_entry,
@@ -106,6 +107,11 @@ module bdu_acq
   logic          ripe;
   logic          window_start;
   logic          window_done;
+  logic          searching;
+  logic          give_up;
+  logic          abandon;
+  logic          abandon_done;
+  logic          flush;
   logic          window_scanned;
   logic          issue_done;
   logic          best_valid;
@@ -114,20 +120,35 @@ module bdu_acq
   assign run_rise = cfg.run & ~run_seen;
   assign restart_now = restart | run_rise;
   assign window_start = state == READY && ripe;
-  assign window_done = state == DRAIN && window_scanned && runs_open == 2'd0;
+  assign window_done = state == DRAIN && !abandon && !stale && window_scanned && runs_open == 2'd0;
+
+  // A window whose first start falls too far behind while it is searched or offered is given up.
+  // The words of its open runs are still taken and dropped, and the pass pipeline is flushed, so
+  // the next window starts clean.
+  assign searching = state == SEARCH || state == DRAIN || state == OFFER;
+  assign give_up = searching && stale && !abandon;
+  assign abandon_done = state == DRAIN && abandon && runs_open == 2'd0;
+  assign flush = clear || abandon;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       run_seen <= 1'b0;
       restart <= 1'b0;
+      abandon <= 1'b0;
     end else if (clear) begin
       state <= IDLE;
       run_seen <= 1'b0;
       restart <= 1'b0;
+      abandon <= 1'b0;
     end else begin
       run_seen <= cfg.run;
       restart <= restart_now && state != TURN;
+      if (give_up && state != OFFER) begin
+        abandon <= 1'b1;
+      end else if (abandon_done) begin
+        abandon <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (cfg.run) begin
@@ -144,12 +165,14 @@ module bdu_acq
           state <= ripe ? SEARCH : TURN;
         end
         SEARCH: begin
-          if (issue_done) begin
+          if (issue_done || stale) begin
             state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (window_done) begin
+          if (abandon_done) begin
+            state <= cfg.run ? TURN : IDLE;
+          end else if (window_done) begin
             if (best_valid) begin
               state <= OFFER;
             end else begin
@@ -158,7 +181,9 @@ module bdu_acq
           end
         end
         OFFER: begin
-          if (peak_ready) begin
+          if (stale) begin
+            state <= cfg.run ? TURN : IDLE;
+          end else if (peak_ready) begin
             state <= PAUSE;
           end
         end
@@ -221,13 +246,15 @@ module bdu_acq
 
   assign cursor_carry = state != CHECK || stale;
   assign cursor_sum = cursor + 32'(span) + 32'(cursor_carry);
-  assign behind = committed_seen - (state == CHECK ? cursor : base);
+  assign behind = committed_seen - (state == READY ? base : cursor);
   assign stale = $signed(behind) > $signed(32'(STALE_SAMPLES));
   assign ripe = $signed(behind) >= $signed(32'(BURST_SAMPLES));
 
   assign cursor_load = (state == TURN && restart_now)
                      || (state == CHECK && stale)
                      || (window_done && !best_valid)
+                     || abandon_done
+                     || (state == OFFER && stale)
                      || (state == PAUSE && resume_valid && !resume_again);
 
   bdu_clock_gate u_cursor_gate (
@@ -347,7 +374,7 @@ module bdu_acq
   logic [7:0]  sample_write;
   logic [7:0]  below_offset;
 
-  assign acq_rd_ready = (state == SEARCH || state == DRAIN) && next_fill != FULL;
+  assign acq_rd_ready = (state == SEARCH || state == DRAIN) && (next_fill != FULL || abandon);
   assign word_take = acq_rd_valid && acq_rd_ready;
   assign below_offset = (8'd1 << offset) - 8'd1;
 
@@ -483,7 +510,7 @@ module bdu_acq
   bdu_derot u_derot (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (clear),
+    .clear     (flush),
     .in_valid  (token),
     .in_first  (token_count == 7'd0),
     .in_last   (token_count == LAST_TOKEN),
@@ -532,7 +559,7 @@ module bdu_acq
     if (!rst_n) begin
       root_first <= 1'b0;
       root_last <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       root_first <= 1'b0;
       root_last <= 1'b0;
     end else begin
@@ -556,7 +583,7 @@ module bdu_acq
       root_bin <= 6'd0;
       root_group_end <= 1'b0;
       root_window_end <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       context_new <= 1'b0;
       root_bin <= 6'd0;
       root_group_end <= 1'b0;
@@ -642,7 +669,7 @@ module bdu_acq
       if (!rst_n) begin
         first <= 1'b0;
         last <= 1'b0;
-      end else if (clear) begin
+      end else if (flush) begin
         first <= 1'b0;
         last <= 1'b0;
       end else begin
@@ -769,7 +796,7 @@ module bdu_acq
       scan_group_end <= 1'b0;
       scan_window_end <= 1'b0;
       window_scanned <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       scan_state <= SCAN_IDLE;
       build_count <= 4'd0;
       scan_load <= 1'b0;
@@ -842,7 +869,7 @@ module bdu_acq
     if (!rst_n) begin
       build_on <= 1'b0;
       build_hit <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       build_on <= 1'b0;
       build_hit <= 1'b0;
     end else begin
@@ -892,7 +919,7 @@ module bdu_acq
       shifting <= 1'b0;
       shift_lane <= '0;
       magnitude_valid <= 1'b0;
-    end else if (clear) begin
+    end else if (flush) begin
       shifting <= 1'b0;
       shift_lane <= '0;
       magnitude_valid <= 1'b0;
@@ -956,7 +983,8 @@ module bdu_acq
   end
 
   // PEAK
-  assign peak_valid = state == OFFER;
+  // Low in a cycle in which the window is given up, so a stale peak is never handed over
+  assign peak_valid = state == OFFER && !stale;
   assign peak_start = best_start;
   assign peak_bin = best_bin;
   assign peak_mag = {2'b00, best_mag};
@@ -965,6 +993,9 @@ module bdu_acq
   // COUNTERS
   logic passes_clock;
   logic passes_count;
+  logic skip;
+
+  assign skip = (state == CHECK && stale) || give_up || (state == PAUSE && resume_valid && resume_skipped);
 
   assign passes_count = scan_load && passes != 32'hFFFF_FFFF;
 
@@ -990,7 +1021,7 @@ module bdu_acq
       skipped <= 16'd0;
     end else if (clear) begin
       skipped <= 16'd0;
-    end else if (state == CHECK && stale && skipped != 16'hFFFF) begin
+    end else if (skip && skipped != 16'hFFFF) begin
       skipped <= skipped + 16'd1;
     end
   end

@@ -21,6 +21,7 @@ module bdu_seq
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         resume_valid,
   output logic         resume_again,
+  output logic         resume_skipped,
 
   output logic         supp_valid,
   output logic [2:0]   supp_entry,
@@ -136,16 +137,19 @@ module bdu_seq
   logic [31:0] committed_seen;
   logic [32:0] burst_age;
   logic        cancel_reach;
+  logic        take_reach;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_seen <= '0;
       burst_age <= '0;
       cancel_reach <= 1'b0;
+      take_reach <= 1'b0;
     end else begin
       committed_seen <= committed;
       burst_age <= difference_halves(committed_seen, ref_start);
       cancel_reach <= difference(burst_age) <= 32'(CANCEL_LIMIT);
+      take_reach <= difference(burst_age) <= 32'(STALE_SAMPLES);
     end
   end
 
@@ -259,7 +263,9 @@ module bdu_seq
   end
 
   assign candidates = (retry_hits != '0) ? retry_hits : free_entries;
-  assign take = state == TAKE && candidates != '0;
+  // The acquisition tests the window's first start only up to the hand-over, and capture goes on
+  // during selection, so the peak's own start is tested again here.
+  assign take = state == TAKE && take_reach && candidates != '0;
 
   always_comb begin
     chosen = '0;
@@ -373,6 +379,7 @@ module bdu_seq
       rep_valid <= 1'b0;
       resume_valid <= 1'b0;
       resume_again <= 1'b0;
+      resume_skipped <= 1'b0;
       timer <= '0;
       table_full <= '0;
       cancel_skipped <= '0;
@@ -400,6 +407,7 @@ module bdu_seq
       rep_valid <= 1'b0;
       resume_valid <= 1'b0;
       resume_again <= 1'b0;
+      resume_skipped <= 1'b0;
       timer <= '0;
       table_full <= '0;
       cancel_skipped <= '0;
@@ -453,6 +461,7 @@ module bdu_seq
         end
 
         TAKE: begin
+          resume_skipped <= !take_reach;
           if (take) begin
             state <= TRACK;
             current <= chosen;
@@ -461,6 +470,9 @@ module bdu_seq
             trk_start_valid <= 1'b1;
             look_valid <= 1'b1;
             look_wait <= 1'b1;
+          end else if (!take_reach) begin
+            state <= RESUME;
+            resume_again <= 1'b0;
           end else begin
             state <= RESUME;
             resume_again <= 1'b0;
