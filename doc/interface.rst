@@ -220,7 +220,9 @@ that the ``clk`` domain is using.
      - ``search_start``
      - RW
      - 0
-     - Sample count of the first burst start searched after ``run`` rises.
+     - Low 24 bits of the sample count of the first burst start searched after ``run`` rises. The
+       count meant is the one from ``c - 2^23`` to ``c + 2^23 - 1``, where ``c`` is the committed
+       count in the cycle in which ``search_start`` takes effect.
    * - 10-13
      - ``passes``
      - RO
@@ -283,9 +285,9 @@ Counters saturate at their largest value and clear only on reset and self-test. 
 starts whatever ``groups`` is, so it sets only the window's length. Writing to a read-only position has no effect.
 
 A change of ``threshold``, ``bin_first``, ``bin_last`` or ``groups`` takes effect at the next
-window. ``search_start`` takes effect when ``run`` rises. When ``run`` falls, the search ends the
-window it is in, and a burst in progress is completed. ``cancel_en`` is read when a burst's decoding
-ends.
+window. ``search_start`` takes effect when ``run`` rises, or at the end of the window in progress
+then. When ``run`` falls, the search ends the window it is in, and a burst in progress is
+completed. ``cancel_en`` is read when a burst's decoding ends.
 
 Search, bursts and reports
 --------------------------
@@ -294,7 +296,8 @@ A burst is one second of samples, 76,800 samples from its start. The search look
 are complete in the buffer and reports them in the order in which they are selected.
 
 - The search runs in *windows*. Window ``w`` tests the ``N = groups x LANES`` starts from
-  ``B = search_start + w N`` to ``B + N - 1`` in every bin from ``bin_first`` to ``bin_last``.
+  ``B = S + w N`` to ``B + N - 1`` in every bin from ``bin_first`` to ``bin_last``, where ``S`` is
+  the sample count that ``search_start`` names.
 - A window is searched once the committed count has reached ``B + N - 1 + 76,800``. A window whose
   first start ``B`` lies more than 131,072 samples behind the committed count when its turn comes,
   or in any cycle while it is searched or its peak is offered, is given up: its search ends, no

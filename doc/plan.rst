@@ -391,9 +391,10 @@ The window control runs the sequence below. Each state lasts one cycle unless it
    * - State
      - Action
    * - Idle
-     - Waits for ``run``. The cursor ``B`` is loaded from ``search_start`` in the next turn
-       whenever ``run`` has risen since the last turn, also after a reset or a clear with ``run``
-       high.
+     - Waits for ``run``. The cursor ``B`` is loaded in the next turn whenever ``run`` has risen
+       since the last turn, also after a reset or a clear with ``run`` high. It takes the count
+       whose low 24 bits are ``search_start`` and that lies from ``committed - 2^23`` to
+       ``committed + 2^23 - 1``, with ``committed`` one cycle old (registered on arrival).
    * - Turn
      - Latches ``threshold``, ``bin_first``, ``bin_last`` and the clipped ``groups``, and goes idle
        if ``run`` is low.

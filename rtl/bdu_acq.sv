@@ -238,11 +238,18 @@ module bdu_acq
   logic        cursor_carry;
   logic [31:0] cursor;
   logic [31:0] cursor_sum;
+  logic [23:0] restart_offset;
+  logic [31:0] restart_cursor;
   logic        base_clock;
   logic        base_load;
   logic        group_scanned;
   logic [31:0] base;
   logic [31:0] behind;
+
+  // search_start names the count with its low 24 bits that lies from 2^23 before the committed
+  // count to 2^23 - 1 after it.
+  assign restart_offset = cfg.search_start - committed_seen[23:0];
+  assign restart_cursor = committed_seen + {{8{restart_offset[23]}}, restart_offset};
 
   assign cursor_carry = state != CHECK || stale;
   assign cursor_sum = cursor + 32'(span) + 32'(cursor_carry);
@@ -266,7 +273,7 @@ module bdu_acq
 
   always_ff @(posedge cursor_clock) begin
     if (state == TURN) begin
-      cursor <= 32'(cfg.search_start);
+      cursor <= restart_cursor;
     end else begin
       cursor <= cursor_sum;
     end
