@@ -32,7 +32,7 @@ Clocks and resets
      - Reset of the ``ring_clk`` domain, active low, asserted asynchronously and released through a
        two-flop synchronizer in that domain.
 
-Each reset acts on its own domain alone.
+Each reset acts on its own domain alone, apart from the ring's update and capture.
 
 - While ``rst_n`` is low, no beat is accepted, ``epoch`` and ``mbist_start`` are ignored,
   ``rpt_valid``, ``mbist_done`` and ``mbist_fail`` are low, and every ``clk`` register returns to its
@@ -46,8 +46,17 @@ Each reset acts on its own domain alone.
   after the ``ring_clk`` edge that takes ``cfg_update``) is carried out, and one that the ring reset
   overtakes before that edge has no effect. The ``clk`` domain never takes a mixture of old and new
   fields. A capture is abandoned unless the chain has already loaded.
-- An update or capture that is pending in the ring when a ``clk`` reset ends is carried out after
-  the reset, on the chain as it then stands.
+- ``cfg_update`` and ``cfg_capture`` are refused while ``rst_n`` is low and on the first two rising
+  edges of ``ring_clk`` after it rises. On the third edge they may be refused or taken, and from
+  the fourth edge on they are taken. A refused control has no effect and leaves the ring idle, but
+  still wins over ``cfg_shift`` in its cycle. Shifts are taken as usual.
+- When ``rst_n`` falls, an update or capture in progress is abandoned and the ring is idle at once.
+  An update that the ``clk`` domain had already applied is undone by the reset with the rest of
+  the configuration. A capture leaves the chain unchanged unless the chain had already loaded, and
+  if ``rst_n`` falls at the ``ring_clk`` edge on which the chain loads, the chain's bytes are
+  unknown until it is shifted or captured again.
+- After ``ring_rst_n`` rises, shifts are taken from the third rising edge of ``ring_clk``, and
+  updates and captures from the fifth.
 
 Samples and epochs
 ------------------

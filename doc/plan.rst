@@ -1046,7 +1046,8 @@ Configuration ring
 
 The chain (``bdu_ring``) has 32 byte positions on ``ring_clk``. Positions 0 to 9 hold the
 configuration and 10 to 31 the status image, and ``cfg_out`` is position 31. A control is taken
-only while both handshakes are idle. Capture wins over update, and update over shift.
+only while both handshakes are idle, and update and capture only while the ``clk`` domain is out of
+reset. Capture wins over update, and update over shift.
 
 Update and capture are four-phase handshakes, each with its own request on ``ring_clk`` and its
 own acknowledge on ``clk``, and each crossing through a two-flop synchronizer. The tables give
@@ -1083,18 +1084,25 @@ synchronizer resolves late.
      - First edge that takes a control again.
 
 Both handshakes are idle again by R7 even when both synchronizers resolve late, inside the
-eight cycles that software waits.
+eight cycles that software waits, and at once when a ``clk`` reset asserts.
 
 Resets act as follows.
 
-- A ``clk`` reset returns ``cfg`` to its reset values and lowers both acknowledges. A request
-  that is still up when the reset ends is synchronized again and carried out, on the chain as it
-  then stands. The hold registers have no reset, so a ``clk`` reset cannot change a snapshot
-  that the ring is loading.
-- A ring reset lowers both requests at once. An update takes effect at E3, at most about 34 ns after
-  R0. A ring reset before that point leaves ``cfg`` unchanged, and one after it leaves the
-  update in place, but ``cfg`` never takes a mixture. Positions 0 to 9 clear on the
-  ``ring_clk`` edges during the reset, not at once, so they stay stable for one period of
+- A ``clk`` reset returns ``cfg`` to its reset values and lowers both acknowledges. The ring's
+  copy of that reset (``u_clk_reset_sync``, a reset synchronizer on ``ring_clk`` fed from the
+  ``clk`` domain's synchronized reset) clears both requests and both acknowledge synchronizers at
+  once and holds them low. A handshake in flight is abandoned (a capture only if the chain has not
+  loaded at R3), and update and capture are refused without making the ring busy. The ``clk``
+  domain leaves reset within two ``clk`` periods (22.2 ns) of ``rst_n`` rising, less than one
+  ``ring_clk`` period, and the copy on the second ``ring_clk`` edge after that. Update and capture are
+  therefore taken again from the third or fourth ``ring_clk`` edge after ``rst_n`` rises, and the
+  first request always finds the ``clk`` side out of reset. The hold registers have no reset, so
+  a ``clk`` reset cannot change a snapshot that the ring is loading.
+- A ring reset also resets the copy, so it lowers both requests at once, and update and capture
+  are taken again two edges after the ring's own reset releases. An update takes effect at E3, at
+  most about 34 ns after R0. A ring reset before that point leaves ``cfg`` unchanged, and one
+  after it leaves the update in place, but ``cfg`` never takes a mixture. Positions 0 to 9 clear
+  on the ``ring_clk`` edges during the reset, not at once, so they stay stable for one period of
   ``ring_clk`` while ``clk`` may still be copying them. This relies on a ``ring_clk`` period
   (40 ns) longer than three ``clk`` periods (33.3 ns). A capture is abandoned unless the chain
   has already loaded at R3. Positions 10 to 31 and ``cfg_out`` clear at once.
@@ -1120,6 +1128,9 @@ Crossings
    * - ``config_hold``, ``status_hold`` (``clk``)
      - ``chain_config``, ``chain_status`` (``ring_clk``)
      - qualified, select driven by the synchronized capture acknowledge
+   * - ``clk`` domain's synchronized reset (``clk``)
+     - ``u_clk_reset_sync`` (``ring_clk``)
+     - reset synchronizer, asserted asynchronously
 
 The data of both qualified crossings is stable for at least one ``ring_clk`` period before it is
 sampled. Their paths are constrained to one ``clk`` period.

@@ -460,7 +460,8 @@ module bdu
     .rst_n       (clk_rst_n),
     .cfg         (cfg),
     .status      (status),
-    .test_en      (test_en)
+    .test_en     (test_en),
+    .test_mode   (test_mode)
   );
 
   // SRAM SELF-TEST

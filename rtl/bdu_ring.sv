@@ -15,7 +15,8 @@ module bdu_ring
   output config_t     cfg,
   input  status_t     status,
 
-  input  logic        test_en
+  input  logic        test_en,
+  input  logic        test_mode
 );
 
   // RING CONTROL
@@ -29,20 +30,36 @@ module bdu_ring
   logic              shift;
   logic              load;
 
+  // Copy of the clk reset
+  // The handshakes are held idle while the clk domain is in reset, so update and capture are
+  // refused instead of waiting for an acknowledge that cannot come. The copy follows the clk
+  // domain's synchronized reset, so it releases only after the clk side has left reset.
+  logic              handshake_arst_n;
+  logic              handshake_rst_n;
+
+  assign handshake_arst_n = rst_n && ring_rst_n;
+
+  bdu_reset_sync u_clk_reset_sync (
+    .clk       (ring_clk),
+    .arst_n    (handshake_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (handshake_rst_n)
+  );
+
   // Acknowledges from clk
   logic              update_acknowledge;
   logic              capture_acknowledge;
 
   bdu_sync u_update_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (update_acknowledge),
     .q     (update_acknowledged)
   );
 
   bdu_sync u_capture_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (capture_acknowledge),
     .q     (capture_acknowledged)
   );
@@ -54,8 +71,8 @@ module bdu_ring
   assign shift = cfg_shift && !cfg_update && !cfg_capture && !busy;
   assign load = capture_request && capture_acknowledged;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       update_request <= 1'b0;
       capture_request <= 1'b0;
     end else begin

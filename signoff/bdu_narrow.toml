@@ -45,6 +45,11 @@ modes = ["func"]
 reason = "Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain."
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clk_reset.stage2"]
+reason = "The clk domain's synchronized reset into the ring's copy of it, a reset synchronizer on ring_clk that asserts at once and releases through its two flops. The copy holds the update and capture handshakes idle while the clk domain is in reset."
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
