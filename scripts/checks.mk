@@ -1,11 +1,13 @@
 # NETLIST CHECKS
-# Scan shift through every chain of each placed netlist, and the four-state reset check on the
-# synthesized netlist and on each placed one.
+# Scan shift through every chain of each revision's final netlist, the one handed over, whose
+# scan_en tree, port buffers and hold buffers come after placement, and the four-state reset
+# check on the synthesized netlist and on each final one. The chains are traced in the report that
+# stitching writes.
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
-$(foreach block,$(BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)/6_detail.v))
+$(foreach block,$(BLOCKS),$(eval SCAN_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
 $(foreach block,$(BLOCKS),$(eval SCAN_REPORT_$(block) := $(BUILD)/flow/$(block)/scan_chains.rpt))
-$(foreach block,$(BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/6_detail.v))
+$(foreach block,$(BLOCKS),$(eval X_NETLIST_$(block) := $(BUILD)/flow/$(block)/final/$(TOP).v))
 X_NETLIST_synth := $(SYNTH_DIR)/$(TOP).v
 SCAN_CHECKS := $(addprefix scan-check-,$(BLOCKS))
 X_CHECKS := x-check-synth $(addprefix x-check-,$(BLOCKS))
@@ -16,7 +18,7 @@ include tools/checks.mk
 
 scan-check: $(SCAN_CHECKS)
 
-$(addprefix scan-check-,$(BLOCKS)): place
+$(foreach block,$(BLOCKS),$(eval scan-check-$(block): $(SCAN_NETLIST_$(block))))
 
 $(SCAN_CHECKS): scan-check-%:
 	@rm -rf $(CHECKS)/scan/$* && mkdir -p $(CHECKS)/scan/$*
@@ -28,7 +30,7 @@ $(SCAN_CHECKS): scan-check-%:
 x-check: $(X_CHECKS)
 
 x-check-synth: synth
-$(addprefix x-check-,$(BLOCKS)): place
+$(foreach block,$(BLOCKS),$(eval x-check-$(block): $(X_NETLIST_$(block))))
 
 $(X_CHECKS): x-check-%:
 	@rm -rf $(CHECKS)/x/$* && mkdir -p $(CHECKS)/x/$*
