@@ -33,11 +33,13 @@ module bdu_ring
   // Copy of the clk reset
   // The handshakes are held idle while the clk domain is in reset, so update and capture are
   // refused instead of waiting for an acknowledge that cannot come. The copy follows the clk
-  // domain's synchronized reset, so it releases only after the clk side has left reset.
+  // domain's synchronized reset, so it releases only after the clk side has left reset. In test
+  // mode the handshakes follow ring_rst_n alone, so that no path leads from the clk reset into
+  // ring_clk registers while the scan chains shift.
   logic              handshake_arst_n;
   logic              handshake_rst_n;
 
-  assign handshake_arst_n = rst_n && ring_rst_n;
+  assign handshake_arst_n = (rst_n || test_mode) && ring_rst_n;
 
   bdu_reset_sync u_clk_reset_sync (
     .clk       (ring_clk),
