@@ -76,7 +76,7 @@ Samples and epochs
        ``8j+7:8j+4``, each a 4-bit two's-complement value.
    * - ``epoch``
      - in
-     - Epoch pulse, one cycle high.
+     - Every cycle with ``epoch`` high is one epoch.
 
 Beats may come in consecutive cycles only if they are at least four cycles apart; a beat in any
 cycle closer than four to the previous one is a protocol violation with an undefined outcome.
@@ -322,9 +322,9 @@ The burst table has eight entries. A selected burst whose start lies more than 1
 behind the committed count when it would take an entry is given up instead: it takes no entry and
 gets no report, ``skipped`` counts it, and the search moves to the next window. Otherwise it takes
 the lowest free entry, unless it lies within two samples and one bin of a failed entry marked for
-retry, which it then takes over. If every entry is live and none is taken over, the peak is
-dropped, ``table_full`` counts it, and the search moves to the next window. Otherwise the burst is
-tracked and decoded.
+retry, which it then takes over with its own start and bin. If every entry is live and none is
+taken over, the peak is dropped, ``table_full`` counts it, and the search moves to the next window.
+Otherwise the burst is tracked and decoded.
 
 - A burst that decodes is reported as decoded. It is then cancelled if ``cancel_en`` is set and
   its last write-back will land before capture reaches its first word, and counted in
@@ -360,17 +360,19 @@ SRAM self-test
      - A cycle with ``mbist_start`` high while no test runs starts a test.
    * - ``mbist_done``
      - out
-     - Low from the start of a test until it ends, then high until the next start. Low in reset.
+     - Low from the start of a test until it ends, then high until the next start. Low in reset
+       and until a test ends.
    * - ``mbist_fail``
      - out
      - Valid while ``mbist_done`` is high. High if any read of the test differed.
 
 The test runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) with solid
 backgrounds over every word of the twelve banks, through their functional ports. It takes
-``10 x 2048 x 12`` cycles and a few more. While it runs, the ``clk`` domain outside the test is held
+245,779 cycles from ``mbist_start`` to ``mbist_done`` from an idle buffer, and at most 17 more when
+accesses are in flight at the start. While it runs, the ``clk`` domain outside the test is held
 as in reset, except for the configuration: no beat is accepted, ``rpt_valid`` is low and a report
-in progress is abandoned. Once it ends, capture starts again at sample count 0 and the search from
-``search_start``.
+in progress is abandoned. The first cycle with ``mbist_done`` high is outside the test. Once it
+ends, capture starts again at sample count 0 and the search from ``search_start``.
 
 Scan and test
 -------------

@@ -297,12 +297,14 @@ while any access or test operation is in flight and for twelve cycles after the 
 covers a strip N compare reaching ``tst_fail``. The self-test raises ``clear``, waits for
 ``tst_idle``, clears ``tst_fail`` and sends 20,480 operations. It ends on ``tst_idle`` registered
 once the last operation has gone, because ``tst_idle`` comes from deep in the buffer. A test takes
-245,779 cycles from ``mbist_start`` to ``mbist_done``.
+245,779 cycles from ``mbist_start`` to ``mbist_done`` from an idle buffer, and at most 17 more when
+accesses are in flight at the start, because a capture word's transfer to strip N runs five cycles
+into ``clear``.
 
 The self-test gives its next ``clear`` value, and each unit of the top level registers its own
 copy of it beside its logic, so that no single register drives every unit across the die. Every
-unit therefore sees ``clear`` from the cycle after ``mbist_start`` to the cycle in which
-``mbist_done`` rises.
+unit therefore sees ``clear`` from the cycle after ``mbist_start`` to the last cycle in which
+``mbist_done`` is low.
 
 ``clear`` drops the queued words, the runs and the read queues, and closes every client port.
 Accesses already decided finish within twelve cycles. The schedule, the command link and the
@@ -1100,7 +1102,7 @@ Resets act as follows.
   a ``clk`` reset cannot change a snapshot that the ring is loading.
 - A ring reset also resets the copy, so it lowers both requests at once, and update and capture
   are taken again two edges after the ring's own reset releases. An update takes effect at E3, at
-  most about 34 ns after R0. A ring reset before that point leaves ``cfg`` unchanged, and one
+  most about 34 ns after R0. A ring reset before E1 leaves ``cfg`` unchanged, and one
   after it leaves the update in place, but ``cfg`` never takes a mixture. Positions 0 to 9 clear
   on the ``ring_clk`` edges during the reset, not at once, so they stay stable for one period of
   ``ring_clk`` while ``clk`` may still be copying them. This relies on a ``ring_clk`` period
