@@ -5,9 +5,10 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := \
     $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-NETLIST_MODELS := $(CELL_MODELS) \
+SRAM_MODELS := \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+NETLIST_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
 # $(call run_netlist_simulation,netlist,testbench,folder,plusargs)
 # The testbench's module is named after its file; the log is FOLDER/simulation.log.
@@ -27,6 +28,20 @@ define run_rtl_simulation
 for file in $(CELL_MODELS) $(1) $(2); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 printf '%s\n' +define+FUNCTIONAL -nospecify $(CELL_MODELS) $(1) $(2) > $(3)/files.f
 poppy sim -f $(3)/files.f --top $(basename $(notdir $(2))) --seed 1 \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(4) > $(3)/simulation.log 2>&1 \
+    || { tail -30 $(3)/simulation.log; echo "simulation of $(2) failed"; exit 1; }
+endef
+
+# RTL TESTBENCH
+# poppy runs the testbench on the RTL with the kit's cell and SRAM models. Registers start at zero,
+# as in the sign-off bench's runs, because the testbench judges the outputs from the first clock
+# edge, before the reset has acted in four states. The testbench prints its verdict and exits 0
+# either way.
+# $(call run_rtl_bench,sources,top,folder,plusargs)
+define run_rtl_bench
+for file in $(CELL_MODELS) $(SRAM_MODELS) $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+printf '%s\n' +define+FUNCTIONAL -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(1) > $(3)/files.f
+poppy sim -f $(3)/files.f --top $(2) --seed 1 --x-initial 0 \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(4) > $(3)/simulation.log 2>&1 \
     || { tail -30 $(3)/simulation.log; echo "simulation of $(2) failed"; exit 1; }
 endef
