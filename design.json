@@ -76,7 +76,9 @@
       "+test=wrap +seed=5",
       "+test=epochs",
       "+test=resets +seed=7",
-      "+test=restart"
+      "+test=restart",
+      "+test=behind",
+      "+test=refused"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,8 @@ Verification of the BDU
 The block is verified at its ports by one self-checking testbench, ``tb/bdu_tb.sv`` (top
 ``bdu_tb``), which replays generated cases and compares every report and every status byte with a
 reference model. The model and the case generator are in ``model/``, the cases in ``tests/cases/``.
-Both were written from the interface note and the plan, not from the RTL.
+Both were written from the interface note and the plan, not from the RTL. One run, at sample
+counts past 2^24, sets capture's count from a wrapper of the testbench (below).
 
 Reference model
 ---------------
@@ -18,16 +19,19 @@ Reference model
   Berlekamp-Massey, Chien search over the 250 positions, failure when the root count differs from
   the locator degree).
 - Search: the derotator table, the lane sums and ``|re| + |im|`` for every start and bin of a
-  window, bit-exact, with the window sequence, the skip rule, suppression by live entries and the
-  tie order of the scanner.
+  window, bit-exact, with the window sequence, the cursor taken from ``search_start`` within 2^23
+  of the committed count, the skip rule at a window's turn and in any cycle of its search or offer,
+  the peak given up at the take, suppression by live entries and the tie order of the scanner.
+  Passes of a window given up in mid-search are not predicted, and such a case leaves ``passes``
+  unchecked.
 - Tracker and canceller: the loops, replicas, timing moves, segment records and subtrahend levels
   of the plan, in integers. The model uses them to predict the decisions of a burst and the
   buffer after its cancellation. A timing move decided at bit ``16 s - 2`` takes effect at the
   first sample of segment ``s``, as the plan states.
 - Sequencer: the burst table with its states, retry and take-over, expiry, the cancellation
   rule, ``cancel_en``, and the report and status counters.
-- Capture: sample counts, the committed count, epoch stamps and sequence numbers, the epoch FIFO
-  with its drop rule and ``epoch_lost``.
+- Capture: sample counts from 0 or from a count that the case sets, the committed count, epoch
+  stamps and sequence numbers, the epoch FIFO with its drop rule and ``epoch_lost``.
 - Timing: the latencies that the specification leaves open (capture, ring crossing, window
   overhead, tracking, decoding, hand-over, cancellation, resumption) are parameters. The
   generator runs every case at a fast and a slow setting of all of them and at four mixtures, and
@@ -48,7 +52,10 @@ A case is rejected, and the next seed or threshold is tried, when any of these h
 - a decision of a burst differs from the bit that was sent, or its weakest bit is below 0.15 of
   the preamble level (a burst that must fail before its interferer is cancelled must instead
   have at least 12 wrong decisions on its first tracking);
-- an epoch lookup could give another answer between selection and the end of tracking.
+- an epoch lookup could give another answer between selection and the end of tracking;
+- a peak is given up at the take, a few cycles after its offer, which the model does not time;
+- in ``behind``, the first window's peak is not the burst, or an off-burst magnitude of that
+  window reaches the threshold.
 
 A case whose thresholds come from its own magnitudes (``workload`` and ``full``) is built again
 with the thresholds of the previous build until they stop changing.
@@ -146,6 +153,26 @@ fails the run on any other line that is not one hexadecimal word.
      - ``UPDATE_KEPT``
      - The same, with ``ring_rst_n`` asserted two ``ring_clk`` cycles after that edge, when the
        ``clk`` domain has taken the update. The update must stay in force.
+   * - 13
+     - ``RESET_UPDATE``
+     - ``rst_n`` low with traffic while the ring shifts in set ``data``, updates, waits eight cycles,
+       shifts in set ``data + 1`` and waits ten. After ``rst_n`` rises: an update on the second
+       ``ring_clk`` edge, the chain read back in place (all 32 bytes of set ``data + 1``), a
+       capture (the reset configuration and a status of zeros), an update and a capture (set
+       ``data + 1`` in use).
+   * - 14
+     - ``RESET_CAPTURE``
+     - ``rst_n`` low with traffic while the ring shifts in set ``data``, updates, waits eight
+       cycles, captures, waits eight, shifts in set ``data + 1`` and reads it back in place. A
+       capture on the fourth ``ring_clk`` edge after ``rst_n`` rises loads the reset configuration.
+   * - 15
+     - ``RESET_SHIFT``
+     - ``rst_n`` low with traffic while the ring shifts in set ``data``. An update on the fourth
+       ``ring_clk`` edge after ``rst_n`` rises puts it in use.
+   * - 16
+     - ``COUNT``
+     - Sets the sample count to ``data`` before the first beat after a reset. Only the count
+       testbench (below) can, and ``bdu_tb`` alone fails the run.
 
 Testbench
 ---------
@@ -188,6 +215,14 @@ Every run checks the following.
 
 A run ends with ``BENCH PASS`` only when at least one check was made and none failed. Otherwise
 the first mismatches are listed and the run ends with ``BENCH FAIL``.
+
+Sample counts past 2^24 take 16.8 million cycles to reach from the ports. The count testbench,
+``tb/bdu_count_tb.sv`` (top ``bdu_count_tb``), wraps ``bdu_tb`` and answers each ``COUNT`` event
+by forcing capture's beat count and committed word count by hierarchical name, while capture is
+idle after a reset. The counts are multiples of 196,608, so the write address stays at word 0. The
+sign-off bench may not reach into the design and also runs on netlists, so this testbench plays
+only ``recent``, on the RTL, in ``make count-check`` (part of CI), with registers starting at zero
+as in the sign-off runs.
 
 Throughput
 ~~~~~~~~~~
@@ -285,29 +320,34 @@ Runs
    * - ``full``
      - Four bursts in one window and five in a window one burst length later, with amplitudes
        from 1.5 down to 0.9 and no cancellation. The search falls back from capture by at most
-       about 120,000 samples, so no window is skipped. Seven epochs before the bursts, so that
-       every lookup ends in slot 6. The fourth burst's code clock is 10 samples slow, which takes
-       the tracker's offset to its limit of 7, and it fails.
+       about 120,000 samples, and the feed resumes 20,000 cycles after the fourth report, once
+       the first window's last search has ended, so no window is skipped or given up. Seven
+       epochs before the bursts, so that every lookup ends in slot 6. The fourth burst's code
+       clock is 10 samples slow, which takes the tracker's offset to its limit of 7, and it fails.
      - Eight reports in order of magnitude, the fourth failed with the tracker's decisions,
        ``table_full`` = 1 for the ninth burst, ``live`` = FF, ``passes``.
      - R5 (ninth burst)
    * - ``overrun``
-     - One beat in four cycles with windows of 128 groups, about ten times the search rate. The
-       feed stops before the skip decisions, and ``run`` falls in the window searched after them.
+     - One beat in four cycles with windows of 128 groups, about ten times the search rate, while
+       four windows are searched. The feed stops with the committed count exactly 131,072 past
+       the fourth window's first start, so that window is not given up. ``run`` falls in it and
+       rises again with ``search_start`` at the first window: three windows lie beyond the limit
+       and are skipped, and the fourth, exactly at it, is searched again. ``run`` falls in it.
        Every sample is zero and the threshold is 1, so that any disturbance of the search or of
        the read data gives a peak.
-     - ``skipped`` = 5 and ``passes`` = 640, exactly, and no report.
+     - ``skipped`` = 3 and ``passes`` = 640, exactly, and no report.
      - R3
    * - ``wrap``
-     - A burst at sample 18,440, with epochs at samples 0 and 18,504. ``run`` rises when the
-       window trails capture by 122,000 samples. The feed stops before the selection, so that
-       the burst is selected and decided with the committed count exactly 180,224 samples past
-       its start, the largest distance at which it is still cancelled. The epoch at 0 then lies
-       2,056 samples before the oldest buffered sample and is kept only because the next stamp
-       lies after that sample. The feed then resumes at the full rate through the cancellation
-       until capture has overwritten the burst's first word and passed the second stamp by
-       196,608, and seven more epochs follow. ``rpt_ready`` random.
-     - The report with ``epoch_seq`` 0 and ``offset`` 18,440, the cancellation (``burst_max``),
+     - A burst at sample 67,592, the first start of its window, with epochs at samples 0 and
+       67,656. ``run`` rises when the window trails capture by 122,000 samples. The feed stops
+       before the selection, so that the window is searched and the burst selected with the
+       committed count exactly 131,072 samples past its start, the largest distance at which
+       neither is given up. The epoch at 0 then lies 2,056 samples before the oldest buffered
+       sample and is kept only because the next stamp lies after that sample. The feed then
+       resumes at the full rate through the cancellation until capture has overwritten the
+       burst's first word and passed the second stamp by 196,608, and seven more epochs follow.
+       ``rpt_ready`` random.
+     - The report with ``epoch_seq`` 0 and ``offset`` 67,592, the cancellation (``burst_max``),
        ``cancel_skipped`` = 0, ``live`` cleared by expiry, ``epoch_lost`` clear, since the seven
        epochs fill the eight slots only if the first was dropped by age.
      - R4
@@ -343,13 +383,44 @@ Runs
        starts. Beats go on at the full rate, and ``rst_n`` alone falls for 24 cycles after sample
        101,000, while the burst is tracked, with beats, an epoch and ``mbist_start`` driven while
        it is low. Then a fresh stream from sample 0 with a beat in the first cycle after the
-       reset, a status capture, the configuration written again, one epoch at sample 1,000, and
-       another burst at start 3,001, which is found, decoded and cancelled.
+       reset, a status capture 40 cycles after the reset (the ring refuses captures on its first
+       edges), the configuration written again, one epoch at sample 1,000, and another burst at
+       start 3,001, which is found, decoded and cancelled.
      - The configuration in use back at its reset values after the reset, no report of the first
        burst, the second burst's report with entry 0, ``epoch_seq`` 0 and offset 2,001,
        ``burst_max`` within its limits, and every final counter (``passes`` 184, ``decoded`` 1,
        ``live`` 01, ``committed`` 81,104, ``epochs`` 1).
      - A ``clk`` reset while the tracker and its buffer stream are in a run, no transfer in reset
+   * - ``behind``
+     - A clean burst (amplitude 3.5) in bin 10 at start 14,625, in noise of 0.4 LSB, and a window of
+       3,120 starts from 12,608 in bins 9 to 11 (99,840 cycles of search) with the threshold at
+       0.6 of the burst's magnitude. The feed runs at the full rate to 137,608 samples before
+       ``run`` rises and on to 250,000. ``run`` falls in the fourth window searched. Searched to
+       its end, the first window's peak is the burst, whose first words capture has by then
+       overwritten.
+     - No report, ``skipped`` = 4 (the first window given up about 6,000 cycles into its search
+       and each later one about 3,000, once the committed count passes its first start by
+       131,072), ``failed``, ``live`` and the committed count. ``passes`` is not checked.
+     - Windows and peaks given up while capture passes them
+   * - ``refused``
+     - Three ``clk`` resets with traffic, each with ring sequences while ``rst_n`` is low
+       (``RESET_UPDATE``, ``RESET_CAPTURE``, ``RESET_SHIFT``), and a beat in the first cycle after
+       the last.
+     - The chain read back whole after shifts that follow a refused update and a refused
+       capture, the reset configuration and a zero status captured after the reset, an update on
+       the second edge after ``rst_n`` rises refused, an update and a capture on the fourth edge
+       taken, the configuration and ``committed`` at the end.
+     - Ring controls in a ``clk`` reset, an access in the first ring cycle after it
+   * - ``recent`` (count testbench)
+     - Three runs from sample counts set after a reset: 983,040,000 (past 2^24), 2,147,549,184
+       (past 2^31) and 2^31 + 2^24. In each, ``search_start`` first names a start 2^22 ahead of
+       the count, which the search waits for, and after the feed of one burst (amplitude 1.5 at
+       2,001 samples from the set count) ``run`` falls and rises with the low 24 bits of the
+       start before the burst.
+     - The three reports (``no_epoch``, so ``offset`` is the burst's 32-bit start), and a whole
+       status 80,000 cycles after each restart: ``passes`` 184, ``skipped`` 0, ``decoded`` 1,
+       ``live`` 01 and the 32-bit committed count.
+     - ``search_start`` within 2^23 of the committed count, 32-bit counts
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
 with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table``, ``retry``
@@ -358,8 +429,9 @@ of every bank. In ``retry`` the weak burst decodes only if the strong one was su
 bank, strip N's included.
 
 The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
-``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs``, ``+test=resets +seed=7`` and
-``+test=restart``.
+``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs``, ``+test=resets +seed=7``,
+``+test=restart``, ``+test=behind`` and ``+test=refused``, and ``+test=recent`` under the count
+testbench.
 
 In ``restart`` the reset meets the tracker in its run state with its buffer stream in the middle of
 a run (4,636 of the burst's 9,602 words issued), as a copy of the testbench that printed these
@@ -376,16 +448,14 @@ run.
 Run lengths
 ~~~~~~~~~~~
 
-Sign-off repeats the runs for every mutant and netlist, so the nine runs are kept below 40 s of
+Sign-off repeats the runs for every mutant and netlist, so the eleven runs are kept below 40 s of
 Verilator time together. The cycle counts are the figures to watch, since the time grows with the
-load of the machine. The times below are from the sign-off bench check with ``restart``, which
-runs four at a time, at a load average of about 5 on the 15 cores, where it noted 22.6 s in all.
-Without ``restart`` the check had noted 19.8 s at a load of about 2. The check of ``mbist_fail``
-while ``mbist_done`` is low adds no stimulus, so the cycles and the counted checks of the other
-runs are those of the testbench before it. That testbench took 21.2 s in the run just before,
-and 16.6 s in another, and the final check with the new one took 16.3 s, so the difference is
-noise. At a load of about 20 the eight runs had taken 49.5 s, at about 9 they took 33 s, and
-before the probe of ``workload`` the check had measured 37.5 s.
+load of the machine. The times below are from the sign-off bench check on the RTL with the rules
+for windows given up, ``search_start`` near the committed count and ring controls refused in a
+``clk`` reset, which runs four at a time, at a load average of 11 to 15 on the 15 cores, where it
+noted 27.5 s in all. A second check at a load of about 7 noted 29.3 s. ``recent`` runs in ``make
+count-check``, which took 7 to 9 s (12 to 19 s of CPU time on four threads) in the simulator, and
+4.7 s of Verilator CPU time alone.
 
 .. list-table::
    :header-rows: 1
@@ -397,43 +467,55 @@ before the probe of ``workload`` the check had measured 37.5 s.
    * - ``workload``
      - 232,530
      - 46
-     - 2.7 s
+     - 2.3 s
    * - ``table``
      - 220,778
      - 50
-     - 2.1 s
+     - 2.6 s
    * - ``retry``
      - 223,246
      - 45
-     - 2.0 s
+     - 2.5 s
    * - ``full``
-     - 382,234
+     - 402,238
      - 69
-     - 3.1 s
+     - 4.0 s
    * - ``overrun``
-     - 169,730
+     - 175,814
      - 29
-     - 1.4 s
+     - 2.1 s
    * - ``wrap``
-     - 244,806
+     - 343,206
      - 35
-     - 2.7 s
+     - 2.8 s
    * - ``epochs``
      - 273,002
      - 49
-     - 2.3 s
+     - 2.9 s
    * - ``resets``
      - 393,707
      - 162
      - 3.8 s
    * - ``restart``
-     - 242,310
+     - 242,346
      - 45
-     - 2.6 s
+     - 2.0 s
+   * - ``behind``
+     - 290,202
+     - 25
+     - 2.5 s
+   * - ``refused``
+     - 13,118
+     - 221
+     - 0.1 s
    * - All
-     - 2,382,343
-     - 530
-     - 22.6 s
+     - 2,810,187
+     - 776
+     - 27.5 s
+   * - ``recent`` (count testbench)
+     - 486,578
+     - 135
+     - 4.7 s
 
 The self-test takes about 245,800 of the cycles of ``resets``, and the probe adds 22,600 to
 ``workload``. Before the ring was taken from ``clk`` the runs took 2,149,556 cycles, all with the
@@ -467,6 +549,14 @@ With a start setting ``mbist_fail`` instead of clearing it, ``resets`` reported 
 cycle 136,769, just after its self-test started. The testbench without this check passed both
 copies, and with it the RTL passes every run. A case file with a line of letters, an empty line or
 two words on one line stopped the run with ``unreadable line``.
+
+``behind``, ``refused`` and ``recent`` fail on the RTL of release 1.4, which lacked these rules.
+``behind`` reported ``unexpected report 0, header 872a000000003921`` (failed, bin 10, offset
+14,625, decided from overwritten samples) and ``skipped`` 0. ``refused`` read the first set
+from the chain after the reset, since the update made in the reset was carried out after it and
+the ring ignored the shifts until then. ``recent`` read ``skipped`` 65,535 and no pass from
+983,040,000, ``skipped`` 40,052 and no pass from 2,147,549,184, and neither from 2^31 + 2^24, and
+ended on its watchdog with no report.
 
 Self-test fault check
 ---------------------
@@ -560,19 +650,26 @@ Decisions on the specification
   ``clk`` domain has taken the update.
 - A failed burst is retried only when the search reaches its window again. In ``retry`` software
   moves ``search_start`` back to it, since the search does not return to an earlier window.
+- Update and capture after a ``clk`` reset are tested on the second rising edge of ``ring_clk``
+  after ``rst_n`` rises, which refuses them, and on the fourth, which takes them. The third may do
+  either and is not tested.
+- A window given up in mid-search leaves ``passes`` unchecked, because the passes loaded before it
+  depend on the buffer's latency.
 
 Not covered by the runs
 -----------------------
 
-- ``cancel_skipped`` above zero. A burst must be searched while its window trails capture by at
-  most 131,072 samples and decided more than 180,224 behind, which costs about 50,000 cycles of
-  search and tracking at the full rate. ``wrap`` tests the limit from the cancelled side.
+- ``cancel_skipped`` above zero. A peak is taken at most 131,072 samples behind the committed
+  count and decided about 20,000 cycles later, so at most about 152,000 behind, short of the
+  cancellation limit of 180,224. ``wrap`` cancels a burst taken at 131,072.
+- A peak given up at the take while its window is not. The take comes a few cycles after the
+  offer, and the model lets the window's own limit cover it.
 - The self-test started during a cancellation, and a burst found in samples captured before a
   reset or a self-test. Both need a second filled buffer, about 80,000 cycles each.
-- A burst whose first word capture overwrites while it is tracked. The skip rule prevents it at
-  the search rate, and above it only with windows of more than 50,000 cycles.
 - The ring reset during an update handshake between the first ``clk`` edge after the request and
   the ``clk`` domain taking the update, where the outcome depends on the synchronizers.
+- A ``clk`` reset that falls while an update or capture handshake is in flight.
+- Sample counts that wrap past 2^32.
 - Saturation of the tracker's frequency and amplitude registers, which the 4-bit samples cannot
   reach in a burst that the search finds.
 - The canceller's alignment at timing moves other than the four of ``workload``, which fall on

@@ -10,6 +10,7 @@ PREAMBLE_SAMPLES = 12800
 CHIPS = 38400
 RING_SAMPLES = 196608
 SKIP_LIMIT = 131072
+START_REACH = 1 << 23
 CANCEL_LIMIT = 180224
 RETRY_SPAN = 76800
 BINS = 40
@@ -595,6 +596,13 @@ KIND_END = 0x0F
 KIND_OFFERED = 0x10
 KIND_UPDATE_ABORT = 0x11
 KIND_UPDATE_KEPT = 0x12
+KIND_RESET_UPDATE = 0x13
+KIND_RESET_CAPTURE = 0x14
+KIND_RESET_SHIFT = 0x15
+KIND_COUNT = 0x16
+
+# Clk cycles that the testbench's ring sequences take in a clk reset, as the model counts them
+RING_RESET_CYCLES = {KIND_RESET_UPDATE: 1800, KIND_RESET_CAPTURE: 1400, KIND_RESET_SHIFT: 600}
 
 
 @dataclass
@@ -634,6 +642,7 @@ class Session:
         self.buf_i = np.zeros(length + BURST_SAMPLES + 4096, np.int64)
         self.buf_q = np.zeros(length + BURST_SAMPLES + 4096, np.int64)
         self.beats = 0
+        self.origin = 0
         self.word_times = []
         self.epochs = []
         self.epoch_count = 0
@@ -643,6 +652,7 @@ class Session:
                              burst_max=0)
         self.busy = False
         self.paused = False
+        self.passes_inexact = False
 
 
 class Block:
@@ -683,7 +693,7 @@ class Block:
     # committed count
     def committed_at(self, t):
         limit = t - self.timing.capture
-        return 8 * bisect.bisect_right(self.session.word_times, limit)
+        return self.session.origin + 8 * bisect.bisect_right(self.session.word_times, limit)
 
     def word_done_time(self, words):
         if words <= 0:
@@ -709,7 +719,7 @@ class Block:
         if len(session.epochs) == 8:
             session.epochs.pop(0)
             session.epoch_lost = True
-        session.epochs.append((session.beats * 4, session.epoch_count & 0xFFFF))
+        session.epochs.append((session.origin + session.beats * 4, session.epoch_count & 0xFFFF))
         session.epoch_count += 1
 
     def drop_epochs(self, t):
@@ -760,23 +770,53 @@ class Block:
         return None
 
     # search and sequencer
+    def cursor(self, search_start):
+        """The 32-bit sample count whose low 24 bits are search_start, within 2^23 of the committed
+        count."""
+        low = self.committed_at(self.now) - START_REACH
+        return low + (search_start - low) % (2 * START_REACH)
+
+    def run_rose(self, since, until):
+        run = self.config_at(since).run
+        for time, value in sorted(self.config_changes, key=lambda change: change[0]):
+            if since < time <= until:
+                if value.run and not run:
+                    return True
+                run = value.run
+        return False
+
+    def give_up(self, first, what):
+        """A window or a peak that capture has passed by more than the skip limit."""
+        session = self.session
+        session.counters["skipped"] += 1
+        session.passes_inexact = session.passes_inexact or what == "window"
+        session.paused = False
+        self.log.append((self.now, "given_up_" + what, first))
+        self.activity()
+
     def sequencer(self):
         timing = self.timing
         session = self.session
-        generation = self.generation
         while True:
             while not self.config_at(self.now).run:
                 yield ("config", self.now, self.config_at(self.now).run)
-            base = self.config_at(self.now).search_start
+            base = self.cursor(self.config_at(self.now).search_start)
             window = 0
+            turn = self.now
             while self.config_at(self.now).run:
+                # run fell and rose again during the last window
+                if self.run_rose(turn, self.now):
+                    base = self.cursor(self.config_at(self.now).search_start)
+                    window = 0
+                turn = self.now
                 config = self.config_at(self.now)
                 groups = config.effective_groups(self.lanes)
                 count = groups * self.lanes
                 first = base + window * count
                 need = first + count - 1 + BURST_SAMPLES
+                # A window waits for its samples until run falls.
                 if self.committed_at(self.now) < need:
-                    yield ("committed", need)
+                    yield ("any", ("committed", need), ("config", self.now, 1))
                     continue
                 if self.committed_at(self.now) - first > SKIP_LIMIT:
                     session.counters["skipped"] += 1
@@ -785,14 +825,23 @@ class Block:
                     self.activity()
                     yield ("until", self.now + timing.skip)
                     continue
+                assert first >= session.origin, "a window before the first sample of the session"
                 bins = config.bin_last - config.bin_first + 1
                 passes = groups * bins
-                start_time = self.now
                 self.expire(self.now)
-                magnitudes = window_magnitudes(session.buf_i, session.buf_q, first, count, config.bin_first,
-                                               config.bin_last)
+                magnitudes = window_magnitudes(session.buf_i, session.buf_q, first - session.origin, count,
+                                               config.bin_first, config.bin_last)
                 self.log.append((self.now, "window", first, count))
-                yield ("until", self.now + passes * timing.pass_cycles + timing.window)
+                # A window that capture passes by more than the skip limit while it is searched,
+                # drained or offered is given up.
+                overtaken = first + SKIP_LIMIT + 1
+                yield ("any", ("until", self.now + passes * timing.pass_cycles + timing.window),
+                       ("committed", overtaken))
+                if self.committed_at(self.now) > first + SKIP_LIMIT:
+                    self.give_up(first, "window")
+                    window += 1
+                    yield ("until", self.now + timing.skip)
+                    continue
                 session.counters["passes"] += passes
                 self.activity()
                 self.expire(self.now)
@@ -814,7 +863,18 @@ class Block:
                     return (-candidate[0], q // self.lanes, candidate[2], q % self.lanes)
                 magnitude, start, k = min(candidates, key=test_order)
                 session.paused = True
-                yield ("until", self.now + timing.select)
+                yield ("any", ("until", self.now + timing.select), ("committed", overtaken))
+                if self.committed_at(self.now) > first + SKIP_LIMIT:
+                    self.give_up(first, "window")
+                    window += 1
+                    yield ("until", self.now + timing.skip)
+                    continue
+                # The window's own limit covers the take, so this never acts in the model. The RTL
+                # takes a few cycles after the offer, so a case that comes near it is rejected.
+                if self.committed_at(self.now) - start > SKIP_LIMIT:
+                    self.give_up(start, "peak")
+                    window += 1
+                    continue
                 self.expire(self.now)
                 index = None
                 for i, entry in enumerate(session.table):
@@ -842,7 +902,7 @@ class Block:
                 self.log.append((self.now, "select", start, k, magnitude, index))
                 no_epoch_a = self.lookup(start, self.now)
                 yield ("until", self.now + timing.track)
-                result = track(session.buf_i, session.buf_q, start, k)
+                result = track(session.buf_i, session.buf_q, start - session.origin, k)
                 no_epoch_b = self.lookup(start, self.now + timing.lookup - timing.track)
                 if no_epoch_a != no_epoch_b:
                     self.log.append((self.now, "lookup_race", start))
@@ -876,8 +936,8 @@ class Block:
                 self.log.append((self.now, "decoded" if ok else "failed", start, errors))
                 if cancelled:
                     yield ("until", self.now + timing.cancel_start + timing.cancel)
-                    low, high = cancel(session.buf_i, session.buf_q, start, cancelled[0], cancelled[1],
-                                       scale=self.cancel_scale)
+                    low, high = cancel(session.buf_i, session.buf_q, start - session.origin, cancelled[0],
+                                       cancelled[1], scale=self.cancel_scale)
                     session.counters["burst_max"] = max(session.counters["burst_max"], self.now - selected)
                     self.log.append((self.now, "cancelled", start, low, high))
                     self.cancellations = getattr(self, "cancellations", 0) + 1
@@ -967,6 +1027,18 @@ class Block:
                 self.reset_clk(t, event.data)
                 t += event.data
                 yield ("until", t)
+            elif kind in RING_RESET_CYCLES:
+                # The ring's controls during the reset are refused, and the sequence ends with the
+                # update of the set that the chain then holds (none after a capture).
+                self.reset_clk(t, 0)
+                t += RING_RESET_CYCLES[kind]
+                applied = {KIND_RESET_UPDATE: event.data + 1, KIND_RESET_SHIFT: event.data}.get(kind)
+                if applied is not None:
+                    self.config_changes.append((t, self.configs[applied]))
+                yield ("until", t)
+            elif kind == KIND_COUNT:
+                assert self.session.beats == 0, "the sample count is set before the first beat"
+                self.session.origin = event.data
             elif kind == KIND_MBIST:
                 self.start_mbist(t)
                 t += self.timing.mbist
@@ -1018,6 +1090,7 @@ class Block:
                            | (4 if session.busy else 0) | (8 if session.paused else 0))
         values["committed"] = self.committed_at(t)
         values["epochs"] = session.epoch_count & 255
+        values["passes_inexact"] = session.passes_inexact
         return values
 
     # scheduler
@@ -1060,10 +1133,13 @@ class Block:
 
     def wake_time(self, condition):
         kind = condition[0]
+        if kind == "any":
+            times = [time for time in map(self.wake_time, condition[1:]) if time is not None]
+            return min(times) if times else None
         if kind == "until":
             return max(condition[1], self.now)
         if kind == "committed":
-            time = self.word_done_time(-(-condition[1] // 8))
+            time = self.word_done_time(-(-(condition[1] - self.session.origin) // 8))
             return None if time is None else max(time, self.now)
         if kind == "reports":
             time = self.reports_done_time(condition[1])

@@ -113,11 +113,15 @@ def expected_reports(block):
 STATUS_MASK = [0xFF] * 32
 for _p in (22, 23, 24):
     STATUS_MASK[_p] = 0
+PASSES_POSITIONS = (10, 11, 12, 13)
 
 
 def expected_status(block, config, status):
+    """A window given up in mid-search leaves passes open, since the specification does not time its
+    passes to the cycle."""
     values = bm.status_bytes(config, status)
-    return [(v & m, m) for v, m in zip(values, STATUS_MASK)]
+    masks = [0 if status.get("passes_inexact") and p in PASSES_POSITIONS else m for p, m in enumerate(STATUS_MASK)]
+    return [(v & m, m) for v, m in zip(values, masks)]
 
 
 def configuration_status(config):
@@ -194,14 +198,26 @@ def compare_runs(case, runs):
         if final != ref_final:
             problems.append("%s: final status differs: %s against %s" % (name, status_text(final),
                                                                         status_text(ref_final)))
-        points = [(p[1], configuration_status(block.config_at(p[0]))) for p in block.status_points]
-        ref_points = [(p[1], configuration_status(reference.config_at(p[0]))) for p in reference.status_points]
+        points = [(p[1], status_point(case, block, p)) for p in block.status_points]
+        ref_points = [(p[1], status_point(case, reference, p)) for p in reference.status_points]
         if points != ref_points:
             problems.append("%s: status points differ" % name)
         for item in block.log:
             if item[1] == "lookup_race":
                 problems.append("%s: epoch lookup of %d depends on timing" % (name, item[2]))
+    # The sequencer takes a peak a few cycles after the offer, which the model does not time.
+    for name, scale, block in runs:
+        for item in block.log:
+            if item[1] == "given_up_peak":
+                problems.append("%s: the peak at %d is given up at the take" % (name, item[2]))
     return problems
+
+
+def status_point(case, block, point):
+    time, index, status = point
+    if getattr(case, "full_status_points", False):
+        return expected_status(block, block.config_at(time), status)
+    return configuration_status(block.config_at(time))
 
 
 def summary(reports):
@@ -230,11 +246,8 @@ def write_case(case, block, directory):
     for beats, masks, burst in reports:
         expect.extend("%016x" % value for value in beats + masks)
     sets = [expected_status(block, block.config_at(block.end_time), block.final)]
-    for time, index, status in sorted(block.status_points, key=lambda p: p[1]):
-        if getattr(case, "full_status_points", False):
-            sets.append(expected_status(block, block.config_at(time), status))
-        else:
-            sets.append(configuration_status(block.config_at(time)))
+    for point in sorted(block.status_points, key=lambda p: p[1]):
+        sets.append(status_point(case, block, point))
     files = {
         "events": ["%016x" % event.word() for event in case.events],
         "beats": ["%08x" % word for word in case.beats],
@@ -421,12 +434,22 @@ def case_overrun(lanes, attempt=0):
     case = Case("overrun", lanes, 31 + 97 * attempt, 400000)
     case.attempt = attempt
     start = 2000
-    length = start + 144000
+    groups = 128
+    count = groups * lanes
+    # The feed stops with the committed count exactly 131,072 past the fourth window's first start,
+    # so that the window in search when it stops is never given up, and that window is later
+    # searched again at exactly the skip limit.
+    fourth = start + 3 * count
+    length = fourth + bm.SKIP_LIMIT
     case.session(length, [], 0.0)
     # Every sample is zero, so that a threshold of 1 turns any disturbance of the search into a peak.
-    config = base_config(threshold=threshold_of(case, "overrun"), search_start=start, groups=128)
+    config = base_config(threshold=threshold_of(case, "overrun"), search_start=start, groups=groups)
     case.config(config)
     case.feed(length, FULL_RATE)
+    # run falls while the fourth window is searched, and rises again with the cursor at the first
+    # window: three windows lie beyond the skip limit
+    case.config(replace(config, run=0), 300)
+    case.config(config, 17000)
     case.config(replace(config, run=0), 8000)
     case.end(0, 0)
     return case
@@ -436,30 +459,32 @@ def case_wrap(lanes, attempt=0):
     case = Case("wrap", lanes, 41 + 97 * attempt, 600000)
     case.attempt = attempt
     case.header_flags(HEADER_CHECK_BURST_MAX)
-    # The burst is selected and decided with the committed count exactly at the cancellation
-    # limit. Its reference epoch (stamp 0) then lies 2,056 samples before the oldest buffered
-    # sample, and is kept only because the next epoch's stamp lies after that sample.
-    first = 18440
+    # The burst is the first start of its window, and is selected with the committed count exactly
+    # at the skip limit past it, the largest distance at which a window is still searched and a
+    # peak still taken. Its reference epoch (stamp 0) then lies 2,056 samples before the oldest
+    # buffered sample, and is kept only because the next epoch's stamp lies after that sample.
+    first = bm.RING_SAMPLES - bm.SKIP_LIMIT + 2056
     near = case.burst(first, 1.5, "near", freq=10.0)
-    stop_near = first + bm.CANCEL_LIMIT
-    length = first + bm.RING_SAMPLES + 1000
+    stop_near = first + bm.SKIP_LIMIT
+    length = first + 64 + bm.RING_SAMPLES + 1000
     case.session(length, [near], 0.35, noise_span=(first - 400, first + bm.BURST_SAMPLES + 400))
     # The search outlasts the feed, so that the feed has stopped at the selection.
     groups = 500
-    config = base_config(threshold=threshold_of(case, "wrap"), search_start=first - 40, groups=groups, run=0)
+    config = base_config(threshold=threshold_of(case, "wrap"), search_start=first, groups=groups, run=0)
     case.config(config)
     words = bm.pack_beats(case.samples_i, case.samples_q)
     case.event(bm.KIND_BEAT_EPOCH, 4, int(words[0]))
     case.beat_index = 1
     case.feed(first + 64, FULL_RATE)
     case.event(bm.KIND_EPOCH, 2, 0)
-    case.feed(first - 40 + 122000, FULL_RATE)
+    case.feed(first + 122000, FULL_RATE)
     case.config(replace(config, run=1))
     case.feed(stop_near, FULL_RATE)
     case.config(replace(config, run=0), 1)
     case.wait(1, 10)
-    # Capture runs at its full rate while the burst is cancelled, up to the burst's first word.
-    # The first epoch is due to go once the committed count passes the second's stamp by 196,608.
+    # Capture runs at its full rate while the burst is cancelled and until it overwrites the
+    # burst's first word. The first epoch is due to go once the committed count passes the
+    # second's stamp by 196,608.
     case.feed(length, FULL_RATE)
     # seven more epochs fill the eight slots only if the first has been dropped
     for _ in range(7):
@@ -593,8 +618,9 @@ def case_restart(lanes, attempt=0):
     words = bm.pack_beats(case.samples_i, case.samples_q)
     case.event(bm.KIND_BEAT, 2, int(words[0]))
     case.beat_index = 1
-    # the configuration in use has returned to its reset values
-    case.event(bm.KIND_STATUS, 1, 1)
+    # the configuration in use has returned to its reset values, read once the ring takes a
+    # capture again after the reset
+    case.event(bm.KIND_STATUS, 40, 1)
     config = replace(config, search_start=first)
     case.config(config, 2)
     case.feed(1000, FULL_RATE)
@@ -678,19 +704,156 @@ def case_full(lanes, attempt=0, tight=None):
     case.feed(first + 119999, 12)
     case.wait(4, 1)
     case.config(replace(config, run=0))
+    # The first window is searched a fifth time after the fourth report, and the feed resumes only
+    # once that search has ended, so that capture never passes the window by more than 131,072
+    # while it is searched.
+    case.wait(4, 20000)
     case.feed(fill, FULL_RATE)
     case.config(replace(config, search_start=second, threshold=tight.get("second", threshold)), 1)
     case.end(8, 0)
     return case
 
 
+def case_behind(lanes, attempt=0):
+    case = Case("behind", lanes, 141 + 97 * attempt, 600000)
+    case.attempt = attempt
+    # A window of 3,120 starts in three bins, whose search at LANES = 12 takes 99,840 cycles while
+    # capture runs at its full rate. The committed count passes its first start by 131,072 about
+    # 6,000 cycles into the search, and the burst's first word by 196,608 before the search ends.
+    groups = max(1, round(3120 / lanes))
+    count = groups * lanes
+    first = 12608
+    start = 14625
+    ready = 137608
+    length = 250000
+    amplitude = (3.5, 3.0, 4.0, 4.5)[attempt % 4]
+    burst = case.burst(start, amplitude, "overtaken", freq=-1500.0 + float(case.rng.uniform(-25, 25)))
+    case.session(length, [burst], 0.4)
+    magnitudes = bm.window_magnitudes(case.samples_i, case.samples_q, first, count, 9, 11)
+    threshold = int(0.6 * magnitudes[burst.bin - 9, start - first])
+    case.window_peak = (magnitudes, first, threshold, burst)
+    config = base_config(threshold=threshold, search_start=first, groups=groups, bin_first=9, bin_last=11)
+    case.feed(ready, FULL_RATE)
+    case.config(config)
+    # Once the search gives up the window, it gives up each following one a few thousand cycles
+    # into its search. run falls in the middle of the fourth, which ends the search once that
+    # window is given up too.
+    case.feed(first + 3 * count + bm.SKIP_LIMIT - count // 2, FULL_RATE)
+    case.config(replace(config, run=0))
+    case.feed(length, FULL_RATE)
+    case.end(0, 0)
+    # Long enough for a report of the burst, were it tracked, to reach the port.
+    case.end_gap = 40000
+    return case
+
+
+def window_peak_problems(case):
+    """The first window's peak must be the burst, so that a search that ran to its end would select
+    it from overwritten samples."""
+    if not hasattr(case, "window_peak"):
+        return []
+    magnitudes, first, threshold, burst = case.window_peak
+    row, column = np.unravel_index(int(np.argmax(magnitudes)), magnitudes.shape)
+    problems = []
+    if (first + int(column), 9 + int(row)) != (burst.start, burst.bin):
+        problems.append("the first window's peak is at %d bin %d, not the burst" % (first + column, 9 + row))
+    off = magnitudes.copy()
+    for k in range(max(0, burst.bin - 10), min(3, burst.bin - 7)):
+        off[k, max(0, burst.start - first - 2):burst.start - first + 3] = 0
+    if off.max() >= threshold:
+        problems.append("an off-burst magnitude of the first window reaches the threshold: %d" % off.max())
+    return problems
+
+
+def ring_set(**fields):
+    """A configuration for the ring sequences in a clk reset. run is 0, so that nothing is searched."""
+    return Config(run=0, cancel_en=1, **fields)
+
+
+def case_refused(lanes, attempt=0):
+    case = Case("refused", lanes, 151 + 97 * attempt, 200000)
+    case.attempt = attempt
+    config = base_config(threshold=threshold_of(case, "refused"), search_start=2000, groups=window_groups(lanes),
+                         run=0)
+    case.session(2000, [], 0.4)
+    case.config(config)
+    case.feed(2000, FULL_RATE)
+    # Every byte of each set differs from the clk reset's values and from the set before it, but for
+    # the control byte, which only cancel_en can set while run stays low.
+    sets = [ring_set(threshold=0x1357, bin_first=5, bin_last=30, groups=0x456, search_start=0x0A0B0C),
+            ring_set(threshold=0x2468, bin_first=7, bin_last=33, groups=0x789, search_start=0x0D0E0F),
+            ring_set(threshold=0x369C, bin_first=9, bin_last=35, groups=0xABC, search_start=0x112233),
+            ring_set(threshold=0x48BE, bin_first=11, bin_last=37, groups=0xDEF, search_start=0x445566),
+            ring_set(threshold=0x5ACF, bin_first=13, bin_last=38, groups=0x135, search_start=0x778899)]
+    first = len(case.configs)
+    case.configs.extend(sets)
+    # update during the reset, then shifts
+    case.event(bm.KIND_RESET_UPDATE, 1, first)
+    case.session(1000, [], 0.4)
+    case.feed(1000, FULL_RATE)
+    # update and capture during the reset, then shifts
+    case.event(bm.KIND_RESET_CAPTURE, 1, first + 2)
+    case.session(1000, [], 0.4)
+    case.feed(1000, FULL_RATE)
+    # shifts during the reset, and an update in the first ring cycle after it
+    case.event(bm.KIND_RESET_SHIFT, 1, first + 4)
+    case.session(4000, [], 0.4)
+    words = bm.pack_beats(case.samples_i, case.samples_q)
+    case.event(bm.KIND_BEAT, 1, int(words[0]))
+    case.beat_index = 1
+    case.feed(4000, FULL_RATE)
+    case.config(replace(config, threshold=0x0777), 2)
+    case.end(0, 0)
+    return case
+
+
+RECENT_COUNTS = (983040000, 2147549184, (1 << 31) + (1 << 24))
+
+
+def case_recent(lanes, attempt=0):
+    case = Case("recent", lanes, 161 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    case.full_status_points = True
+    groups = window_groups(lanes)
+    start = 2001
+    fill = start + groups * lanes + bm.BURST_SAMPLES + 200
+    for index, origin in enumerate(RECENT_COUNTS):
+        # The counts are multiples of 196,608, so that the sample after the reset still lands in
+        # word 0 of the buffer.
+        assert origin % bm.RING_SAMPLES == 0
+        if index:
+            case.event(bm.KIND_RESET, 1, 24)
+        case.event(bm.KIND_COUNT, 2, origin)
+        burst = case.burst(start, 1.5, "recent%d" % index, freq=(-12.0, 12.0, 6.0)[index])
+        case.session(fill + 400, [burst], 0.3, noise_span=(start - 400, fill + 400))
+        burst.start += origin
+        # A start 2^22 ahead of the count, which the search waits for, then a restart with the
+        # start just before the burst
+        ahead = base_config(threshold=threshold_of(case, "recent"), search_start=(origin + (1 << 22)) & 0xFFFFFF,
+                            groups=groups)
+        case.config(ahead, 2)
+        case.feed(fill, FULL_RATE)
+        case.config(replace(ahead, run=0))
+        case.config(replace(ahead, search_start=(origin + start - 1) & 0xFFFFFF))
+        # The burst is decoded and cancelled and its window searched again, and the next window
+        # waits for samples. The status is read at a set time rather than after the report, so
+        # that a search that never reaches the burst shows in every part of the run.
+        case.event(bm.KIND_STATUS, 80000, index + 1)
+        # the status capture ends before the next reset
+        case.wait(0, 1000)
+    case.end(len(RECENT_COUNTS), 0)
+    return case
+
+
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
                  "epochs": case_epochs, "resets": case_resets, "restart": case_restart, "retry": case_retry,
-                 "full": case_full}
+                 "full": case_full, "behind": case_behind, "refused": case_refused, "recent": case_recent}
 THRESHOLDS = {"workload": (420, 380, 460), "overrun": (1,), "wrap": (700, 640, 760),
               "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
               "restart": (700, 640, 760),
-              "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420)}
+              "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420), "refused": (700,),
+              "recent": (700, 640, 760)}
 
 
 def threshold_of(case, name):
@@ -709,7 +872,7 @@ def settle_end(case):
         if block.end_release is None:
             raise SystemExit("%s: corner %s never reached the end:\n%s" % (case.name, name, describe(block)))
         need = max(need, block.last_activity - block.end_release)
-    end.gap = need + 3000
+    end.gap = max(need + 3000, getattr(case, "end_gap", 0))
 
 
 def main():
@@ -750,7 +913,7 @@ def evaluate(name, args, attempt):
     settle_end(case)
     runs = corner_runs(case)
     block = runs[0][2]
-    problems = check_selections(case, block) + compare_runs(case, runs)
+    problems = check_selections(case, block) + compare_runs(case, runs) + window_peak_problems(case)
     exact_peak, exact_rest, later_peak, later_rest = [], [], [], []
     for run_name, scale, run in runs:
         for store, values in zip((exact_peak, exact_rest, later_peak, later_rest), analyse(case, run)):

@@ -21,6 +21,10 @@ module bdu_tb;
   localparam logic [7:0] KIND_OFFERED    = 8'h10;
   localparam logic [7:0] KIND_UPDATE_ABORT = 8'h11;
   localparam logic [7:0] KIND_UPDATE_KEPT  = 8'h12;
+  localparam logic [7:0] KIND_RESET_UPDATE  = 8'h13;
+  localparam logic [7:0] KIND_RESET_CAPTURE = 8'h14;
+  localparam logic [7:0] KIND_RESET_SHIFT   = 8'h15;
+  localparam logic [7:0] KIND_COUNT         = 8'h16;
 
   localparam int MBIST_CYCLES = 10 * 2048 * 12;
   localparam int MBIST_EXTRA = 4096;
@@ -28,6 +32,9 @@ module bdu_tb;
   localparam int BURST_LIMIT = 50000;
   localparam int BURST_FLOOR = 19200 + 9602;
   localparam int RING_WAIT = 8;
+  localparam int RING_REFUSED_EDGE = 2;  // last ring_clk edge after rst_n rises that refuses update and capture
+  localparam int RING_TAKEN_EDGE = 4;    // first edge that surely takes them again
+  localparam longint COUNT_STEP = 196608;  // samples of the buffer, so a set count keeps capture at word 0
 
   // PORTS
   logic        clk = 1'b0;
@@ -120,6 +127,11 @@ module bdu_tb;
   longint unsigned capture_cycle = 0;
   realtime     clk_edge_time = 0.0;
   longint unsigned offered_since = 0;
+
+  // Sample count set by the count testbench, which wraps this one
+  logic        count_request = 1'b0;
+  logic        count_done = 1'b0;
+  logic [31:0] count_value = '0;
 
   // REPORTING
   task automatic error(input string message);
@@ -583,6 +595,211 @@ module bdu_tb;
     end
   endtask
 
+  // CLK RESET WITH RING CONTROLS
+  // A chain image of 32 bytes for the ring sequences in a clk reset: the configuration set in
+  // positions 0 to 9, and bytes that differ between sets in the rest.
+  function automatic logic [7:0] pattern_image(input int config_index, input int position);
+    if (position < 10) begin
+      return config_bytes[10 * config_index + position];
+    end
+    return {3'(config_index), 5'(position)};
+  endfunction
+
+  // What a capture loads after a clk reset with no beat since: the reset configuration and a
+  // status of zeros.
+  function automatic logic [7:0] reset_image(input int position);
+    case (position)
+      1, 2: return 8'hFF;
+      4: return 8'd39;
+      5: return 8'h10;
+      6: return 8'h03;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  localparam int IMAGE_PATTERN = 0;
+  localparam int IMAGE_RESET = 1;
+  localparam int IMAGE_CONFIG = 2;
+
+  function automatic logic [7:0] expected_image(input int image, input int config_index, input int position);
+    case (image)
+      IMAGE_PATTERN: return pattern_image(config_index, position);
+      IMAGE_RESET: return reset_image(position);
+      default: return chain_image(config_index, position);
+    endcase
+  endfunction
+
+  task automatic ring_shift_pattern(input int config_index);
+    for (int position = 31; position >= 0; position--) begin
+      ring_cycle(1'b1, 1'b0, 1'b0, pattern_image(config_index, position));
+    end
+  endtask
+
+  // Reads the chain through 32 shifts into chain_read. With refill below zero each byte read goes
+  // back in, so the chain ends as it was; otherwise the image of set refill goes in.
+  task automatic ring_read_chain(input int refill);
+    logic [7:0] value;
+    for (int step = 0; step < 32; step++) begin
+      @(negedge ring_clk);
+      value = cfg_out;
+      chain_read[31 - step] = value;
+      cfg_shift = 1'b1;
+      cfg_update = 1'b0;
+      cfg_capture = 1'b0;
+      cfg_in = refill < 0 ? value : pattern_image(refill, 31 - step);
+      @(posedge ring_clk);
+    end
+    ring_cycle(1'b0, 1'b0, 1'b0, 8'h00);
+  endtask
+
+  task automatic check_chain(input int image, input int config_index, input string where);
+    for (int position = 0; position < 32; position++) begin
+      checks++;
+      if (chain_read[position] !== expected_image(image, config_index, position)) begin
+        error($sformatf("%s: chain position %0d is %02h, expected %02h", where, position, chain_read[position],
+                        expected_image(image, config_index, position)));
+      end
+    end
+  endtask
+
+  task automatic ring_capture_check(input int image, input int config_index, input int refill, input string where);
+    ring_cycle(1'b0, 1'b0, 1'b1, 8'h00);
+    ring_quiet(RING_WAIT);
+    ring_read_chain(refill);
+    check_chain(image, config_index, where);
+  endtask
+
+  // Traffic that the clk domain must ignore while rst_n is low: beats, an epoch and mbist_start.
+  logic reset_traffic = 1'b0;
+
+  task automatic drive_reset_traffic();
+    int slot = 0;
+    while (reset_traffic) begin
+      smp_valid = (slot % 4) == 1;
+      smp_data = 32'h7777_7777;
+      epoch = slot == 6;
+      mbist_start = slot == 9;
+      next_slot();
+      slot++;
+    end
+    smp_valid = 1'b0;
+    smp_data = 32'h0;
+    epoch = 1'b0;
+    mbist_start = 1'b0;
+  endtask
+
+  task automatic enter_clk_reset();
+    ring_drain();
+    @(negedge clk);
+    #2.0;
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_traffic = 1'b1;
+    fork
+      drive_reset_traffic();
+    join_none
+  endtask
+
+  // rst_n rises 2 ns after a falling edge of ring_clk, apart from every clock edge. Rising edges of
+  // ring_clk are counted from there.
+  task automatic leave_clk_reset();
+    reset_traffic = 1'b0;
+    @(negedge ring_clk);
+    #2.0;
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
+  // A control driven for the given rising edge of ring_clk after rst_n rises
+  task automatic ring_control_at(input int edge_number, input logic update, input logic capture);
+    repeat (edge_number - 1) @(posedge ring_clk);
+    ring_cycle(1'b0, update, capture, 8'h00);
+  endtask
+
+  // The ring works while rst_n is low. Update and capture are refused in a clk reset and on the
+  // first edges after it, with no effect and without making the ring busy, and shifts are taken.
+  task automatic ring_in_clk_reset(input logic [7:0] kind, input int config_index);
+    if (10 * config_index + 19 >= config_bytes.size()) begin
+      error($sformatf("configuration %0d or the next is not in the case", config_index));
+      return;
+    end
+    enter_clk_reset();
+    case (kind)
+      // An update and then the next set shifted in, all while rst_n is low, and an update on the
+      // last edge that surely refuses it. The chain then holds the second set, the configuration
+      // is the reset's, and the next update applies the chain.
+      KIND_RESET_UPDATE: begin
+        ring_shift_pattern(config_index);
+        ring_cycle(1'b0, 1'b1, 1'b0, 8'h00);
+        ring_quiet(RING_WAIT);
+        ring_shift_pattern(config_index + 1);
+        ring_quiet(10);
+        leave_clk_reset();
+        ring_control_at(RING_REFUSED_EDGE, 1'b1, 1'b0);
+        ring_quiet(RING_WAIT);
+        ring_read_chain(-1);
+        check_chain(IMAGE_PATTERN, config_index + 1, "chain shifted in during the clk reset");
+        ring_capture_check(IMAGE_RESET, 0, config_index + 1, "capture after the clk reset");
+        ring_cycle(1'b0, 1'b1, 1'b0, 8'h00);
+        ring_quiet(RING_WAIT);
+        ring_capture_check(IMAGE_CONFIG, config_index + 1, config_index + 1, "update after the clk reset");
+        current_config = config_index + 1;
+      end
+      // An update and, eight cycles later, a capture while rst_n is low, then the next set shifted
+      // in and read back before the reset ends. A capture on the first edge that surely takes it
+      // loads the reset's configuration.
+      KIND_RESET_CAPTURE: begin
+        ring_shift_pattern(config_index);
+        ring_cycle(1'b0, 1'b1, 1'b0, 8'h00);
+        ring_quiet(RING_WAIT);
+        ring_cycle(1'b0, 1'b0, 1'b1, 8'h00);
+        ring_quiet(RING_WAIT);
+        ring_shift_pattern(config_index + 1);
+        ring_quiet(10);
+        ring_read_chain(-1);
+        check_chain(IMAGE_PATTERN, config_index + 1, "chain after a capture refused in the clk reset");
+        leave_clk_reset();
+        ring_control_at(RING_TAKEN_EDGE, 1'b0, 1'b1);
+        ring_quiet(RING_WAIT);
+        ring_read_chain(config_index + 1);
+        check_chain(IMAGE_RESET, 0, "capture on the first edge that takes it after the clk reset");
+      end
+      // A set shifted in while rst_n is low and an update on the first edge that surely takes it
+      default: begin
+        ring_shift_pattern(config_index);
+        ring_quiet(2);
+        leave_clk_reset();
+        ring_control_at(RING_TAKEN_EDGE, 1'b1, 1'b0);
+        ring_quiet(RING_WAIT);
+        ring_capture_check(IMAGE_CONFIG, config_index, config_index,
+                           "update on the first edge that takes it after the clk reset");
+        current_config = config_index;
+      end
+    endcase
+    @(negedge clk);
+  endtask
+
+  // The count testbench sets the sample count while capture is idle after a reset. Run alone, this
+  // testbench cannot, and the case fails.
+  task automatic set_count(input logic [31:0] count);
+    checks++;
+    if (longint'(count) % COUNT_STEP != 0) begin
+      error($sformatf("sample count %0d is not a multiple of %0d", count, COUNT_STEP));
+      return;
+    end
+    count_value = count;
+    count_request = 1'b1;
+    for (int slot = 0; slot < 4 && !count_done; slot++) begin
+      next_slot();
+    end
+    if (!count_done) begin
+      error("the case sets the sample count, which only the count testbench does");
+      finish_run();
+    end
+    count_request = 1'b0;
+    count_done = 1'b0;
+  endtask
+
   // RING ENGINE
   localparam int RING_UPDATE = 0;
   localparam int RING_STATUS = 1;
@@ -779,6 +996,8 @@ module bdu_tb;
               next_slot();
             end
             KIND_MBIST: self_test();
+            KIND_RESET_UPDATE, KIND_RESET_CAPTURE, KIND_RESET_SHIFT: ring_in_clk_reset(kind, data);
+            KIND_COUNT: set_count(events[i][31:0]);
             KIND_STATUS: begin
               ring_request(RING_STATUS, data);
               next_slot();
