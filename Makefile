@@ -121,7 +121,8 @@ early: place
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
 # both, the floorplan check, the comparison of the two outlines' pins, the self-test on a faulty
-# SRAM model and the unit proof of a mutant that no run can catch (a few seconds each). The mutants take most of
+# SRAM model, the run at sample counts past 2^24 and the unit proof of a mutant that no run can
+# catch (a few seconds each). The mutants take most of
 # the time: 21 minutes at four cores. The goals stay with the whole sign-off run: since the limits
 # carry the outline's die area as a goal, a run without a layout measures no figure for it and
 # fails the check.
@@ -134,6 +135,7 @@ ci:
 	$(MAKE) check_floorplan
 	$(MAKE) compare-placed-pins
 	$(MAKE) mbist-fault-check
+	$(MAKE) count-check
 	$(MAKE) mutant-proof
 
 # BACK END AND NETLIST CHECKS

@@ -57,6 +57,20 @@ $(MBIST_CHECKS): mbist-fault-check-%:
 	@grep '^mbist fault check' $(CHECKS)/mbist/$*/simulation.log | sed 's/^/$*: /'
 	@grep -q '^mbist fault check passed: ' $(CHECKS)/mbist/$*/simulation.log
 
+# SAMPLE COUNTS PAST 2^24
+# Run recent of the testbench, under a wrapper that sets capture's sample count after a reset by
+# hierarchical name. The sign-off bench may not reach into the design, so this run stands apart
+# and takes the RTL alone.
+COUNT_CHECK := $(CHECKS)/count
+
+.PHONY: count-check
+
+count-check:
+	@rm -rf $(COUNT_CHECK) && mkdir -p $(COUNT_CHECK)
+	@$(call run_rtl_bench,$(RTL_FILES) tb/bdu_tb.sv tb/bdu_count_tb.sv,bdu_count_tb,$(COUNT_CHECK),+test=recent)
+	@grep -E '^(checks|BENCH) ' $(COUNT_CHECK)/simulation.log
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(COUNT_CHECK)/simulation.log | tail -1)" = "BENCH PASS"
+
 # MUTANT PROOFS
 # A mutant that no run can catch is proved equal to the RTL on its own unit, and the same proof must
 # find a copy made to differ. Mutant bdu_stream.sv:100 leaves next_words out of the tracker stream's
