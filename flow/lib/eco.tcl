@@ -61,6 +61,15 @@ proc read_crosstalk_nets {path} {
     return $nets
 }
 
+# The designed trees' buffers are held against the repairs (dont_touch); a size chosen here is
+# their own, so the hold is lifted for the swap alone.
+proc swap_held_master {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$::db findMaster $master]
+    if {$held} { $inst setDoNotTouch 1 }
+}
+
 proc eco_crosstalk_nets {path largest_move route_seconds} {
     set stronger {
         sg13g2_buf_1 {sg13g2_buf_8 sg13g2_buf_4} sg13g2_buf_2 {sg13g2_buf_8 sg13g2_buf_4}
@@ -88,7 +97,7 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
         dict for {name item} $sizing {
             lassign $item inst master origin choices
             $inst setLocation {*}$origin
-            $inst swapMaster [$::db findMaster [lindex $choices 0]]
+            swap_held_master $inst [lindex $choices 0]
         }
         detailed_placement
         set left {}
@@ -102,7 +111,7 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
                 dict set left $name [list $inst $master $origin [lrange $choices 1 end]]
             } else {
                 $inst setLocation {*}$origin
-                $inst swapMaster [$::db findMaster $master]
+                swap_held_master $inst $master
                 puts "ECO: $name keeps $master, since no larger cell fits within $largest_move um"
             }
         }
