@@ -159,7 +159,7 @@ model:
 # refuses --release and --record in one run.
 SIGNOFF_WAVES := "$(BLOCKS)"
 SIGNOFF_CORES := 6
-PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check mutant-proof insertion-check overflow-check \
+PROJECT_CHECKS := check_floorplan scan-check x-check mbist-fault-check count-check mutant-proof insertion-check overflow-check \
     crosstalk-check eq-final handoff
 # $(call signoff_all,options)
 define signoff_all
