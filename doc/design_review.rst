@@ -43,9 +43,11 @@ bars and left every state as run 029 gave it.
    * - R3
      - At the fastest port rate capture overwrites windows long before they are searched.
      - high
-     - Windows more than 131,072 samples behind the committed count are skipped and counted. The
-       workload feeds within the search rate of its configured range.
-     - bench run ``overrun``
+     - Windows more than 131,072 samples behind the committed count at their turn or while they are
+       searched or offered, and peaks that far behind when the sequencer would take them, are given
+       up and counted in ``skipped``. The workload feeds within the search rate of its configured
+       range.
+     - bench runs ``overrun`` and ``behind``
      - closed
    * - R4
      - Capture writes a word between the canceller's read of it and its write-back, and the

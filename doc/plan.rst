@@ -138,7 +138,8 @@ Ordering rules, each checked by the Murphi models in the model-checking note (do
   on a burst at most 131,072 samples behind the committed count of a few cycles before, and ends
   within ``burst_cycles`` (29,346 in the testbench, 50,000 at most), while capture, at one sample
   a cycle, needs 65,536 more samples to reach the burst's first word. So capture cannot overwrite
-  a burst while it is searched or tracked.
+  a burst while it is searched or tracked. The models take this age rule as given; bench run
+  ``behind`` tests it.
 - The sequencer starts a cancellation only if the burst's first sample lies at most 180,224 samples
   behind the committed count. Capture writes at most a word every eight cycles, so in the 9,602
   cycles of a cancellation it writes at most 9,608 samples and cannot reach the burst.
