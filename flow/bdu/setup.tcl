@@ -3,6 +3,10 @@ set design_top bdu
 # OUTLINE
 set start_utilization 0.47
 set aspect_ratio 1.5
+# The full outline of releases 1.3 and 1.4, in which the top has placed the block and every pin
+# (tests/cases/pins/); the narrow outline is cut from it. At 47% the netlist of release 1.5 alone
+# would give a die 1.44 um wider.
+set held_outline {3616.32 2411.64}
 set core_margin_x 4.80
 set core_margin_y 3.78
 # The narrow revision's cut fixes the macro places of both outlines.

@@ -60,6 +60,14 @@ set site_width [microns [[$db findMaster sg13g2_fill_1] getWidth]]
 set core_height [expr {round(($exact_width / $aspect_ratio - 2 * $core_margin_y) / $row_height) * $row_height}]
 set full_width [expr {round(($target / $core_height + 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+# Once the top has placed the block, its outline is held: the area then sets the utilization and
+# no longer the die. The width that the area would give is reported beside it.
+set sized_width $full_width
+set sized_height $die_height
+if {[info exists held_outline]} {
+    lassign $held_outline full_width die_height
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+}
 set die_width [expr {round($full_width * (1.0 - $east_cut_share) * 200) / 200.0}]
 
 initialize_floorplan -site CoreSite \
@@ -81,7 +89,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 set out [open [report_file floorplan.rpt] w]
-foreach name {start_area cell_area scan_added tie_added macro_area full_width die_width die_height core_height} {
+foreach name {start_area cell_area scan_added tie_added macro_area sized_width sized_height full_width die_width die_height core_height} {
     puts $out "$name [format %.2f [set $name]]"
 }
 foreach {name value} [array get floorplan_figure] { puts $out "$name $value" }
