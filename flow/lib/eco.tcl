@@ -29,6 +29,42 @@ proc eco_check {} {
     return $before
 }
 
+# NEW CELLS AND THE FENCES
+# The legalizer keeps every cell that is not a fence's member out of the fence. Cells that an ECO
+# step adds or sizes (hold cells, repeaters, repair buffers) stand where the step put them, often
+# beside their loads inside a fence, and were legalized out of it: in the first layouts of release
+# 1.5, 44 of the full outline's hold cells moved over 12 rows (one by 828 um) and a repeater of the
+# narrow outline by 883 um, which cost 0.57 ns of setup there. Each placed cell that belongs to no
+# fence and stands inside one now joins it before legalization, so that it stays near where it was
+# put. A cell placed legally before the step stands outside every fence, so only new and moved
+# cells join.
+proc join_fences_in_place {} {
+    set fences {}
+    foreach group [[block_object] getGroups] {
+        if {[$group getRegion] ne "NULL"} { lappend fences $group }
+    }
+    set joined 0
+    foreach inst [[block_object] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach group $fences {
+            if {[inside_fence $group $x $y]} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+proc place_eco_cells {} {
+    puts "ECO: [join_fences_in_place] cells join the fence that they stand in"
+    detailed_placement
+}
+
 # CROSSTALK NETS LEFT OVER
 # The crosstalk check of the routed database lists the reset and test-control nets whose peak glitch
 # passes 0.8 of the budget at any corner (make, from 9_route). Each such net's driver, a buffer or
@@ -99,7 +135,7 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
             $inst setLocation {*}$origin
             swap_held_master $inst [lindex $choices 0]
         }
-        detailed_placement
+        place_eco_cells
         set left {}
         dict for {name item} $sizing {
             lassign $item inst master origin choices
@@ -117,7 +153,7 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
         }
         set sizing $left
     }
-    detailed_placement
+    place_eco_cells
     release_cells $locked
     set rerouted {}
     foreach item $nets {
@@ -189,7 +225,7 @@ proc eco_spread_pass {leaf_slew_aim late_clock_aim hold_margin route_seconds} {
     set ports [buffer_unbuffered_ports]
     puts "ECO: $resized clock drivers sized up, [llength [slow_clock_drivers $leaf_slew_aim]] still over $leaf_slew_aim ns, $ports ports buffered again"
     puts "ECO: cells at SRAM inputs joining their driver's fence: [join_sram_input_fences]"
-    detailed_placement
+    place_eco_cells
     release_cells $locked_clock_cells
     route_globally eco_spread -end_incremental
     detailed_route -output_drc [report_file 10_eco.drc_spread.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
@@ -208,7 +244,7 @@ proc eco_end_rounds {rounds repeater_cell hold_margin route_seconds} {
         if {[llength [limit_violators]]} {
             global_route -start_incremental
             puts "ECO: detoured nets mended in round $round: [repeat_detoured_nets $repeater_cell]"
-            detailed_placement
+            place_eco_cells
             route_globally eco_detour$round -end_incremental
             detailed_route -output_drc [report_file 10_eco.drc_detour$round.rpt] -droute_end_iter 64 \
                 -droute_time_limit $route_seconds
@@ -219,7 +255,7 @@ proc eco_end_rounds {rounds repeater_cell hold_margin route_seconds} {
             global_route -start_incremental
             set locked_clock_cells [lock_clock_cells]
             repair_timing -hold -hold_margin $hold_margin
-            detailed_placement
+            place_eco_cells
             release_cells $locked_clock_cells
             route_globally eco_hold$round -end_incremental
             detailed_route -output_drc [report_file 10_eco.drc_hold$round.rpt] -droute_end_iter 64 \
@@ -246,7 +282,7 @@ proc eco_hold_misses {aim route_seconds} {
     set_dont_use $weak_cells
     repair_hold_misses $aim
     unset_dont_use $weak_cells
-    detailed_placement
+    place_eco_cells
     release_cells $locked
     route_globally eco_hold_misses -end_incremental
     detailed_route -output_drc [report_file 10_eco.drc_hold_misses.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
