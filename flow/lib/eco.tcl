@@ -267,6 +267,58 @@ proc eco_end_rounds {rounds repeater_cell hold_margin route_seconds} {
     }
 }
 
+# SLOW STAGES ON FAILING PATHS
+# Setup repair prices most wires quickly, with their couplings grounded, and can read a failing path
+# as nearly met: on the first layout of release 1.5's narrow outline it read -0.06 ns where the
+# extracted wires gave -0.53 ns, and stopped. On the extracted wires, each cell whose stage takes
+# more than the limit on the worst setup paths is sized one drive up; every other
+# placed cell is locked while the new sizes are legalized, and the changed nets are routed again.
+proc next_drive {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> base drive]} { return "" }
+    foreach larger {2 4 8 16} {
+        if {$larger > $drive && [$::db findMaster ${base}_$larger] ne "NULL"} { return ${base}_$larger }
+    }
+    return ""
+}
+
+proc eco_size_slow_stages {delay_limit paths route_seconds} {
+    with_output_to_variable text { report_checks -path_delay max -group_path_count $paths -slack_max 0 }
+    set sizing [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/(\S+)\s+\((sg13g2_\S+)\)} $line -> delay pin_inst pin master]} continue
+        if {$delay <= $delay_limit} continue
+        set term [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_inst/$pin]]]
+        if {$term eq "" || $term eq "NULL" || ![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set larger [next_drive [[$inst getMaster] getName]]
+        if {$larger eq "" || [dict exists $sizing [$inst getName]]} continue
+        dict set sizing [$inst getName] [list $inst [[$inst getMaster] getName] $larger $delay]
+    }
+    puts "ECO: [dict size $sizing] stages over $delay_limit ns on failing setup paths"
+    if {![dict size $sizing]} { return 0 }
+    global_route -start_incremental
+    set locked [lock_placed_cells [dict keys $sizing]]
+    set nets {}
+    dict for {name item} $sizing {
+        lassign $item inst master larger delay
+        swap_held_master $inst $larger
+        puts "ECO: $name from $master to $larger ([format %.2f $delay] ns)"
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend nets [$term getNet] }
+        }
+    }
+    place_eco_cells
+    release_cells $locked
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    route_globally eco_sizing -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_sizing.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
+    routed_again 10_eco.sizing
+    return [dict size $sizing]
+}
+
 # HOLD MISSES AT THE END
 # Ends under the aim at either corner get hold cells, and no other end is padded, with every placed
 # cell locked so that only the new cells are legalized. Delay cells and the weakest buffer are kept
