@@ -58,8 +58,12 @@ set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
 
 # RESETS
 # Both resets assert asynchronously into two-flop synchronizers of their own domain, which also
-# time the release, so their assertion only needs to arrive within one main-clock period.
-set_max_delay 11.111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# time the release, so their assertion only needs to arrive within one main-clock period at the
+# registers. The bound ends at registers: the pins also reach the test-mode inputs of the
+# synchronizers' bypass multiplexers, which test_mode at 0 deselects, and a bound from the pins
+# alone ended at those inputs too (ring_rst_n to the ring's handshake bypass, -0.18 ns on a layout
+# of the narrow outline, through the repair buffers of a net that carries the reset only in test).
+set_max_delay 11.111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers]
 # Removal against the clock is meaningless for them: the synchronizers take the release.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
