@@ -32,12 +32,13 @@ proc eco_check {} {
 # NEW CELLS AND THE FENCES
 # The legalizer keeps every cell that is not a fence's member out of the fence. Cells that an ECO
 # step adds or sizes (hold cells, repeaters, repair buffers) stand where the step put them, often
-# beside their loads inside a fence, and were legalized out of it: in the first layouts of release
-# 1.5, 44 of the full outline's hold cells moved over 12 rows (one by 828 um) and a repeater of the
-# narrow outline by 883 um, which cost 0.57 ns of setup there. Each placed cell that belongs to no
-# fence and stands inside one now joins it before legalization, so that it stays near where it was
-# put. A cell placed legally before the step stands outside every fence, so only new and moved
-# cells join.
+# beside their loads inside a fence, and were legalized out of it, far from their loads. Each placed
+# cell that belongs to no fence and stands inside one therefore joins it before legalization, so
+# that it stays near where it was put; a cell placed legally before the step stands outside every
+# fence, so only new and moved cells join. On the first layouts of release 1.5 this kept 5 of the
+# narrow outline's 8 repeaters of the first end round in place; the 3 others, and 44 hold cells of
+# the full outline's spread pass, still moved over 12 rows, for a cause not yet found (DPL-9537 in
+# the ECO log names the farthest).
 proc join_fences_in_place {} {
     set fences {}
     foreach group [[block_object] getGroups] {
