@@ -12,30 +12,32 @@ Die
 
 Starting utilization counts the standard cells at the start of placement: the synthesized cells
 with every register swapped for its scan twin and one tie cell for each tied pin. The floorplan
-stage computes this area from the netlist before it sizes the die.
+stage computes this area from the netlist before it draws the die.
 
-.. list-table:: Standard-cell area at the start of placement
+.. list-table:: Standard-cell area at the start of placement, release 1.5
    :header-rows: 1
 
    * - Part
      - Area (um2)
-   * - Synthesized cells (13,115 registers, 57,591 cells)
-     - 1,063,990
+   * - Synthesized cells (13,120 registers, 57,669 cells)
+     - 1,065,334
    * - Scan flops in place of plain flops
-     - 190,367
+     - 190,439
    * - One tie cell for each tied pin (SRAM ties and unreset flops)
-     - 48,350
+     - 48,357
    * - Total
-     - 1,302,707
+     - 1,304,131
 
-At 47% this area needs 2,771,717 um2 of core outside the macros. With the twelve macros
-(5,899,603 um2) the core is 8,671,320 um2. We keep a margin of 4.80 um (ten sites) at the west and
-east and 3.78 um (one row) at the south and north, take a whole number of rows for the core height
-and solve the width from the area. The die is 3,616.32 x 2,411.64 um, an aspect ratio of 1.4995.
-The measured utilization of the placed block is 47.01%.
+Release 1.3 sized the die from this area: at 47% of the core outside the macros (5,899,603 um2),
+with a margin of 4.80 um (ten sites) at the west and east and 3.78 um (one row) at the south and
+north, a whole number of rows for the core height and the width solved from the area, it came to
+3,616.32 x 2,411.64 um, an aspect ratio of 1.4995. The top has placed the block in that outline,
+so the flow now holds it (``held_outline`` in flow/bdu/setup.tcl), and the area sets the
+utilization: 47.06% for the netlist of release 1.5, whose area alone would give a die 1.44 um
+wider. The floorplan report gives both widths.
 
 The narrow revision moves the east edge west by 2.5% of the width, 90.41 um, to 3,525.91 um. Its
-utilization is 51.03%, within the 56% that the specification allows.
+utilization is 51.08%, within the 56% that the specification allows.
 
 The cell area is 1.56 times the architecture's estimate of 0.68 mm2, so the die is 271 um wider
 and 182 um taller than first estimated, and the gutter is far wider (below).
@@ -126,10 +128,11 @@ Channel A carried almost none of the overflow (14 tracks over the adjusted capac
 
 That budget and the route pull against each other in the narrow outline, which has no east column
 to take channel A's spill. With channel B at 28 gcells its gutter beside strip S starts placement
-at 69.0% (release 1.3: 57.8%), while the full outline's starts at 57.3%. Each trial below was judged
-at placement and global route:
+at 70.3% on the netlist of release 1.5 (run 031; 69.0% on release 1.4's, release 1.3: 57.8%), while
+the full outline's starts at 62.4%. Each trial below, on release 1.4's netlist, was judged at
+placement and global route:
 
-.. list-table:: Channel B's height against the narrow outline's gutter beside strip S
+.. list-table:: Channel B's height against the narrow outline's gutter beside strip S (netlist of release 1.4)
    :header-rows: 1
 
    * - Channel B
@@ -163,8 +166,8 @@ at placement and global route:
 
 No height meets both. Channel B keeps 28 gcells, which routes with no edge over full capacity and
 keeps every rule, and the narrow outline's gutter beside strip S stands in signoff/pending under
-``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``. Its cells route and time (run
-029).
+``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``. Its cells route and time (runs
+029 and 031).
 
 Regions
 -------
