@@ -16,7 +16,7 @@ set channel [open $work/${design_top}_model.sdc]
 set text [read $channel]
 close $channel
 regsub -all -line {^set_input_delay .*$} $text {} text
-if {![regsub -all -line {^set_max_delay .*-ignore_clock_latency -from \[get_ports \{rst_n ring_rst_n\}\]$} $text {} text]} {
+if {![regsub -all -line {^set_max_delay .*-ignore_clock_latency -from \[get_ports \{rst_n ring_rst_n\}\] -to \[all_registers\]$} $text {} text]} {
     error "the reset ports' bound is not in $work/${design_top}_model.sdc"
 }
 set measure_sdc $work/${design_top}_measure.sdc
