@@ -11,24 +11,50 @@ note (Interface of the BDU), and the flow that builds the block in the floorplan
 
 The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow builds
 them. ``make handoff`` writes their views into build/handoff/bdu/ and build/handoff/bdu_narrow/
-(section Hand-off views). Release 1.4 is built by run 029, a ``make signoff`` from a clean checkout,
-which gave SIGNOFF PASS on both revisions with ``--record``. Run 030, ``make release`` on the same
-layouts, gave SIGNOFF PASS on both with the release bars: that is release 1.4 (tag v1.4). It keeps
-release 1.3's outline and every pin, and changes the block's inside (section Changes against release
-1.3).
+(section Hand-off views). Release 1.5 is built by run 031, a ``make signoff`` from a clean checkout
+of commit f735d42, which built both revisions and ran the sign-off command and the project's checks
+on them (section Status). It keeps release 1.3's outline and every pin, and changes the RTL, the
+reset constraints and, through the new netlist, the block's inside (section Changes against release
+1.4).
 
-Release 1.3 (tag v1.3) delivered the ECO revisions ``bdu_si`` and ``bdu_narrow_si`` (section
-Release 1.3's ECO revisions). Figures named by run 024 or 025 are those of release 1.2's layouts,
-which release 1.3's ECO revisions kept to within a few picoseconds (run 026), so they describe the
-block that release 1.3 delivered and not release 1.4's. Each figure names its run, and where no run
-gives a figure, we say so.
+Release 1.4 (tag v1.4) is run 030, ``make release`` on the layouts of run 029. Release 1.3 (tag
+v1.3) delivered the ECO revisions ``bdu_si`` and ``bdu_narrow_si`` (section Release 1.3's ECO
+revisions). Figures named by run 024 or 025 are those of release 1.2's layouts, which release 1.3's
+ECO revisions kept to within a few picoseconds (run 026), so they describe the block that release
+1.3 delivered and not release 1.4's or 1.5's. Each figure names its run, and where no run gives a
+figure, we say so.
+
+Changes against release 1.4
+---------------------------
+
+Release 1.5 is laid out again from the mended RTL, with release 1.4's floorplan, macro positions
+and channels, and its tree and crosstalk rules. The top sees these changes:
+
+- **Ring controls after a ``clk`` reset.** ``cfg_update`` and ``cfg_capture`` are refused while
+  ``rst_n`` is low and on the first two rising edges of ``ring_clk`` after it rises, and are taken
+  from the fourth (interface note, section Clocks and resets). Software that updates the
+  configuration after a ``clk`` reset waits for that edge.
+- **Search start.** The 24 bits of ``search_start`` name the sample count within 2^23 of the
+  committed count when it takes effect (interface note, section Configuration ring).
+- **Windows and peaks given up.** A window or peak that capture would overwrite before its search
+  ends or its tracking starts is given up and counted in ``skipped`` (interface note, section
+  Search, bursts and reports).
+- **Reset constraints.** The bound from ``rst_n`` and ``ring_rst_n`` now ends at the registers
+  (constraints/bdu_func.sdc, and the hand-off bdu_func.sdc), so the test-mode inputs of the reset
+  synchronizers' bypass multiplexers are not held to it (section Resets).
+- **Netlist and layout.** The netlist holds 13,120 registers (13,115 in release 1.4), and the ring
+  chain 266. Placement, trees and routing are new, so the clocks' mean arrivals, the insertion
+  delay, the SRAM clock advance and the timing views change, and the top must take these up
+  (sections Main clock and What the top balances). The ports, the budgets and the modes do not
+  change.
 
 Changes against release 1.3
 ---------------------------
 
 Release 1.4 makes channel B taller, so that the global route no longer overflows at the gutter's
 east mouth, and builds the crosstalk rules into the flow in place of release 1.3's ECO (Floorplan
-and layout flow, sections Channels and Crosstalk in the flow). The top sees these changes:
+and layout flow, sections Channels and Crosstalk in the flow). Release 1.5 keeps these changes. The
+top sees them as follows:
 
 - **Macro positions.** Strips M and N stand lower. The columns (x = 4.80, 793.28, 1,947.84 and
   2,736.32 um), the gutter (370.08 um) and the orientations are unchanged.
@@ -50,7 +76,7 @@ and layout flow, sections Channels and Crosstalk in the flow). The top sees thes
    * - Strip
      - Banks
      - Release 1.3
-     - Release 1.4
+     - Releases 1.4 and 1.5
      - Move
    * - S (MX)
      - 0, 3, 6, 9
@@ -83,7 +109,7 @@ macros, the core's west, south and north margins and every pin except the east o
 coordinates in both. Both are written under the cell name ``bdu``, so the revision is told by the
 folder that it comes from.
 
-.. list-table:: Outline (final layouts of run 024)
+.. list-table:: Outline (releases 1.2 to 1.5, utilization of run 031)
    :header-rows: 1
 
    * - Revision
@@ -93,15 +119,16 @@ folder that it comes from.
    * - ``bdu``
      - 3,616.32 x 2,411.64
      - (4.80, 3.78) to (3,611.52, 2,407.86)
-     - 47.00%
+     - 47.06%
    * - ``bdu_narrow``
      - 3,525.91 x 2,411.64
      - (4.80, 3.78) to (3,520.80, 2,407.86)
-     - 51.01%
+     - 51.08%
 
-The core of ``bdu_narrow`` ends on the last whole site, 5.11 um inside its east edge. The floorplan
-sizes the die from the cell area of the netlist. The outline is the same as in run 009, and release
-1.4 keeps it.
+The core of ``bdu_narrow`` ends on the last whole site, 5.11 um inside its east edge. The outline
+is the one that release 1.3 delivered, and the flow holds it (Floorplan and layout flow, section
+Die), so the cell area of the netlist sets the utilization. ``make compare-abstracts`` holds the
+SIZE of each abstract to release 1.3's in run 031.
 
 Pins
 ----
@@ -113,11 +140,11 @@ west and east pins were centred on their channel in the same way. From release 1
 from release 1.3's first pin and pitch (flow/bdu/setup.tcl: ``west_pin_start``, ``east_pin_start``
 and their pitches), so that they stay in place when the channels' heights change. Each pin is
 0.20 um wide and reaches 0.72 um into the die. The table gives the pin centres of the final layouts
-of run 024, as the DEF and the abstract give them, which release 1.3 delivered and release 1.4
-keeps. Centres along the west and east edges are heights (y), and
+of run 024, as the DEF and the abstract give them, which release 1.3 delivered and releases 1.4 and
+1.5 keep. Centres along the west and east edges are heights (y), and
 along the north and south edges distances from the west edge (x).
 
-.. list-table:: Pins (final layouts of run 024, releases 1.2 to 1.4)
+.. list-table:: Pins (final layouts of run 024, releases 1.2 to 1.5)
    :header-rows: 1
 
    * - Edge
@@ -167,8 +194,8 @@ joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 st
 which run north to south over the full core height. Each supply has a strap every 38.76 um, ``VSS``
 from x = 13.92 um and ``VDD`` 19.38 um east of each ``VSS`` strap. In the final layouts of run 024
 that gives 93 straps of each supply in ``bdu``, and 90 of ``VDD`` and 91 of ``VSS`` in
-``bdu_narrow``. Release 1.4 has the same straps, since the pin tables that ``make
-compare-abstracts`` holds it to include the supply pins. Inside the block, Metal1 rails reach the
+``bdu_narrow``. Releases 1.4 and 1.5 have the same straps, since the pin tables that ``make
+compare-abstracts`` holds them to include the supply pins. Inside the block, Metal1 rails reach the
 straps through stacked vias, and Metal5 straps over each macro join its Metal4 supply pins to them.
 
 The top connects with TopMetal2 straps that run east to west across ours, with a via to each
@@ -184,10 +211,10 @@ scripts/feed_points.py writes them from the routed DEF into the power configurat
 A top whose straps of a net are farther apart than 200 um, or stand at other heights, must have the
 block's drop computed again from its own crossings.
 
-Sign-off computes power on the testbench's sustained workload at the typical corner: 41.8 mW in
-``bdu`` and 41.5 mW in ``bdu_narrow`` (run 024), the same in ``bdu_si`` and ``bdu_narrow_si`` (run
-026). In release 1.4 it is 41.3 mW in ``bdu`` and 41.1 mW in ``bdu_narrow`` (run 029). The activity
-comes from a simulation without cell delays, so glitch power is not counted.
+Sign-off computes power on the testbench's sustained workload at the typical corner. In release
+1.5 it is 41.4 mW in ``bdu`` and 40.7 mW in ``bdu_narrow`` (run 031), against 41.3 and 41.1 mW in
+release 1.4 (run 029). The activity comes from a simulation without cell delays, so glitch power is
+not counted.
 
 IR drop
 -------
@@ -196,25 +223,23 @@ Static IR drop is held to 3% of the supply on each rail, from the crossings to t
 of the block. This is the block's own share. The drop of the top's grid from its supplies down to
 the crossings adds to it and is the top's budget.
 
-The sign-off of release 1.2 (run 025, on the layouts of run 024) gives the worst static drop of each
-rail below. Run 024 gave the same worst figures, 0.53 mV in ``bdu`` and 2.06 mV in ``bdu_narrow``.
-Release 1.3's ECO revisions gave 0.53 mV and 2.14 mV on their worst rail (run 026).
+The sign-off of release 1.5 (run 031) gives the worst static drop of each rail below.
 
-.. list-table:: Static IR drop, run 025 on the layouts of run 024
+.. list-table:: Static IR drop, run 031 (release 1.5)
    :header-rows: 1
 
    * - Rail
      - ``bdu``
      - ``bdu_narrow``
    * - ``VDD``
-     - 0.532 mV (0.044%)
-     - 0.581 mV (0.048%)
+     - 0.915 mV (0.076%)
+     - 0.556 mV (0.046%)
    * - ``VSS``
-     - 0.386 mV (0.032%)
-     - 2.059 mV (0.172%)
+     - 0.451 mV (0.038%)
+     - 0.362 mV (0.030%)
 
-In release 1.4 the drop on the worst rail is 0.526 mV (0.044%) in ``bdu`` and 0.583 mV (0.049%)
-in ``bdu_narrow`` (run 029). The record of that run keeps the worst rail only.
+The worst drop of ``bdu`` lies at the SRAM clock branch's root buffer beside the ``clk`` pin. In
+release 1.4 the worst rail gave 0.526 mV in ``bdu`` and 0.583 mV in ``bdu_narrow`` (run 029).
 
 Clocks
 ------
@@ -249,44 +274,28 @@ The insertion delay of ``clk`` is the latest arrival at any register or SRAM clo
 corner, with derates. It must stay at or below 3.0 ns, to match the trees of the neighbouring
 blocks. ``make insertion-check`` measures it on the final layouts at each corner.
 
-.. list-table:: ``clk`` insertion delay on the final layouts of run 024
+.. list-table:: ``clk`` insertion delay on the final layouts of run 031 (release 1.5)
    :header-rows: 1
 
    * - Figure
      - ``bdu``
      - ``bdu_narrow``
    * - Latest arrival, slow / typical / fast
-     - 2.830 / 1.824 / 1.238 ns
-     - 2.768 / 1.774 / 1.255 ns
-   * - Register mean, slow (the reference of the port budgets)
-     - 2.283 ns
-     - 2.242 ns
+     - 2.659 / 1.754 / 1.225 ns
+     - 2.510 / 1.601 / 1.082 ns
+   * - Register mean, slow / typical / fast
+     - 2.154 / 1.394 / 0.959 ns
+     - 2.135 / 1.350 / 0.902 ns
    * - Earliest SRAM clock pin, slow
-     - 1.362 ns
-     - 1.383 ns
+     - 1.220 ns
+     - 1.216 ns
 
-In run 024 both revisions met the limit, with 0.170 and 0.232 ns to spare. Run 012 measured 3.731
-and 3.821 ns, run 020 3.138 and 2.964 ns, run 022 2.887 and 2.948 ns. The table below sets release
-1.4 beside release 1.3's ECO revisions.
-
-.. list-table:: ``clk`` insertion delay, release 1.3 (run 026) and release 1.4 (run 029)
-   :header-rows: 1
-
-   * - Figure
-     - ``bdu_si``
-     - ``bdu_narrow_si``
-     - ``bdu``, release 1.4
-     - ``bdu_narrow``, release 1.4
-   * - Latest arrival, slow / typical / fast
-     - 2.839 / 1.831 / 1.238 ns
-     - 2.767 / 1.775 / 1.256 ns
-     - 2.527 / 1.641 / 1.121 ns
-     - 2.530 / 1.633 / 1.111 ns
-   * - Register mean, slow
-     - 2.283 ns
-     - 2.243 ns
-     - 2.166 ns
-     - 2.110 ns
+In run 031 both revisions meet the limit, with 0.341 and 0.490 ns to spare. Against release 1.4
+(run 029: 2.527 / 1.641 / 1.121 ns in ``bdu`` and 2.530 / 1.633 / 1.111 ns in ``bdu_narrow``) the
+latest arrival at the slow corner is 0.132 ns later in ``bdu`` and 0.020 ns earlier in
+``bdu_narrow``. The trees are built on the new placement, so the top must take up the new figures
+and the new timing views. The register means agree with sign-off's ``clock_arrival`` figures of
+run 031 to the picosecond (section What the top balances).
 
 A top that balances its trees to 3.0 ns needs no allowance for a block that meets the limit.
 
@@ -295,34 +304,32 @@ pin and ends in a buffer at each SRAM clock pin, so the SRAMs see only the trunk
 clock arrives ahead of the bank registers that face them. Design review case R10 asks for about
 0.4 ns, which covers the SRAMs' input hold at the fast corner and gives the read path as much more
 time. The advance below is the mean late arrival at the bank interfaces' 1,788 registers less the
-mean at the twelve SRAM clock pins, with the 5% derate. At the tree stage it comes from placement
-estimates, and on the final layouts from the extracted arrivals of ``make insertion-check``.
+mean at the twelve SRAM clock pins, with the 5% derate, from the extracted arrivals of ``make
+insertion-check`` on the final layouts (build/checks/insertion/REVISION/CORNER.arrivals).
 
-.. list-table:: SRAM clock advance over the bank registers, run 024
+.. list-table:: SRAM clock advance over the bank registers, final layouts
    :header-rows: 1
 
    * - Corner
-     - ``bdu``, tree stage
-     - ``bdu``, final layout
-     - ``bdu_narrow``, tree stage
-     - ``bdu_narrow``, final layout
+     - ``bdu``, release 1.4 (run 029)
+     - ``bdu``, release 1.5 (run 031)
+     - ``bdu_narrow``, release 1.4 (run 029)
+     - ``bdu_narrow``, release 1.5 (run 031)
    * - slow
-     - 1.011 ns
-     - 0.976 ns
-     - 1.048 ns
-     - 0.963 ns
+     - 1.061 ns
+     - 0.971 ns
+     - 0.809 ns
+     - 1.003 ns
    * - fast
-     - 0.375 ns
-     - 0.343 ns
-     - 0.433 ns
-     - 0.356 ns
+     - 0.426 ns
+     - 0.380 ns
+     - 0.264 ns
+     - 0.359 ns
 
 At the slow corner the branch gives more than the review asks for. At the fast corner it gives a
-little less, and the ECO's hold repair, with its margin of 15 ps, covers the rest at the SRAM
-inputs. In release 1.3's ECO revisions the advance on the final layouts was 0.975 / 0.343 ns and
-0.949 / 0.350 ns at the slow / fast corner (run 026). In release 1.4 it is 1.061 / 0.426 ns in
-``bdu`` and 0.809 / 0.264 ns in ``bdu_narrow``, from the extracted arrivals of ``make
-insertion-check`` in run 029.
+little less in release 1.5, and the ECO's hold repair, with its margin of 15 ps, covers the rest at
+the SRAM inputs. The advance moves by 46 to 194 ps against release 1.4, and since no port path
+meets an SRAM (below) the top takes the change up only through the new timing views.
 The narrow outline's ECO file also pads every end under 100 ps of hold on the flow's timer, because
 its first layout with the taller channel B held only 72 ps at sign-off's fast corner on bank 11's
 and bank 8's SRAM inputs. Sign-off's goals ask for at least release 1.2's hold at the fast corner,
@@ -338,77 +345,83 @@ The port budgets count from the mean arrival of each clock at the block's regist
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
 timing models include the block's clock tree in their arcs at each corner. Sign-off reports the
 means as ``clock_arrival_CLOCK_func_CORNER_ns`` (``shift`` gives the same), and
-``make insertion-check`` agrees with it to the picosecond (run 012). In run 024 the ``clk`` mean
-at the slow corner was 2.283 ns in ``bdu`` and 2.242 ns in ``bdu_narrow``.
+``make insertion-check`` agrees with it to the picosecond (run 031).
 
 ``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit. Its
 mean includes the ``sg13g2_buf_4`` that the constraints put at the pin, and the top balances its
-ring registers to it in the same way. In the sign-off of release 1.2 (run 025) its mean at the slow
-corner was 1.298 ns in ``bdu`` and 1.438 ns in ``bdu_narrow``.
+ring registers to it in the same way.
 
-The means move in release 1.4, and the top must take the change up. Strip M stands 53.10 um lower
-and the clock trees are built on the new placement, beside the new reset, test-enable and
-``scan_en`` trees, so the registers' clocks arrive at other times. In run 029 the latest ``clk``
-arrival at the slow corner with its crosstalk delta came to 2.532 ns in ``bdu`` and 2.531 ns in
-``bdu_narrow``, against 2.8645 ns in ``bdu_si`` (run 028). A top balanced to release 1.3's means
-must be balanced again to release 1.4's, and its boundary timed again with release 1.4's views.
+The means move in release 1.5, and the top must take the change up. The netlist is new and the trees
+are built on its placement, so the registers' clocks arrive at other times. Against release 1.4 the
+``clk`` means move by at most 25 ps, and the ``ring_clk`` means by up to 142 ps (earlier in ``bdu``,
+later in ``bdu_narrow``). In run 031 the latest ``clk`` arrival at the slow corner with its
+crosstalk delta came to 2.676 ns in ``bdu`` and 2.517 ns in ``bdu_narrow``, against 2.532 and 2.531
+ns in run 029. A top balanced to release 1.3's or 1.4's means must be balanced again to release
+1.5's, and its boundary timed again with release 1.5's views.
 
 .. list-table:: Mean arrival at the registers, sign-off's ``clock_arrival`` figures (ns)
    :header-rows: 1
 
    * - Clock, corner
-     - ``bdu_si``, run 028
-     - ``bdu_narrow_si``, run 028
-     - ``bdu``, run 029
-     - ``bdu_narrow``, run 029
+     - ``bdu_si``, release 1.3 (run 028)
+     - ``bdu``, release 1.4 (run 029)
+     - ``bdu``, release 1.5 (run 031)
+     - ``bdu_narrow_si``, release 1.3 (run 028)
+     - ``bdu_narrow``, release 1.4 (run 029)
+     - ``bdu_narrow``, release 1.5 (run 031)
    * - ``clk``, slow
      - 2.2828
-     - 2.2431
      - 2.166
+     - 2.154
+     - 2.2431
      - 2.110
+     - 2.135
    * - ``clk``, typical
      - 1.4632
-     - 1.4403
      - 1.393
+     - 1.394
+     - 1.4403
      - 1.352
+     - 1.350
    * - ``clk``, fast
      - 0.9876
-     - 0.9749
      - 0.946
+     - 0.959
+     - 0.9749
      - 0.912
+     - 0.902
    * - ``ring_clk``, slow
      - 1.3062
-     - 1.4396
      - 1.448
+     - 1.306
+     - 1.4396
      - 1.232
+     - 1.338
    * - ``ring_clk``, typical
      - 0.8108
-     - 0.8957
      - 0.899
+     - 0.813
+     - 0.8957
      - 0.765
+     - 0.830
    * - ``ring_clk``, fast
      - 0.5321
-     - 0.5911
      - 0.585
+     - 0.534
+     - 0.5911
      - 0.500
+     - 0.541
 
-At the slow corner the ``clk`` mean moves 0.117 ns earlier in ``bdu`` and 0.133 ns earlier in
-``bdu_narrow``.
-With the top balanced to the new means, the port timing of release 1.4 is that of the table below
+With the top balanced to the new means, the port timing of release 1.5 is that of the table below
 and of its models (section Liberty check).
 
 Sign-off holds the ``clk`` registers on port paths in ``func`` to 0.5 ns of the mean at every
-corner, and the ring's port registers and every port register in ``shift`` to 1.2 ns. Run 010
-measured 0.611 ns in ``bdu``, on a register of the sequencer in channel B, and run 012 0.618 ns in
-``bdu_narrow``, on the report unit's ``rpt_data`` registers. From run 017 on the clock checks pass
-in both revisions. The figures of release 1.2 below are those of its sign-off (run 025, on the
-layouts of run 024). The port skew that the run records and the sign-off figures give, 0.354 and
-0.323 ns, is the largest over both modes and lies in ``shift``. Release 1.3's ECO revisions gave
-0.350 and 0.323 ns (run 026), and release 1.4 gives 0.255 and 0.250 ns (run 029), with the clock
-checks passing in both revisions. The record of run 029 keeps only that largest figure, so the
-table below gives release 1.2's alone.
+corner, and the ring's port registers and every port register in ``shift`` to 1.2 ns. The clock
+checks pass in both revisions of release 1.5 (run 031). The port skew that the run records is the
+largest over both modes and lies in ``shift``: 0.328 ns in ``bdu`` and 0.300 ns in ``bdu_narrow``,
+against 0.255 and 0.250 ns in release 1.4 (run 029).
 
-.. list-table:: Port registers' largest distance from the mean arrival, run 025 (ns)
+.. list-table:: Port registers' largest distance from the mean arrival, run 031 (ns)
    :header-rows: 1
 
    * - Registers
@@ -417,16 +430,20 @@ table below gives release 1.2's alone.
      - ``bdu_narrow``
    * - ``clk``, ``func``, slow / typical / fast
      - 0.5
-     - 0.238 / 0.176 / 0.128
-     - 0.284 / 0.248 / 0.220
-   * - ``ring_clk``, ``func``, slow
+     - 0.284 / 0.220 / 0.175
+     - 0.248 / 0.170 / 0.121
+   * - ``ring_clk``, ``func``, slow / typical / fast
      - 1.2
-     - 0.176
-     - 0.105
-   * - every port register, ``shift``, slow
+     - 0.311 / 0.195 / 0.129
+     - 0.178 / 0.120 / 0.086
+   * - every ``clk`` port register, ``shift``, slow / typical / fast
      - 1.2
-     - 0.354
-     - 0.323
+     - 0.328 / 0.230 / 0.182
+     - 0.300 / 0.197 / 0.134
+   * - every ``ring_clk`` port register, ``shift``, slow / typical / fast
+     - 1.2
+     - 0.311 / 0.195 / 0.129
+     - 0.178 / 0.120 / 0.086
 
 Port timing
 -----------
@@ -508,14 +525,30 @@ both are high and both clocks run at 25 MHz.
 
 Scan is full. The registers are stitched in the layout into seven chains on ``clk``, from
 ``scan_in[6:0]`` to ``scan_out[6:0]``, and one on ``ring_clk``, from ``scan_in[7]`` to
-``scan_out[7]``, so no chain mixes the clocks. In the final layouts of run 024 the ``clk`` chains
-hold 1,835 to 1,837 registers each in ``bdu`` and 1,834 to 1,837 in ``bdu_narrow``, and the ring
-chain 264, and the shift simulation of run 024 passed through all eight. The chains are stitched
-by location, so release 1.4's follow its placement. In run 029 the ``clk`` chains hold 1,835 to
-1,837 registers each in ``bdu`` and 1,835 to 1,836 in ``bdu_narrow``, the ring chain 264 in both,
-and the shift simulation passed through all eight chains of both revisions.
-The chains exist only in the layout. The RTL ties ``scan_out`` low, and the netlist of the views
-holds the chains.
+``scan_out[7]``, so no chain mixes the clocks. The chains are stitched by location after a first
+global placement, so they follow each release's placement. The chains exist only in the layout.
+The RTL ties ``scan_out`` low, and the netlist of the views holds the chains.
+
+``make signoff`` runs two simulations of its own on each revision's final netlist
+(build/flow/REVISION/final/bdu.v, the netlist handed over as bdu.v). That netlist comes after the
+clock tree stage's ``scan_en`` tree and port buffers and after hold repair, which all follow
+placement, so the checks see every cell that stands between the scan ports and the chains:
+
+- The scan shift simulation traces each chain in the netlist from its ``scan_in`` pin to its
+  ``scan_out`` pin and compares the trace with the chain report that stitching writes. It then
+  shifts a random pattern through all eight chains at once and checks that each ``scan_out``
+  repeats its ``scan_in`` after as many cycles as the chain has registers.
+- The four-state reset check resets both domains, holds ``scan_en`` and ``test_mode`` low, and
+  checks for 393 ``clk`` cycles that ``rpt_valid``, ``mbist_done``, ``mbist_fail`` and ``cfg_out``
+  are never unknown and that ``rpt_valid`` stays low. It also runs on the synthesized netlist.
+
+In run 031 both passed on both revisions. On each revision the scan shift simulation traced all
+13,120 registers and shifted a pattern of 2,093 cycles through the 8 chains. In ``bdu`` the ``clk``
+chains hold 1,835 to 1,837 registers and in ``bdu_narrow`` 1,836 to 1,837, and the ring chain holds
+266 in both, each chain as long in the netlist as in the chain report. The four-state check found no
+unknown output and no ``rpt_valid`` in 393 cycles on the synthesized netlist and on both final
+netlists. Up to release 1.4 (runs 024 and 029) both simulations ran on the detailed-placement
+netlist, before the tree, the port buffers and hold repair.
 
 Either ``scan_en`` or ``test_mode`` opens every clock gate. ``test_mode`` also bypasses both reset
 synchronizers, so in ``shift`` the reset pins reach the registers directly and must be held high.
@@ -531,8 +564,10 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low, and each resets its own domain alone. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain, so the top may
 assert and release them at any time relative to the clocks. The constraints bound the path from
-each reset pin to its registers to 11.111 ns, without clock latency, and check no hold or removal
-against the pins.
+each reset pin to the registers to 11.111 ns, without clock latency, and check no hold or removal
+against the pins. The bound ends at registers. The pins also reach the test-mode inputs of the
+synchronizers' bypass multiplexers, which ``test_mode`` low deselects in ``func``, and those paths
+are not held to it.
 
 While a reset is low, the logic behind it takes no transfer at the ports.
 
@@ -544,14 +579,17 @@ While a reset is low, the logic behind it takes no transfer at the ports.
      - Inputs ignored
    * - ``rst_n``
      - ``rpt_valid``, ``mbist_done`` and ``mbist_fail`` low
-     - beats on ``smp_valid``, ``epoch``, ``mbist_start``
+     - beats on ``smp_valid``, ``epoch`` and ``mbist_start``, and the ring's ``cfg_update`` and
+       ``cfg_capture``
    * - ``ring_rst_n``
      - ``cfg_out`` zero
      - ``cfg_shift``, ``cfg_update``, ``cfg_capture``
 
 The first ``clk`` cycle after a reset is the second rising edge of ``clk`` after ``rst_n`` rises.
 After a ``clk`` reset the configuration of the ``clk`` domain returns to its reset values, so
-software repeats ``cfg_update``. The interface note (section Clocks and resets) states the rest.
+software repeats ``cfg_update``. The ring refuses ``cfg_update`` and ``cfg_capture`` also on the
+first two rising edges of ``ring_clk`` after ``rst_n`` rises, and takes them from the fourth. The
+interface note (section Clocks and resets) states the rest.
 
 Layers
 ------
@@ -585,15 +623,16 @@ The block is delivered without fill. The flow's finishing step places the kit's 
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. In run
 025 sign-off's DRC found no shape on any of the kit's filler layers, and none on its no-fill layers,
 from Activ to TopMetal2, in the GDS of run 024. The SRAM's layout in the kit has none either, so no
-part of the block is closed to fill. Release 1.4's finish is the same. In the GDS of ``bdu`` and
-``bdu_narrow`` of run 029 no shape stands on any of the 28 filler and no-fill layers that the kit's
-DRC deck defines. They were counted with KLayout on the GDS, because that run's DRC logs were not
-kept.
+part of the block is closed to fill. The finish of releases 1.4 and 1.5 is the same. No shape
+stands on any of the 28 filler and no-fill layers that the kit's DRC deck defines (datatypes 22
+and 23 of 14 layers) in the GDS of ``bdu`` and ``bdu_narrow`` of run 029, nor on those layers or
+the metal no-fill layer (160/0) in the hand-off GDS of both revisions of run 031. The shapes were
+counted with KLayout on the merged GDS, cell and SRAM layouts included.
 
-Sign-off's DRC did not check density. It ran the kit's main deck with the SRAMs as black boxes,
-and its report states that density was not checked and that the kit's extra rules were not run.
-The rules on the size and spacing of fill shapes (in the groups AFil, GFil, M1Fil to M5Fil, TM1Fil
-and TM2Fil) did run, but with no fill in the layout they had nothing to judge.
+Sign-off's DRC did not check density. In run 031 it ran 862 rules of the kit's KLayout decks, the
+extra rules among them, with the SRAMs as black boxes, and its report states that density was not
+checked. The rules on the size and spacing of fill shapes (in the groups AFil, GFil, M1Fil to M5Fil,
+TM1Fil and TM2Fil) did run, but with no fill in the layout they had nothing to judge.
 
 The top must therefore do the following at chip level:
 
@@ -624,12 +663,13 @@ straps every 38.76 um), under the kit's minimum of 25% (TM1.c).
 
 Release 1.4 changes what the chip's fill and density check meet over the block, though not the
 straps. Strip M's SRAMs stand 53.10 um lower and strip N's 4.26 um lower, so each 800 x 800 um
-window over them holds another share of SRAM. The cells move with the channels. The planned
-density at the start of placement is 73.2% in channel A and 21.7% in channel B of ``bdu``, and
-75.1% and 22.2% in ``bdu_narrow``, against 62.6% and 29.1%, and 64.2% and 29.8%, in release 1.3
+window over them holds another share of SRAM. The cells move with the channels. The planned density
+at the start of placement in release 1.4 was 73.2% in channel A and 21.7% in channel B of ``bdu``,
+and 75.1% and 22.2% in ``bdu_narrow``, against 62.6% and 29.1%, and 64.2% and 29.8%, in release 1.3
 (Floorplan and layout flow, section Channels), so the cells' Activ, GatPoly and Metal1 and the
-filler cells of each region change too. A top that filled and checked density with release 1.3's
-GDS must do both again with release 1.4's.
+filler cells of each region change too. Release 1.5 keeps release 1.4's macros and channels, but its
+cells, wires and filler cells are placed and routed anew. A top that filled and checked density with
+an earlier release's GDS must do both again with release 1.5's.
 
 Hand-off views
 --------------
@@ -711,16 +751,17 @@ note the following:
   the clock-to-output and the clock tree paths, hold none, and the top's cell derate applies to
   them as to its own cells. A top that also derates check arcs counts the block's derate twice.
 - Each output's capacitance in a model is the block's own net on that pin, which follows the
-  layout, so release 1.4's models give their own. In the slow models of
-  run 024 it is 0.7 to 13.4 fF on ``rpt_data`` in ``bdu`` and 10.3 to 36.2 fF in ``bdu_narrow``,
-  and on ``cfg_out`` 88 to 162 fF in ``bdu`` and 74 to 130 fF in ``bdu_narrow``. The delay tables
-  count it into the load, as OpenSTA does when it adds the pin's capacitance to the top's load.
-- The ring's inputs are heavier than the others. In the slow models of run 024 ``cfg_in``,
+  layout, so each release's models give their own. In the slow models of run 031 (release 1.5) it
+  is 1.0 to 24.6 fF on ``rpt_data`` in ``bdu`` and 16.2 to 43.7 fF in ``bdu_narrow``, and on
+  ``cfg_out`` 81 to 139 fF in ``bdu`` and 84 to 110 fF in ``bdu_narrow``. The delay tables count it
+  into the load, as OpenSTA does when it adds the pin's capacitance to the top's load.
+- The ring's inputs are heavier than the others. In the slow models of run 031 ``cfg_in``,
   ``cfg_shift``, ``cfg_update``, ``cfg_capture``, ``ring_clk`` and ``ring_rst_n`` present 84 to
-  150 fF, ``clk`` 39 fF in ``bdu`` and 46 fF in ``bdu_narrow``, and every other input at most
-  28 fF.
-- The constraints bound ``rst_n`` and ``ring_rst_n`` by 11.111 ns without clock latency, which a
-  Liberty arc cannot express. The models give a recovery arc against the clock pin instead.
+  162 fF, ``clk`` 38 fF in ``bdu`` and 30 fF in ``bdu_narrow``, and every other input at most
+  31 fF.
+- The constraints bound the paths from ``rst_n`` and ``ring_rst_n`` to the registers by
+  11.111 ns without clock latency, which a Liberty arc cannot express. The models give a recovery
+  arc against the clock pin instead.
 - The clock-to-output arcs contain the block's tree, and the clock tree paths give its earliest
   and latest arrival. With ideal clocks OpenSTA takes the latest clock tree path off every
   clock-to-output (``rpt_data[26]`` in the slow model of ``bdu`` from run 024: 0.947 ns in place of
@@ -745,67 +786,77 @@ Every arc must agree with the routed database within 20 ps, and an arc on one si
 The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
-The views of the final layouts of run 024 passed every check in runs 024 and 025, on 250 arcs at
-each corner of each revision. Those of release 1.4 passed every check in run 029, on 250 arcs at
-each corner of each revision, with a largest difference of +0.009 ns in ``bdu`` (``rpt_data[33]``,
-slow) and -0.003 ns in ``bdu_narrow`` (``rpt_data[10]``, slow). The clock tree path is the latest
-arrival at a register or SRAM clock pin, without derate and with no driver at the clock pin. The
-insertion delay of the section Main clock carries the 5% late derate and the ``sg13g2_buf_4`` that
-the constraints put at the pin, and is 0.212 and 0.229 ns later at the slow corner in run 024, and
-0.185 and 0.215 ns later in run 029. The clock-to-output column gives the report output whose arc
-differed most from the routed database.
+Inside run 031 the check did not run. scripts/port_timing.tcl stopped at every corner of both
+revisions with "the reset ports' bound is not in build/handoff/REVISION/work/bdu_model.sdc",
+because it looked for the reset bound in its form before the bound was made to end at registers,
+and ``make signoff`` ended with an error for that alone. With the script taking the new form
+(commit 95eb2fe), ``make handoff`` on the layouts of run 031 wrote the same views, every file equal
+to run 031's by the SHA-256 of its manifest, and the check passed at every corner of both revisions,
+on 250 arcs each. The largest difference was +0.005 ns in ``bdu`` (``rpt_data[59]``, slow) and
++0.005 ns in ``bdu_narrow`` (``rpt_data[54]``, slow).
 
-.. list-table:: Model figures and the largest difference from the routed database, run 024 (ns)
+Release 1.4's views passed every check in run 029, on 250 arcs at each corner of each revision,
+with a largest difference of +0.009 ns in ``bdu`` (``rpt_data[33]``, slow) and -0.003 ns in
+``bdu_narrow`` (``rpt_data[10]``, slow). The clock tree path is the latest arrival at a register or
+SRAM clock pin, without derate and with no driver at the clock pin. The insertion delay of the
+section Main clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at
+the pin, and at the slow corner is 0.224 and 0.190 ns later than the latest clock tree path of
+release 1.5's models (run 031, against 0.185 and 0.215 ns in run 029).
+
+The clock tree paths and clock-to-output arcs move with the trees in each release (section What
+the top balances). The table below gives release 1.5's models as run 031 wrote them, at zero clock
+transition and, for the clock-to-output, at 20 fF plus the pin's capacitance, with the largest
+difference of the check above. In release 1.4's slow models (run 029) the latest
+``clk`` clock tree path was 2.342 ns in ``bdu`` and 2.315 ns in ``bdu_narrow``, the latest
+``ring_clk`` clock tree path 1.404 and 1.173 ns, and the latest ``rpt_data`` clock-to-output
+4.946 ns (``rpt_data[35]``) and 4.188 ns (``rpt_data[43]``), so the top must time its boundary
+again with release 1.5's views.
+
+.. list-table:: Release 1.5's models and the check's largest difference, run 031 (ns)
    :header-rows: 1
 
    * - Revision
      - Corner
-     - ``clk`` latest clock tree path
-     - ``ring_clk`` latest clock tree path
-     - ``rpt_data`` clock-to-output, late
+     - ``clk`` clock tree path, earliest / latest
+     - ``ring_clk`` clock tree path, earliest / latest
+     - ``rpt_data`` clock-to-output, latest
      - Largest difference
    * - ``bdu``
      - slow
-     - 2.618
-     - 1.277
-     - 4.402 (``rpt_data[14]``)
-     - -0.002
+     - 1.075 / 2.435
+     - 0.797 / 1.340
+     - 5.153 (``rpt_data[46]``)
+     - +0.005
    * - ``bdu``
      - typ
-     - 1.691
-     - 0.805
-     - 2.001 (``rpt_data[13]``)
-     - +0.002
+     - 0.733 / 1.610
+     - 0.509 / 0.846
+     - 3.178 (``rpt_data[46]``)
+     - -0.002
    * - ``bdu``
      - fast
-     - 1.155
-     - 0.536
-     - 1.448 (``rpt_data[22]``)
+     - 0.523 / 1.130
+     - 0.346 / 0.559
+     - 2.061 (``rpt_data[46]``)
      - +0.002
    * - ``bdu_narrow``
      - slow
-     - 2.539
-     - 1.329
-     - 4.932 (``rpt_data[60]``)
+     - 1.093 / 2.320
+     - 0.937 / 1.241
+     - 4.929 (``rpt_data[54]``)
      - +0.005
    * - ``bdu_narrow``
      - typ
-     - 1.634
-     - 0.839
-     - 3.042 (``rpt_data[60]``)
-     - +0.003
+     - 0.719 / 1.482
+     - 0.586 / 0.787
+     - 3.024 (``rpt_data[54]``)
+     - -0.002
    * - ``bdu_narrow``
      - fast
-     - 1.163
-     - 0.566
-     - 1.356 (``rpt_data[38]``)
-     - -0.001
-
-The clock tree paths and clock-to-output arcs move with the trees in release 1.4 (section What the
-top balances). In its slow models of run 029 the latest ``clk`` clock tree path is 2.342 ns in
-``bdu`` and 2.315 ns in ``bdu_narrow``, the latest ``ring_clk`` clock tree path 1.404 and 1.173 ns,
-and the latest ``rpt_data`` clock-to-output at the constraints' 20 fF 4.946 ns (``rpt_data[35]``)
-and 4.188 ns (``rpt_data[43]``).
+     - 0.509 / 1.004
+     - 0.387 / 0.525
+     - 1.943 (``rpt_data[54]``)
+     - -0.002
 
 Abstract comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -842,37 +893,43 @@ it refuses a coordinate off the database grid. Every comparison runs before the 
 tables were written from release 1.3's abstracts by ``--write-table``. On the abstracts of run 028
 (release 1.3) the mode passes for ``bdu_si``, ``bdu_narrow_si`` and ``bdu``, with 146 pins and the
 SIZE, and it fails on a copy of ``bdu_si``'s abstract with ``rpt_data[17]`` one track (0.42 um)
-north. On release 1.4's abstracts in run 029 the revision comparison passes, with the same 146
-pins and a cut of 90.410 um, and the abstract of ``bdu`` and that of ``bdu_narrow`` each agree with
-their release 1.3 table in all 146 pins and the SIZE.
+north. On release 1.4's abstracts in run 029 and on release 1.5's in run 031 the revision
+comparison passes, with the same 146 pins and a cut of 90.410 um, and the abstract of ``bdu`` and
+that of ``bdu_narrow`` each agree with their release 1.3 table in all 146 pins and the SIZE.
 
 Status
 ------
 
-Release 1.4 is tag v1.4. Its release run (run 030, ``make release``), which runs the sign-off command
-with its release bars and compares its figures with the record of run 029, gave SIGNOFF PASS on both
-revisions, the record check 17 of 17 on each, with the project's checks passing beside it. Run
-029, a ``make signoff`` from a clean checkout of commit 4886897, built the layouts of release 1.4
-and gave SIGNOFF PASS on both revisions with ``--record``. The project's checks of these notes
-passed in the same run: the Liberty check, both abstract comparisons, scan shift through every
-chain, the insertion delay (2.527 and 2.530 ns), the overflow check and the crosstalk check.
-Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in ``bdu`` and 85 ps
-in ``bdu_narrow``, and release 1.4 holds 89 and 95 ps (run 029). The top must leave the block's hold
-as the models give it, with no margin taken from inside the block.
+Release 1.5 is run 031, a ``make signoff`` from a clean checkout of commit f735d42 with
+``--record``. It gave SIGNOFF PASS on both revisions (28 checks passed on each), and ``make`` ended
+with an error only because the Liberty check's port timing stopped (section Liberty check). The
+project's checks of these notes passed in the same run: both abstract comparisons, scan shift
+through every chain and the four-state reset check on the final netlists (section Modes and scan),
+the insertion delay (2.659 and 2.510 ns), the overflow check and the crosstalk check. The Liberty
+check passed on the same views with commit 95eb2fe, outside run 031. Run 031's DRC found no
+violation. Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in
+``bdu`` and 85 ps in ``bdu_narrow``, and release 1.5 holds 90 and 98 ps (run 031). The top must
+leave the block's hold as the models give it, with no margin taken from inside the block. No
+``make release`` has run on release 1.5's layouts.
 
-The global-route overflow and the crosstalk hazard that release 1.3 carried are met by the flow's
-layouts. In run 029 no gcell edge is over full capacity in either revision, before detailed routing
-and in the finish's fresh route. The worst peak glitch is 0.086 (reset) and 0.146 (test control) of
-the supply in ``bdu`` and 0.150 and 0.101 in ``bdu_narrow``, and the clock's delta delay, late plus
-early at the slow corner, is 0.056 and 0.050 ns.
+The flow's layouts keep the route and the crosstalk within their limits. In run 031 no gcell edge
+is over full capacity in either revision, before detailed routing and in the finish's fresh route.
+The worst peak glitch is 0.089 (reset) and 0.147 (test control) of the supply in ``bdu`` and 0.069
+and 0.155 in ``bdu_narrow``, against a budget of 0.20, and the clock's delta delay, late plus early
+at the slow corner, is 0.064 and 0.058 ns, against 0.165 ns.
 
 signoff/pending holds one row. Channel B's added height comes out of channel A, and the narrow
 outline has no east column to take channel A's spill, so its gutter beside strip S starts placement
-at 69.0% in run 029 against the floorplan's 65% (57.8% in release 1.3). No height of channel B in
-the trials met both that budget and a global route with no overflow and no rule given up
-(Floorplan and layout flow, section Channels), so channel B keeps 28 gcells and the item stands
-under ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``, which the floorplan check
-reports as pending. Sign-off's DRC did not check density (section Metal fill and density).
+at 70.3% in run 031 against the floorplan's 65% (69.0% in release 1.4, 57.8% in release 1.3). No
+height of channel B in the trials met both that budget and a global route with no overflow and no
+rule given up (Floorplan and layout flow, section Channels), so channel B keeps 28 gcells and the
+item stands under ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``, which the
+floorplan check reports as pending. Its cells route and time in run 031. Sign-off's DRC did not
+check density (section Metal fill and density).
+
+Release 1.4 is tag v1.4. Its release run (run 030, ``make release``) gave SIGNOFF PASS on both
+revisions with the release bars on the layouts of run 029, a ``make signoff`` from a clean checkout
+of commit 4886897, and the project's checks passed in both runs.
 
 Release 1.3 (tag v1.3) is run 027, on the layouts of runs 024 and 026. Run 028 rebuilt all four
 of its levels from a clean checkout of commit 1cafc8a, byte for byte the same layouts, and signed
