@@ -909,8 +909,10 @@ the insertion delay (2.659 and 2.510 ns), the overflow check and the crosstalk c
 check passed on the same views with commit 95eb2fe, outside run 031. Run 031's DRC found no
 violation. Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in
 ``bdu`` and 85 ps in ``bdu_narrow``, and release 1.5 holds 90 and 98 ps (run 031). The top must
-leave the block's hold as the models give it, with no margin taken from inside the block. No
-``make release`` has run on release 1.5's layouts.
+leave the block's hold as the models give it, with no margin taken from inside the block. Release
+1.5 is tag v1.5: its release run (run 032, ``make release`` on run 031's layouts) gave SIGNOFF
+PASS on both revisions with the release bars, the record 17 of 17, and every project check passed
+in it, the Liberty check included.
 
 The flow's layouts keep the route and the crosstalk within their limits. In run 031 no gcell edge
 is over full capacity in either revision, before detailed routing and in the finish's fresh route.

@@ -146,11 +146,11 @@ From the sign-off reports (build/signoff/LEVEL/report.json) and the project's ch
      - 2.154 / 1.394 / 0.959
      - 2.110 / 1.352 / 0.912
      - 2.135 / 1.350 / 0.902
-   * - Port skew ``clk``, slow (ns); register clock slew, typ (ps)
+   * - Port skew ``clk``, slow, largest (ns); register clock slew, typ (ps)
      - 0.255; 104
-     - 0.284; 104
+     - 0.328 (func 0.284); 104
      - 0.250; 109
-     - 0.248; 106
+     - 0.300 (func 0.248); 106
    * - Peak glitch reset / test, worst corner (of the supply)
      - 0.086 / 0.146
      - 0.089 / 0.147

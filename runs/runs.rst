@@ -369,3 +369,29 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,302,438
      - SIGNOFF PASS on both with the release bars, record 17 of 17, project checks passed with the
        one pending item
+   * - 031
+     - both
+     - The mended RTL of release 1.5, six trials (test-mode reset of the ring's handshakes, a held
+       tree buffer in the crosstalk ECO, the outline held, fences and slow stages in the narrow ECO,
+       the reset pins' bound); then ``make signoff`` from a clean checkout of f735d42
+     - +0.246 / +1.474
+     - 0
+     - 0.260 / 0.091, 0.250 / 0.100
+     - 10,957 / 3,424 (0 / 0 at full capacity, and in the finish's fresh route)
+     - 0
+     - 1,304,131
+     - SIGNOFF PASS on ``bdu`` and ``bdu_narrow`` with --record, pins and outline as release 1.3's;
+       the hand-off's port timing stopped on the new reset bound and passed after 95eb2fe; scan
+       and four-state checks on the final netlists; the narrow gutter beside strip S at 70.3%,
+       pending
+   * - 032
+     - both
+     - ``make release`` on the layouts of run 031 (release 1.5, tag v1.5)
+     - as run 031
+     - 0
+     - as run 031
+     - as run 031
+     - 0
+     - 1,304,131
+     - SIGNOFF PASS on both with the release bars, record 17 of 17, every project check passed with
+       the one pending item
