@@ -202,7 +202,7 @@ Weaknesses seen in this run and its trials
 - Detour repeaters of the ECO's end rounds and the full outline's spread-pass hold cells can still
   be legalized far from where they were put (3 repeaters and 44 hold cells over 12 rows in trial
   5, ``hold29501`` by 147 um in this run); the cause is not known.
-- Synthesis warns (SV-265) that a change of ``test_mode`` reaches the reset of the ring's
+- Synthesis warns that a change of ``test_mode`` reaches the reset of the ring's
   ``update_request`` and ``capture_request`` by two ways; ``test_mode`` is static in use.
 - ``cancel_skipped`` can no longer count from the ports, since a peak more than 131,072 samples
   behind is given up before it is tracked (doc/verification.rst, Not covered by the runs).

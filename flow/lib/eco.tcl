@@ -37,8 +37,8 @@ proc eco_check {} {
 # that it stays near where it was put; a cell placed legally before the step stands outside every
 # fence, so only new and moved cells join. On the first layouts of release 1.5 this kept 5 of the
 # narrow outline's 8 repeaters of the first end round in place; the 3 others, and 44 hold cells of
-# the full outline's spread pass, still moved over 12 rows, for a cause not yet found (DPL-9537 in
-# the ECO log names the farthest).
+# the full outline's spread pass, still moved over 12 rows, for a cause not yet found (the
+# legalizer's warning in the ECO log names the farthest).
 proc join_fences_in_place {} {
     set fences {}
     foreach group [[block_object] getGroups] {
