@@ -66,6 +66,28 @@ proc place_eco_cells {} {
     detailed_placement
 }
 
+# CHANGED NETS
+# The signal nets on an instance's pins.
+proc signal_nets_of {inst} {
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend nets [$term getNet] }
+    }
+    return $nets
+}
+
+# The wires of the nets that a step changed are taken off, and the incremental session that the step
+# opened routes them again, globally and in detail; the stage's database and parasitics follow.
+proc route_changed_nets {nets label route_seconds} {
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    route_globally eco_$label -end_incremental
+    detailed_route -output_drc [report_file 10_eco.drc_$label.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
+    routed_again 10_eco.$label
+}
+
 # CROSSTALK NETS LEFT OVER
 # The crosstalk check of the routed database lists the reset and test-control nets whose peak glitch
 # passes 0.8 of the budget at any corner (make, from 9_route). Each such net's driver, a buffer or
@@ -168,19 +190,11 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
     }
     foreach item $resized {
         puts $out "resized $item"
-        foreach term [[[block_object] findInst [lindex $item 0]] getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend rerouted [$term getNet] }
-        }
+        lappend rerouted {*}[signal_nets_of [[block_object] findInst [lindex $item 0]]]
     }
     close $out
-    foreach net [lsort -unique $rerouted] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    route_globally eco_crosstalk -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc_crosstalk.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
     puts "ECO: [llength $resized] drivers sized up, [llength [lsort -unique $rerouted]] nets routed again"
-    routed_again 10_eco.crosstalk
+    route_changed_nets $rerouted crosstalk $route_seconds
 }
 
 # REPAIR ROUNDS
@@ -304,19 +318,11 @@ proc eco_size_slow_stages {delay_limit paths route_seconds} {
         lassign $item inst master larger delay
         swap_held_master $inst $larger
         puts "ECO: $name from $master to $larger ([format %.2f $delay] ns)"
-        foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} { lappend nets [$term getNet] }
-        }
+        lappend nets {*}[signal_nets_of $inst]
     }
     place_eco_cells
     release_cells $locked
-    foreach net [lsort -unique $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    route_globally eco_sizing -end_incremental
-    detailed_route -output_drc [report_file 10_eco.drc_sizing.rpt] -droute_end_iter 64 -droute_time_limit $route_seconds
-    routed_again 10_eco.sizing
+    route_changed_nets $nets sizing $route_seconds
     return [dict size $sizing]
 }
 
