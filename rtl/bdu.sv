@@ -143,21 +143,21 @@ module bdu
   // SAMPLE BUFFER
   logic        acq_req_valid;
   logic        acq_req_ready;
-  logic [14:0] acq_req_addr;
+  logic [14:0] acq_req_first;
   logic [13:0] acq_req_words;
   logic        acq_rd_valid;
   logic        acq_rd_ready;
   logic [63:0] acq_rd_data;
   logic        trk_req_valid;
   logic        trk_req_ready;
-  logic [14:0] trk_req_addr;
+  logic [14:0] trk_req_first;
   logic [13:0] trk_req_words;
   logic        trk_rd_valid;
   logic        trk_rd_ready;
   logic [63:0] trk_rd_data;
   logic        cxl_req_valid;
   logic        cxl_req_ready;
-  logic [14:0] cxl_req_addr;
+  logic [14:0] cxl_req_first;
   logic [13:0] cxl_req_words;
   logic        sub_valid;
   logic        sub_ready;
@@ -180,23 +180,24 @@ module bdu
     .cap_ready     (cap_ready),
     .cap_addr      (cap_addr),
     .cap_data      (cap_data),
+    .cap_words     (committed[17:3]),
     .acq_req_valid (acq_req_valid),
     .acq_req_ready (acq_req_ready),
-    .acq_req_addr  (acq_req_addr),
+    .acq_req_first (acq_req_first),
     .acq_req_words (acq_req_words),
     .acq_rd_valid  (acq_rd_valid),
     .acq_rd_ready  (acq_rd_ready),
     .acq_rd_data   (acq_rd_data),
     .trk_req_valid (trk_req_valid),
     .trk_req_ready (trk_req_ready),
-    .trk_req_addr  (trk_req_addr),
+    .trk_req_first (trk_req_first),
     .trk_req_words (trk_req_words),
     .trk_rd_valid  (trk_rd_valid),
     .trk_rd_ready  (trk_rd_ready),
     .trk_rd_data   (trk_rd_data),
     .cxl_req_valid (cxl_req_valid),
     .cxl_req_ready (cxl_req_ready),
-    .cxl_req_addr  (cxl_req_addr),
+    .cxl_req_first (cxl_req_first),
     .cxl_req_words (cxl_req_words),
     .sub_valid     (sub_valid),
     .sub_ready     (sub_ready),
@@ -241,7 +242,7 @@ module bdu
     .committed     (committed),
     .acq_req_valid (acq_req_valid),
     .acq_req_ready (acq_req_ready),
-    .acq_req_addr  (acq_req_addr),
+    .acq_req_first (acq_req_first),
     .acq_req_words (acq_req_words),
     .acq_rd_valid  (acq_rd_valid),
     .acq_rd_ready  (acq_rd_ready),
@@ -289,7 +290,7 @@ module bdu
     .trk_done         (trk_done),
     .trk_req_valid    (trk_req_valid),
     .trk_req_ready    (trk_req_ready),
-    .trk_req_addr     (trk_req_addr),
+    .trk_req_first    (trk_req_first),
     .trk_req_words    (trk_req_words),
     .trk_rd_valid     (trk_rd_valid),
     .trk_rd_ready     (trk_rd_ready),
@@ -342,7 +343,7 @@ module bdu
     .cxl_end          (cxl_end),
     .cxl_req_valid    (cxl_req_valid),
     .cxl_req_ready    (cxl_req_ready),
-    .cxl_req_addr     (cxl_req_addr),
+    .cxl_req_first    (cxl_req_first),
     .cxl_req_words    (cxl_req_words),
     .sub_valid        (sub_valid),
     .sub_ready        (sub_ready),

@@ -14,7 +14,7 @@ module bdu_acq
 
   output logic        acq_req_valid,
   input  logic        acq_req_ready,
-  output logic [14:0] acq_req_addr,
+  output logic [14:0] acq_req_first,
   output logic [13:0] acq_req_words,
   input  logic        acq_rd_valid,
   output logic        acq_rd_ready,
@@ -296,9 +296,9 @@ module bdu_acq
     end
   end
 
-  // Run address and sample offset of the window
+  // First word (low 15 bits of its word count) and sample offset of the window
   logic        start_clock;
-  logic [14:0] request_addr;
+  logic [14:0] request_first;
   logic [2:0]  offset;
 
   bdu_clock_gate u_start_gate (
@@ -309,7 +309,7 @@ module bdu_acq
   );
 
   always_ff @(posedge start_clock) begin
-    request_addr <= ring_word(base);
+    request_first <= base[17:3];
     offset <= base[2:0];
   end
 
@@ -324,7 +324,7 @@ module bdu_acq
   logic        run_end;
 
   assign acq_req_valid = state == SEARCH && !request_done && runs_open != 2'd2;
-  assign acq_req_addr = request_addr;
+  assign acq_req_first = request_first;
   assign acq_req_words = RUN_WORDS;
   assign request_take = acq_req_valid && acq_req_ready;
   assign run_end = word_take && word_index == LAST_WORD;

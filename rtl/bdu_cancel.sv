@@ -13,7 +13,7 @@ module bdu_cancel
 
   output logic        cxl_req_valid,
   input  logic        cxl_req_ready,
-  output logic [14:0] cxl_req_addr,
+  output logic [14:0] cxl_req_first,
   output logic [13:0] cxl_req_words,
   output logic        sub_valid,
   input  logic        sub_ready,
@@ -76,7 +76,7 @@ module bdu_cancel
     if (!rst_n) begin
       state <= IDLE;
       start_sample <= '0;
-      cxl_req_addr <= '0;
+      cxl_req_first <= '0;
       request_open <= 1'b0;
       done_seen <= 1'b0;
       cxl_end <= 1'b0;
@@ -100,7 +100,7 @@ module bdu_cancel
           end
         end
         PREPARE: begin
-          cxl_req_addr <= ring_word(start_sample);
+          cxl_req_first <= start_sample[17:3];
           request_open <= 1'b1;
           state <= RUN;
         end

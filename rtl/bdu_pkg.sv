@@ -40,11 +40,18 @@ package bdu_pkg;
     logic [7:0]  epochs;
   } status_t;
 
-  // Ring word of a sample count, (count div 8) mod 24,576
-  function automatic logic [14:0] ring_word(input logic [31:0] count);
-    logic [1:0] turn;
-    turn = 2'(count[31:16] % 16'd3);
-    return {turn, count[15:3]};
+  // Ring word of a buffer word, named by the low 15 bits of its word count (sample count div 8).
+  // Capture writes its words at consecutive ring words from 0 after reset or clear, so a word that
+  // lies d words behind capture's next one (word count cap_words, ring word cap_addr) is in ring
+  // word (cap_addr - d) mod 24,576, also once the sample count has wrapped. Every word that a
+  // client reads or writes lies fewer than 24,576 words behind, so the low 15 bits give d.
+  function automatic logic [14:0] ring_addr(input logic [14:0] first, input logic [14:0] cap_words,
+                                            input logic [14:0] cap_addr);
+    logic [14:0] distance;
+    logic [15:0] addr;
+    distance = cap_words - first;
+    addr = {1'b0, cap_addr} - {1'b0, distance};
+    return addr[15] ? 15'(addr + 16'(RING_WORDS)) : addr[14:0];
   endfunction
 
 endpackage

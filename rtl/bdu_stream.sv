@@ -8,10 +8,12 @@ module bdu_stream
   input  logic             rst_n,
   input  logic             clear,
   input  logic [BANKS-1:0] turn,
+  input  logic [14:0]      cap_words,
+  input  logic [14:0]      cap_addr,
 
   input  logic             req_valid,
   output logic             req_ready,
-  input  logic [14:0]      req_addr,
+  input  logic [14:0]      req_first,
   input  logic [13:0]      req_words,
 
   input  logic             allow,
@@ -92,6 +94,7 @@ module bdu_stream
   assign grant_next = message_grant & !run_wants;
 
   // RUN HANDSHAKE AND STATE
+  // An accepted run's first word becomes its ring word against capture's counts of that cycle.
   logic start;
 
   assign req_ready = !next_valid & !clear;
@@ -118,7 +121,7 @@ module bdu_stream
     end else begin
       if (req_valid && req_ready) begin
         next_valid <= req_words != 14'd0;
-        next_addr <= req_addr;
+        next_addr <= ring_addr(req_first, cap_words, cap_addr);
         next_words <= req_words;
         next_sent <= 1'b0;
       end else if (start) begin

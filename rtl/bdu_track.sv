@@ -14,7 +14,7 @@ module bdu_track
 
   output logic        trk_req_valid,
   input  logic        trk_req_ready,
-  output logic [14:0] trk_req_addr,
+  output logic [14:0] trk_req_first,
   output logic [13:0] trk_req_words,
   input  logic        trk_rd_valid,
   output logic        trk_rd_ready,
@@ -220,7 +220,7 @@ module bdu_track
     if (!rst_n) begin
       state <= IDLE;
       start_sample <= '0;
-      trk_req_addr <= '0;
+      trk_req_first <= '0;
       group <= '0;
       need_update <= 1'b0;
       last_seen <= 1'b0;
@@ -241,7 +241,7 @@ module bdu_track
           end
         end
         PREPARE: begin
-          trk_req_addr <= ring_word(start_sample);
+          trk_req_first <= start_sample[17:3];
           state <= REQUEST;
         end
         REQUEST: begin
