@@ -561,13 +561,13 @@ self-test).
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low, and each resets its own domain alone. Each is asserted
-asynchronously and released through a two-flop synchronizer in its own domain, so the top may
-assert and release them at any time relative to the clocks. The constraints bound the path from
-each reset pin to the registers to 11.111 ns, without clock latency, and check no hold or removal
-against the pins. The bound ends at registers. The pins also reach the test-mode inputs of the
-synchronizers' bypass multiplexers, which ``test_mode`` low deselects in ``func``, and those paths
-are not held to it.
+``rst_n`` and ``ring_rst_n`` are active low, and each resets its own domain alone, apart from the
+ring's update and capture, which ``rst_n`` also refuses. Each is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, so the top may assert and release them
+at any time relative to the clocks. The constraints bound the path from each reset pin to the
+registers to 11.111 ns, without clock latency, and check no hold or removal against the pins. The
+bound ends at registers. The pins also reach the test-mode inputs of the synchronizers' bypass
+multiplexers, which ``test_mode`` low deselects in ``func``, and those paths are not held to it.
 
 While a reset is low, the logic behind it takes no transfer at the ports.
 
