@@ -89,9 +89,12 @@ same cycle is the first one after the epoch. Epochs get sequence numbers 0, 1, 2
 reset, modulo 2^16. Two epochs with no beat between them get the same stamp, and a burst is then
 referred to the later one.
 
-Samples are written to the buffer in words of eight. Sample count ``n`` lives in ring word
-``(n div 8) mod 24,576``, which is in bank ``word mod 12`` at row ``word div 12``. The
-*committed count* is the number of samples written so far, a multiple of eight.
+Samples are written to the buffer in words of eight. The ``m``-th sample accepted since reset or
+self-test (from ``m`` = 0), whose count is ``m mod 2^32``, lives in ring word ``(m div 8) mod
+24,576``, which is in bank ``word mod 12`` at row ``word div 12``. Until the count first wraps,
+sample count ``n`` is therefore in ring word ``(n div 8) mod 24,576``; the buffer finds every
+sample that it holds by its distance behind the committed count, at every count. The *committed
+count* is the number of samples written so far, modulo 2^32, a multiple of eight.
 
 Reports
 -------

@@ -48,7 +48,9 @@ The words wait in a queue of two registers. The head is the output register itse
 ``cap_data``, ``cap_addr`` and ``cap_valid`` come straight from flops. A word that completes while the
 head waits goes to the spare register. ``cap_addr`` is a 15-bit counter that starts at 0 after reset
 or clear, steps when the buffer takes a word and wraps after 24,575. ``committed`` steps by eight in
-the same cycle. With beats at least four cycles apart a word completes at most every eight cycles,
+the same cycle and wraps after 2^32 - 8. 2^29 words are 8,192 modulo 24,576, so once the count has
+wrapped ``cap_addr`` no longer follows from ``committed`` alone, and the buffer places a client's
+run by its distance behind the pair (section Sample buffer). With beats at least four cycles apart a word completes at most every eight cycles,
 so the queue overflows only if the buffer leaves a word waiting for more than about 16 cycles.
 
 Epoch FIFO
@@ -85,6 +87,13 @@ Sample buffer
 
 Twelve single-port macros hold 24,576 words of eight samples. Word ``w`` is in bank ``w mod 12`` at
 row ``w div 12``. Sample ``j`` of a word (0 to 7) is in bits ``8j+7:8j``, I in the low nibble.
+
+A client names a run's first word by ``f``, the low 15 bits of its word count (sample count div 8).
+When a stream accepts the run it takes ring word ``(cap_addr - d) mod 24,576``, with
+``d = (cap_words - f) mod 2^15`` the word's distance behind capture's next word and ``cap_words``
+the low 15 bits of ``committed div 8`` in the same cycle (``ring_addr``). Every run starts fewer
+than 24,576 words behind (ordering rules below), so ``d`` is exact, and the run reads the words
+that capture wrote for its counts at every count, across the wrap of the 32-bit count too.
 
 Every bank does one access a cycle. A fixed rotation gives each client its slot. In cycle ``t`` at
 the macro pins, slot ``k`` owns bank ``(t + k) mod 12``.
@@ -433,7 +442,7 @@ the committed count waits.
 Stream
 ~~~~~~
 
-Each pass requests a run of 33 words from ``ring_word(s)``. At most two runs are open at a time,
+Each pass requests a run of 33 words from the word of sample ``s``. At most two runs are open at a time,
 so the next pass's words queue behind the current ones. Words are taken into a two-word window,
 and a *token* of two samples leaves it in every cycle in which its samples are present. Because
 the 256 samples of a pass start at sample ``s mod 8`` of the first word, word 32 of one run and
@@ -643,7 +652,7 @@ Start and stream
 ~~~~~~~~~~~~~~~~
 
 On ``trk_start`` with sample count ``b`` and bin ``k`` the tracker asks for 9,602 words from
-``ring_word(b)``. It takes words through a queue of two words and raises ``trk_rd_ready`` while a
+the word of sample ``b``. It takes words through a queue of two words and raises ``trk_rd_ready`` while a
 slot is free. Words that are left over once the burst has been consumed are taken and dropped, so
 exactly 9,602 words are taken for every burst. ``trk_done`` is raised for one cycle after the
 decision of bit 299 has been sent and all 9,602 words have been taken. With a buffer that delivers
@@ -819,7 +828,7 @@ Canceller
 ---------
 
 The canceller rebuilds a decoded burst from the corrected codeword and the segment records, and
-sends one subtrahend word a cycle for a run of 9,602 words from ``ring_word(b)``. Because
+sends one subtrahend word a cycle for a run of 9,602 words from the word of sample ``b``. Because
 ``delta_0`` is 0 and ``delta`` stays within -8 to 7, this run holds every buffer sample that the
 burst was read from.
 
@@ -1143,16 +1152,18 @@ Unit interfaces
 
 Every interface between units is a valid/ready handshake unless a fixed latency is stated, so
 that registered stages can be added where the floorplan needs them. Sample counts are 32 bits.
-Ring word addresses are 15 bits. Every unit has ``clk``, ``rst_n`` (the synchronized reset) and
+Ring word addresses and the word counts that name a run's first word are 15 bits. Every unit has ``clk``, ``rst_n`` (the synchronized reset) and
 ``clear``, a synchronous return to the reset state that the self-test raises while it runs.
 
 Capture to buffer
    ``cap_valid``, ``cap_ready``, ``cap_addr[14:0]``, ``cap_data[63:0]``. One word to write. The
-   committed count grows by eight when the buffer accepts it.
+   committed count grows by eight when the buffer accepts it. ``cap_words[14:0]`` is
+   ``committed[17:3]``, which the streams read with ``cap_addr``.
 
 Stream requests, for the acquisition (``acq_``), tracker (``trk_``) and canceller (``cxl_``)
-   ``X_req_valid``, ``X_req_ready``, ``X_req_addr[14:0]``, ``X_req_words[13:0]``. A run of
-   consecutive words from ``addr``, wrapping after word 24,575. The buffer holds one run in progress
+   ``X_req_valid``, ``X_req_ready``, ``X_req_first[14:0]``, ``X_req_words[13:0]``. A run of
+   consecutive words from the word whose word count ends in ``first``, wrapping after ring word
+   24,575. The buffer holds one run in progress
    and accepts the next while it runs, so runs follow each other without a gap.
 
 Stream data, for the acquisition and the tracker
