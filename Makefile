@@ -121,11 +121,10 @@ early: place
 # The register-transfer checks with the bench's figures, mutants and coverage, the flow through
 # stitched detailed placement in both outlines, the equivalence of its netlist, the early sign-off of
 # both, the floorplan check, the comparison of the two outlines' pins, the self-test on a faulty
-# SRAM model, the run at sample counts past 2^24 and the unit proof of a mutant that no run can
-# catch (a few seconds each). The mutants take most of
-# the time: 21 minutes at four cores. The goals stay with the whole sign-off run: since the limits
-# carry the outline's die area as a goal, a run without a layout measures no figure for it and
-# fails the check.
+# SRAM model, the runs at sample counts past 2^24 and across their wrap, and the unit proof of a
+# mutant that no run can catch (a few seconds each). The mutants take most of the time: 21 minutes
+# at four cores. The goals stay with the whole sign-off run: since the limits carry the outline's
+# die area as a goal, a run without a layout measures no figure for it and fails the check.
 CI_CORES := 8
 ci:
 	signoff run signoff/bdu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES)

@@ -4,8 +4,9 @@ Verification of the BDU
 The block is verified at its ports by one self-checking testbench, ``tb/bdu_tb.sv`` (top
 ``bdu_tb``), which replays generated cases and compares every report and every status byte with a
 reference model. The model and the case generator are in ``model/``, the cases in ``tests/cases/``.
-Both were written from the interface note and the plan, not from the RTL. One run, at sample
-counts past 2^24, sets capture's count from a wrapper of the testbench (below).
+Both were written from the interface note and the plan, not from the RTL. Two runs, at sample
+counts past 2^24 and across the 32-bit wrap, set capture's count from a wrapper of the testbench
+(below).
 
 Reference model
 ---------------
@@ -219,10 +220,12 @@ the first mismatches are listed and the run ends with ``BENCH FAIL``.
 Sample counts past 2^24 take 16.8 million cycles to reach from the ports. The count testbench,
 ``tb/bdu_count_tb.sv`` (top ``bdu_count_tb``), wraps ``bdu_tb`` and answers each ``COUNT`` event
 by forcing capture's beat count and committed word count by hierarchical name, while capture is
-idle after a reset. The counts are multiples of 196,608, so the write address stays at word 0. The
+idle after a reset. The write address stays at word 0, so a count must be one that capture reaches
+from a reset with that address: a multiple of 8 whose ring word, (count div 8) mod 24,576, is 0. The
+wrapper checks the ring word against the write address, and the testbench the multiple of 8. The
 sign-off bench may not reach into the design and also runs on netlists, so this testbench plays
-only ``recent``, on the RTL, in ``make count-check`` (part of CI), with registers starting at zero
-as in the sign-off runs.
+only ``recent`` and ``wrapped``, on the RTL, in ``make count-check`` (part of CI), with registers
+starting at zero as in the sign-off runs.
 
 Throughput
 ~~~~~~~~~~
@@ -421,6 +424,14 @@ Runs
        status 80,000 cycles after each restart: ``passes`` 184, ``skipped`` 0, ``decoded`` 1,
        ``live`` 01 and the 32-bit committed count.
      - ``search_start`` within 2^23 of the committed count, 32-bit counts
+   * - ``wrapped`` (count testbench)
+     - A count set after a reset to 2^32 - 65,536, the largest count in ring word 0, so that the
+       count wraps 65,536 samples into the feed. A window of 1,104 starts from 64 samples before
+       the wrap, which the search waits for, and a burst (amplitude 1.5) at count 1.
+     - The report (``no_epoch``, ``offset`` 1), ``burst_max`` within its limits, and a whole status
+       80,000 cycles after the feed: ``passes`` 184, ``decoded`` 1, ``live`` 01 and the committed
+       count 78,040.
+     - Search and tracking across the wrap of the sample count
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
 with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table``, ``retry``
@@ -430,8 +441,8 @@ bank, strip N's included.
 
 The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
 ``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs``, ``+test=resets +seed=7``,
-``+test=restart``, ``+test=behind`` and ``+test=refused``, and ``+test=recent`` under the count
-testbench.
+``+test=restart``, ``+test=behind`` and ``+test=refused``, and ``+test=recent`` and
+``+test=wrapped`` under the count testbench.
 
 In ``restart`` the reset meets the tracker in its run state with its buffer stream in the middle of
 a run (4,636 of the burst's 9,602 words issued), as a copy of the testbench that printed these

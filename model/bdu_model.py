@@ -537,7 +537,10 @@ def status_bytes(config, status):
     chain = config.to_bytes() + [0] * 22
     for name, position, width in STATUS_FIELDS:
         value = status[name]
-        if name != "epochs":
+        # The committed count wraps, and the other counters saturate.
+        if name == "committed":
+            value &= (1 << (8 * width)) - 1
+        elif name != "epochs":
             value = min(value, (1 << (8 * width)) - 1)
         for i in range(width):
             chain[position + i] = (value >> (8 * i)) & 255

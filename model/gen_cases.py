@@ -810,6 +810,12 @@ def case_refused(lanes, attempt=0):
 RECENT_COUNTS = (983040000, 2147549184, (1 << 31) + (1 << 24))
 
 
+def reachable_count(count):
+    """A count set after a reset must be one that capture reaches from a reset with its write
+    address at word 0: a whole word, in ring word 0."""
+    return count % 8 == 0 and (count // 8) % (bm.RING_SAMPLES // 8) == 0
+
+
 def case_recent(lanes, attempt=0):
     case = Case("recent", lanes, 161 + 97 * attempt, 900000)
     case.attempt = attempt
@@ -819,9 +825,7 @@ def case_recent(lanes, attempt=0):
     start = 2001
     fill = start + groups * lanes + bm.BURST_SAMPLES + 200
     for index, origin in enumerate(RECENT_COUNTS):
-        # The counts are multiples of 196,608, so that the sample after the reset still lands in
-        # word 0 of the buffer.
-        assert origin % bm.RING_SAMPLES == 0
+        assert reachable_count(origin)
         if index:
             case.event(bm.KIND_RESET, 1, 24)
         case.event(bm.KIND_COUNT, 2, origin)
@@ -846,14 +850,50 @@ def case_recent(lanes, attempt=0):
     return case
 
 
+# The largest count below 2^32 in ring word 0, so that the count wraps 65,536 samples in
+WRAPPED_COUNT = (1 << 32) - (1 << 16)
+
+
+def case_wrapped(lanes, attempt=0):
+    case = Case("wrapped", lanes, 171 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    case.full_status_points = True
+    origin = WRAPPED_COUNT
+    assert reachable_count(origin)
+    case.event(bm.KIND_COUNT, 2, origin)
+    # The window opens 64 samples before the wrap and the burst starts at count 1, so that the
+    # search waits for samples and searches across the wrap, and the tracker and the canceller
+    # work on samples after it.
+    wrap = (1 << 32) - origin
+    first = wrap - 64
+    start = wrap + 1
+    groups = window_groups(lanes)
+    fill = first + groups * lanes + bm.BURST_SAMPLES + 200
+    burst = case.burst(start, 1.5, "wrapped", freq=-6.0)
+    case.session(fill + 400, [burst], 0.3, noise_span=(start - 400, fill + 400))
+    burst.start += origin
+    config = base_config(threshold=threshold_of(case, "wrapped"), search_start=(origin + first) & 0xFFFFFF,
+                         groups=groups)
+    case.config(config, 2)
+    case.feed(fill, FULL_RATE)
+    # The status is read at a set time, after the search of the window that follows the
+    # cancellation, so that a search that never finds the burst shows there too.
+    case.event(bm.KIND_STATUS, 80000, 1)
+    case.wait(0, 1000)
+    case.end(1, 0)
+    return case
+
+
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
                  "epochs": case_epochs, "resets": case_resets, "restart": case_restart, "retry": case_retry,
-                 "full": case_full, "behind": case_behind, "refused": case_refused, "recent": case_recent}
+                 "full": case_full, "behind": case_behind, "refused": case_refused, "recent": case_recent,
+                 "wrapped": case_wrapped}
 THRESHOLDS = {"workload": (420, 380, 460), "overrun": (1,), "wrap": (700, 640, 760),
               "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
               "restart": (700, 640, 760),
               "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420), "refused": (700,),
-              "recent": (700, 640, 760)}
+              "recent": (700, 640, 760), "wrapped": (700, 640, 760)}
 
 
 def threshold_of(case, name):

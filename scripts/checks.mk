@@ -58,18 +58,26 @@ $(MBIST_CHECKS): mbist-fault-check-%:
 	@grep -q '^mbist fault check passed: ' $(CHECKS)/mbist/$*/simulation.log
 
 # SAMPLE COUNTS PAST 2^24
-# Run recent of the testbench, under a wrapper that sets capture's sample count after a reset by
-# hierarchical name. The sign-off bench may not reach into the design, so this run stands apart
-# and takes the RTL alone.
+# Runs recent and wrapped of the testbench, under a wrapper that sets capture's sample count after a
+# reset by hierarchical name. The sign-off bench may not reach into the design, so these runs stand
+# apart and take the RTL alone.
 COUNT_CHECK := $(CHECKS)/count
+COUNT_RUNS := recent wrapped
+COUNT_CHECKS := $(addprefix count-check-,$(COUNT_RUNS))
 
-.PHONY: count-check
+.PHONY: count-check $(COUNT_CHECKS)
 
+# Every run goes ahead when one before it fails.
 count-check:
-	@rm -rf $(COUNT_CHECK) && mkdir -p $(COUNT_CHECK)
-	@$(call run_rtl_bench,$(RTL_FILES) tb/bdu_tb.sv tb/bdu_count_tb.sv,bdu_count_tb,$(COUNT_CHECK),+test=recent)
-	@grep -E '^(checks|BENCH) ' $(COUNT_CHECK)/simulation.log
-	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(COUNT_CHECK)/simulation.log | tail -1)" = "BENCH PASS"
+	@status=0; \
+	for run in $(COUNT_RUNS); do $(MAKE) --no-print-directory count-check-$$run || status=1; done; \
+	exit $$status
+
+$(COUNT_CHECKS): count-check-%:
+	@rm -rf $(COUNT_CHECK)/$* && mkdir -p $(COUNT_CHECK)/$*
+	@$(call run_rtl_bench,$(RTL_FILES) tb/bdu_tb.sv tb/bdu_count_tb.sv,bdu_count_tb,$(COUNT_CHECK)/$*,+test=$*)
+	@grep -E '^(checks|BENCH) ' $(COUNT_CHECK)/$*/simulation.log | sed 's/^/$*: /'
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(COUNT_CHECK)/$*/simulation.log | tail -1)" = "BENCH PASS"
 
 # MUTANT PROOFS
 # A mutant that no run can catch is proved equal to the RTL on its own unit, and the same proof must

@@ -34,7 +34,7 @@ module bdu_tb;
   localparam int RING_WAIT = 8;
   localparam int RING_REFUSED_EDGE = 2;  // last ring_clk edge after rst_n rises that refuses update and capture
   localparam int RING_TAKEN_EDGE = 4;    // first edge that surely takes them again
-  localparam longint COUNT_STEP = 196608;  // samples of the buffer, so a set count keeps capture at word 0
+  localparam longint COUNT_STEP = 8;  // samples of a buffer word, so the beat and word counts agree
 
   // PORTS
   logic        clk = 1'b0;
@@ -779,8 +779,8 @@ module bdu_tb;
     @(negedge clk);
   endtask
 
-  // The count testbench sets the sample count while capture is idle after a reset. Run alone, this
-  // testbench cannot, and the case fails.
+  // The count testbench sets the sample count while capture is idle after a reset, and checks its
+  // ring word against capture's write address. Run alone, this testbench cannot, and the case fails.
   task automatic set_count(input logic [31:0] count);
     checks++;
     if (longint'(count) % COUNT_STEP != 0) begin
