@@ -4,7 +4,7 @@ Verification of the BDU
 The block is verified at its ports by one self-checking testbench, ``tb/bdu_tb.sv`` (top
 ``bdu_tb``), which replays generated cases and compares every report and every status byte with a
 reference model. The model and the case generator are in ``model/``, the cases in ``tests/cases/``.
-Both were written from the interface note and the plan, not from the RTL. Two runs, at sample
+Both were written from the interface note and the plan, not from the RTL. Three runs, at sample
 counts past 2^24 and across the 32-bit wrap, set capture's count from a wrapper of the testbench
 (below).
 
@@ -56,7 +56,8 @@ A case is rejected, and the next seed or threshold is tried, when any of these h
 - an epoch lookup could give another answer between selection and the end of tracking;
 - a peak is given up at the take, a few cycles after its offer, which the model does not time;
 - in ``behind``, the first window's peak is not the burst, or an off-burst magnitude of that
-  window reaches the threshold.
+  window reaches the threshold;
+- in ``wrapped_cancel``, the masked burst is decoded in a run whose canceller subtracts nothing.
 
 A case whose thresholds come from its own magnitudes (``workload`` and ``full``) is built again
 with the thresholds of the previous build until they stop changing.
@@ -224,8 +225,8 @@ idle after a reset. The write address stays at word 0, so a count must be one th
 from a reset with that address: a multiple of 8 whose ring word, (count div 8) mod 24,576, is 0. The
 wrapper checks the ring word against the write address, and the testbench the multiple of 8. The
 sign-off bench may not reach into the design and also runs on netlists, so this testbench plays
-only ``recent`` and ``wrapped``, on the RTL, in ``make count-check`` (part of CI), with registers
-starting at zero as in the sign-off runs.
+only ``recent``, ``wrapped`` and ``wrapped_cancel``, on the RTL, in ``make count-check`` (part of
+CI), with registers starting at zero as in the sign-off runs.
 
 Throughput
 ~~~~~~~~~~
@@ -432,6 +433,14 @@ Runs
        80,000 cycles after the feed: ``passes`` 184, ``decoded`` 1, ``live`` 01 and the committed
        count 78,040.
      - Search and tracking across the wrap of the sample count
+   * - ``wrapped_cancel`` (count testbench)
+     - The count, window and feed of ``wrapped``, with a strong burst (amplitude 4.0) at count 1
+       and a masked burst (amplitude 0.5) under it at count 518. The threshold of 200 lies below
+       the strong burst's uncancelled side peaks and above its residue.
+     - Both reports (``offset`` 1 and 518), ``burst_max``, and a whole status 60,000 cycles after
+       the second: ``passes`` 276, ``decoded`` 2, ``failed`` 0, ``live`` 03 and the committed
+       count 78,040.
+     - Cancellation read and write-back across the wrap of the sample count
 
 R9's three paths are covered as follows. Capture and the tracker read every bank in every run
 with a burst (9,602 words), the canceller writes every bank in ``workload``, ``table``, ``retry``
@@ -441,8 +450,13 @@ bank, strip N's included.
 
 The runs are ``+test=workload``, ``+test=table +seed=3``, ``+test=retry +seed=11``, ``+test=full``,
 ``+test=overrun``, ``+test=wrap +seed=5``, ``+test=epochs``, ``+test=resets +seed=7``,
-``+test=restart``, ``+test=behind`` and ``+test=refused``, and ``+test=recent`` and
-``+test=wrapped`` under the count testbench.
+``+test=restart``, ``+test=behind`` and ``+test=refused``, and ``+test=recent``,
+``+test=wrapped`` and ``+test=wrapped_cancel`` under the count testbench.
+
+A copy of the RTL whose canceller alone turned a count into a ring word as (count div 8) mod
+24,576 passed ``recent`` and ``wrapped`` and failed ``wrapped_cancel``. In place of the masked
+burst, three off-burst peaks were selected and reported as failed (offsets 758, 506 and 884), and
+the status held ``decoded`` 1. Release 1.5's RTL failed it with no report by the watchdog.
 
 In ``restart`` the reset meets the tracker in its run state with its buffer stream in the middle of
 a run (4,636 of the burst's 9,602 words issued), as a copy of the testbench that printed these

@@ -747,6 +747,20 @@ def case_behind(lanes, attempt=0):
     return case
 
 
+def cancel_dependence_problems(case):
+    """A burst that the case decodes only after a cancellation must not be decoded in a run whose
+    canceller subtracts nothing."""
+    names = getattr(case, "needs_cancel", ())
+    if not names:
+        return []
+    uncancelled = run_block(case, bm.timing_corners()[0][1], 0.0)
+    problems = []
+    for name in names:
+        if any(burst == name and beats[0] >> 62 == 1 for beats, masks, burst in expected_reports(uncancelled)):
+            problems.append("burst %s is decoded with nothing cancelled" % name)
+    return problems
+
+
 def window_peak_problems(case):
     """The first window's peak must be the burst, so that a search that ran to its end would select
     it from overwritten samples."""
@@ -885,15 +899,52 @@ def case_wrapped(lanes, attempt=0):
     return case
 
 
+def case_wrapped_cancel(lanes, attempt=0):
+    case = Case("wrapped_cancel", lanes, 181 + 97 * attempt, 900000)
+    case.attempt = attempt
+    case.header_flags(HEADER_CHECK_BURST_MAX)
+    case.full_status_points = True
+    case.needs_cancel = ("masked",)
+    origin = WRAPPED_COUNT
+    assert reachable_count(origin)
+    case.event(bm.KIND_COUNT, 2, origin)
+    # Both bursts start after the wrap in one window that opens before it. The masked burst lies
+    # under the strong one from its preamble on, so that it is decoded only once the canceller has
+    # read the strong burst's words and written them back less the strong burst.
+    wrap = (1 << 32) - origin
+    first = wrap - 64
+    start = wrap + 1
+    masked_amplitude = (0.5, 0.45, 0.55, 0.6)[attempt % 4]
+    strong = case.burst(start, 4.0, "strong", phase=0.0, freq=-6.0)
+    masked = case.burst(start + 517, masked_amplitude, "masked", phase=60.0, freq=20.0)
+    groups = window_groups(lanes)
+    fill = first + groups * lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, [strong, masked], 0.3, noise_span=(start - 400, fill + 400))
+    strong.start += origin
+    masked.start += origin
+    config = base_config(threshold=threshold_of(case, "wrapped_cancel"), search_start=(origin + first) & 0xFFFFFF,
+                         groups=groups)
+    case.config(config, 2)
+    case.feed(fill, FULL_RATE)
+    case.wait(2, 1)
+    # The status is read at a set time after the second report, once the window has been searched
+    # again after the second cancellation.
+    case.event(bm.KIND_STATUS, 60000, 1)
+    case.wait(0, 1000)
+    case.end(2, 0)
+    return case
+
+
 CASE_BUILDERS = {"workload": case_workload, "table": case_table, "overrun": case_overrun, "wrap": case_wrap,
                  "epochs": case_epochs, "resets": case_resets, "restart": case_restart, "retry": case_retry,
                  "full": case_full, "behind": case_behind, "refused": case_refused, "recent": case_recent,
-                 "wrapped": case_wrapped}
+                 "wrapped": case_wrapped, "wrapped_cancel": case_wrapped_cancel}
 THRESHOLDS = {"workload": (420, 380, 460), "overrun": (1,), "wrap": (700, 640, 760),
               "table": (420, 440, 400, 460, 380), "epochs": (600, 560, 640, 520), "resets": (700, 640, 760),
               "restart": (700, 640, 760),
               "retry": (110, 100, 120, 90), "full": (450, 500, 400, 420), "refused": (700,),
-              "recent": (700, 640, 760), "wrapped": (700, 640, 760)}
+              "recent": (700, 640, 760), "wrapped": (700, 640, 760),
+              "wrapped_cancel": (200, 180, 220, 160)}
 
 
 def threshold_of(case, name):
@@ -954,6 +1005,7 @@ def evaluate(name, args, attempt):
     runs = corner_runs(case)
     block = runs[0][2]
     problems = check_selections(case, block) + compare_runs(case, runs) + window_peak_problems(case)
+    problems += cancel_dependence_problems(case)
     exact_peak, exact_rest, later_peak, later_rest = [], [], [], []
     for run_name, scale, run in runs:
         for store, values in zip((exact_peak, exact_rest, later_peak, later_rest), analyse(case, run)):

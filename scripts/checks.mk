@@ -58,11 +58,11 @@ $(MBIST_CHECKS): mbist-fault-check-%:
 	@grep -q '^mbist fault check passed: ' $(CHECKS)/mbist/$*/simulation.log
 
 # SAMPLE COUNTS PAST 2^24
-# Runs recent and wrapped of the testbench, under a wrapper that sets capture's sample count after a
-# reset by hierarchical name. The sign-off bench may not reach into the design, so these runs stand
-# apart and take the RTL alone.
+# Runs recent, wrapped and wrapped_cancel of the testbench, under a wrapper that sets capture's
+# sample count after a reset by hierarchical name. The sign-off bench may not reach into the design,
+# so these runs stand apart and take the RTL alone.
 COUNT_CHECK := $(CHECKS)/count
-COUNT_RUNS := recent wrapped
+COUNT_RUNS := recent wrapped wrapped_cancel
 COUNT_CHECKS := $(addprefix count-check-,$(COUNT_RUNS))
 
 .PHONY: count-check $(COUNT_CHECKS)
