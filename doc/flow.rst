@@ -177,7 +177,7 @@ among them. Each fence therefore takes only the room its units need at the place
 50%, and channel A, which holds most of the logic and will hold most of the clock tree, is not
 fenced.
 
-.. list-table:: Fences
+.. list-table:: Fences (areas of ``bdu`` in release 1.6)
    :header-rows: 1
 
    * - Fence
@@ -199,7 +199,7 @@ fenced.
    * - BCH decoder
      - ``u_bch``
      - middle of the gutter beside strip M, between the link ends
-     - 76,254
+     - 77,004
    * - SRAM self-test
      - ``u_mbist``
      - middle of the gutter beside strip S, over the south pins
@@ -207,17 +207,30 @@ fenced.
    * - Ring
      - ``u_ring``
      - the whole gutter beside strip N, under the north pins
-     - 229,422
+     - 230,982
+   * - Report unit
+     - ``u_report``
+     - channel B over the gutter, ending at the gutter's east edge, less the rows below
+     - 43,969
    * - Channel B
-     - ``u_seq``, ``u_report``, ``u_buffer.u_north``
-     - channel B, less three rows along strip M and the strip N bank fences
-     - 337,661
+     - ``u_seq``, ``u_buffer.u_north``
+     - channel B on both sides of the report fence, less three rows along strip M and the strip N
+       bank fences
+     - 469,844 (``bdu_narrow``: 456,921)
 
 The bank fences keep each read register within a few rows of its macro's pins. Without them the
 median register stood up to 141 um from its pins and many sat beyond their macro's width (run 006).
 The link's two ends at the mouths of the gutter make each link bit run the gutter's length once,
 between registers. The ring's fence fills its stretch of the gutter, which lies beyond channel B
 and is no place for channel A's overflow: left open, it drew 40% of the acquisition's cells.
+The report unit takes the decoder's 250-bit word from the gutter and sends 66 wires to the east
+pins. Within the whole channel B fence it spread along the channel across the gutter's east mouth,
+and the decoder's word crossed the cut there with it. On release 1.6's netlist the narrow outline's
+global route then left 64 gcell edges over full capacity and gave up the rules of 56 nets: the cut
+at x = 1,972.8 um carried 878 wires against 853 tracks (766 on release 1.5's netlist, whose report
+unit stood further west), 59 of them between the decoder and the report unit (26 before). With the
+report unit fenced over the gutter, neither outline has an edge over full capacity at global route
+and the adjusted overflow fell from 4,653 and 5,594 to 2,094 and 3,520 (run 033).
 
 .. list-table:: Density at the start of placement (cells of the start netlist at their first placed positions)
    :header-rows: 1

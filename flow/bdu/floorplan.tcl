@@ -8,8 +8,8 @@ set core_top [microns [$core yMax]]
 
 # REGIONS BY UNIT
 # Instance names as written, without the escapes of the netlist; the first pattern that matches wins.
-# Each bank's interface, the gutter units and the rest of channel B are fenced. Channel A takes the
-# rest, unfenced.
+# Each bank's interface, the gutter units, the report unit and the rest of channel B are fenced.
+# Channel A takes the rest, unfenced.
 set region_units {}
 for {set bank 0} {$bank < 12} {incr bank} {
     dict set region_units bank_$bank [list "u_buffer.g_bank\[$bank\].*"]
@@ -19,7 +19,8 @@ dict set region_units link_south {u_buffer.u_south_link.*}
 dict set region_units link_north {u_buffer.u_north.u_link.*}
 dict set region_units gutter_m {u_bch.*}
 dict set region_units gutter_n {u_ring.*}
-dict set region_units channel_b {u_seq.* u_report.* u_buffer.u_north.*}
+dict set region_units report {u_report.*}
+dict set region_units channel_b {u_seq.* u_buffer.u_north.*}
 dict set region_units channel_a {u_capture.* u_acq.* u_track.* u_cancel.* u_buffer.*}
 
 proc region_of {name} {
@@ -83,7 +84,7 @@ if {$channel_a_height < 2 * $keepout_pin_edge + 50.0} {
     error "channel A keeps [format %.1f $channel_a_height] um"
 }
 set channel_a_cells [expr {[dict get $region_area channel_a] + [dict get $region_area free]}]
-set channel_b_cells [dict get $region_area channel_b]
+set channel_b_cells [expr {[dict get $region_area channel_b] + [dict get $region_area report]}]
 for {set bank 0} {$bank < 12} {incr bank} {
     if {$bank % 3 == 2} {
         set channel_b_cells [expr {$channel_b_cells + [dict get $region_area bank_$bank]}]
@@ -190,18 +191,33 @@ foreach {bank inst} [find_banks] {
     dict set fence_box bank_$bank [list $x1 $y1 $x2 $y2]
     if {$bank % 3 == 2} { set bank_depth [expr {max($bank_depth, $depth)}] }
 }
+# The report unit has a fence of its own in channel B, over the gutter and ending at its east edge,
+# and the channel B fence takes the rest of the channel on both sides. The report unit takes the
+# decoder's 250-bit word from the gutter and sends 66 wires to the east pins. Left to the placer, it
+# spread along channel B across the gutter's east mouth, where the cut across channel B also carries
+# strip N's east banks, and the decoder's word crossed the cut with it: on the netlist of release
+# 1.6 the narrow outline's demand there was 878 wires against 853 tracks.
 lassign [dict get $region_box channel_b] x1 y1 x2 y2
-dict set fence_box channel_b [list $x1 [expr {$y1 + $channel_b_free_height}] $x2 [expr {$y2 - $bank_depth}]]
+set y1 [expr {$y1 + $channel_b_free_height}]
+set y2 [expr {$y2 - $bank_depth}]
+set needed [expr {ceil([dict get $region_area report] / $place_density / ($y2 - $y1) / $site_width) * $site_width}]
+set report_right $gutter_x2
+set report_left [expr {$report_right - $needed}]
+dict set fence_box report [list $report_left $y1 $report_right $y2]
+dict set fence_box channel_b [list $x1 $y1 $report_left $y2 $report_right $y1 $x2 $y2]
 
 dict for {region box} $fence_box {
     if {![llength [dict get $region_members $region]]} continue
-    lassign $box x1 y1 x2 y2
     set db_region [odb::dbRegion_create [block_object] $region]
     $db_region setRegionType INCLUSIVE
-    odb::dbBox_create $db_region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set fence_area 0.0
+    foreach {x1 y1 x2 y2} $box {
+        odb::dbBox_create $db_region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+        set fence_area [expr {$fence_area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
     set group [odb::dbGroup_create $db_region $region]
     foreach inst [dict get $region_members $region] { $group addInst $inst }
-    set floorplan_figure(${region}_fence_um2) [format %.0f [expr {($x2 - $x1) * ($y2 - $y1)}]]
+    set floorplan_figure(${region}_fence_um2) [format %.0f $fence_area]
 }
 
 # Planned density of each region: its units' cells over its rows, the banks' interfaces counted into

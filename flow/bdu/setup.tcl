@@ -25,7 +25,7 @@ set column_gap 4.0
 # with the edges on gcell lines, nets over an SRAM's edge row still stepped down through edges with
 # no track (13 in the first trial, at 27 gcells); with 4.2 um inside, as in release 1.3, the row lost
 # its vertical tracks. Channel A takes what is left, and in the narrow outline its cells spill into
-# the gutter beside strip S, which starts placement at 69.0% against the floorplan's 65% (pending).
+# the gutter beside strip S, which starts placement above the floorplan's 65% (signoff/pending).
 # 26, 25 and 24 gcells left it at 65.9, 66.1 and 65.2%; 23 gcells (63.2%) left 22 and 56 gcell edges
 # over full capacity, and the router gave up the rules of 42 and 35 nets; with rules on the tree
 # roots alone it still gave up 13 and 14, clock trunks and the reset root among them.
