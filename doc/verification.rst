@@ -478,9 +478,8 @@ Verilator time together. The cycle counts are the figures to watch, since the ti
 load of the machine. The times below are from the sign-off bench check on the RTL with the rules
 for windows given up, ``search_start`` near the committed count and ring controls refused in a
 ``clk`` reset, which runs four at a time, at a load average of 11 to 15 on the 15 cores, where it
-noted 27.5 s in all. A second check at a load of about 7 noted 29.3 s. ``recent`` runs in ``make
-count-check``, which took 7 to 9 s (12 to 19 s of CPU time on four threads) in the simulator, and
-4.7 s of Verilator CPU time alone.
+noted 27.5 s in all. A second check at a load of about 7 noted 29.3 s. ``recent``, ``wrapped`` and ``wrapped_cancel`` run in ``make count-check``, which took 13 to 17 s
+for the three in the simulator; ``recent`` took 4.7 s of Verilator CPU time alone.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +540,14 @@ count-check``, which took 7 to 9 s (12 to 19 s of CPU time on four threads) in t
      - 486,578
      - 135
      - 4.7 s
+   * - ``wrapped`` (count testbench)
+     - 227,778
+     - 65
+     - not measured
+   * - ``wrapped_cancel`` (count testbench)
+     - 280,178
+     - 70
+     - not measured
 
 The self-test takes about 245,800 of the cycles of ``resets``, and the probe adds 22,600 to
 ``workload``. Before the ring was taken from ``clk`` the runs took 2,149,556 cycles, all with the
