@@ -1,6 +1,7 @@
 # ECO
-# The ECO stage on the routed database: the crosstalk nets left over, repair on extracted wires, the
-# spread pass, then the end rounds. The steps are the library's (flow/lib/eco.tcl).
+# The ECO stage on the routed database: the crosstalk nets left over, repair on extracted wires, clock
+# pins far from their leaf, the spread pass, then the end rounds; after them the library mends the
+# quiet nets' weak drivers. The steps are the library's (flow/lib/eco.tcl).
 # CROSSTALK NETS LEFT OVER
 # The crosstalk rules and designed trees of the clock tree and routing stages leave few nets near
 # the budget; those that the routed database's check lists are mended first, and the repairs below
@@ -11,6 +12,10 @@ set before [eco_check]
 
 # REPAIR ROUNDS
 eco_repair_rounds $before 3 1200
+
+# CLOCK PINS FAR FROM THEIR LEAF
+# Before the spread pass, which sizes clock drivers and repairs hold behind them.
+eco_clock_far_sinks 0.2 1200
 
 # SPREAD PASS
 # The late aim leaves the specification's insertion delay limit 0.15 ns for the routes that the

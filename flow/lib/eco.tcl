@@ -130,14 +130,18 @@ proc swap_held_master {inst master} {
 }
 
 proc eco_crosstalk_nets {path largest_move route_seconds} {
+    set nets [read_crosstalk_nets $path]
+    puts "ECO: [llength $nets] crosstalk nets left over"
+    mend_quiet_nets $nets $largest_move $route_seconds crosstalk
+}
+
+proc mend_quiet_nets {nets largest_move route_seconds label} {
     set stronger {
         sg13g2_buf_1 {sg13g2_buf_8 sg13g2_buf_4} sg13g2_buf_2 {sg13g2_buf_8 sg13g2_buf_4}
         sg13g2_buf_4 {sg13g2_buf_8} sg13g2_inv_1 {sg13g2_inv_8 sg13g2_inv_4}
         sg13g2_inv_2 {sg13g2_inv_8 sg13g2_inv_4} sg13g2_inv_4 {sg13g2_inv_8}
     }
-    set nets [read_crosstalk_nets $path]
-    puts "ECO: [llength $nets] crosstalk nets left over"
-    set out [open [report_file 10_eco.crosstalk] w]
+    set out [open [report_file 10_eco.$label] w]
     if {![llength $nets]} {
         close $out
         return
@@ -194,7 +198,157 @@ proc eco_crosstalk_nets {path largest_move route_seconds} {
     }
     close $out
     puts "ECO: [llength $resized] drivers sized up, [llength [lsort -unique $rerouted]] nets routed again"
-    route_changed_nets $rerouted crosstalk $route_seconds
+    route_changed_nets $rerouted $label $route_seconds
+}
+
+# WEAK DRIVERS ON QUIET NETS AT THE END
+# The crosstalk check of the routed database sees the nets as routing left them, and the later steps
+# route others beside them: in the first layout of release 1.6 a reset net of 19 um between two
+# repair buffers, driven by a buf_2 and never near the budget at routing, peaked at 0.216 of the
+# supply after the ECO. So at the end every reset and test-control net that a buffer or inverter of
+# drive 1 or 2 drives is mended as above. The reset nets are those back from every register's reset
+# pin through buffers and inverters, and the test-control nets those forward of the clock gates'
+# test-enable roots and of scan_en and test_mode through buffers and inverters.
+proc weak_quiet_nets {} {
+    set top [block_object]
+    set roots {}
+    set reset_nets {}
+    foreach inst [$top getInsts] {
+        set term [$inst findITerm RESET_B]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend reset_nets [$term getNet] }
+    }
+    set seen [dict create]
+    while {[llength $reset_nets]} {
+        set net [lindex $reset_nets 0]
+        set reset_nets [lrange $reset_nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend roots [list $net reset]
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {([is_plain_buffer $inst] || [is_plain_inverter $inst]) && [[$inst findITerm A] getNet] ne "NULL"} {
+            lappend reset_nets [[$inst findITerm A] getNet]
+        }
+    }
+    foreach net [gate_enable_roots $::clock_gate_cell] { lappend roots [list $net test] }
+    foreach port {scan_en test_mode} { lappend roots [list [[$top findBTerm $port] getNet] test] }
+    set seen [dict create]
+    set weak {}
+    while {[llength $roots]} {
+        lassign [lindex $roots 0] net kind
+        set roots [lrange $roots 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_(1|2)$} $master]} {
+                lappend weak [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $master $kind]
+            }
+        }
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {!([is_plain_buffer $inst] || [is_plain_inverter $inst])} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend roots [list [$out getNet] $kind] }
+            }
+        }
+    }
+    return $weak
+}
+
+proc eco_weak_quiet_nets {largest_move route_seconds} {
+    set nets [weak_quiet_nets]
+    puts "ECO: [llength $nets] reset and test-control nets with a driver of drive 1 or 2 at the end"
+    mend_quiet_nets $nets $largest_move $route_seconds quiet
+}
+
+# CLOCK PINS FAR FROM THEIR LEAF
+# The tree builder clusters clock pins by distance alone, and in the first layout of release 1.6 a
+# leaf buffer in channel B also clocked a bank interface register across strip M, over 2.1 mm of
+# wire: 435 ps of slew at the typical corner against sign-off's 150 ps, with the leaf already at the
+# largest size, which the spread pass's sizing cannot help. A register clock pin over the aim at the
+# slow corner whose leaf driver has no larger size is moved to the nearest leaf of the same source
+# (the same clock gate or port, through buffers and inverters of the same parity) that drives fewer
+# than the fanout limit; both leaves are routed again. A leaf is a clock net that drives no buffer
+# or inverter.
+proc clock_source_of {net} {
+    set parity 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { break }
+        set inst [$driver getInst]
+        if {[is_plain_inverter $inst]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![is_plain_buffer $inst]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list [$net getName] $parity]
+}
+
+proc eco_clock_far_sinks {aim route_seconds} {
+    set leaves {}
+    foreach net [[block_object] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_plain_buffer [$driver getInst]] && ![is_plain_inverter [$driver getInst]]} continue
+        set loads [lmap term [$net getITerms] { if {[$term isOutputSignal]} continue; set term }]
+        set leaf 1
+        foreach term $loads {
+            if {[is_plain_buffer [$term getInst]] || [is_plain_inverter [$term getInst]]} { set leaf 0 }
+        }
+        if {$leaf} { lappend leaves [list $net $driver [clock_source_of $net] [llength $loads] $loads] }
+    }
+    set register_pins [dict create]
+    foreach pin [all_registers -clock_pins] { dict set register_pins [get_full_name $pin] 1 }
+    set moves {}
+    foreach leaf $leaves {
+        lassign $leaf net driver source count loads
+        if {[next_clock_size [[[$driver getInst] getMaster] getName]] ne ""} continue
+        foreach term $loads {
+            set pin [get_pins [$term getName]]
+            if {![dict exists $register_pins [get_full_name $pin]]} continue
+            if {[get_property $pin slew_max] <= $aim} continue
+            lappend moves [list $term $net $source]
+        }
+    }
+    puts "ECO: [llength $moves] clock pins over $aim ns behind a leaf of the largest size"
+    if {![llength $moves]} return
+    global_route -start_incremental
+    set changed {}
+    foreach move $moves {
+        lassign $move term from source
+        lassign [$term getAvgXY] found x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf net driver leaf_source count
+            if {$net eq $from || $leaf_source ne $source || [llength [lmap t [$net getITerms] { if {[$t isOutputSignal]} continue; set t }]] >= $::tree_fanout} continue
+            lassign [$driver getAvgXY] found dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "ECO: no leaf of the same source takes [$term getName]"
+            continue
+        }
+        $term disconnect
+        $term connect $best
+        puts "ECO: [$term getName] from [$from getName] to [$best getName], [format %.1f [microns $best_distance]] um from its driver"
+        lappend changed $from $best
+    }
+    if {![llength $changed]} {
+        route_globally eco_clock_sinks -end_incremental
+        return
+    }
+    route_changed_nets $changed clock_sinks $route_seconds
 }
 
 # REPAIR ROUNDS
@@ -350,6 +504,7 @@ proc eco_hold_misses {aim route_seconds} {
 }
 
 source $flow_root/flow/$block/eco.tcl
+eco_weak_quiet_nets 15.0 1200
 
 report_rules_given_up 10_eco.rules [dict keys $rules_given_up]
 set after [count_violations]
