@@ -11,18 +11,35 @@ note (Interface of the BDU), and the flow that builds the block in the floorplan
 
 The top takes ``bdu`` for the full outline and ``bdu_narrow`` for the narrow one, as the flow builds
 them. ``make handoff`` writes their views into build/handoff/bdu/ and build/handoff/bdu_narrow/
-(section Hand-off views). Release 1.5 is built by run 031, a ``make signoff`` from a clean checkout
-of commit f735d42, which built both revisions and ran the sign-off command and the project's checks
-on them (section Status). It keeps release 1.3's outline and every pin, and changes the RTL, the
-reset constraints and, through the new netlist, the block's inside (section Changes against release
-1.4).
+(section Hand-off views). Release 1.6 is built by run 034, a ``make signoff`` from a clean checkout
+of commit c5f4652, which built both revisions and ran the sign-off command and the project's checks
+on them (section Status). It keeps release 1.3's outline and every pin, and changes the RTL inside
+the block and, through the new netlist, the layout (section Changes against release 1.5).
 
-Release 1.4 (tag v1.4) is run 030, ``make release`` on the layouts of run 029. Release 1.3 (tag
-v1.3) delivered the ECO revisions ``bdu_si`` and ``bdu_narrow_si`` (section Release 1.3's ECO
-revisions). Figures named by run 024 or 025 are those of release 1.2's layouts, which release 1.3's
-ECO revisions kept to within a few picoseconds (run 026), so they describe the block that release
-1.3 delivered and not release 1.4's or 1.5's. Each figure names its run, and where no run gives a
-figure, we say so.
+Release 1.5 (tag v1.5) is run 032, ``make release`` on the layouts of run 031, and release 1.4
+(tag v1.4) is run 030, on the layouts of run 029. Release 1.3 (tag v1.3) delivered the ECO
+revisions ``bdu_si`` and ``bdu_narrow_si`` (section Release 1.3's ECO revisions). Figures named by
+run 024 or 025 are those of release 1.2's layouts, which release 1.3's ECO revisions kept to within
+a few picoseconds (run 026), so they describe the block that release 1.3 delivered and not a later
+release. Each figure names its run, and where no run gives a figure, we say so.
+
+Changes against release 1.5
+---------------------------
+
+Release 1.6 is laid out again from the mended RTL, with release 1.5's macro positions and
+channels, and its tree and crosstalk rules. The top sees these changes:
+
+- **Sample buffer after the count wraps.** The buffer's clients address a word by its distance
+  behind capture, so every sample that the buffer holds is found again after the 32-bit sample
+  count wraps (interface note, section Samples and epochs). The mapping is internal. The ports,
+  the budgets, the modes, the outline and the pins do not change.
+- **Netlist and layout.** The netlist holds 13,092 registers (13,120 in release 1.5), and the ring
+  chain 266. The report unit has a fence of its own over the gutter's stretch of channel B, and
+  the ECO stage moves register clock pins that lie far from their leaf and mends weak drivers of
+  reset and test-control nets (Floorplan and layout flow, sections Regions and ECO). Placement,
+  trees and routing are new, so the clocks' mean arrivals, the insertion delay, the SRAM clock
+  advance and the timing views change, and the top must take these up (sections Main clock and
+  What the top balances).
 
 Changes against release 1.4
 ---------------------------
@@ -53,8 +70,8 @@ Changes against release 1.3
 
 Release 1.4 makes channel B taller, so that the global route no longer overflows at the gutter's
 east mouth, and builds the crosstalk rules into the flow in place of release 1.3's ECO (Floorplan
-and layout flow, sections Channels and Crosstalk in the flow). Release 1.5 keeps these changes. The
-top sees them as follows:
+and layout flow, sections Channels and Crosstalk in the flow). Releases 1.5 and 1.6 keep these
+changes. The top sees them as follows:
 
 - **Macro positions.** Strips M and N stand lower. The columns (x = 4.80, 793.28, 1,947.84 and
   2,736.32 um), the gutter (370.08 um) and the orientations are unchanged.
@@ -76,7 +93,7 @@ top sees them as follows:
    * - Strip
      - Banks
      - Release 1.3
-     - Releases 1.4 and 1.5
+     - Releases 1.4 to 1.6
      - Move
    * - S (MX)
      - 0, 3, 6, 9
@@ -109,7 +126,7 @@ macros, the core's west, south and north margins and every pin except the east o
 coordinates in both. Both are written under the cell name ``bdu``, so the revision is told by the
 folder that it comes from.
 
-.. list-table:: Outline (releases 1.2 to 1.5, utilization of run 031)
+.. list-table:: Outline (releases 1.2 to 1.6, utilization of run 034)
    :header-rows: 1
 
    * - Revision
@@ -119,16 +136,16 @@ folder that it comes from.
    * - ``bdu``
      - 3,616.32 x 2,411.64
      - (4.80, 3.78) to (3,611.52, 2,407.86)
-     - 47.06%
+     - 47.38%
    * - ``bdu_narrow``
      - 3,525.91 x 2,411.64
      - (4.80, 3.78) to (3,520.80, 2,407.86)
-     - 51.08%
+     - 51.43%
 
 The core of ``bdu_narrow`` ends on the last whole site, 5.11 um inside its east edge. The outline
 is the one that release 1.3 delivered, and the flow holds it (Floorplan and layout flow, section
 Die), so the cell area of the netlist sets the utilization. ``make compare-abstracts`` holds the
-SIZE of each abstract to release 1.3's in run 031.
+SIZE of each abstract to release 1.3's in run 034.
 
 Pins
 ----
@@ -140,11 +157,11 @@ west and east pins were centred on their channel in the same way. From release 1
 from release 1.3's first pin and pitch (flow/bdu/setup.tcl: ``west_pin_start``, ``east_pin_start``
 and their pitches), so that they stay in place when the channels' heights change. Each pin is
 0.20 um wide and reaches 0.72 um into the die. The table gives the pin centres of the final layouts
-of run 024, as the DEF and the abstract give them, which release 1.3 delivered and releases 1.4 and
-1.5 keep. Centres along the west and east edges are heights (y), and
-along the north and south edges distances from the west edge (x).
+of run 024, as the DEF and the abstract give them, which release 1.3 delivered and releases 1.4 to
+1.6 keep. Centres along the west and east edges are heights (y), and along the north and south
+edges distances from the west edge (x).
 
-.. list-table:: Pins (final layouts of run 024, releases 1.2 to 1.5)
+.. list-table:: Pins (final layouts of run 024, releases 1.2 to 1.6)
    :header-rows: 1
 
    * - Edge
@@ -194,7 +211,7 @@ joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 st
 which run north to south over the full core height. Each supply has a strap every 38.76 um, ``VSS``
 from x = 13.92 um and ``VDD`` 19.38 um east of each ``VSS`` strap. In the final layouts of run 024
 that gives 93 straps of each supply in ``bdu``, and 90 of ``VDD`` and 91 of ``VSS`` in
-``bdu_narrow``. Releases 1.4 and 1.5 have the same straps, since the pin tables that ``make
+``bdu_narrow``. Releases 1.4 to 1.6 have the same straps, since the pin tables that ``make
 compare-abstracts`` holds them to include the supply pins. Inside the block, Metal1 rails reach the
 straps through stacked vias, and Metal5 straps over each macro join its Metal4 supply pins to them.
 
@@ -212,9 +229,8 @@ A top whose straps of a net are farther apart than 200 um, or stand at other hei
 block's drop computed again from its own crossings.
 
 Sign-off computes power on the testbench's sustained workload at the typical corner. In release
-1.5 it is 41.4 mW in ``bdu`` and 40.7 mW in ``bdu_narrow`` (run 031), against 41.3 and 41.1 mW in
-release 1.4 (run 029). The activity comes from a simulation without cell delays, so glitch power is
-not counted.
+1.6 it is 41.0 mW in ``bdu`` and 40.8 mW in ``bdu_narrow`` (run 034). The activity comes from a
+simulation without cell delays, so glitch power is not counted.
 
 IR drop
 -------
@@ -223,23 +239,23 @@ Static IR drop is held to 3% of the supply on each rail, from the crossings to t
 of the block. This is the block's own share. The drop of the top's grid from its supplies down to
 the crossings adds to it and is the top's budget.
 
-The sign-off of release 1.5 (run 031) gives the worst static drop of each rail below.
+The sign-off of release 1.6 (run 034) gives the worst static drop of each rail below.
 
-.. list-table:: Static IR drop, run 031 (release 1.5)
+.. list-table:: Static IR drop, run 034 (release 1.6)
    :header-rows: 1
 
    * - Rail
      - ``bdu``
      - ``bdu_narrow``
    * - ``VDD``
-     - 0.915 mV (0.076%)
-     - 0.556 mV (0.046%)
+     - 0.460 mV (0.038%)
+     - 0.916 mV (0.076%)
    * - ``VSS``
-     - 0.451 mV (0.038%)
      - 0.362 mV (0.030%)
+     - 0.706 mV (0.059%)
 
-The worst drop of ``bdu`` lies at the SRAM clock branch's root buffer beside the ``clk`` pin. In
-release 1.4 the worst rail gave 0.526 mV in ``bdu`` and 0.583 mV in ``bdu_narrow`` (run 029).
+The worst ``VDD`` drop lies at a clock leaf buffer in both revisions (``clkbuf_leaf_225_clk`` in
+``bdu``, ``clkbuf_leaf_117_clk`` in ``bdu_narrow``).
 
 Clocks
 ------
@@ -274,28 +290,26 @@ The insertion delay of ``clk`` is the latest arrival at any register or SRAM clo
 corner, with derates. It must stay at or below 3.0 ns, to match the trees of the neighbouring
 blocks. ``make insertion-check`` measures it on the final layouts at each corner.
 
-.. list-table:: ``clk`` insertion delay on the final layouts of run 031 (release 1.5)
+.. list-table:: ``clk`` insertion delay on the final layouts of run 034 (release 1.6)
    :header-rows: 1
 
    * - Figure
      - ``bdu``
      - ``bdu_narrow``
    * - Latest arrival, slow / typical / fast
-     - 2.659 / 1.754 / 1.225 ns
-     - 2.510 / 1.601 / 1.082 ns
+     - 2.634 / 1.671 / 1.122 ns
+     - 2.503 / 1.624 / 1.124 ns
    * - Register mean, slow / typical / fast
-     - 2.154 / 1.394 / 0.959 ns
-     - 2.135 / 1.350 / 0.902 ns
+     - 2.201 / 1.397 / 0.937 ns
+     - 2.061 / 1.320 / 0.892 ns
    * - Earliest SRAM clock pin, slow
-     - 1.220 ns
-     - 1.216 ns
+     - 1.141 ns
+     - 1.279 ns
 
-In run 031 both revisions meet the limit, with 0.341 and 0.490 ns to spare. Against release 1.4
-(run 029: 2.527 / 1.641 / 1.121 ns in ``bdu`` and 2.530 / 1.633 / 1.111 ns in ``bdu_narrow``) the
-latest arrival at the slow corner is 0.132 ns later in ``bdu`` and 0.020 ns earlier in
-``bdu_narrow``. The trees are built on the new placement, so the top must take up the new figures
-and the new timing views. The register means agree with sign-off's ``clock_arrival`` figures of
-run 031 to the picosecond (section What the top balances).
+In run 034 both revisions meet the limit, with 0.366 and 0.497 ns to spare. The trees are built
+on the new placement, so the top must take up the new figures and the new timing views. The
+register means agree with sign-off's ``clock_arrival`` figures of run 034 to the picosecond
+(section What the top balances).
 
 A top that balances its trees to 3.0 ns needs no allowance for a block that meets the limit.
 
@@ -313,22 +327,28 @@ insertion-check`` on the final layouts (build/checks/insertion/REVISION/CORNER.a
    * - Corner
      - ``bdu``, release 1.4 (run 029)
      - ``bdu``, release 1.5 (run 031)
+     - ``bdu``, release 1.6 (run 034)
      - ``bdu_narrow``, release 1.4 (run 029)
      - ``bdu_narrow``, release 1.5 (run 031)
+     - ``bdu_narrow``, release 1.6 (run 034)
    * - slow
      - 1.061 ns
      - 0.971 ns
+     - 1.108 ns
      - 0.809 ns
      - 1.003 ns
+     - 0.827 ns
    * - fast
      - 0.426 ns
      - 0.380 ns
+     - 0.390 ns
      - 0.264 ns
      - 0.359 ns
+     - 0.305 ns
 
 At the slow corner the branch gives more than the review asks for. At the fast corner it gives a
-little less in release 1.5, and the ECO's hold repair, with its margin of 15 ps, covers the rest at
-the SRAM inputs. The advance moves by 46 to 194 ps against release 1.4, and since no port path
+little less in release 1.6, and the ECO's hold repair, with its margin of 15 ps, covers the rest at
+the SRAM inputs. The advance moves by 10 to 176 ps against release 1.5, and since no port path
 meets an SRAM (below) the top takes the change up only through the new timing views.
 The narrow outline's ECO file also pads every end under 100 ps of hold on the flow's timer, because
 its first layout with the taller channel B held only 72 ps at sign-off's fast corner on bank 11's
@@ -345,83 +365,82 @@ The port budgets count from the mean arrival of each clock at the block's regist
 therefore balances its own interface registers to that mean, not to the block's ``clk`` pin. The
 timing models include the block's clock tree in their arcs at each corner. Sign-off reports the
 means as ``clock_arrival_CLOCK_func_CORNER_ns`` (``shift`` gives the same), and
-``make insertion-check`` agrees with it to the picosecond (run 031).
+``make insertion-check`` agrees with it to the picosecond (run 034).
 
 ``ring_clk`` has a tree of its own in the ring's registers. Its insertion delay has no limit. Its
 mean includes the ``sg13g2_buf_4`` that the constraints put at the pin, and the top balances its
 ring registers to it in the same way.
 
-The means move in release 1.5, and the top must take the change up. The netlist is new and the trees
-are built on its placement, so the registers' clocks arrive at other times. Against release 1.4 the
-``clk`` means move by at most 25 ps, and the ``ring_clk`` means by up to 142 ps (earlier in ``bdu``,
-later in ``bdu_narrow``). In run 031 the latest ``clk`` arrival at the slow corner with its
-crosstalk delta came to 2.676 ns in ``bdu`` and 2.517 ns in ``bdu_narrow``, against 2.532 and 2.531
-ns in run 029. A top balanced to release 1.3's or 1.4's means must be balanced again to release
-1.5's, and its boundary timed again with release 1.5's views.
+The means move in release 1.6, and the top must take the change up. The netlist is new and the trees
+are built on its placement, so the registers' clocks arrive at other times. Against release 1.5 the
+``clk`` means move by up to 74 ps, and the ``ring_clk`` means by up to 103 ps (earlier in both
+revisions). In run 034 the latest ``clk`` arrival at the slow corner with its crosstalk delta came
+to 2.638 ns in ``bdu`` and 2.512 ns in ``bdu_narrow``, against 2.676 and 2.517 ns in run 031. A top
+balanced to an earlier release's means must be balanced again to release 1.6's, and its boundary
+timed again with release 1.6's views.
 
 .. list-table:: Mean arrival at the registers, sign-off's ``clock_arrival`` figures (ns)
    :header-rows: 1
 
    * - Clock, corner
-     - ``bdu_si``, release 1.3 (run 028)
      - ``bdu``, release 1.4 (run 029)
      - ``bdu``, release 1.5 (run 031)
-     - ``bdu_narrow_si``, release 1.3 (run 028)
+     - ``bdu``, release 1.6 (run 034)
      - ``bdu_narrow``, release 1.4 (run 029)
      - ``bdu_narrow``, release 1.5 (run 031)
+     - ``bdu_narrow``, release 1.6 (run 034)
    * - ``clk``, slow
-     - 2.2828
      - 2.166
      - 2.154
-     - 2.2431
+     - 2.201
      - 2.110
      - 2.135
+     - 2.061
    * - ``clk``, typical
-     - 1.4632
      - 1.393
      - 1.394
-     - 1.4403
+     - 1.397
      - 1.352
      - 1.350
+     - 1.320
    * - ``clk``, fast
-     - 0.9876
      - 0.946
      - 0.959
-     - 0.9749
+     - 0.937
      - 0.912
      - 0.902
+     - 0.892
    * - ``ring_clk``, slow
-     - 1.3062
      - 1.448
      - 1.306
-     - 1.4396
+     - 1.203
      - 1.232
      - 1.338
+     - 1.325
    * - ``ring_clk``, typical
-     - 0.8108
      - 0.899
      - 0.813
-     - 0.8957
+     - 0.750
      - 0.765
      - 0.830
+     - 0.822
    * - ``ring_clk``, fast
-     - 0.5321
      - 0.585
      - 0.534
-     - 0.5911
+     - 0.491
      - 0.500
      - 0.541
+     - 0.535
 
-With the top balanced to the new means, the port timing of release 1.5 is that of the table below
+With the top balanced to the new means, the port timing of release 1.6 is that of the table below
 and of its models (section Liberty check).
 
 Sign-off holds the ``clk`` registers on port paths in ``func`` to 0.5 ns of the mean at every
 corner, and the ring's port registers and every port register in ``shift`` to 1.2 ns. The clock
-checks pass in both revisions of release 1.5 (run 031). The port skew that the run records is the
-largest over both modes and lies in ``shift``: 0.328 ns in ``bdu`` and 0.300 ns in ``bdu_narrow``,
-against 0.255 and 0.250 ns in release 1.4 (run 029).
+checks pass in both revisions of release 1.6 (run 034). The port skew that the run records is the
+largest over both modes and lies in ``shift``: 0.308 ns in ``bdu`` and 0.295 ns in ``bdu_narrow``.
 
-.. list-table:: Port registers' largest distance from the mean arrival, run 031 (ns)
+.. list-table:: Port registers' largest distance from the mean arrival, run 034 (ns)
    :header-rows: 1
 
    * - Registers
@@ -430,20 +449,20 @@ against 0.255 and 0.250 ns in release 1.4 (run 029).
      - ``bdu_narrow``
    * - ``clk``, ``func``, slow / typical / fast
      - 0.5
-     - 0.284 / 0.220 / 0.175
-     - 0.248 / 0.170 / 0.121
+     - 0.152 / 0.067 / 0.051
+     - 0.258 / 0.188 / 0.136
    * - ``ring_clk``, ``func``, slow / typical / fast
      - 1.2
-     - 0.311 / 0.195 / 0.129
-     - 0.178 / 0.120 / 0.086
+     - 0.126 / 0.073 / 0.046
+     - 0.162 / 0.090 / 0.048
    * - every ``clk`` port register, ``shift``, slow / typical / fast
      - 1.2
-     - 0.328 / 0.230 / 0.182
-     - 0.300 / 0.197 / 0.134
+     - 0.308 / 0.194 / 0.124
+     - 0.295 / 0.204 / 0.154
    * - every ``ring_clk`` port register, ``shift``, slow / typical / fast
      - 1.2
-     - 0.311 / 0.195 / 0.129
-     - 0.178 / 0.120 / 0.086
+     - 0.126 / 0.082 / 0.072
+     - 0.162 / 0.095 / 0.061
 
 Port timing
 -----------
@@ -542,13 +561,11 @@ placement, so the checks see every cell that stands between the scan ports and t
   checks for 393 ``clk`` cycles that ``rpt_valid``, ``mbist_done``, ``mbist_fail`` and ``cfg_out``
   are never unknown and that ``rpt_valid`` stays low. It also runs on the synthesized netlist.
 
-In run 031 both passed on both revisions. On each revision the scan shift simulation traced all
-13,120 registers and shifted a pattern of 2,093 cycles through the 8 chains. In ``bdu`` the ``clk``
-chains hold 1,835 to 1,837 registers and in ``bdu_narrow`` 1,836 to 1,837, and the ring chain holds
-266 in both, each chain as long in the netlist as in the chain report. The four-state check found no
-unknown output and no ``rpt_valid`` in 393 cycles on the synthesized netlist and on both final
-netlists. Up to release 1.4 (runs 024 and 029) both simulations ran on the detailed-placement
-netlist, before the tree, the port buffers and hold repair.
+In run 034 both passed on both revisions. On each revision the scan shift simulation traced all
+13,092 registers and shifted a pattern of 2,089 cycles through the 8 chains. In both revisions the
+``clk`` chains hold 1,832 to 1,833 registers and the ring chain 266, each chain as long in the
+netlist as in the chain report. The four-state check found no unknown output and no ``rpt_valid``
+in 393 cycles on the synthesized netlist and on both final netlists.
 
 Either ``scan_en`` or ``test_mode`` opens every clock gate. ``test_mode`` also bypasses both reset
 synchronizers, so in ``shift`` the reset pins reach the registers directly and must be held high.
@@ -620,16 +637,13 @@ Metal fill and density
 ----------------------
 
 The block is delivered without fill. The flow's finishing step places the kit's filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. In run
-025 sign-off's DRC found no shape on any of the kit's filler layers, and none on its no-fill layers,
-from Activ to TopMetal2, in the GDS of run 024. The SRAM's layout in the kit has none either, so no
-part of the block is closed to fill. The finish of releases 1.4 and 1.5 is the same. No shape
-stands on any of the 28 filler and no-fill layers that the kit's DRC deck defines (datatypes 22
-and 23 of 14 layers) in the GDS of ``bdu`` and ``bdu_narrow`` of run 029, nor on those layers or
-the metal no-fill layer (160/0) in the hand-off GDS of both revisions of run 031. The shapes were
-counted with KLayout on the merged GDS, cell and SRAM layouts included.
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the gaps of the rows and draws no fill shapes. No
+shape stands on any of the 28 filler and no-fill layers that the kit's DRC deck defines (datatypes
+22 and 23 of 14 layers), nor on the metal no-fill layer (160/0), in the hand-off GDS of both
+revisions of run 034. The shapes were counted with KLayout on the merged GDS, cell and SRAM layouts
+included, so no part of the block is closed to fill.
 
-Sign-off's DRC did not check density. In run 031 it ran 862 rules of the kit's KLayout decks, the
+Sign-off's DRC did not check density. In run 034 it ran 862 rules of the kit's KLayout decks, the
 extra rules among them, with the SRAMs as black boxes, and its report states that density was not
 checked. The rules on the size and spacing of fill shapes (in the groups AFil, GFil, M1Fil to M5Fil,
 TM1Fil and TM2Fil) did run, but with no fill in the layout they had nothing to judge.
@@ -667,9 +681,10 @@ window over them holds another share of SRAM. The cells move with the channels. 
 at the start of placement in release 1.4 was 73.2% in channel A and 21.7% in channel B of ``bdu``,
 and 75.1% and 22.2% in ``bdu_narrow``, against 62.6% and 29.1%, and 64.2% and 29.8%, in release 1.3
 (Floorplan and layout flow, section Channels), so the cells' Activ, GatPoly and Metal1 and the
-filler cells of each region change too. Release 1.5 keeps release 1.4's macros and channels, but its
-cells, wires and filler cells are placed and routed anew. A top that filled and checked density with
-an earlier release's GDS must do both again with release 1.5's.
+filler cells of each region change too. Releases 1.5 and 1.6 keep release 1.4's macros and
+channels, but each places and routes its cells, wires and filler cells anew, and release 1.6 fences
+the report unit in channel B. A top that filled and checked density with an earlier release's GDS
+must do both again with release 1.6's.
 
 Hand-off views
 --------------
@@ -751,14 +766,14 @@ note the following:
   the clock-to-output and the clock tree paths, hold none, and the top's cell derate applies to
   them as to its own cells. A top that also derates check arcs counts the block's derate twice.
 - Each output's capacitance in a model is the block's own net on that pin, which follows the
-  layout, so each release's models give their own. In the slow models of run 031 (release 1.5) it
-  is 1.0 to 24.6 fF on ``rpt_data`` in ``bdu`` and 16.2 to 43.7 fF in ``bdu_narrow``, and on
-  ``cfg_out`` 81 to 139 fF in ``bdu`` and 84 to 110 fF in ``bdu_narrow``. The delay tables count it
+  layout, so each release's models give their own. In the slow models of run 034 (release 1.6) it
+  is 0.7 to 17.1 fF on ``rpt_data`` in ``bdu`` and 12.8 to 45.8 fF in ``bdu_narrow``, and on
+  ``cfg_out`` 74 to 132 fF in ``bdu`` and 75 to 106 fF in ``bdu_narrow``. The delay tables count it
   into the load, as OpenSTA does when it adds the pin's capacitance to the top's load.
-- The ring's inputs are heavier than the others. In the slow models of run 031 ``cfg_in``,
-  ``cfg_shift``, ``cfg_update``, ``cfg_capture``, ``ring_clk`` and ``ring_rst_n`` present 84 to
-  162 fF, ``clk`` 38 fF in ``bdu`` and 30 fF in ``bdu_narrow``, and every other input at most
-  31 fF.
+- The ring's inputs are heavier than the others. In the slow models of run 034 ``cfg_in``,
+  ``cfg_shift``, ``cfg_update``, ``cfg_capture``, ``ring_clk`` and ``ring_rst_n`` present 69 to
+  137 fF, ``clk`` 30 fF in ``bdu`` and 34 fF in ``bdu_narrow``, and every other input at most
+  29 fF.
 - The constraints bound the paths from ``rst_n`` and ``ring_rst_n`` to the registers by
   11.111 ns without clock latency, which a Liberty arc cannot express. The models give a recovery
   arc against the clock pin instead.
@@ -786,33 +801,20 @@ Every arc must agree with the routed database within 20 ps, and an arc on one si
 The late clock-to-output tables stand up to 10 ps above the routed database's latest arrival, so
 the tolerance leaves them as much again. A model with one setup arc raised by 50 ps fails.
 
-Inside run 031 the check did not run. scripts/port_timing.tcl stopped at every corner of both
-revisions with "the reset ports' bound is not in build/handoff/REVISION/work/bdu_model.sdc",
-because it looked for the reset bound in its form before the bound was made to end at registers,
-and ``make signoff`` ended with an error for that alone. With the script taking the new form
-(commit 95eb2fe), ``make handoff`` on the layouts of run 031 wrote the same views, every file equal
-to run 031's by the SHA-256 of its manifest, and the check passed at every corner of both revisions,
-on 250 arcs each. The largest difference was +0.005 ns in ``bdu`` (``rpt_data[59]``, slow) and
-+0.005 ns in ``bdu_narrow`` (``rpt_data[54]``, slow).
-
-Release 1.4's views passed every check in run 029, on 250 arcs at each corner of each revision,
-with a largest difference of +0.009 ns in ``bdu`` (``rpt_data[33]``, slow) and -0.003 ns in
-``bdu_narrow`` (``rpt_data[10]``, slow). The clock tree path is the latest arrival at a register or
-SRAM clock pin, without derate and with no driver at the clock pin. The insertion delay of the
-section Main clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at
-the pin, and at the slow corner is 0.224 and 0.190 ns later than the latest clock tree path of
-release 1.5's models (run 031, against 0.185 and 0.215 ns in run 029).
+Inside run 034 the check passed at every corner of both revisions, on 250 arcs each. The largest
+difference was +0.005 ns in ``bdu`` (``rpt_data[26]``, slow) and +0.005 ns in ``bdu_narrow``
+(``rpt_data[58]``, slow). The clock tree path is the latest arrival at a register or SRAM clock
+pin, without derate and with no driver at the clock pin. The insertion delay of the section Main
+clock carries the 5% late derate and the ``sg13g2_buf_4`` that the constraints put at the pin, and
+at the slow corner is 0.194 and 0.187 ns later than the latest clock tree path of release 1.6's
+models (run 034).
 
 The clock tree paths and clock-to-output arcs move with the trees in each release (section What
-the top balances). The table below gives release 1.5's models as run 031 wrote them, at zero clock
+the top balances). The table below gives release 1.6's models as run 034 wrote them, at zero clock
 transition and, for the clock-to-output, at 20 fF plus the pin's capacitance, with the largest
-difference of the check above. In release 1.4's slow models (run 029) the latest
-``clk`` clock tree path was 2.342 ns in ``bdu`` and 2.315 ns in ``bdu_narrow``, the latest
-``ring_clk`` clock tree path 1.404 and 1.173 ns, and the latest ``rpt_data`` clock-to-output
-4.946 ns (``rpt_data[35]``) and 4.188 ns (``rpt_data[43]``), so the top must time its boundary
-again with release 1.5's views.
+difference of the check above. The top must time its boundary again with release 1.6's views.
 
-.. list-table:: Release 1.5's models and the check's largest difference, run 031 (ns)
+.. list-table:: Release 1.6's models and the check's largest difference, run 034 (ns)
    :header-rows: 1
 
    * - Revision
@@ -823,39 +825,39 @@ again with release 1.5's views.
      - Largest difference
    * - ``bdu``
      - slow
-     - 1.075 / 2.435
-     - 0.797 / 1.340
-     - 5.153 (``rpt_data[46]``)
+     - 1.023 / 2.440
+     - 0.865 / 1.102
+     - 4.980 (``rpt_data[21]``)
      - +0.005
    * - ``bdu``
      - typ
-     - 0.733 / 1.610
-     - 0.509 / 0.846
-     - 3.178 (``rpt_data[46]``)
-     - -0.002
+     - 0.692 / 1.547
+     - 0.542 / 0.696
+     - 3.034 (``rpt_data[25]``)
+     - -0.001
    * - ``bdu``
      - fast
-     - 0.523 / 1.130
-     - 0.346 / 0.559
-     - 2.061 (``rpt_data[46]``)
+     - 0.496 / 1.041
+     - 0.352 / 0.465
+     - 1.984 (``rpt_data[23]``)
      - +0.002
    * - ``bdu_narrow``
      - slow
-     - 1.093 / 2.320
-     - 0.937 / 1.241
-     - 4.929 (``rpt_data[54]``)
+     - 1.142 / 2.316
+     - 1.063 / 1.292
+     - 4.804 (``rpt_data[24]``)
      - +0.005
    * - ``bdu_narrow``
      - typ
-     - 0.719 / 1.482
-     - 0.586 / 0.787
-     - 3.024 (``rpt_data[54]``)
-     - -0.002
+     - 0.756 / 1.506
+     - 0.673 / 0.808
+     - 2.921 (``rpt_data[24]``)
+     - +0.003
    * - ``bdu_narrow``
      - fast
-     - 0.509 / 1.004
-     - 0.387 / 0.525
-     - 1.943 (``rpt_data[54]``)
+     - 0.537 / 1.046
+     - 0.435 / 0.539
+     - 1.854 (``rpt_data[58]``)
      - -0.002
 
 Abstract comparison
@@ -893,41 +895,42 @@ it refuses a coordinate off the database grid. Every comparison runs before the 
 tables were written from release 1.3's abstracts by ``--write-table``. On the abstracts of run 028
 (release 1.3) the mode passes for ``bdu_si``, ``bdu_narrow_si`` and ``bdu``, with 146 pins and the
 SIZE, and it fails on a copy of ``bdu_si``'s abstract with ``rpt_data[17]`` one track (0.42 um)
-north. On release 1.4's abstracts in run 029 and on release 1.5's in run 031 the revision
-comparison passes, with the same 146 pins and a cut of 90.410 um, and the abstract of ``bdu`` and
-that of ``bdu_narrow`` each agree with their release 1.3 table in all 146 pins and the SIZE.
+north. On release 1.6's abstracts in run 034 the revision comparison passes, with the same 146
+pins and a cut of 90.410 um, and the abstract of ``bdu`` and that of ``bdu_narrow`` each agree with
+their release 1.3 table in all 146 pins and the SIZE.
 
 Status
 ------
 
-Release 1.5 is run 031, a ``make signoff`` from a clean checkout of commit f735d42 with
-``--record``. It gave SIGNOFF PASS on both revisions (28 checks passed on each), and ``make`` ended
-with an error only because the Liberty check's port timing stopped (section Liberty check). The
-project's checks of these notes passed in the same run: both abstract comparisons, scan shift
-through every chain and the four-state reset check on the final netlists (section Modes and scan),
-the insertion delay (2.659 and 2.510 ns), the overflow check and the crosstalk check. The Liberty
-check passed on the same views with commit 95eb2fe, outside run 031. Run 031's DRC found no
-violation. Sign-off's goals ask for at least release 1.2's hold at the fast corner, 33 ps in
-``bdu`` and 85 ps in ``bdu_narrow``, and release 1.5 holds 90 and 98 ps (run 031). The top must
-leave the block's hold as the models give it, with no margin taken from inside the block. Release
-1.5 is tag v1.5: its release run (run 032, ``make release`` on run 031's layouts) gave SIGNOFF
-PASS on both revisions with the release bars, the record 17 of 17, and every project check passed
-in it, the Liberty check included.
+Release 1.6 is run 034, a ``make signoff`` from a clean checkout of commit c5f4652 with
+``--record``. It gave SIGNOFF PASS on both revisions (28 checks passed on each), and ``make``
+reported no error. The project's checks of these notes passed in the same run: both abstract
+comparisons, the Liberty check, scan shift through every chain and the four-state reset check on
+the final netlists (section Modes and scan), the insertion delay (2.634 and 2.503 ns), the overflow
+check and the crosstalk check. Run 034's DRC found no violation. Sign-off's goals ask for at least
+release 1.2's hold at the fast corner, 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``, and release
+1.6 holds 36 and 99 ps (run 034). The top must leave the block's hold as the models give it, with
+no margin taken from inside the block. Release 1.6 is tag v1.6, whose release run is run 035,
+``make release`` on run 034's layouts.
 
-The flow's layouts keep the route and the crosstalk within their limits. In run 031 no gcell edge
+The flow's layouts keep the route and the crosstalk within their limits. In run 034 no gcell edge
 is over full capacity in either revision, before detailed routing and in the finish's fresh route.
-The worst peak glitch is 0.089 (reset) and 0.147 (test control) of the supply in ``bdu`` and 0.069
-and 0.155 in ``bdu_narrow``, against a budget of 0.20, and the clock's delta delay, late plus early
-at the slow corner, is 0.064 and 0.058 ns, against 0.165 ns.
+The worst peak glitch is 0.139 (reset) and 0.134 (test control) of the supply in ``bdu`` and 0.086
+and 0.135 in ``bdu_narrow``, against a budget of 0.20, and the clock's delta delay, late plus early
+at the slow corner, is 0.097 and 0.070 ns, against 0.165 ns.
 
 signoff/pending holds one row. Channel B's added height comes out of channel A, and the narrow
 outline has no east column to take channel A's spill, so its gutter beside strip S starts placement
-at 70.3% in run 031 against the floorplan's 65% (69.0% in release 1.4, 57.8% in release 1.3). No
+at 72.2% in run 034 against the floorplan's 65% (70.3% in release 1.5, 57.8% in release 1.3). No
 height of channel B in the trials met both that budget and a global route with no overflow and no
 rule given up (Floorplan and layout flow, section Channels), so channel B keeps 28 gcells and the
 item stands under ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``, which the
-floorplan check reports as pending. Its cells route and time in run 031. Sign-off's DRC did not
+floorplan check reports as pending. Its cells route and time in run 034. Sign-off's DRC did not
 check density (section Metal fill and density).
+
+Release 1.5 is tag v1.5. Its release run (run 032, ``make release``) gave SIGNOFF PASS on both
+revisions with the release bars on the layouts of run 031, a ``make signoff`` from a clean checkout
+of commit f735d42.
 
 Release 1.4 is tag v1.4. Its release run (run 030, ``make release``) gave SIGNOFF PASS on both
 revisions with the release bars on the layouts of run 029, a ``make signoff`` from a clean checkout
