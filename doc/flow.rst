@@ -696,8 +696,9 @@ as it read it before it extracts, and again only after a repair changes it, beca
 drops the router's patches. flow/lib/eco.tcl holds the steps as procedures, and each block's ECO
 file (flow/bdu/eco.tcl; flow/bdu_narrow/eco.tcl takes it and adds a step) calls them with its
 settings, in its order: the crosstalk nets left over (section Crosstalk in the flow), the check and
-the repair rounds, the pass on the spread parasitics, the end rounds, and in the narrow outline the
-hold misses. A block's ECO file is an input of the ECO stage alone, so a change in it reruns the
+the repair rounds, clock pins far from their leaf, the pass on the spread parasitics, the end
+rounds, and in the narrow outline the hold misses; after the block's steps, the weak drivers of the
+quiet nets. A block's ECO file is an input of the ECO stage alone, so a change in it reruns the
 ECO and the finish only.
 
 The check extracts with the kit's rules, scales a copy for each corner and counts the ends and pins
@@ -756,6 +757,22 @@ locked: in the first trial of the sizing, bank 8's ``A_DIN[18]`` of ``bdu`` read
 and -1.5 ps at sign-off. Slew that the hold cells break goes to the next round's repeaters, since
 repair_design in that place strung 22 more buffers on the chain from ``ring_rst_n`` and broke its
 setup by 0.28 ns. The counts left after the stage are recorded and do not stop it.
+
+Before the spread pass, register clock pins far from their leaf are moved. The tree builder
+clusters clock pins by distance alone: in run 033 a leaf ``sg13g2_buf_16`` in channel B also
+clocked a bank-interface register in channel A, across strip M over 2.1 mm of wire, and sign-off
+read 435 ps of slew there at the typical corner. The spread pass sizes only drivers that have a
+larger size. So a register clock pin over 0.2 ns at the slow corner behind a leaf of the largest
+size moves to the nearest leaf of the same source (the same clock gate or port, through buffers and
+inverters of the same parity) that drives fewer than eight loads, and both leaves are routed again.
+
+After the block's steps, every reset net (back from the registers' reset pins through buffers and
+inverters) and test-control net that a buffer or inverter of drive 1 or 2 drives is mended as the
+crosstalk nets are: a stronger driver where it fits within 15 um, double spacing or width, routed
+again. The routed database's crosstalk check sees the nets as routing left them, and the ECO's own
+routing later put switching wires beside them: in run 033 a reset net of 19 um between two repair
+buffers, never near the budget at routing, peaked at 0.216 of the supply. In run 034 the step mended
+32 nets in each revision, 14 of their drivers sized up.
 
 The narrow outline's ECO file ends with the hold misses. Its first layout with channel B at
 198.6 um held 72 ps at sign-off's fast corner, on bank 11's and bank 8's SRAM inputs, against the
