@@ -248,5 +248,5 @@ bars and left every state as run 029 gave it.
        ``floorplan.bdu_narrow.gutter_s_density_at_start_of_placement``.
      - floorplan check (region densities at the start of placement, ``make check_floorplan``), in
        CI and in ``make signoff``
-     - open, pending: 70.3% against 65% in run 031 (69.0% in run 029; floorplan check state
-       ``pend``). Its cells route and time in the same runs.
+     - open, pending: 72.2% against 65% in run 034 (70.3% in run 031, 69.0% in run 029; floorplan
+       check state ``pend``). Its cells route and time in the same runs.

@@ -128,9 +128,11 @@ Channel A carried almost none of the overflow (14 tracks over the adjusted capac
 
 That budget and the route pull against each other in the narrow outline, which has no east column
 to take channel A's spill. With channel B at 28 gcells its gutter beside strip S starts placement
-at 70.3% on the netlist of release 1.5 (run 031; 69.0% on release 1.4's, release 1.3: 57.8%), while
-the full outline's starts at 62.4%. Each trial below, on release 1.4's netlist, was judged at
-placement and global route:
+at 72.2% on the netlist of release 1.6 with the report unit's fence (run 034; 70.3% on release
+1.5's, 69.0% on release 1.4's, release 1.3: 57.8%), while the full outline's starts at 60.9%. On
+release 1.6's netlist channel B at 29 gcells took channel A to 65.5% and this gutter to 72.9% (run
+033, trial 5). Each trial below, on release 1.4's netlist, was judged at placement and global
+route:
 
 .. list-table:: Channel B's height against the narrow outline's gutter beside strip S (netlist of release 1.4)
    :header-rows: 1

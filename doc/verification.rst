@@ -714,23 +714,23 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and replaces one that a
-proof shows to change no output. The draw follows the text of the RTL. On release 1.5's RTL, with
+proof shows to change no output. The draw follows the text of the RTL. On release 1.6's RTL, with
 the runs above, it caught 30 of the 30 (at least 26 needed) and 18 of the 20 (at least 14), two of
-each draw replaced as proved equal (run 031, both levels). On release 1.4's RTL it caught 30 of 30
-and 17 of 20, in 13 minutes with four cores. The first whole sign-off had caught
-21 of the 30, the runs before the probe of ``workload`` and the length check of the self-test 27
-and 15, and the runs before the check of ``mbist_fail`` while ``mbist_done`` is low 29 and 17. The
-newer cases and checks were made for the survivors: the epochs of ``table``, ``retry`` and
-``full`` put the reference epoch in slots 0, 2 and 6, ``overrun`` turns any change of the read
-data into a peak, the threshold after the cancellations of ``workload`` catches a wrong
-subtrahend or write-back, ``epochs`` tracks bursts beyond 131,072 samples, the probe of
-``workload`` catches the late-move compare (``bdu_cancel_align.sv:56``) and a segment taking the
-next segment's phase increment (``bdu_cancel.sv:280``), the length of the self-test catches its
-dropped last operation (``bdu_mbist.sv:103``), and the check of ``mbist_fail`` catches it inverted
-in the idle state (``bdu_mbist.sv:82``), in every run from the first cycles after the reset.
+each draw replaced as proved equal (run 034, both levels), as on release 1.5's RTL (run 031). On
+release 1.4's RTL it caught 30 of 30 and 17 of 20, in 13 minutes with four cores. The first whole
+sign-off had caught 21 of the 30, the runs before the probe of ``workload`` and the length check of
+the self-test 27 and 15, and the runs before the check of ``mbist_fail`` while ``mbist_done`` is low
+29 and 17. The newer cases and checks were made for the survivors: the epochs of ``table``,
+``retry`` and ``full`` put the reference epoch in slots 0, 2 and 6, ``overrun`` turns any change of
+the read data into a peak, the threshold after the cancellations of ``workload`` catches a wrong
+subtrahend or write-back, ``epochs`` tracks bursts beyond 131,072 samples, the probe of ``workload``
+catches the late-move compare (``bdu_cancel_align.sv:56``) and a segment taking the next segment's
+phase increment (``bdu_cancel.sv:280``), the length of the self-test catches its dropped last
+operation (``bdu_mbist.sv:103``), and the check of ``mbist_fail`` catches it inverted in the idle
+state (``bdu_mbist.sv:82``), in every run from the first cycles after the reset.
 
-The survivors are in control logic: ``bdu_acq.sv:924`` and ``bdu_cancel.sv:216`` in run 031's
-draw, and ``bdu_seq.sv:456``, which that draw does not hold, in the draws of release 1.4's RTL
+The survivors are in control logic: ``bdu_acq.sv:924`` and ``bdu_cancel.sv:216`` in the draws of
+runs 031 and 034, and ``bdu_seq.sv:456``, which that draw does not hold, in the draws of release 1.4's RTL
 (where the first was ``bdu_acq.sv:890``). By the reasoning below each is equal at the ports in
 functional operation, with ``scan_en`` and ``test_mode`` low, so no test can catch it. Sign-off's
 proof runs out of time on the whole block, so we also ran the equivalence check of the one unit
@@ -812,6 +812,10 @@ The checks before and after these changes compare as follows.
      - 17 of 20
      - ``bdu_acq.sv:890``, ``bdu_cancel.sv:216``, ``bdu_seq.sv:456``
    * - Release 1.5's RTL with ``behind`` and ``refused``, both levels of run 031 (a new draw)
+     - 30 of 30
+     - 18 of 20
+     - ``bdu_acq.sv:924``, ``bdu_cancel.sv:216``
+   * - Release 1.6's RTL, both levels of run 034
      - 30 of 30
      - 18 of 20
      - ``bdu_acq.sv:924``, ``bdu_cancel.sv:216``

@@ -395,3 +395,28 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,304,131
      - SIGNOFF PASS on both with the release bars, record 17 of 17, every project check passed with
        the one pending item
+   * - 033
+     - both
+     - The mended RTL of release 1.6: seven layout trials (the narrow outline's global route over
+       full capacity at channel B's east mouth; fences and channel heights tried; the report unit
+       fenced), then ``make signoff`` from a clean checkout of 441e16b, and three ECO trials
+     - +1.050 / +1.079
+     - 0
+     - 0.210 / 0.042, 0.202 / 0.101
+     - 2,094 / 3,520 (0 / 0 at full capacity, and in the finish's fresh route)
+     - 0
+     - 1,313,056
+     - Sign-off of ``bdu`` failed on one register clock pin's slew (435 ps) and the crosstalk check
+       on one reset net (0.216 of the supply); ``bdu_narrow`` passed every item that ended; ECO
+       steps for far clock pins and weak quiet-net drivers (c5f4652)
+   * - 034
+     - both
+     - ``make signoff`` from a clean checkout of c5f4652 (release 1.6's layouts)
+     - +1.050 / +1.079
+     - 0
+     - 0.207 / 0.042, 0.202 / 0.101
+     - 2,094 / 3,520 (0 / 0 at full capacity, and in the finish's fresh route)
+     - 0
+     - 1,313,056
+     - SIGNOFF PASS on ``bdu`` and ``bdu_narrow`` with --record, pins and outline as release 1.3's;
+       every project check passed; the narrow gutter beside strip S at 72.2%, pending
