@@ -911,7 +911,8 @@ check and the crosstalk check. Run 034's DRC found no violation. Sign-off's goal
 release 1.2's hold at the fast corner, 33 ps in ``bdu`` and 85 ps in ``bdu_narrow``, and release
 1.6 holds 36 and 99 ps (run 034). The top must leave the block's hold as the models give it, with
 no margin taken from inside the block. Release 1.6 is tag v1.6, whose release run is run 035,
-``make release`` on run 034's layouts.
+``make release`` on run 034's layouts: SIGNOFF PASS on both revisions with the release bars, the
+record 17 of 17, and every project check passed in it, the Liberty check included.
 
 The flow's layouts keep the route and the crosstalk within their limits. In run 034 no gcell edge
 is over full capacity in either revision, before detailed routing and in the finish's fresh route.

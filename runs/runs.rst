@@ -420,3 +420,14 @@ at full capacity from run 011 on); DRC is the router's count at the finish.
      - 1,313,056
      - SIGNOFF PASS on ``bdu`` and ``bdu_narrow`` with --record, pins and outline as release 1.3's;
        every project check passed; the narrow gutter beside strip S at 72.2%, pending
+   * - 035
+     - both
+     - ``make release`` on the layouts of run 034 (release 1.6, tag v1.6)
+     - as run 034
+     - 0
+     - as run 034
+     - as run 034
+     - 0
+     - 1,313,056
+     - SIGNOFF PASS on both with the release bars, record 17 of 17, every project check passed with
+       the one pending item
