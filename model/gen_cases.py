@@ -868,29 +868,37 @@ def case_recent(lanes, attempt=0):
 WRAPPED_COUNT = (1 << 32) - (1 << 16)
 
 
-def case_wrapped(lanes, attempt=0):
-    case = Case("wrapped", lanes, 171 + 97 * attempt, 900000)
+def wrapped_case(name, lanes, seed, attempt):
+    """A case whose count is set to WRAPPED_COUNT after the reset, with the first start of its
+    window 64 samples before the wrap and its first burst's start at count 1."""
+    case = Case(name, lanes, seed + 97 * attempt, 900000)
     case.attempt = attempt
     case.header_flags(HEADER_CHECK_BURST_MAX)
     case.full_status_points = True
-    origin = WRAPPED_COUNT
-    assert reachable_count(origin)
-    case.event(bm.KIND_COUNT, 2, origin)
-    # The window opens 64 samples before the wrap and the burst starts at count 1, so that the
-    # search waits for samples and searches across the wrap, and the tracker and the canceller
-    # work on samples after it.
-    wrap = (1 << 32) - origin
-    first = wrap - 64
-    start = wrap + 1
-    groups = window_groups(lanes)
-    fill = first + groups * lanes + bm.BURST_SAMPLES + 200
-    burst = case.burst(start, 1.5, "wrapped", freq=-6.0)
-    case.session(fill + 400, [burst], 0.3, noise_span=(start - 400, fill + 400))
-    burst.start += origin
-    config = base_config(threshold=threshold_of(case, "wrapped"), search_start=(origin + first) & 0xFFFFFF,
+    assert reachable_count(WRAPPED_COUNT)
+    case.event(bm.KIND_COUNT, 2, WRAPPED_COUNT)
+    wrap = (1 << 32) - WRAPPED_COUNT
+    return case, wrap - 64, wrap + 1
+
+
+def feed_wrapped(case, first, start, bursts):
+    """One window from first, searched once the feed of the bursts is in the buffer."""
+    groups = window_groups(case.lanes)
+    fill = first + groups * case.lanes + bm.BURST_SAMPLES + 200
+    case.session(fill + 400, bursts, 0.3, noise_span=(start - 400, fill + 400))
+    for burst in bursts:
+        burst.start += WRAPPED_COUNT
+    config = base_config(threshold=threshold_of(case, case.name), search_start=(WRAPPED_COUNT + first) & 0xFFFFFF,
                          groups=groups)
     case.config(config, 2)
     case.feed(fill, FULL_RATE)
+
+
+def case_wrapped(lanes, attempt=0):
+    # The search waits for samples and searches across the wrap, and the tracker and the canceller
+    # work on samples after it.
+    case, first, start = wrapped_case("wrapped", lanes, 171, attempt)
+    feed_wrapped(case, first, start, [case.burst(start, 1.5, "wrapped", freq=-6.0)])
     # The status is read at a set time, after the search of the window that follows the
     # cancellation, so that a search that never finds the burst shows there too.
     case.event(bm.KIND_STATUS, 80000, 1)
@@ -900,32 +908,15 @@ def case_wrapped(lanes, attempt=0):
 
 
 def case_wrapped_cancel(lanes, attempt=0):
-    case = Case("wrapped_cancel", lanes, 181 + 97 * attempt, 900000)
-    case.attempt = attempt
-    case.header_flags(HEADER_CHECK_BURST_MAX)
-    case.full_status_points = True
-    case.needs_cancel = ("masked",)
-    origin = WRAPPED_COUNT
-    assert reachable_count(origin)
-    case.event(bm.KIND_COUNT, 2, origin)
     # Both bursts start after the wrap in one window that opens before it. The masked burst lies
     # under the strong one from its preamble on, so that it is decoded only once the canceller has
     # read the strong burst's words and written them back less the strong burst.
-    wrap = (1 << 32) - origin
-    first = wrap - 64
-    start = wrap + 1
+    case, first, start = wrapped_case("wrapped_cancel", lanes, 181, attempt)
+    case.needs_cancel = ("masked",)
     masked_amplitude = (0.5, 0.45, 0.55, 0.6)[attempt % 4]
     strong = case.burst(start, 4.0, "strong", phase=0.0, freq=-6.0)
     masked = case.burst(start + 517, masked_amplitude, "masked", phase=60.0, freq=20.0)
-    groups = window_groups(lanes)
-    fill = first + groups * lanes + bm.BURST_SAMPLES + 200
-    case.session(fill + 400, [strong, masked], 0.3, noise_span=(start - 400, fill + 400))
-    strong.start += origin
-    masked.start += origin
-    config = base_config(threshold=threshold_of(case, "wrapped_cancel"), search_start=(origin + first) & 0xFFFFFF,
-                         groups=groups)
-    case.config(config, 2)
-    case.feed(fill, FULL_RATE)
+    feed_wrapped(case, first, start, [strong, masked])
     case.wait(2, 1)
     # The status is read at a set time after the second report, once the window has been searched
     # again after the second cancellation.
